@@ -1,0 +1,280 @@
+# ----------------------------------------------------------------------------
+# cli.py : anglerfish command line
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import pathlib
+import sys
+import tempfile
+
+from anglerfish import config as config_module
+from anglerfish.model import ModelError, Staging, load_demand, load_flight, load_floorplan, load_json, load_results
+
+EXIT_INPUT = 2
+
+
+class UsageError(Exception):
+    pass
+
+
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        raise UsageError(message)
+
+
+def pairs(values, what):
+    found = {}
+    for value in values or []:
+        name, sep, path = value.partition("=")
+        if not sep or not name or not path:
+            raise UsageError(f"--{what} takes NAME=PATH, not {value!r}")
+        if name in found:
+            raise UsageError(f"--{what} names {name} twice")
+        found[name] = pathlib.Path(path)
+    return found
+
+
+def lazy(name):
+    import importlib
+    try:
+        return importlib.import_module(f"anglerfish.{name}")
+    except ModuleNotFoundError as error:
+        if error.name != f"anglerfish.{name}":
+            raise
+        raise UsageError(f"anglerfish.{name} is not part of this installation") from None
+
+
+def round_folder(work, number):
+    return pathlib.Path(work) / f"round{number}"
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def read_inputs(args, config, flight_path=None, floorplan_path=None, results=False):
+    work = pathlib.Path(args.work)
+    floorplan = load_floorplan(floorplan_path or work / "floorplan.json")
+    if sorted(floorplan.masters) != sorted(config.masters):
+        raise ModelError(f"masters of the configuration {sorted(config.masters)} differ from the floorplan's "
+                         f"{sorted(floorplan.masters)}")
+    timing = load_demand(work / "demand", floorplan.masters)
+    if results and (work / "results").is_dir():
+        timing.update(load_results(work / "results", floorplan.masters, ("fast", "slow"), config.modes))
+    flight = load_flight(flight_path or work / "flight.json")
+    return floorplan, timing, flight
+
+
+def hold_fixer():
+    try:
+        from anglerfish.estimate import hold_fix
+    except ImportError:
+        return None
+    return hold_fix
+
+
+def stage_round(staging, folder, plan, budget):
+    from anglerfish import sdc
+    from anglerfish.budget import own_period
+    blocks = sdc.from_plan(plan, plan.budgets, own_period)
+    modes = {mode for master in blocks.values() for mode in master}
+    for master in blocks.values():
+        if set(master) != modes:
+            raise ModelError("every master must get exactly one SDC per mode")
+    sdc.write_all(staging, folder / "sdc", blocks)
+    staging.add_json(folder / "budget.json", budget)
+    if any(fix["segment"].startswith("net:") for fix in plan.hold_fixes):
+        staging.add_json(folder / "flight.json", {"format": "anglerfish-flight-1", "nets": plan.flight.nets,
+                                                  **({"cells": plan.flight.data["cells"]} if "cells" in plan.flight.data else {})})
+
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+def cmd_export(args, config):
+    measure = lazy("measure")
+    out = pathlib.Path(args.work) / "floorplan.json"
+    measure.export(config, pathlib.Path(args.odb), pathlib.Path(args.guides), pathlib.Path(args.views), out)
+
+
+def cmd_demand(args, config):
+    measure = lazy("measure")
+    if args.master not in config.masters:
+        raise UsageError(f"unknown master {args.master!r}; the configuration has {sorted(config.masters)}")
+    out = pathlib.Path(args.work) / "demand" / f"{args.master}.json"
+    measure.demand(config, args.master, pathlib.Path(args.netlist), pairs(args.sdc, "sdc"), out)
+
+
+def cmd_harvest(args, config):
+    measure = lazy("measure")
+    if args.master not in config.masters:
+        raise UsageError(f"unknown master {args.master!r}; the configuration has {sorted(config.masters)}")
+    out = pathlib.Path(args.work) / "results"
+    measure.harvest(config, args.master, pathlib.Path(args.odb), pairs(args.spef, "spef"), pairs(args.sdc, "sdc"), out)
+
+
+def cmd_estimate(args, config):
+    estimate = lazy("estimate")
+    work = pathlib.Path(args.work)
+    floorplan = load_json(work / "floorplan.json", "anglerfish-floorplan-1")
+    required = None
+    if args.round is not None:
+        required = required_flight(round_folder(work, args.round) / "budget.json", work / "flight.json")
+    flight = estimate.estimate(config, floorplan, required)
+    out = work / "flight.json"
+    with tempfile.TemporaryDirectory(dir=work) as scratch:
+        temporary = pathlib.Path(scratch) / "flight.json"
+        estimate.write_flight(temporary, flight)
+        staging = Staging()
+        staging.add(out, temporary.read_text())
+        staging.commit()
+
+
+def required_flight(budget_path, flight_path):
+    """Slow-corner delay each net sink may take: its estimate plus the least spare of its paths."""
+    budget = load_json(budget_path, "anglerfish-budget-1")
+    flight = load_flight(flight_path)
+    spare = {}
+    for entry in budget["paths"].values():
+        for mode in entry["modes"].values():
+            frame = mode.get("slow")
+            if not frame or "slack" not in frame["setup"]:
+                continue
+            for name in entry["segments"]:
+                if name.startswith("net:"):
+                    hop = name[len("net:"):]
+                    spare[hop] = min(frame["setup"]["slack"], spare.get(hop, frame["setup"]["slack"]))
+    required = {}
+    for hop, value in sorted(spare.items()):
+        net, _, sink = hop.partition(">")
+        required.setdefault(net, {})[sink] = flight.delay(net, sink, "slow")[0] + max(0.0, value)
+    return required
+
+
+def cmd_budget(args, config):
+    from anglerfish.budget import Budgeter, liberty_arcs
+    work = pathlib.Path(args.work)
+    floorplan, timing, flight = read_inputs(args, config, results=args.results)
+    plan = Budgeter(config, floorplan, flight, timing, hold_fixer(), args.round)
+    budget = plan.run(liberty_arcs(config))
+    staging = Staging()
+    stage_round(staging, round_folder(work, args.round), plan, budget)
+    staging.commit()
+
+
+def cmd_rebudget(args, config):
+    from anglerfish.budget import liberty_arcs
+    from anglerfish.rebudget import Rebudgeter, load_renames
+    work = pathlib.Path(args.work)
+    previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
+    if int(previous.get("round", -1)) != args.round:
+        raise ModelError(f"round{args.round}/budget.json holds round {previous.get('round')}")
+    if not (work / "results").is_dir():
+        raise ModelError("rebudget needs block results under results/")
+    floorplan, timing, flight = read_inputs(args, config, args.flight, args.floorplan, results=True)
+    renames = None
+    if args.renames:
+        try:
+            renames = json.loads(pathlib.Path(args.renames).read_text())
+        except (OSError, json.JSONDecodeError) as error:
+            raise ModelError(f"rename map {pathlib.Path(args.renames).name}: {error}") from None
+    plan = Rebudgeter(config, floorplan, flight, timing, previous, args.guard, args.spread,
+                      load_renames(renames), hold_fixer())
+    budget = plan.run(liberty_arcs(config))
+    staging = Staging()
+    stage_round(staging, round_folder(work, plan.round), plan, budget)
+    staging.commit()
+    state = "converged" if budget["moves"]["converged"] else "moving"
+    print(f"round{plan.round}: largest move {budget['moves']['largest']:.1f} ps, {state}")
+
+
+def cmd_baseline(args, config):
+    from anglerfish import baseline, sdc
+    work = pathlib.Path(args.work)
+    floorplan = load_floorplan(work / "floorplan.json")
+    timing = load_demand(work / "demand", floorplan.masters)
+    blocks = baseline.constraints(config, floorplan, timing)
+    staging = Staging()
+    sdc.write_all(staging, work / "baseline" / "sdc", blocks)
+    staging.commit()
+
+
+# ----------------------------------------------------------------------------
+# Entry point
+# ----------------------------------------------------------------------------
+
+def parser():
+    top = Parser(prog="anglerfish", description="Timing budgets of a partitioned chip.")
+    commands = top.add_subparsers(dest="command", required=True, parser_class=Parser)
+
+    def command(name, handler, help_text):
+        sub = commands.add_parser(name, help=help_text)
+        sub.add_argument("--config", required=True, help="arrangement configuration (TOML)")
+        sub.add_argument("--work", required=True, help="work folder")
+        sub.set_defaults(handler=handler)
+        return sub
+
+    sub = command("export", cmd_export, "write floorplan.json from the top floorplan")
+    sub.add_argument("--odb", required=True)
+    sub.add_argument("--guides", required=True)
+    sub.add_argument("--views", required=True, help="folder of the masters' abstracts")
+
+    sub = command("demand", cmd_demand, "write demand/MASTER.json from a synthesized netlist")
+    sub.add_argument("--master", required=True)
+    sub.add_argument("--netlist", required=True)
+    sub.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH")
+
+    sub = command("estimate", cmd_estimate, "write flight.json")
+    sub.add_argument("--round", type=int, help="rebuffer nets that the budget of this round cannot afford")
+
+    sub = command("budget", cmd_budget, "split the floorplan budget into round<k>/")
+    sub.add_argument("--round", type=int, default=0)
+    sub.add_argument("--results", action="store_true", help="use block results where they exist")
+
+    sub = command("rebudget", cmd_rebudget, "move time after a round of block results")
+    sub.add_argument("--round", type=int, required=True, help="round to start from")
+    sub.add_argument("--flight", help="extracted flight times in place of flight.json")
+    sub.add_argument("--floorplan", help="floorplan.json with extracted latencies")
+    sub.add_argument("--renames", help="JSON map {master: {old port: new port}}")
+    sub.add_argument("--guard", type=float, default=5.0, help="ps a donor keeps above its achieved delay")
+    sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
+
+    sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")
+    sub.add_argument("--master", required=True)
+    sub.add_argument("--odb", required=True)
+    sub.add_argument("--spef", action="append", required=True, metavar="CORNER=PATH")
+    sub.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH")
+
+    command("baseline", cmd_baseline, "write the fixed-split SDCs into baseline/sdc")
+    return top
+
+
+def known_errors():
+    found = [UsageError, ModelError, config_module.ConfigError]
+    for module, name in (("anglerfish.measure", "MeasureError"), ("anglerfish.estimate", "EstimateError"),
+                         ("anglerfish.liberty", "LibertyError")):
+        if module in sys.modules:
+            found.append(getattr(sys.modules[module], name, UsageError))
+    return tuple(found)
+
+
+def main(argv=None):
+    try:
+        args = parser().parse_args(argv)
+        if not pathlib.Path(args.work).is_dir():
+            raise UsageError(f"work folder {args.work} does not exist")
+        config = config_module.load(args.config)
+        args.handler(args, config)
+    except Exception as error:
+        if not isinstance(error, known_errors()):
+            raise
+        message = str(error).strip().splitlines()[0] if str(error).strip() else type(error).__name__
+        print(f"anglerfish: error: {message}", file=sys.stderr)
+        return EXIT_INPUT
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,243 @@
+# ----------------------------------------------------------------------------
+# rebudget.py : moving time between segments after a round
+# ----------------------------------------------------------------------------
+
+from anglerfish import reasons
+from anglerfish.budget import BudgetError, Budgeter, assemble, segment_key, zero_slack_split
+from anglerfish.model import ModelError
+
+MAX_ROUND = 3
+
+
+# ----------------------------------------------------------------------------
+# Moves on one set of paths
+# ----------------------------------------------------------------------------
+
+def move(rooms, members, shares, achieved, failed, guard):
+    """One round of moves from met to missed segments.
+
+    A donor gives at most half its slack and keeps guard above its achieved
+    delay. On a path that failed, the receivers get only what the path's own
+    donors give; on any other path they may also take its unused room. A
+    receiver grows by the least that any of its paths grants, and donors give
+    only what their receivers take.
+    """
+    slack = {segment: shares[segment] - achieved[segment] for segment in shares}
+    give = {segment: max(0.0, min(value / 2, value - guard)) for segment, value in slack.items()}
+    paths_of = {}
+    for path in sorted(members):
+        for segment in members[path]:
+            paths_of.setdefault(segment, []).append(path)
+
+    # grants
+    leftover = {}
+    grants = {}
+    for path in sorted(members):
+        segments = members[path]
+        needy = [segment for segment in segments if slack[segment] < 0]
+        if not needy:
+            continue
+        leftover[path] = 0.0 if path in failed else max(0.0, rooms[path] - sum(shares[s] for s in segments))
+        available = sum(give[segment] for segment in segments) + leftover[path]
+        need = sum(-slack[segment] for segment in needy)
+        for segment in needy:
+            grants.setdefault(segment, []).append(min(-slack[segment], available * (-slack[segment]) / need))
+    growth = {segment: min(values) for segment, values in grants.items() if len(values) == len(paths_of[segment])}
+
+    # donations that pay for the growth
+    cut = {}
+    for path in sorted(leftover):
+        segments = members[path]
+        used = sum(growth.get(segment, 0.0) for segment in segments)
+        from_donors = used - min(used, leftover[path])
+        total = sum(give[segment] for segment in segments)
+        if from_donors <= 0 or total <= 0:
+            continue
+        for segment in segments:
+            if give[segment] > 0:
+                cut[segment] = max(cut.get(segment, 0.0), from_donors * give[segment] / total)
+
+    new = dict(shares)
+    for segment, value in growth.items():
+        new[segment] += value
+    for segment, value in cut.items():
+        new[segment] -= value
+    return new
+
+
+def absorb(rooms, members, shares, achieved):
+    """Take every path's overrun from its segments in proportion to their slack."""
+    new = dict(shares)
+    for _ in range(20):
+        worst = 0.0
+        for path in sorted(members):
+            segments = members[path]
+            overrun = sum(new[segment] for segment in segments) - rooms[path]
+            if overrun <= 1e-9:
+                continue
+            worst = max(worst, overrun)
+            slack = {segment: max(0.0, new[segment] - achieved[segment]) for segment in segments}
+            total = sum(slack.values())
+            if total <= 1e-9:
+                slack = {segment: max(abs(new[segment]), 1e-3) for segment in segments}
+                total = sum(slack.values())
+            for segment in segments:
+                new[segment] -= overrun * slack[segment] / total
+        if worst <= 1e-9:
+            break
+    return new
+
+
+# ----------------------------------------------------------------------------
+# Matching across a netlist drop
+# ----------------------------------------------------------------------------
+
+def match_history(plan, previous, renames):
+    """Old segment key of every budgeted segment, by net sequence and then by rename map."""
+    old_paths = previous.get("paths", {})
+    by_nets = {}
+    for ident, entry in sorted(old_paths.items()):
+        nets = tuple(name.split(":", 1)[1].split(">")[0] for name in entry["segments"] if name.startswith("net:"))
+        budgeted = [name for name in entry["segments"] if name.split(":", 1)[0] in ("out", "in", "through")]
+        by_nets.setdefault(nets, budgeted)
+    known = set()
+    for entry in old_paths.values():
+        known.update(name for name in entry["segments"])
+    mapping = {}
+    for path in plan.paths:
+        budgeted = [segment_key(segment) for segment in path.budgeted()]
+        old = by_nets.get(tuple(path.nets))
+        for index, key in enumerate(budgeted):
+            if key in known:
+                mapping[key] = key
+            elif old is not None and len(old) == len(budgeted):
+                mapping.setdefault(key, old[index])
+            else:
+                renamed = _renamed(plan, key, renames)
+                if renamed in known:
+                    mapping.setdefault(key, renamed)
+    return mapping
+
+
+def _renamed(plan, key, renames):
+    kind, _, name = key.partition(":")
+    inst, _, port = name.partition("/")
+    master = plan.floorplan.master_of(inst) if inst in plan.floorplan.instances else None
+    table = renames.get(master, {}) if master else {}
+    old_by_new = {new: old for old, new in table.items()}
+    if kind == "through":
+        start, _, end = port.partition(">")
+        return f"{kind}:{inst}/{old_by_new.get(start, start)}>{old_by_new.get(end, end)}"
+    return f"{kind}:{inst}/{old_by_new.get(port, port)}"
+
+
+def old_shares(previous, mode, corner):
+    found = {}
+    for entry in previous.get("paths", {}).values():
+        frame = entry.get("modes", {}).get(mode, {}).get(corner)
+        if frame:
+            found.update(frame["setup"]["shares"])
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Rebudget
+# ----------------------------------------------------------------------------
+
+class Rebudgeter(Budgeter):
+    def __init__(self, config, floorplan, flight, timing, previous, guard=5.0, spread=1.0, renames=None,
+                 hold_fix=None):
+        round_number = int(previous.get("round", 0)) + 1
+        if round_number > MAX_ROUND:
+            raise BudgetError(f"round {round_number} is past the limit of {MAX_ROUND} rounds")
+        super().__init__(config, floorplan, flight, timing, hold_fix, round_number)
+        self.previous = previous
+        self.guard = guard
+        self.spread = spread
+        self.renames = renames or {}
+
+    def failed_paths(self, mode, corner):
+        failed = {entry["path"] for entry in self.previous.get("unmet", []) if entry.get("path")}
+        for entry_id, entry in self.previous.get("paths", {}).items():
+            frame = entry.get("modes", {}).get(mode, {}).get(corner)
+            if not frame:
+                continue
+            for key, share in frame["setup"]["shares"].items():
+                segment = self.key_to_segment.get(key)
+                if segment is not None and self.demand(segment, corner, mode, "max") > share:
+                    failed.add(entry_id)
+        return failed
+
+    def split_setup(self):
+        mapping = match_history(self, self.previous, self.renames)
+        self.key_to_segment = {}
+        for path in self.paths:
+            for segment in path.budgeted():
+                self.key_to_segment[segment_key(segment)] = segment
+        self.setup = {}
+        self.setup_fixer = {}
+        self.moves = 0.0
+        fresh = set()
+        for mode in self.modes:
+            for corner in self.corners:
+                previous = old_shares(self.previous, mode, corner)
+                rooms, members, achieved = {}, {}, {}
+                for path in self.active[mode]:
+                    budgeted = path.budgeted()
+                    if not budgeted:
+                        continue
+                    rooms[path.ident] = self.frame_of[(path.ident, mode, corner)]["setup_room"]
+                    members[path.ident] = budgeted
+                    for segment in budgeted:
+                        achieved[segment] = self.demand(segment, corner, mode, "max")
+                known = {}
+                for segment in achieved:
+                    old_key = mapping.get(segment_key(segment))
+                    if old_key is not None and old_key in previous:
+                        known[segment] = previous[old_key]
+                    else:
+                        fresh.add(segment)
+                if len(known) < len(achieved):
+                    known, _, _ = zero_slack_split(rooms, members, achieved, achieved, fixed=known)
+                failed = self.failed_paths(mode, corner) & set(members)
+                moved = move(rooms, members, known, achieved, failed, self.guard)
+                moved = absorb(rooms, members, moved, achieved)
+                self.moves = max([self.moves] + [abs(moved[s] - known[s]) for s in moved])
+                self.setup[(mode, corner)] = moved
+                self.setup_fixer[(mode, corner)] = self.fixers(moved, members, rooms)
+        for segment in sorted(fresh):
+            inst, _, port = segment[1].partition("/")
+            share = self.setup[(self.modes[0], "slow")].get(segment, 0.0)
+            self.unmet.append(reasons.unmet("no_history", {"share": share, "instance": inst},
+                                            master=self.floorplan.master_of(inst), port=port, mode=self.modes[0]))
+
+    @staticmethod
+    def fixers(shares, members, rooms):
+        found = {}
+        for path in sorted(members):
+            residual = rooms[path] - sum(shares[segment] for segment in members[path])
+            for segment in members[path]:
+                if segment not in found or residual < found[segment][0]:
+                    found[segment] = (residual, path)
+        return {segment: path for segment, (_, path) in found.items()}
+
+    def run(self, cell_arcs=None):
+        self.trace(cell_arcs)
+        self.frames()
+        self.split_setup()
+        if self.absorb_hold():
+            self.frames()
+            self.split_setup()
+        self.split_hold()
+        budget = assemble(self)
+        budget["moves"] = {"largest": self.moves, "spread": self.spread, "guard": self.guard,
+                           "converged": self.moves <= self.spread or self.round >= MAX_ROUND}
+        return budget
+
+
+def load_renames(data):
+    if data is None:
+        return {}
+    if not isinstance(data, dict) or not all(isinstance(value, dict) for value in data.values()):
+        raise ModelError("rename map must be {master: {old port: new port}}")
+    return data

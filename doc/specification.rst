@@ -1,0 +1,797 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : budgeting tool and test chip datasheet
+.. ----------------------------------------------------------------------------
+
+==============================
+anglerfish-tb specification
+==============================
+
+1. Design
+=========
+
+anglerfish-tb writes the timing budgets of a partitioned chip whose partitions
+do not abut. It traces every path that crosses a partition boundary, estimates
+the delay of the top-level nets on it, splits the time left between the
+partitions that the path passes and writes one SDC per master and mode, a
+merged implementation SDC per master and a JSON budget table. The table gives
+every port bit's split at each corner and mode, the crossing paths that bind
+it, and a reason wherever a budget cannot be met.
+
+The tool runs first at floorplan, once the top clock tree has been built and
+the top nets have planned routes. It runs again after every round of block
+implementation, when each master's routed and extracted boundary timing is
+read back and time is moved from the partitions that met their share to those
+that missed. A round is one budget or rebudget, the three block flows on the
+merged SDCs, a harvest of every master and, where wanted, the top assembly and
+the judge. Rounds stop at convergence or after round 3.
+
+The programme ``anglerfish`` is a Python package. Whatever needs the design
+database or the timer runs in OpenROAD or OpenSTA as a thin Tcl layer that
+only measures and writes JSON, and every decision is taken in Python. Every
+step takes ``--config`` (the arrangement's TOML file) and ``--work`` (the work
+folder). The steps, with what each reads and writes relative to the work
+folder, are given in the following table.
+
+=========  ==========  =======================================  ===============================
+step       runs in     reads                                    writes
+=========  ==========  =======================================  ===============================
+export     OpenROAD    top floorplan database after the top     ``floorplan.json``
+                       clock tree, route guides, master
+                       abstracts, top SDC, kit Liberty and LEF
+demand     OpenSTA     a master's synthesized netlist, its      ``demand/MASTER.json``
+                       SDC per mode
+estimate   Python      ``floorplan.json``, kit Liberty and RC,  ``flight.json``
+                       top buffering settings, and with
+                       ``--round k`` that round's budget
+budget     Python      ``floorplan.json``, ``flight.json``,     ``roundK/sdc/MASTER.MODE.sdc``,
+                       ``demand/``, and with ``--results``      ``roundK/sdc/MASTER.sdc``,
+                       the block results                        ``roundK/budget.json``, and
+                                                                ``roundK/flight.json`` when
+                                                                hold cells are planned
+rebudget   Python      the inputs of budget, round K,           the files of round K+1
+                       ``results/``, and optionally extracted
+                       flights, extracted latencies and a
+                       port rename map
+harvest    OpenROAD    a master's routed database, its SPEF     ``results/MASTER/CORNER.MODE.json``
+                       per corner and SDC per mode
+baseline   Python      ``floorplan.json``, ``demand/``          ``baseline/sdc/MASTER.MODE.sdc``,
+                                                                ``baseline/sdc/MASTER.sdc``
+=========  ==========  =======================================  ===============================
+
+At floorplan the order is export, demand for each master, estimate, budget
+(round 0) and baseline. Estimate may be run again with ``--round k``, which
+rebuffers the nets whose paths have negative setup slack in that round, and
+the round is then budgeted again. After each round of block implementation,
+harvest runs on every master and rebudget writes the next round. The file
+formats are those of *anglerfish-tb interfaces and formats*, sections 2 to 6.
+A step given bad or unsupported input prints one line
+(``anglerfish: error: ...``), exits with status 2 and writes nothing. Outputs
+are written under temporary names and renamed only when all are complete, so
+a failed step leaves the work folder as it was.
+
+2. Time references and conventions
+==================================
+
+2.1 Chip time and block time
+----------------------------
+
+Path arithmetic is done in chip time, which counts from the clock edge at the
+clock's top-level source pin (``clk_core``). A block SDC is written in block
+time, which counts from the mean arrival of the master's clock at its own
+registers, and a share is an underated delay in block time. A time becomes
+block time when the instance's clock-plan latency (``floorplan.json``) and the
+master's insertion delay (the mean register clock arrival in ``demand`` or
+``results``) are subtracted from it. At floorplan the insertion delay is
+estimated as one stage more than the levels that a fanout of 8 needs to reach
+every register, at 40 ps a stage at the slow corner and 18 ps at the fast.
+It is measured in every later round. Each end of a path has its own latency
+and insertion delay, so their difference enters the budget as a skew term.
+
+2.2 Units and determinism
+-------------------------
+
+Times are in ps, capacitances in fF and distances in um. Corners are ``slow``
+(ASAP7 SS Liberty) and ``fast`` (ASAP7 FF Liberty), and modes are ``func`` and
+``half``. The derate is 5% (late 1.05, early 0.95), the setup uncertainty
+20 ps and the hold uncertainty 10 ps, all set in the configuration file.
+
+Every file that the tool writes (``floorplan.json``, ``demand/``,
+``flight.json``, ``budget.json``, ``results/`` and every SDC, the baseline's
+included) is a pure function of its inputs. JSON keys are sorted, times and
+distances are printed to 0.1 (a negative zero as 0.0), SDC delays carry one
+decimal, and no date, host name or absolute path is written. The order of
+keys or of name lists in an input never changes an output.
+
+2.3 Block SDCs
+--------------
+
+Block SDCs follow *anglerfish-tb interfaces and formats*, section 7, and stand
+alone. The master's clock is created on its clock port at the period T of
+the clock that reaches the master in that mode, and every port delay is
+written against it. No virtual clock is used, and the offset between the
+real launch or capture clock and the master's clock is folded into the
+``-max`` and ``-min`` values. Once the block's tree is built
+(``::clock_tree_built`` is 1), the delays take as reference pin the register
+whose clock arrival is nearest the mean. Through arcs are bounded on their
+own. Each file sets the 5% derate, the uncertainties, and ``set_load`` and
+``set_driving_cell`` from the estimated top net and its driver. The written
+values follow from the shares as in the following table, where S is a setup
+share, H a hold share, Us and Uh the uncertainties, and Dmax and Dmin the sum
+of the written values of an arc's two end ports.
+
+===============  =========================  =========================
+item             ``-max``, set_max_delay    ``-min``, set_min_delay
+===============  =========================  =========================
+input or output  T - Us - 1.05 S            Uh - 0.95 H
+through arc      1.05 S + Us + Dmax         0.95 H - Uh + Dmin
+===============  =========================  =========================
+
+After the tree is built, an input's ``-max`` is lowered and its ``-min``
+raised by the reference register's late less early clock arrival, and an arc
+bound adds the reference's early (max) or late (min) arrival, because OpenSTA
+derates the reference arrival of an input delay but not the register it is
+checked against. A port with through arcs only gets S = (T - Us)/1.05 and
+H = Uh/0.95, so its port delays are 0. The written values allow for the
+uncertainty that the block's own timer applies, so each crossing path is
+charged one uncertainty.
+
+Two requirements are met with two kinds of file. For one SDC per master and
+mode, ``MASTER.MODE.sdc`` holds for every port bit and arc the binding share
+over every placement, which is the least setup share and the largest hold
+share over the master's instances. Placements differ in pin positions after
+the orientation transform (R0, MX, MY, R180) and in clock-plan latency, so
+mirroring is covered by the same rule. For one SDC per master that is the
+worst case over placements, mirrorings and modes, ``MASTER.sdc`` keeps for
+every port bit and arc the least setup share and the largest hold share of
+the per-mode files, the largest load and the driving cell of the first mode
+in name order, and is written against the ``func`` period. The block flow
+closes ``MASTER.sdc``, and harvest times the routed block with each
+``MASTER.MODE.sdc``.
+
+3. Method
+=========
+
+3.1 Crossing paths
+------------------
+
+Paths are traced over the top netlist. They start at every partition output
+that a register drives (port kind ``register``), every top register output and
+every top input port. They pass top combinational cells along the arcs of the
+kit's Liberty, and pass a partition along each of its through arcs until a
+pin repeats. They end at a partition input of kind ``register``, at a data pin
+of a top register (check ``setup`` for D, ``recovery`` otherwise) or at a top
+output port. A path is kept only when one of its ends is a partition port or
+it passes a through arc. Clock nets are never traced. A path is named by its
+pins joined with ``" > "``. A path that passes a net tied to a constant is
+dropped and listed with the net and the cause ``tied``, and one that passes a
+net held by a mode's case analysis is dropped in that mode with the cause
+``case in MODE``. Port kinds and through arcs come from ``demand`` before the
+first round and from ``results`` afterwards.
+
+The top's reset synchronizers are top registers, so they launch paths into
+the reset ports of every partition (``rst_ni`` on each master, ``uc_rst_ni`` on
+each core, ``core_rst_ni`` on each slice), which are budgeted like any other
+register port. A port that reaches an asynchronous pin has check
+``recovery``, and recovery and removal are budgeted as setup and hold. The
+test chip's masters reset synchronously, so their reset ports are ``setup``.
+
+The setup and hold separations of a clock pair follow the timer. Over the
+common period of the two clocks (at most 1,000 cycles of the faster, else an
+error), each launch edge is paired with the first capture edge strictly after
+it, and the least such separation is the setup separation. Each launch edge
+is also paired with the last capture edge at or before it, and the largest
+capture less launch time is the hold separation. With ``clk_core`` at period T
+and the uncore at 2T, core-to-uncore and uncore-to-core paths get setup T and
+hold 0, and uncore-to-uncore paths get setup 2T and hold 0. The top SDC
+declares no multicycle path, so a core that samples the uncore only at
+``uc_phase`` edges is still budgeted at one core period.
+
+3.2 Clock plan
+--------------
+
+The top flow builds its clock tree on the floorplan, with the partitions'
+clock pins and the top's own registers as sinks, and keeps it to the end.
+Export reports the early and late latency of every instance and top register
+clock pin at each corner and mode, and every budget uses exactly these
+figures. A top register without a clock-plan entry takes the far end's clock
+and latency and is listed under ``assumed`` in ``budget.json``. Common-path
+pessimism is removed only on the shared top trunk, as 0.10 times the least of
+the trunk latency, the launch pin's late latency and the capture pin's early
+latency. Export does not yet report the trunk, so no pessimism is removed.
+External delays of chip ports belong to the top SDC, but export does not yet
+write them, so a chip port is budgeted with zero external delay on its far
+end's clock and listed under ``assumed``.
+
+3.3 Flight-time estimator
+-------------------------
+
+A top net's planned route is the global router's guides on the floorplan
+(top nets only, partitions as blockages), turned into a rectilinear tree
+through the oriented pin positions. Repeaters are placed by the top flow's
+electrical repair rule, with the buffer cell, wire length, slew and
+capacitance limits read from the buffering settings that the top flow also
+sources. Walking from the sinks up, a repeater goes at the last site (every
+10 um) below a point where the stage above would break a limit. A net whose
+paths have negative setup slack in a round is rebuffered by van Ginneken's
+programme over the same sites, and the result is kept only if it improves the
+worst slack. Stage delays and slews come from the NLDM tables at each corner,
+and wire delays are Elmore delays on the kit's layer and via RC. Hold cells
+that the budget plans at a sink (section 3.5) are added to its delay.
+Estimates are underated. The estimator's constants are fitted on the reduced
+configuration only, and the estimator never reads a routed top of an
+arrangement on which it is judged.
+
+3.4 Setup split
+---------------
+
+For a path in a mode at a corner, Es is its setup separation, Llate the
+launch end's late clock-plan latency plus the launch master's insertion
+delay, Cearly the capture end's early latency plus insertion delay, P the
+pessimism removed, Xmax the external delays of its chip-port ends and Fmax
+its underated fixed delays (each top net sink's flight, top cell arcs, a top
+register's clock-to-output and setup). The room for the path's partition
+segments (driver, through arcs, receiver) is
+
+.. code-block:: text
+
+   room = (Es + 0.95 Cearly - 1.05 Llate + P - Us - Xmax) / 1.05 - Fmax
+
+and the sum of their setup shares must not exceed it. Every term carries the
+judge's derate, so a path whose segments meet their shares passes the judge.
+
+The room is split by a weighted zero-slack algorithm. A segment's demand is
+its least achievable delay (the ``max`` figure of the port or arc), and its
+weight is the same demand, which must be positive, or the step fails. A
+path's ratio is its room less the shares already fixed and the demand of its
+free segments, over the weight of its free segments. The path with the least
+ratio is split first, each free segment getting its demand plus its weight
+times the ratio, and those shares are fixed for every later path. A port
+bit's written share is the least over its paths and placements at the slow
+corner, and every path is checked again on the written shares. A path whose
+least delays do not fit is over-committed. It still gets shares, and
+``budget.json`` lists it with a reason.
+
+3.5 Hold and its conflict with setup
+------------------------------------
+
+At the fast corner the sum of a path's hold shares must reach
+
+.. code-block:: text
+
+   need = (Eh + 1.05 Clate - P + Uh - Xmin) / 0.95 - Learly - Fmin
+
+with Eh the hold separation and the other terms as in section 3.4. The
+shortfall is the need less the sum of the segments' least ``min`` delays.
+Shortfalls over 0.05 ps are placed before the split, largest first. Where
+every placement of the path's port bits falls short, a block segment is tried
+before a top net. Otherwise the shortfall belongs to this placement, and the
+path's own top nets are tried first.
+
+* A top net takes the shortfall as hold cells in front of its sink, added
+  until the fast-corner delay grows by the shortfall, provided the slow-corner
+  growth fits the least setup slack of the paths through that sink.
+* The block segment with the most spare takes it if that spare is at least
+  the shortfall times the hold cell's slow-to-fast delay ratio. The spare is
+  the least slow-corner setup share less demand over every path, placement
+  and mode of the port bit, because the master has one SDC. The segment's
+  fast demand then grows by the shortfall and its slow demand by the
+  shortfall times the ratio, and setup is split again.
+
+The ratio comes from the kit's Liberty, or failing that from the median
+slow-to-fast ratio of the masters' port delays. A shortfall that fits nowhere
+is listed as ``hold_unabsorbed``. Hold shares are then split like setup
+shares, with the least ``min`` delay as demand and the setup demand as
+weight, so the tightest path's hold shares sum to its need.
+
+3.6 Modes
+---------
+
+A mode is the top SDC plus case analysis on ``half_sel``. In ``func``
+(``half_sel`` = 0) the uncore clock is ``clk_core``, and in ``half`` (1) it is
+``clk_core`` divided by two. Every path is split in each mode and at each
+corner. A master whose placements see different periods in a mode is an
+error.
+
+3.7 Rebudgeting
+---------------
+
+Rebudget reads round K and writes round K+1, and refuses to go past round 3.
+For each mode and corner it compares each segment's achieved delay with its
+share and moves time by these rules.
+
+* A segment's slack is its share less its achieved delay. A donor gives at
+  most half its slack and keeps at least the guard (5 ps by default) above
+  its achieved delay.
+* A path failed in the last round if it was listed as unmet or any of its
+  segments' achieved delay exceeds its share. On a failed path, segments
+  that missed grow only by what the path's own donors give. On other paths
+  they may also take the path's unused room.
+* A segment that missed grows by the least that any of its paths grants, and
+  only if all of them grant. Donors give only what the growth takes.
+* Where extracted flights, latencies or insertion delays have shrunk a
+  path's room, the overrun is taken from its segments in proportion to their
+  slack (share less achieved, at least zero), or to their shares where none
+  has slack.
+
+The fit invariant is asserted on every path before any file is written. A
+round is converged when no share moved by more than the rerun spread (1.0 ps
+by default) or when it is round 3. With ``--flight`` and ``--floorplan``,
+extracted top delays and latencies replace the estimates.
+
+3.8 Netlist drops
+-----------------
+
+After a netlist drop a segment keeps its history when its name is unchanged,
+when its path passes the same sequence of top nets, or when the rename map
+(``{master: {old port: new port}}``) gives its old name. A segment with no
+history is split afresh on the room that the known segments leave and is
+listed as ``no_history``.
+
+4. Invariants
+=============
+
+The four invariants of the customer's requirements, how each is enforced and
+the tests that check it are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - invariant
+     - enforced by
+     - tests
+   * - Driver share, flight, receiver share and uncertainty fit the period on
+       every crossing path at each corner and mode, and hold shares fit at
+       the fast corner.
+     - room and need of sections 3.4 and 3.5, derate in every term, and an
+       assertion on every path before writing
+     - ``tests/test_spec_budget.py``, ``tests/test_spec_paths.py``
+   * - A master placed several times gets one SDC, the worst case over
+       placements, mirrorings and modes.
+     - binding shares over placements and the merge over modes (section 2.3)
+     - ``tests/test_spec_sdc.py``
+   * - A budget's clock latency is the one the top clock plan gives.
+     - latencies read only from ``floorplan.json`` and checked before writing
+     - ``tests/test_spec_budget.py``
+   * - A rebudget never loosens a path that failed, and the same inputs give
+       the same files.
+     - move rules of section 3.7, sorted and rounded output, staged writing
+     - ``tests/test_spec_rebudget.py``, ``tests/test_determinism.py``
+
+The rules that each test file checks are listed below. Shares are compared
+with rooms and needs to within 0.05 ps.
+
+4.1 tests/test_spec_budget.py
+-----------------------------
+
+* For every path not listed in ``unmet``, the setup shares fit the room at
+  each corner and mode, and the hold shares reach the need at the fast
+  corner.
+* At the slow corner every unlisted path also fits on its written shares (the
+  binding share of each segment's port bit over placements).
+* On the first path split, each segment gets its demand times one plus the
+  ratio. A weight that is not positive ends the step with status 2 and no
+  file.
+* A path that meets its shares has a judge slack of at least zero.
+* A through arc is bounded at its least share over placements, never as the
+  gap between the tightest input and the tightest output of different
+  instances.
+* A hold shortfall of one placement goes first to that placement's top net
+  and never takes a block spare that another placement or mode needs.
+* Every path's ``latency`` record in ``budget.json`` equals the early and late
+  figures of ``floorplan.json`` for that pin, mode and corner, and its
+  ``insertion`` equals the master's insertion mean.
+
+4.2 tests/test_spec_sdc.py
+--------------------------
+
+* There is exactly one ``MASTER.MODE.sdc`` per master and mode and one
+  ``MASTER.sdc`` per master, with values as in section 2.3.
+* ``MASTER.sdc`` keeps the least setup and largest hold share over modes,
+  against the ``func`` period. A slice output with 575 ps left in ``func`` and
+  1,075 ps in ``half`` is written with 575 ps.
+* Every port delay names the master's own clock. For launch or capture
+  offsets of -40, 0 and +40 ps, OpenSTA reports a port path's setup relation
+  as the master's period and its hold relation as 0.
+* In ``half`` every port between a core and an uncore master is timed, and a
+  port that the SDC constrains but the timer leaves untimed fails harvest.
+
+4.3 tests/test_spec_rebudget.py
+-------------------------------
+
+* On a failed path no segment grows by more than the others shrink, so the
+  sum of its shares never grows from one round to the next.
+* A donor gives at most half its slack and keeps the guard above its
+  achieved delay.
+* Over twenty rounds with blocks that close half the gap to their shares,
+  each segment moves in one direction only, the largest move never grows and
+  ends below 1 ps, and every path stays within its room.
+* A larger extracted flight on a path whose ends both met is taken in
+  proportion to slack (18 ps against 10 and 5 ps of slack is taken as 12 and
+  6 ps), or the path is listed with a reason.
+* A fourth round is refused, and a port renamed through the map keeps its
+  history.
+
+4.4 tests/test_spec_paths.py
+----------------------------
+
+* Paths start, end and are dropped as in section 3.1, and top registers
+  launch into every partition reset port.
+* Setup and hold separations equal those that OpenSTA reports for the same
+  clock pair, including the examples of section 3.1.
+
+4.5 tests/test_determinism.py
+-----------------------------
+
+* Every step run twice, and once more on inputs with shuffled key and
+  name-list order, gives byte-identical files.
+* No output holds a date, a host name or an absolute path, and no JSON
+  number has more than one decimal.
+* A step given bad input exits with status 2 and leaves the work folder
+  unchanged.
+
+5. Reasons
+==========
+
+Every unmet budget carries exactly one reason from the fixed list of
+*anglerfish-tb interfaces and formats*, section 6. Each entry also names where
+it applies (path, or master and port, with mode, corner and check). For a
+path's setup check the first four reasons are tried in the order of the
+table, and the first that applies is kept. The figures that each reason carries are given in the
+following table.
+
+======================  =========================================================
+reason                  figures
+======================  =========================================================
+latency_mismatch        edge separation, launch latency, capture latency, and
+                        the room before flights, which is zero or less
+flight_over_period      fixed delay (flight and top cells), room before flights
+through_over_share      segment or instance, share, least delay
+segment_over_share      segment or instance, share, least delay
+hold_unabsorbed         shortfall, its slow-corner cost, best spare
+no_history              share given, instance
+======================  =========================================================
+
+6. Test chip
+============
+
+6.1 Masters
+-----------
+
+The test chip is a CPU cluster in ASAP7 built from three masters. Its design
+is blocking and non-coherent. Each slice owns its own lines, L1 data caches
+write through, and each port has one request outstanding. The masters are
+given in the following table. Synthesized counts are from yosys with ABC's
+map on the ASAP7 RVT SS Liberty, with SRAMs as black boxes.
+
+========  ==========================================  =========  =====  ==========  ===========
+master    content                                     params     SRAMs  plan cells  synthesized
+========  ==========================================  =========  =====  ==========  ===========
+core      five-stage RV32IM core, direct-mapped       MUL = 1    4      about       see runs/
+          1 KiB L1 instruction and data caches with                     18,000
+          16-byte lines, write-through data cache,
+          reset vector 0
+l2slice   2-way L2 slice, 64 sets, 16-byte lines,     N = 4      6      about       2,498
+          valid and LRU bits in flops, write-through                    14,000      (395 flops)
+          without allocate, write acknowledged after
+          memory, combinational bypass of uncached
+          and remote requests to the hub
+hub       crossbar between the slices, chip memory    N = 4,     2      about       6,896
+          and I/O ports, hub registers, sideband to   C = 4             10,000
+          the cores
+========  ==========================================  =========  =====  ==========  ===========
+
+N is the number of slices and C the number of cores that the hub serves. MUL
+selects the multiply and divide unit. The hub synthesizes to 1,594 cells at
+N = C = 1 and to 14,417 cells at N = 6, C = 2.
+
+The SRAMs of each master are given in the following table, with the area of
+each macro from the kit's Liberty.
+
+================  ========  ==============================================  ============
+macro             master    use                                             area (um2)
+================  ========  ==============================================  ============
+fakeram7_64x25    core      tag arrays of the two L1 caches (2)             67.185
+fakeram7_256x32   core      data arrays of the two L1 caches (2)            343.985
+fakeram7_64x21    l2slice   tag arrays, one per way (2)                     56.435
+fakeram7_128x64   l2slice   data arrays, addressed by way and set (2)       343.985
+fakeram7_64x28    l2slice   miss buffer, control and address (1)            75.247
+fakeram7_256x32   l2slice   miss buffer, write data (1)                     343.985
+fakeram7_256x32   hub       register file (1)                               343.985
+fakeram7_256x34   hub       mailbox queue (1)                               365.484
+================  ========  ==============================================  ============
+
+6.2 Clocks, modes and phase
+---------------------------
+
+The core clock enters at pin ``clk_core``. A divider register at the top
+(``u_div_reg``) makes ``clk_div2``, and a clock mux (``u_clk_mux``) selected
+by pin ``half_sel`` drives the uncore clock. Cores run on ``clk_core``, and
+slices and the hub on the uncore clock, which is ``clk_core`` in mode ``func``
+(case analysis sets ``half_sel`` to 0) and ``clk_div2`` in mode ``half``
+(``half_sel`` = 1). The top SDC defines the uncore clock on each mux input
+(``clk_uncore`` and ``clk_uncore_half``), so that case analysis blocks the
+unused one.
+
+The top drives ``uc_phase`` to every core and to chip pin ``uc_phase_o``. It
+is 1 at every ``clk_core`` rising edge that is also an uncore rising edge,
+which is every edge in ``func`` and every second edge in ``half``. A core takes
+a ready or a response only at an edge where ``uc_phase`` is 1, so a request is
+taken once and a response held for one uncore cycle is seen once. Every
+port on the divided clock thus gets that clock (slices and hub) or its phase
+(cores) at the boundary. ``uc_phase`` is launched by the divider register, so
+it is a budgeted crossing path into every core.
+
+6.3 Resets
+----------
+
+Each domain has its own reset pin (``rst_core_ni``, ``rst_uncore_ni``),
+asserted asynchronously and released through a two-flop synchronizer on its
+own clock, and each reset is also synchronized into the other domain. The
+divider is cleared only while both reset pins are asserted, so a reset of one
+domain never stops or shifts the other domain's clock. A reset of one domain
+alone does what *anglerfish-tb interfaces and formats*, section 9.1, states,
+which is summarized here.
+
+* A core reset alone restarts the core at address 0. Its home slice drops any
+  response still owed to the core, local or forwarded, holds ``req_ready``
+  low until that response has passed, and keeps serving the hub throughout.
+* An uncore reset alone loses every request that the slices and the hub have
+  accepted and not answered, and the slice caches come up empty. A core with
+  a request pending or taken ends it as if an error response had come, takes
+  an access fault, and issues no request while its ``uc_rst_ni`` is low. A
+  write is acknowledged only after the chip memory port has taken it, so no
+  acknowledged write is lost.
+* A port whose logic is in reset accepts no transfer, as its ``ready`` and
+  ``valid`` are 0. The two sides of a channel leave reset on different
+  clocks, so a request made in the first cycle after a reset waits, with
+  ``valid`` held, until the far side has left reset too.
+
+6.4 Address map and hub registers
+---------------------------------
+
+The address map is that of *anglerfish-tb interfaces and formats*, section
+9.2, in which cacheable memory lies below 0x0100_0000 and is owned line by
+line by slice ``addr[23:4] mod N``, the hub registers occupy 0x8000_0000 to
+0x8000_0FFF and the chip I/O port 0x9000_0000 to 0x9FFF_FFFF. The hub answers
+any other address with an error. The hub registers are given in the following
+table, as offsets from 0x8000_0000, for core c below C.
+
+=================  ======================  ==================================  =============================
+offset             register                read                                write
+=================  ======================  ==================================  =============================
+0x000 to 0x3FF     register file, 256      the word                            the word (``wstrb`` ignored)
+                   words, tohost of core
+                   c at offset 16c
+0x400              mailbox, 256 words      pops the oldest word, error if      pushes the word, error if
+                                           empty                               full
+0x404              mailbox count           words held (0 to 256)               ignored, answers the count
+0x800 + 16c        interrupt set           the interrupt bit of core c         bit 0 = 1 sets it
+0x804 + 16c        interrupt clear         0                                   bit 0 = 1 clears it
+0x808 + 16c        status                  ``sb_status`` of core c (8 bits)    ignored
+other              none                    error                               error
+=================  ======================  ==================================  =============================
+
+Hub register writes ignore ``wstrb`` and write the whole word. A register
+read returns the word in all four lanes of ``rsp_data``. The hub expects the
+chip memory and I/O ports to answer every request, writes included, and
+waits for that answer.
+
+6.5 Channels and deadlock
+-------------------------
+
+Every channel uses the fields of *anglerfish-tb interfaces and formats*,
+section 9.3. A request is held until taken, and a response is a one-cycle
+pulse in the uncore clock that is always accepted. Each slice has a forward,
+an incoming and a memory channel to the hub beside the channel from its home
+core. The forward channel is combinational, so the slice has through arcs
+from ``req_*_i`` to ``fwd_*_o``, from ``fwd_ready_i`` to ``req_ready_o`` and from
+``fwd_rsp_*_i`` to ``rsp_*_o``. The hub registers every forwarded request, so
+no hub output depends combinationally on another slice.
+
+Deadlock is avoided by one rule. Neither the hub nor a slice waits on a
+forwarded request before serving an incoming request or a memory request,
+which is why the memory channel is kept apart from the forward channel. A
+slice alternates cycles between its home and incoming channels, so
+``in_ready_o`` has no path from the home port. Two cores that read lines owned
+by each other's slices therefore cannot deadlock.
+
+6.6 Block sizes
+---------------
+
+Each master's outline is derived from its cell area at 65% utilization by the
+rule
+
+.. code-block:: text
+
+   block area = (standard-cell area + SRAM area) / 0.65
+
+with each side rounded up to the placement grid of 0.432 um, the common
+multiple of the 0.054 um site and the 0.048 um M4 and M5 track pitch that
+the top flow snaps instances to. The outline is square unless the tallest
+macro with its 2 um halo needs a longer side. The SRAM areas per master are
+822.340 um2 for the core, 1,220.072 um2 for the slice and 709.469 um2 for the
+hub. As an example, the slice at N = 4 has 302.6 um2 of standard cells in the
+synthesis of section 6.1, giving (302.6 + 1,220.1)/0.65 = 2,342.6 um2 and a
+side of 113 x 0.432 = 48.816 um, which holds the 42.0 um tall
+fakeram7_256x32 with its halo. The outline of record is computed from the
+block flow's own synthesized area and recorded in runs/.
+
+6.7 Channels between partitions
+-------------------------------
+
+Partitions do not abut, and every top net runs in a channel. The channel
+width is set by the room that the top's repeaters and hold cells need on the
+rows between partitions. With one pin per track, a partition edge carries up
+to 1/0.048 = 20.8 pins per um. Each crossing bit is given one repeater
+(BUFx4, 0.378 um) and two hold cells (HB1xp67, 0.216 um each, about 23 ps
+each at the fast corner), 0.810 um of row. At the top's placement density of
+0.5 this is 20.8 x 0.810 / 0.5 = 33.7 um of row per um of edge, or 34 rows
+of 0.27 um, 9.2 um. A 2.0 um row halo at each of the two partition edges adds
+4.0 um, for 13.2 um. The channel is 25.0 um wide, and the remaining 11.8 um
+carries nets along the channel on M4 and M6, about 215 nets at half their
+tracks. The die margin outside the partitions is 30.0 um.
+
+7. Arrangements
+===============
+
+The arrangements are given in the following table, with the planned cell
+totals beside those from the counts of section 6.1.
+
+============  ===========================  ========================================  ===================
+arrangement   instances                    placement                                 cells (plan, RTL)
+============  ===========================  ========================================  ===================
+A             4 cores, 4 slices (N = 4),   four quadrants around the hub, each a     138,000, and
+(cluster_a)   hub (N = C = 4)              core and its home slice, placed R0        4 x core + 16,888
+                                           (lower left), MY (lower right), MX
+                                           (upper left) and R180 (upper right),
+                                           slices toward the middle, hub in the
+                                           middle row
+B (not        2 cores, 6 slices (N = 6),   slices on both sides of the hub, with     130,000, and
+built)        hub (N = 6, C = 2)           longer routes                             2 x core + 29,405
+============  ===========================  ========================================  ===================
+
+The reduced configuration (top ``cluster_r``) holds one core without the
+multiply and divide unit (MUL = 0), one slice at N = 1 and the hub at
+N = C = 1 (1,594 cells). The core and slice stand in a row with the hub above
+the slice. It runs the whole loop in CI, and the estimator's constants are
+fitted on it. Arrangement B has no top RTL, configuration or floorplan yet,
+and the second release's netlist drop, which adds and renames core ports, is
+not built.
+
+8. Fixed-split baseline
+=======================
+
+The baseline is what a careful owner writes by hand today, and step
+``baseline`` writes it in the same SDC form as the budget. Every port bit
+gets a fixed share of its room by port class, where the room is the least
+setup separation between the master's clock and any far end's clock over
+every placement, less the setup uncertainty (the master's own period less the
+uncertainty where no partition lies at the far end). Every instance is taken
+to have the same clock latency, so latency never enters a share. The shares
+are given in the following table.
+
+=====================  ==============================================
+path class             share of the room
+=====================  ==============================================
+register to register   driver 35%, top net 20%, receiver 45%
+through a partition    driver 25%, each top net 15%, through arc 20%,
+                       receiver 25%
+=====================  ==============================================
+
+On a through path the room is the tighter of the two ends' rooms. A port with
+through arcs only is given 60% of that room inside the block. A register port
+whose far end is a through port takes the lesser of its through-path share
+(25%) and its register share. Every hold ``-min`` is written as 0, so each
+block holds its own boundary. The baseline SDCs carry no ``set_load`` or
+``set_driving_cell``. They are merged over modes by the rule of section 2.3,
+never rebudgeted, and run through the same block and top flows with all
+their repair steps on.
+
+9. Bars and measurement
+=======================
+
+9.1 Judge
+---------
+
+The judge times the assembled chip flat, in a fresh OpenSTA process for each
+corner and mode. It reads the kit and SRAM Liberty of the corner, every
+master's routed netlist and the top netlist, the top SPEF and each instance's
+SPEF, and the top SDC with the mode's case analysis. Clocks are propagated
+and the derate is 0.95 early and 1.05 late. It never reads ``budget.json``.
+
+* A boundary figure comes from the worst path to each endpoint among paths
+  through any partition pin.
+* An internal figure comes from the endpoints whose worst path has all its
+  data pins in one partition. Endpoints whose worst path stays in the top are
+  reported apart.
+* WNS is the least slack, TNS the sum of negative slacks, per class, check,
+  corner and mode.
+* The flight error is measured pin to pin on every estimated net sink whose
+  driver and sink are cell or partition pins, underated, in ``func``, at each
+  corner (latest arrival at the slow corner, earliest at the fast), against
+  the estimate that the final budget used and never an extracted file. An
+  estimate is within 10% when it differs from the extracted delay by at most
+  10% of the extracted delay. A sink that the timer cannot find is counted as
+  unmeasured and left out. Results are binned by route length (50 um bins)
+  and by whether the net has planned hold cells.
+* Area is summed over every leaf cell. Cells named ``fakeram*`` count as
+  SRAM, tap, filler and decap cells as physical, and the rest as standard
+  cells. Total area counts all three.
+
+The baseline is run three times with different placement seeds. The
+reference for the setup and area bars is the mean of the three runs, and the
+spread of a figure is its largest less its least value over the three.
+
+9.2 Bars
+--------
+
+The bars of the customer's requirements, and how each is measured, are given
+in the following table.
+
+================  ==========================================================
+bar               measured as
+================  ==========================================================
+boundary hold     boundary hold violations at both corners and in both
+                  modes, zero apart from endpoints listed as unfixable with
+                  their cause
+boundary setup    boundary TNS at the slow corner in each mode at least 60%
+                  below a negative baseline mean (no more negative than 0.40
+                  times it)
+over-commitment   no crossing path over-committed in the final
+                  ``budget.json`` apart from those listed with a reason
+flight time       at each corner, at least 90% of measured sinks within 10%
+other violations  internal setup and hold TNS at each corner and mode no more
+                  negative than the least baseline run less the spread, and
+                  slew, capacitance and fanout violation counts no more than
+                  the largest baseline run plus the spread
+area              total and standard-cell area each at most 1.03 times the
+                  baseline mean
+run time          one budget pass at full size within minutes, from the
+                  stage times recorded in runs/
+bad input         a clear error, status 2 and an unchanged work folder
+================  ==========================================================
+
+9.3 Figures that conflict
+-------------------------
+
+Where two figures of the customer's requirements conflict, the external
+figure is kept and the arithmetic is recorded here.
+
+* The aim of well under half the boundary setup loss of a fixed split and the
+  bar of at least 60% lower boundary setup TNS agree, since 1 - 0.60 = 0.40
+  of the baseline's TNS is under half. The 60% TNS bar is the one measured.
+* The customer's cell totals add up, as 4 x 18,000 + 4 x 14,000 + 10,000 =
+  138,000 for A and 2 x 18,000 + 6 x 14,000 + 10,000 = 130,000 for B. The
+  synthesized masters fall short of them. The slice has 2,498 cells, 18% of
+  14,000, and the hub 6,896, 69% of 10,000, though 14,417 (144%) at N = 6,
+  C = 2. With
+  the core at its planned 18,000, A totals 72,000 + 9,992 + 6,896 = 88,888
+  cells (64% of 138,000) and B totals 36,000 + 14,988 + 14,417 = 65,405 (50%
+  of 130,000). The stated sizes are kept as the customer's figures, no idle
+  logic is added to reach them, and the bars are judged on the chip as built.
+* The period must give the baseline a boundary WNS of 5 to 10% of the period
+  (from -0.05 T to -0.10 T, for example -50 to -100 ps at T = 1,000 ps) while
+  the core clock runs near its limit. Where one period cannot meet both, the
+  measurement rule is kept, because it defines the setup bar, and the core's
+  internal slow-corner WNS at that period is recorded beside it.
+
+9.4 IR drop
+-----------
+
+No IR-drop check is run in this release. The rule that would apply is that
+a block's drop, from its pins to its cells, and the top grid's drop, from the
+chip supply to the block pins, add. The chip's limit is therefore shared out,
+and each level is checked against its own share, with the two shares summing
+to the limit.
+
+10. Period
+==========
+
+The ``clk_core`` period is chosen once, before the tool is tuned, by the rule
+of section 9.3. The baseline is built at a trial period, and the worse of its
+two modes' boundary setup WNS at the slow corner is read. The period at which
+that WNS falls between 5 and 10% of the period is kept for every later run,
+the three baseline runs included. The top SDC takes the
+period from the variable ``clk_core_period``. The chosen value and its
+arithmetic are recorded in runs/.

@@ -87,7 +87,7 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
          "case": {"half_sel": 0},
          "clocks": {
            "clk_core":   {"period": 500.0, "waveform": [0.0, 250.0], "source": "port:clk_core"},
-           "clk_uncore": {"period": 500.0, "waveform": [0.0, 250.0], "source": "u_clkmux/Y",
+           "clk_uncore": {"period": 500.0, "waveform": [0.0, 250.0], "source": "u_clk_mux/A1",
                           "master_clock": "clk_core", "divide_by": 1}
          }
        }
@@ -249,10 +249,10 @@ setting, so that Python can parse it without a Tcl interpreter.
    set buffer_cell       BUFx4_ASAP7_75t_R
    set hold_cell         HB1xp67_ASAP7_75t_R
    set max_wire_length   200
-   set max_slew          60
+   set max_slew          100
    set max_cap           40
-   set signal_layer_h    M5
-   set signal_layer_v    M4
+   set signal_layer_h    M4
+   set signal_layer_v    M5
 
 9. Test chip
 ============
@@ -261,9 +261,11 @@ setting, so that Python can parse it without a Tcl interpreter.
 ----------------------------
 
 The core clock enters at pin ``clk_core``. A divider register at the top makes
-``clk_div2``, and a clock mux selected by pin ``half_sel`` gives the uncore
-clock ``clk_uncore``: ``clk_core`` in mode ``func`` (``half_sel`` = 0) and
-``clk_div2`` in mode ``half`` (``half_sel`` = 1). Cores run on ``clk_core``.
+``clk_div2``, and a clock mux ``u_clk_mux`` selected by pin ``half_sel`` gives
+the uncore clock: ``clk_core`` in mode ``func`` (``half_sel`` = 0, clock
+``clk_uncore``) and ``clk_div2`` in mode ``half`` (``half_sel`` = 1, clock
+``clk_uncore_half``). Both are defined on the mux and are physically
+exclusive, and case analysis leaves one of them in each mode. Cores run on ``clk_core``.
 Slices and the hub run on ``clk_uncore``.
 
 The top drives ``uc_phase`` to every core and to chip pin ``uc_phase_o``. It is
@@ -285,8 +287,8 @@ never stops or shifts the other domain's clock.
   the hub throughout.
 * Uncore reset alone. Slices and the hub lose every request that they have
   accepted and not answered, and their caches come up empty. Every core with a
-  request outstanding ends it with an error response (``rsp_err``) and issues
-  no request while ``uc_rst_ni`` is low. A write is acknowledged only after the
+  request outstanding ends it as an access fault by itself, since no response
+  will come, and issues no request while ``uc_rst_ni`` is low. A write is acknowledged only after the
   memory port has taken it, so that no acknowledged write is lost.
 * A port whose logic is in reset accepts no transfer (its ``ready`` is 0 and
   its ``valid`` is 0).

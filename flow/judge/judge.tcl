@@ -1,0 +1,200 @@
+# ----------------------------------------------------------------------------
+# judge.tcl : flat timing of the assembled chip, one corner and mode
+# ----------------------------------------------------------------------------
+
+source $::env(JUDGE_JOB)
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc owner {name} {
+    foreach instance $::job(partitions) {
+        if {[string first "$instance/" $name] == 0} { return $instance }
+    }
+    return top
+}
+
+proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
+
+proc json_string {text} { return "\"[string map {\\ \\\\ \" \\\"} $text]\"" }
+
+# Data pins of a path, endpoint first; clock network pins are left out
+proc data_pins {path_end} {
+    lmap pin [[$path_end path] pins] { if {[sta::is_clock $pin]} continue; set pin }
+}
+
+# Every instance, top included, that a path's data pins touch
+proc path_owners {path_end} {
+    set owners {}
+    foreach pin [data_pins $path_end] {
+        set name [owner [get_full_name $pin]]
+        if {$name ni $owners} { lappend owners $name }
+    }
+    return $owners
+}
+
+proc rise_arrival {pin side} {
+    set vertex [lindex [$pin vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set time [[$paths next] arrival]
+        if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} { set best $time }
+    }
+    $paths finish
+    return $best
+}
+
+proc worst_arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+    if {$path eq "NULL" || $path eq ""} { return "" }
+    return [$path arrival]
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lib $job(libs) { read_liberty $lib }
+foreach netlist $job(netlists) { read_verilog $netlist }
+link_design $job(top)
+
+if {$job(spef_top) ne ""} { read_spef $job(spef_top) }
+foreach {instance spef} $job(spef_blocks) { read_spef -path $instance $spef }
+
+foreach sdc $job(sdcs) { source $sdc }
+set_propagated_clock [all_clocks]
+if {$job(derate)} {
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+} else {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+}
+
+set out [open $job(out) w]
+puts $out "\{"
+puts $out "  \"corner\": [json_string $job(corner)],"
+puts $out "  \"mode\": [json_string $job(mode)],"
+
+# ----------------------------------------------------------------------------
+# Flight: pin-to-pin top-level delay of crossing nets
+# ----------------------------------------------------------------------------
+
+if {$job(kind) eq "flight"} {
+    report_checks -group_path_count 1 > /dev/null
+    set side [expr {$job(corner) eq "fast" ? "min" : "max"}]
+    puts $out "  \"side\": \"$side\","
+    puts $out "  \"sinks\": \["
+    set first 1
+    foreach {driver sink} $job(pairs) {
+        set driver_pin [get_pins -quiet $driver]
+        set sink_pin [get_pins -quiet $sink]
+        if {$driver_pin eq "" || $sink_pin eq ""} {
+            set delay null
+        } else {
+            set start [worst_arrival $driver_pin $side]
+            set end [worst_arrival $sink_pin $side]
+            set delay [expr {$start eq "" || $end eq "" ? "null" : [ps [expr {$end - $start}]]}]
+        }
+        puts -nonewline $out [expr {$first ? "" : ",\n"}]
+        puts -nonewline $out "    \[[json_string $driver], [json_string $sink], $delay\]"
+        set first 0
+    }
+    puts $out "\n  \]"
+    puts $out "\}"
+    close $out
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Slack by class
+# ----------------------------------------------------------------------------
+
+set partition_pins {}
+foreach instance $job(partitions) {
+    foreach pin [get_pins $instance/*] {
+        if {[get_property $pin direction] ne "internal"} { lappend partition_pins $pin }
+    }
+}
+
+foreach {check side} {setup max hold min} {
+    # worst path to every endpoint, classed by the instances it touches
+    set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set records {}
+    foreach end $ends {
+        set owners [path_owners $end]
+        set class [expr {[llength $owners] > 1 ? "boundary" : ([lindex $owners 0] eq "top" ? "top" : "internal")}]
+        lappend records [list [get_full_name [$end pin]] [ps [$end slack]] $class [lindex $owners 0] [$end check_role]]
+    }
+
+    # worst path through a partition pin to every endpoint
+    set crossing [find_timing_paths -path_delay $side -through $partition_pins -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set boundary {}
+    foreach end $crossing {
+        set start [get_full_name [lindex [data_pins $end] end]]
+        lappend boundary [list [get_full_name [$end pin]] [ps [$end slack]] $start [join [path_owners $end] ","] [$end check_role]]
+    }
+
+    puts $out "  \"$check\": \{"
+    puts $out "    \"endpoints\": \["
+    puts $out "      [join [lmap record $records { format {[%s, %s, "%s", "%s", "%s"]} [json_string [lindex $record 0]] [lindex $record 1] [lindex $record 2] [lindex $record 3] [lindex $record 4] }] ",\n      "]"
+    puts $out "    \],"
+    puts $out "    \"boundary\": \["
+    puts $out "      [join [lmap record $boundary { format {[%s, %s, %s, "%s", "%s"]} [json_string [lindex $record 0]] [lindex $record 1] [json_string [lindex $record 2]] [lindex $record 3] [lindex $record 4] }] ",\n      "]"
+    puts $out "    \]"
+    puts $out "  \},"
+}
+
+# ----------------------------------------------------------------------------
+# Electrical checks
+# ----------------------------------------------------------------------------
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $job(out).electrical.rpt
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+puts $out "  \"electrical\": \{\"max_slew\": $slew, \"max_capacitance\": $capacitance, \"max_fanout\": $fanout\},"
+
+# ----------------------------------------------------------------------------
+# Area and clock arrival at partitions
+# ----------------------------------------------------------------------------
+
+set area [dict create]
+set missing 0
+set leaves [sta::leaf_instance_iterator]
+while {[$leaves has_next]} {
+    set instance [$leaves next]
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || $cell eq ""} { incr missing; continue }
+    set name [get_name $cell]
+    set kind [expr {[string match fakeram* $name] ? "sram" : ([regexp {^(TAPCELL|FILLER|DECAP)} $name] ? "physical" : "std_cell")}]
+    set before [expr {[dict exists $area $kind] ? [dict get $area $kind] : 0.0}]
+    dict set area $kind [expr {$before + [get_property $cell area]}]
+}
+$leaves finish
+puts $out "  \"unlinked_cells\": $missing,"
+puts $out "  \"area\": \{[join [lmap kind {physical sram std_cell} { format {"%s": %.3f} $kind [expr {[dict exists $area $kind] ? [dict get $area $kind] : 0.0}] }] {, }]\},"
+
+report_checks -group_path_count 1 > /dev/null
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set instance [owner [get_full_name $pin]]
+    if {$instance eq "top"} continue
+    set time [rise_arrival $pin max]
+    if {$time ne ""} { dict lappend arrivals $instance $time }
+}
+set latencies {}
+foreach instance $job(partitions) {
+    if {![dict exists $arrivals $instance]} {
+        lappend latencies [format {"%s": {"registers": 0}} $instance]
+        continue
+    }
+    set times [dict get $arrivals $instance]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend latencies [format {"%s": {"registers": %d, "mean": %s, "min": %s, "max": %s}} $instance [llength $times] [ps $mean] [ps [tcl::mathfunc::min {*}$times]] [ps [tcl::mathfunc::max {*}$times]]]
+}
+puts $out "  \"register_clock\": \{[join $latencies {, }]\}"
+puts $out "\}"
+close $out

@@ -29,17 +29,18 @@ class BudgetError(ModelError):
 # ----------------------------------------------------------------------------
 
 def delay_cell_ratio(config):
+    # A kit that is there but unreadable is an error; only a missing estimator leaves no ratio.
     try:
         from anglerfish import estimate, liberty
-        hold_cell = estimate.read_buffering(config.buffering)["hold_cell"]
-        delays = {}
-        for corner in ("slow", "fast"):
-            cell = liberty.load_cells(config.liberty_files(corner), [hold_cell])[hold_cell]
-            output = cell.pin(cell.outputs()[0])
-            load = cell.pin(cell.inputs()[0]).capacitance or 1.0
-            delays[corner] = sum(arc.delay(edge, 20.0, 4 * load) for arc in output.arcs for edge in ("rise", "fall"))
-    except Exception:
+    except ImportError:
         return None
+    hold_cell = estimate.read_buffering(config.buffering)["hold_cell"]
+    delays = {}
+    for corner in ("slow", "fast"):
+        cell = liberty.load_cells(config.liberty_files(corner), [hold_cell])[hold_cell]
+        output = cell.pin(cell.outputs()[0])
+        load = cell.pin(cell.inputs()[0]).capacitance or 1.0
+        delays[corner] = sum(arc.delay(edge, 20.0, 4 * load) for arc in output.arcs for edge in ("rise", "fall"))
     return delays["slow"] / delays["fast"] if delays.get("fast", 0) > 0 else None
 
 
@@ -47,17 +48,14 @@ def liberty_arcs(config):
     """Arcs of top combinational cells from the kit, or None without it."""
     try:
         from anglerfish import liberty
-        files = config.liberty_files("slow")
-    except Exception:
+    except ImportError:
         return None
+    files = config.liberty_files("slow")
     cache = {}
 
     def arcs(cell_name, pin):
         if cell_name not in cache:
-            try:
-                cache[cell_name] = liberty.load_cells(files, [cell_name])[cell_name]
-            except Exception:
-                cache[cell_name] = None
+            cache[cell_name] = liberty.load_cells(files, [cell_name])[cell_name]
         cell = cache[cell_name]
         if cell is None:
             return None

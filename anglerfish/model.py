@@ -104,6 +104,19 @@ class Floorplan:
             self.net_of_driver[driver] = net_name
             for sink in need(net, "sinks", f"{name}: net {net_name}"):
                 self.nets_of_sink.setdefault(sink, []).append(net_name)
+            for pin in [driver] + list(net["sinks"]):
+                self._check_pin(net_name, pin)
+
+    def _check_pin(self, net_name, pin):
+        if pin.startswith("port:") or "/" not in pin:
+            return
+        owner, port = pin.rsplit("/", 1)
+        if owner in self.instances:
+            master = self.masters[self.instances[owner]["master"]]
+            known = master.get("ports", {})
+            if known and port not in known and port != master.get("clock_port", "clk"):
+                raise ModelError(f"{self.name}: net {net_name} joins {pin}, which its master "
+                                 f"{self.instances[owner]['master']} does not have")
 
     def _check(self):
         for inst, entry in sorted(self.instances.items()):

@@ -181,6 +181,8 @@ class Tracer:
     def _enter_block(self, start, inst, port, segments, nets, pins):
         master = self.floorplan.master_of(inst)
         kind = self.port_kinds.get(master, {}).get(port)
+        if kind is None and self.port_kinds.get(master) and port != self.floorplan.clock_port(master):
+            raise ModelError(f"{'/'.join([inst, port])} is on a top net, but master {master} has no port {port}")
         if kind == "register":
             self._end(start, self._block_end(inst, port), segments + [("in", f"{inst}/{port}")], nets, pins,
                       self.checks.get(master, {}).get(port, "setup"))

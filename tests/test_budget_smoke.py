@@ -59,7 +59,10 @@ def write_case(work, masters, instances, nets, latency, demand, flight, clocks, 
         "modes": {mode: {"case": {}, "clocks": {name: {"period": period, "waveform": [0.0, period / 2]}
                                                 for name, period in table.items()}}
                   for mode, table in clocks.items()},
-        "masters": {name: {"size": [100.0, 100.0], "clock_port": "clk", "ports": {}} for name in masters},
+        "masters": {name: {"size": [100.0, 100.0], "clock_port": "clk",
+                           "ports": {port: {"direction": direction, "x": 0.0, "y": 0.0, "layer": "M4"}
+                                     for port, (direction, *_) in demand.get(name, (0, {}, []))[1].items()}}
+                    for name in masters},
         "instances": {name: {"master": master, "origin": [0.0, 0.0], "orientation": "R0",
                              "bbox": [0.0, 0.0, 100.0, 100.0]} for name, master in instances.items()},
         "pins": {pin: {"x": 10.0 * index, "y": 50.0, "layer": "M4"}
@@ -575,7 +578,7 @@ def results_from_demand(work, scale):
 
 
 def rename_port(work, master, old, new):
-    text = (work / "floorplan.json").read_text().replace(f"/{old}\"", f"/{new}\"")
+    text = (work / "floorplan.json").read_text().replace(f"/{old}\"", f"/{new}\"").replace(f"\"{old}\"", f"\"{new}\"")
     (work / "floorplan.json").write_text(text)
     (work / "flight.json").write_text((work / "flight.json").read_text().replace(f"/{old}\"", f"/{new}\""))
     for path in [work / "demand" / f"{master}.json"] + sorted((work / "results" / master).glob("*.json")):

@@ -34,11 +34,13 @@ test: build programs
 build: $(SIM_DIR)/Vtb_core
 
 $(SIM_DIR)/Vtb_core: $(RTL)
+	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-MULTIDRIVEN \
 	  --top-module tb_core -GMUL=$(MUL) --Mdir $(SIM_DIR) -o Vtb_core $(RTL)
 
 programs: $(HEXES)
 	@test -n "$(PROGRAMS)" || { echo "no core_*.S programs found"; exit 1; }
+	@mkdir -p $(HEX_DIR)
 	@rm -f $(HEX_DIR)/list.txt
 	@for hex in $(HEXES); do \
 	  echo "$$(basename $$hex .hex) $$hex" >> $(HEX_DIR)/list.txt; done

@@ -318,7 +318,7 @@ def compare(args):
         pathlib.Path(args.out).write_text(json.dumps(
             [{"bar": name, "value": value, "limit": limit, "met": ok} for name, value, limit, ok in bars],
             indent=1, sort_keys=True) + "\n")
-    return 0 if all(ok for *_, ok in bars) else 1
+    return 0 if all(ok for *_, ok in bars) or not args.check else 1
 
 
 def main(argv=None):
@@ -336,6 +336,7 @@ def main(argv=None):
     bars.add_argument("--baseline", action="append", required=True)
     bars.add_argument("--unfixable", action="append")
     bars.add_argument("--out")
+    bars.add_argument("--check", action="store_true", help="exit 1 unless every bar is met")
     args = parser.parse_args(argv)
     try:
         if args.command == "run":

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# Makefile : tests, reduced configuration and full-size runs
+# ----------------------------------------------------------------------------
+
+PYTHON ?= python3
+JOBS   ?= 4
+
+.PHONY: ci test unit rtl reduced full
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test reduced
+
+test: unit rtl
+
+unit:
+	$(PYTHON) -m pytest -q tests
+
+rtl:
+	$(MAKE) -C tb/core test
+	$(MAKE) -C tb/core test MUL=0
+	$(MAKE) -C tb/l2slice run
+	$(MAKE) -C tb/hub run
+	$(PYTHON) tb/chip/elab_top.py
+	$(PYTHON) tb/chip/run_chip.py --arrangement a --jobs $(JOBS)
+	$(PYTHON) tb/chip/run_chip.py --arrangement r --jobs $(JOBS)
+
+# ----------------------------------------------------------------------------
+# Flows
+# ----------------------------------------------------------------------------
+
+reduced:
+	$(PYTHON) flow/run.py reduced
+
+full:
+	$(PYTHON) flow/run.py full

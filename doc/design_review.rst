@@ -1,0 +1,199 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+==============================
+anglerfish-tb design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work began, and
+again after the test chip's clocking, resets and channels were settled. Each
+finding below was worked as a concrete case, accepted and fixed in the plan.
+The last column names the test or run that shows the fault gone. A test named
+there that does not exist yet is listed in the known issues of the README.
+
+2. Findings on the budgeting method
+===================================
+
+The findings on the method are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Budgets ignored the judge's 5% derate. A core-to-slice path split to
+       zero slack at 1,000 ps loses 77 to 85 ps at the judge, because 5% of
+       about 1,700 ps of clock and data is charged and little pessimism is
+       removed on the short shared trunk.
+     - high
+     - Every term carries 1.05 late and 0.95 early, CRPR is taken only on the
+       shared trunk, and block SDCs set the same derate.
+     - tests/test_spec_budget.py::test_derate_case; reduced configuration
+       judge (every crossing path that met its shares has judge slack of at
+       least zero)
+   * - DR-02
+     - A proportional split on signed demand gave the driver 1,615 ps and the
+       receiver -715 ps of a 705 ps slack, because the receiver's demand was
+       negative once insertion delay was inside it.
+     - high
+     - Weights are positive combinational demand, insertion delays are
+       offsets outside the weights, and a weight that is not positive is an
+       error.
+     - tests/test_spec_budget.py::test_signed_demand_case and the property
+       test on shares against demand
+   * - DR-03
+     - The merged SDC took the largest raw delay over modes, so a slice output
+       with 575 ps in func and 1,075 ps in half was written as 1,075 ps
+       against the 1,000 ps func clock.
+     - high
+     - The merge keeps the least time left inside the block over modes,
+       written against the func edge pair.
+     - tests/test_spec_sdc.py::test_merge_case
+   * - DR-04
+     - An insertion delay written as ideal network latency cancels on port
+       paths, so a slice output showed 200 ps of false slack before the tree
+       was built.
+     - medium
+     - Port delays are written against the mean register clock arrival
+       through a reference pin, read again after the tree is built.
+     - reduced slice: port slack at floorplan and after the tree agree within
+       the error of the insertion estimate
+   * - DR-05
+     - One SDC for both corners checked a fast-corner -min at the slow
+       corner and added about 62 ps of needless hold buffers.
+     - medium
+     - The reference pin gives each corner its own insertion delay.
+     - reduced core built at both corners: no hold buffer on an input whose
+       flat slow-corner hold slack is positive
+   * - DR-06
+     - Four slices with clock pins at 285, 298, 312 and 325 ps gave the
+       tightest input from one placement and the tightest output from
+       another, so one SDC allowed 86 ps for an arc that has 126 ps in every
+       placement.
+     - high
+     - Through arcs are constrained on their own at the least share over
+       placements, and feasibility is checked on the written SDC.
+     - tests/test_spec_budget.py::test_through_placements_case
+   * - DR-07
+     - A hold fix chosen for one placement cost 29 ps of slow-corner setup in
+       another, where the input had only 10 ps to spare.
+     - high
+     - A block segment's spare is the least over paths, placements and
+       modes. A shortfall of one placement goes first to that placement's
+       channel.
+     - tests/test_spec_budget.py::test_hold_placement_case
+   * - DR-08
+     - Paths launched by top registers were never traced, so the reset pins
+       of every partition had no budget.
+     - high
+     - Top registers are launch and capture points, and recovery and removal
+       are budgeted as setup and hold.
+     - tests/test_spec_paths.py::test_reset_paths; budget.json of the reduced
+       configuration holds every reset pin
+   * - DR-09
+     - A boundary phase written into a virtual clock's waveform made OpenSTA
+       capture on the wrong edge in half mode.
+     - high
+     - Virtual clocks are not used as the clock of a port delay. The phase is
+       folded into the delay values against the master's own clock.
+     - tests/test_spec_sdc.py::test_phase_offsets (OpenSTA reports setup
+       relation 800 ps and hold relation 0 for offsets of -40, 0 and +40 ps)
+   * - DR-10
+     - A larger extracted flight could not be absorbed when both ends met, so
+       the shares summed to 818 ps of 800 ps with no reason.
+     - high
+     - Changed paths are split again with the overrun taken in proportion to
+       slack, the fit invariant is asserted before writing, and rounds stop at
+       the rerun spread or after three.
+     - tests/test_spec_rebudget.py::test_overrun_case and the twenty-round
+       convergence test
+   * - DR-11
+     - Fast-corner flight ignored the top's hold buffers, which make a 25 um
+       net extract at 17 ps instead of 2.2 ps.
+     - high
+     - Nets whose hold budget gives the top net a delay get the hold buffers
+       that top repair will insert.
+     - judge flight-time table by length and hold buffering
+   * - DR-12
+     - A full-size release did not fit a session.
+     - high
+     - The full-size target is resumable by content, rounds are capped at
+       three, and the reduced configuration in CI may stop at global route.
+     - stage times in runs/; CI time
+   * - DR-13
+     - Rerun noise from identical runs is zero, so "no worse beyond noise"
+       meant "no worse at all" on eight figures.
+     - high
+     - Three baseline runs with different placement seeds give the spread of
+       every figure.
+     - runs/ baseline records
+   * - DR-14
+     - The area bar on total area counted 42 SRAMs that never change, so 3%
+       of the total allowed about 5% of standard-cell growth.
+     - medium
+     - Total area and standard-cell area are both held to 3%.
+     - judge comparison; a planted 4% standard-cell increase fails
+
+3. Findings on the test chip
+============================
+
+The findings on the test chip's clocking, resets and channels are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - In half mode a core that treats every core edge as a transfer edge
+       takes a request as accepted one core cycle before the slice samples
+       it, and sees a one-uncore-cycle response twice. The chip's memory
+       port has the same problem because no uncore phase leaves the chip.
+     - high
+     - The top sends ``uc_phase`` to every core and to pin ``uc_phase_o``. A
+       core transfers only at edges where it is 1.
+     - chip smoke test in half mode with the once-only transfer assertion
+   * - DR-16
+     - A core reset alone left its slice presenting the response to the old
+       request as the first response after reset. An uncore reset alone lost
+       an accepted request and hung the core.
+     - high
+     - Each domain's reset is synchronized into the other. A slice discards a
+       response owed to a reset core and holds ``req_ready`` low until it has
+       passed. A core ends a request lost in an uncore reset with an access
+       fault.
+     - chip smoke tests of each reset alone in mid-traffic, and the access in
+       the first cycle after each reset
+   * - DR-17
+     - Two cores reading lines owned by each other's slices deadlocked, since
+       each slice's single hub port was taken by its own core's request and
+       neither refill could start.
+     - high
+     - A slice has a memory channel apart from its forward channel, and
+       neither the slice nor the hub waits on a forwarded request to serve an
+       incoming request or a refill.
+     - chip smoke test with cross reads that both miss
+   * - DR-18
+     - A half-mode port delay written with a virtual clock and a reference pin
+       outside that clock's network left every core-to-uncore port untimed,
+       so harvest saw no violation there.
+     - high
+     - Every port delay is written against the master's own clock with the
+       edge offsets folded into the values, and harvest fails on an untimed
+       port.
+     - tests/test_measure.py untimed-port case; tests/test_spec_sdc.py
+       half-mode port timing

@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run.py : reduced and full-size runs, resumable by content
+# ----------------------------------------------------------------------------
+
+import argparse
+import concurrent.futures
+import pathlib
+import shutil
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import stage  # noqa: E402
+
+MASTERS = ["core", "l2slice", "hub"]
+MODES = ["func", "half"]
+CORNERS = ["slow", "fast"]
+PYTHON = sys.executable
+
+
+class Run:
+    def __init__(self, arrangement, cores):
+        self.arrangement = arrangement
+        self.cores = cores
+        self.build = ROOT / "build" / arrangement
+        self.tool = self.build / "tool"
+        self.config = ROOT / "configs" / f"{arrangement}.toml"
+        self.stamps = self.build / "stamps"
+        self.logs = self.build / "logs"
+
+    def stage(self, name, command, inputs, outputs):
+        return stage.run(f"{self.arrangement}.{name}", [str(part) for part in command],
+                         [pathlib.Path(path) for path in inputs], outputs, self.stamps, self.logs / f"{name}.log")
+
+    def parallel(self, calls):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(calls)) as pool:
+            for future in [pool.submit(call) for call in calls]:
+                future.result()
+
+    def block_make(self, master, variant, target, seed=1):
+        return ["make", "-f", ROOT / "flow/blocks/Makefile", target, f"MASTER={master}",
+                f"ARRANGEMENT={self.arrangement}", f"VARIANT={variant}", f"SEED={seed}", f"CORES={self.cores}"]
+
+    # ------------------------------------------------------------------------
+    # Floorplan and budgets
+    # ------------------------------------------------------------------------
+
+    def floorplan(self):
+        views = self.build / "floorplan" / "views"
+        rtl = [ROOT / "rtl", ROOT / "flow/blocks"]
+        self.parallel([
+            (lambda master=master: self.stage(
+                f"floorplan.{master}", self.block_make(master, "floorplan", "floorplan-views"), rtl,
+                [views / f"{master}.lef", views / f"{master}.slow.lib", views / f"{master}.fast.lib"]))
+            for master in MASTERS])
+
+        plan = self.build / "floorplan"
+        self.stage("floorplan.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement],
+                   [views, ROOT / "flow/top", ROOT / "constraints", ROOT / "rtl/top"],
+                   [plan / "floorplan.odb", plan / "floorplan.guide"])
+
+        self.stage("export", ["anglerfish", "export", "--config", self.config, "--work", self.tool,
+                              "--odb", plan / "floorplan.odb", "--guides", plan / "floorplan.guide",
+                              "--views", views],
+                   [plan / "floorplan.odb", plan / "floorplan.guide", views, ROOT / "anglerfish", self.config],
+                   [self.tool / "floorplan.json"])
+
+        placeholder = ROOT / "flow/blocks/placeholder.sdc"
+        for master in MASTERS:
+            netlist = (self.build / "floorplan/blocks" / master / "results/asap7" / master / "base/1_synth.v")
+            self.stage(f"demand.{master}",
+                       ["anglerfish", "demand", "--config", self.config, "--work", self.tool, "--master", master,
+                        "--netlist", netlist] + sum([["--sdc", f"{mode}={placeholder}"] for mode in MODES], []),
+                       [netlist, placeholder, ROOT / "anglerfish", self.config],
+                       [self.tool / "demand" / f"{master}.json"])
+
+        self.stage("estimate", ["anglerfish", "estimate", "--config", self.config, "--work", self.tool],
+                   [self.tool / "floorplan.json", ROOT / "anglerfish", ROOT / "flow/top/buffering.tcl", self.config],
+                   [self.tool / "flight.json"])
+        inputs = [self.tool / "floorplan.json", self.tool / "demand", self.tool / "flight.json",
+                  ROOT / "anglerfish", self.config]
+        self.stage("budget.round0", ["anglerfish", "budget", "--config", self.config, "--work", self.tool,
+                                     "--round", "0"], inputs, [self.tool / "round0" / "budget.json"])
+        self.stage("baseline", ["anglerfish", "baseline", "--config", self.config, "--work", self.tool],
+                   inputs, [self.tool / "baseline" / "sdc" / "core.sdc"])
+
+    # ------------------------------------------------------------------------
+    # One implementation of the chip from a set of block SDCs
+    # ------------------------------------------------------------------------
+
+    def variant(self, name, sdc_dir, seed=1):
+        folder = self.build / name
+        sdc = folder / "sdc"
+        if sdc.exists():
+            shutil.rmtree(sdc)
+        shutil.copytree(sdc_dir, sdc)
+
+        views = folder / "views"
+        self.parallel([
+            (lambda master=master: self.stage(
+                f"{name}.{master}", self.block_make(master, name, "flow", seed),
+                [ROOT / "rtl", ROOT / "flow/blocks", sdc],
+                [views / f"{master}.v", views / f"{master}.slow.spef", views / f"{master}.fast.spef"]))
+            for master in MASTERS])
+
+        top = folder / "topviews"
+        design = self.arrangement
+        self.stage(f"{name}.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement, "--variant", name],
+                   [views, self.build / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
+                   [top / f"{design}.v", top / f"{design}.slow.spef", top / f"{design}.fast.spef"])
+
+        judge = folder / "judge"
+        self.stage(f"{name}.judge", [PYTHON, ROOT / "flow/judge/judge.py", "run", "--config", self.config,
+                                     "--variant-dir", folder, "--out", judge,
+                                     "--flight", self.tool / "flight.json",
+                                     "--floorplan", self.tool / "floorplan.json"],
+                   [views, top, ROOT / "flow/judge", ROOT / "constraints", self.tool / "flight.json"],
+                   [judge / "judge.json"])
+        return judge / "judge.json"
+
+    def harvest(self, name):
+        folder = self.build / name
+        for master in MASTERS:
+            views = folder / "views"
+            command = ["anglerfish", "harvest", "--config", self.config, "--work", self.tool, "--master", master,
+                       "--odb", views / f"{master}.odb"]
+            command += sum([["--spef", f"{corner}={views / f'{master}.{corner}.spef'}"] for corner in CORNERS], [])
+            command += sum([["--sdc", f"{mode}={folder / 'sdc' / f'{master}.{mode}.sdc'}"] for mode in MODES], [])
+            self.stage(f"{name}.harvest.{master}", command,
+                       [views / f"{master}.odb", folder / "sdc", ROOT / "anglerfish", self.config],
+                       [self.tool / "results" / master / f"{corner}.{mode}.json"
+                        for corner in CORNERS for mode in MODES])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="reduced configuration or full-size runs")
+    parser.add_argument("what", choices=["reduced", "full", "baseline"])
+    parser.add_argument("--cores", type=int, default=5)
+    parser.add_argument("--seeds", type=int, default=3)
+    args = parser.parse_args()
+    try:
+        if args.what == "reduced":
+            run = Run("cluster_r", args.cores)
+            run.floorplan()
+            run.variant("round0", run.tool / "round0" / "sdc")
+            run.harvest("round0")
+            run.stage("rebudget.round0", ["anglerfish", "rebudget", "--config", run.config, "--work", run.tool,
+                                          "--round", "0"],
+                      [run.tool / "results", run.tool / "round0", ROOT / "anglerfish"],
+                      [run.tool / "round1" / "budget.json"])
+            return 0
+
+        run = Run("cluster_a", args.cores)
+        run.floorplan()
+        baselines = [run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)
+                     for seed in range(1, args.seeds + 1)]
+        if args.what == "baseline":
+            return 0
+        candidate = run.variant("round0", run.tool / "round0" / "sdc")
+        run.harvest("round0")
+        command = [PYTHON, ROOT / "flow/judge/judge.py", "compare", "--candidate", candidate,
+                   "--out", run.build / "round0" / "judge" / "bars.json"]
+        for path in baselines:
+            command += ["--baseline", path]
+        run.stage("round0.bars", command, baselines + [candidate], [run.build / "round0" / "judge" / "bars.json"])
+        return 0
+    except stage.StageError as error:
+        print(f"run: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# cluster.sdc : top constraints of the test chip
+# ----------------------------------------------------------------------------
+
+# A mode sources constraints/modes/<mode>.sdc after this file. Times in ps,
+# loads in fF.
+
+if {![info exists ::clk_core_period]} { set ::clk_core_period 1000.0 }
+set clk_core_period $::clk_core_period
+
+# ============================================================================
+# Core clock
+# ============================================================================
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+
+# ============================================================================
+# Divided clock
+# ============================================================================
+
+# A generated clock on the divider register's own output crashes the tree
+# builder, so clk_div2 sits on the buffer after it.
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 \
+  [get_pins u_div_buf/Y]
+
+# ============================================================================
+# Uncore clock
+# ============================================================================
+
+# Generated clocks on the mux output survived case analysis and reached
+# every uncore pin in both modes, so they sit on the mux inputs.
+# The tree builder stops on them (CTS-0114), so a flow holds them back with
+# ::clock_tree_built set to 0 until the tree is built.
+if {![info exists ::clock_tree_built] || $::clock_tree_built} {
+  create_generated_clock -name clk_uncore -combinational \
+    -source [get_ports clk_core] \
+    [get_pins u_clk_mux/B1]
+  create_generated_clock -name clk_uncore_half -combinational \
+    -source [get_pins u_div_buf/Y] -master_clock clk_div2 \
+    [get_pins u_clk_mux/A1]
+  set_clock_groups -physically_exclusive -group clk_uncore -group clk_uncore_half
+}
+
+# ============================================================================
+# Margins
+# ============================================================================
+
+set_clock_uncertainty -setup 20.0 [all_clocks]
+set_clock_uncertainty -hold  10.0 [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ============================================================================
+# Chip memory and I/O ports
+# ============================================================================
+
+# The outside world runs on clk_core and sees the uncore phase on uc_phase_o.
+# Against the bare clock port every input missed hold by the whole insertion
+# delay, so the delays refer to a core clock pin, as for a deskewed clock.
+set io_reference [get_pins u_core0/clk]
+set chip_inputs  [get_ports -filter "direction == input"  {mem_* io_*}]
+set chip_outputs [get_ports -filter "direction == output" {mem_* io_*}]
+
+set_input_delay  -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $chip_inputs
+set_input_delay  -clock clk_core -reference_pin $io_reference -min [expr {0.15 * $clk_core_period}] $chip_inputs
+set_output_delay -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $chip_outputs
+set_output_delay -clock clk_core -reference_pin $io_reference -min 0.0                              $chip_outputs
+
+# ============================================================================
+# Resets, mode select and phase
+# ============================================================================
+
+set misc_inputs [get_ports {rst_core_ni rst_uncore_ni half_sel}]
+
+set_input_delay  -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $misc_inputs
+set_input_delay  -clock clk_core -reference_pin $io_reference -min [expr {0.15 * $clk_core_period}] $misc_inputs
+set_output_delay -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] [get_ports uc_phase_o]
+set_output_delay -clock clk_core -reference_pin $io_reference -min 0.0                              [get_ports uc_phase_o]
+
+# ============================================================================
+# Pin electrical
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $chip_inputs $misc_inputs]
+set_load 4.0 [all_outputs]

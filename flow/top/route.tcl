@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# route.tcl : top global and detailed routing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+set_thread_count $::env(NUM_CORES)
+
+read_views
+read_db $::env(TOP_RESULTS)/4_repair.odb
+read_flow_constraints
+set_wire_estimates
+
+# Global route
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(TOP_REPORTS)/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on routed wires
+source $::env(TOP_BUFFERING)
+set_max_transition  $max_slew [current_design]
+set_max_capacitance $max_cap  [current_design]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells BUF*]
+unset_dont_use [get_lib_cells $buffer_cell]
+repair_design -max_wire_length $max_wire_length
+unset_dont_use [get_lib_cells BUF*]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_hold_by_mode $hold_cell
+detailed_placement
+global_route -end_incremental
+
+write_guides $::env(TOP_RESULTS)/5_1_grt.guide
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
+
+# Detailed route
+detailed_route -output_drc $::env(TOP_REPORTS)/5_2_route_drc.rpt -verbose 1
+save_stage 5_2_route

@@ -307,6 +307,13 @@ def read_pin(group, templates, scale_time, scale_cap, where):
         if not tables:
             continue
         missing = [name for name in DELAY_TABLES if name not in tables]
+        if missing and kind in ("preset", "clear"):
+            # Set and reset arcs switch the output one way only; the other edge reuses those tables.
+            for name in missing:
+                twin = name.replace("rise", "fall") if "rise" in name else name.replace("fall", "rise")
+                if twin in tables:
+                    tables[name] = tables[twin]
+            missing = [name for name in DELAY_TABLES if name not in tables]
         if missing:
             raise LibertyError(f"{where}: arc from {timing.attributes.get('related_pin')} lacks {', '.join(missing)}")
         related = timing.attributes.get("related_pin", "").split()

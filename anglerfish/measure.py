@@ -322,6 +322,12 @@ def merge_floorplan(config, geometry, timing, guides):
                 pin = f"{instance}/{masters[record['master']]['clock_port']}"
                 value = _latency(pin, mode, corner, arrivals.get(pin), corner_clocks)
                 latency.setdefault(pin, {}).setdefault(mode, {})[corner] = value
+            partition_pins = {f"{instance}/{masters[record['master']]['clock_port']}"
+                              for instance, record in instances.items()}
+            for pin in sorted(set(arrivals) - partition_pins):
+                if arrivals[pin]:
+                    value = _latency(pin, mode, corner, arrivals[pin], corner_clocks)
+                    latency.setdefault(pin, {}).setdefault(mode, {})[corner] = value
             clock_nets.update(session.get("clock_nets", []))
         modes[mode] = {"case": dict(config.modes[mode].case), "clocks": clocks}
 
@@ -344,7 +350,8 @@ def merge_floorplan(config, geometry, timing, guides):
         "masters": masters,
         "instances": instances,
         "pins": pins,
-        "top_cells": _need(geometry, "top_cells", where),
+        # Tap, fill and other cells with no signal pin take no part in timing
+        "top_cells": {name: cell for name, cell in _need(geometry, "top_cells", where).items() if cell.get("pins")},
         "nets": nets,
         "latency": latency,
     }

@@ -5,7 +5,7 @@
 # A mode sources constraints/modes/<mode>.sdc after this file. Times in ps,
 # loads in fF.
 
-if {![info exists ::clk_core_period]} { set ::clk_core_period 1000.0 }
+if {![info exists ::clk_core_period]} { set ::clk_core_period 850.0 }
 set clk_core_period $::clk_core_period
 
 # ============================================================================

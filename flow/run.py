@@ -28,6 +28,7 @@ class Run:
         self.config = ROOT / "configs" / f"{arrangement}.toml"
         self.stamps = self.build / "stamps"
         self.logs = self.build / "logs"
+        self.tool.mkdir(parents=True, exist_ok=True)
 
     def stage(self, name, command, inputs, outputs):
         return stage.run(f"{self.arrangement}.{name}", [str(part) for part in command],
@@ -68,7 +69,7 @@ class Run:
 
         placeholder = ROOT / "flow/blocks/placeholder.sdc"
         for master in MASTERS:
-            netlist = (self.build / "floorplan/blocks" / master / "results/asap7" / master / "base/1_synth.v")
+            netlist = (self.build / "floorplan/blocks" / master / "results/asap7" / master / "base/1_2_yosys.v")
             self.stage(f"demand.{master}",
                        ["anglerfish", "demand", "--config", self.config, "--work", self.tool, "--master", master,
                         "--netlist", netlist] + sum([["--sdc", f"{mode}={placeholder}"] for mode in MODES], []),
@@ -135,7 +136,11 @@ class Run:
 
 def main():
     parser = argparse.ArgumentParser(description="reduced configuration or full-size runs")
-    parser.add_argument("what", choices=["reduced", "full", "baseline"])
+    parser.add_argument("what", choices=["reduced", "full", "baseline", "floorplan", "variant"])
+    parser.add_argument("--arrangement", default="cluster_a")
+    parser.add_argument("--name", help="variant folder, with 'variant'")
+    parser.add_argument("--sdc", choices=["baseline", "round0", "round1", "round2"], help="budget of the variant")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cores", type=int, default=5)
     parser.add_argument("--seeds", type=int, default=3)
     args = parser.parse_args()
@@ -151,7 +156,17 @@ def main():
                       [run.tool / "round1" / "budget.json"])
             return 0
 
-        run = Run("cluster_a", args.cores)
+        run = Run(args.arrangement, args.cores)
+        if args.what == "floorplan":
+            run.floorplan()
+            return 0
+        if args.what == "variant":
+            sdc = run.tool / args.sdc / "sdc"
+            run.variant(args.name, sdc, args.seed)
+            if args.sdc != "baseline":
+                run.harvest(args.name)
+            return 0
+
         run.floorplan()
         baselines = [run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)
                      for seed in range(1, args.seeds + 1)]

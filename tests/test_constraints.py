@@ -21,7 +21,7 @@ MODE_SDC = {"func": REPO / "constraints" / "modes" / "func.sdc",
 BUFFERING = REPO / "flow" / "top" / "buffering.tcl"
 TOPS = [REPO / "rtl" / "top" / "cluster_a.sv", REPO / "rtl" / "top" / "cluster_r.sv"]
 
-PERIOD = 1000.0
+PERIOD = 850.0
 SETUP_UNCERTAINTY = 20.0
 HOLD_UNCERTAINTY = 10.0
 DERATE_EARLY = 0.95

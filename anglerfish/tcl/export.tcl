@@ -256,6 +256,18 @@ proc timing {} {
         dict set latency $name [jobj $arrivals]
     }
 
+    # and at the top's own registers, which launch and capture crossing paths too
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $latency $name]} continue
+        set arrivals {}
+        dict for {clock sides} [::anglerfish::clock_arrivals $pin rise] {
+            dict set arrivals $clock [jobj [list early [jnum [::anglerfish::ps [dict get $sides min]]] \
+                                                 late [jnum [::anglerfish::ps [dict get $sides max]]]]]
+        }
+        if {[dict size $arrivals]} { dict set latency $name [jobj $arrivals] }
+    }
+
     # nets that carry a clock in this mode
     set clock_nets {}
     foreach net [$block getNets] {

@@ -84,14 +84,20 @@ foreach pin $core_pins {
   pad_pins $pin $uncore_arrival 0 core$index
   incr index
 }
-set register_pins {}
+# One chain per clock net, because a chain drives all its loads from one
+# net and would move uncore registers onto the core clock.
+set register_groups [dict create]
 foreach cell [get_cells -filter "ref_name =~ DFF*" *] {
   set name [get_full_name $cell]
   if {$name eq "u_div_reg"} continue
-  if {[mode_arrival $name/CLK 0] < $uncore_arrival - $tolerance} { lappend register_pins $name/CLK }
+  if {[mode_arrival $name/CLK 0] < $uncore_arrival - $tolerance} {
+    dict lappend register_groups [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name/CLK
+  }
 }
-if {[llength $register_pins] > 0} {
-  pad_pins $register_pins $uncore_arrival 0 registers
+set index 0
+dict for {net pins} $register_groups {
+  pad_pins $pins $uncore_arrival 0 registers$index
+  incr index
 }
 
 detailed_placement

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# hub.toml : hub block sign-off from its ORFS run
+# ----------------------------------------------------------------------------
+
+include = "signoff/hub.limits.toml"
+name    = "hub-$arrangement-$variant"
+design  = "$design"
+
+[vars]
+arrangement = "cluster_r"
+variant     = "baseline-s1"
+design      = "designs/hub.json"
+
+[files]
+synth = "build/$arrangement/$variant/blocks/hub/results/asap7/hub/base/1_2_yosys.v"
+odb   = "build/$arrangement/$variant/views/hub.odb"
+gds   = "build/$arrangement/$variant/views/hub.gds"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]

@@ -461,25 +461,32 @@ no_history              share given, instance
 The test chip is a CPU cluster in ASAP7 built from three masters. Its design
 is blocking and non-coherent. Each slice owns its own lines, L1 data caches
 write through, and each port has one request outstanding. The masters are
-given in the following table. Synthesized counts are from yosys with ABC's
-map on the ASAP7 RVT SS Liberty, with SRAMs as black boxes.
+given in the following table. The yosys counts are from yosys with ABC's
+map on the ASAP7 RVT SS Liberty, with SRAMs as black boxes. The ORFS counts
+are the block flow's synthesis for arrangement A (LVT, RVT and SLVT, no adder
+map, ABC mapping for delay), SRAMs included.
 
-========  ==========================================  =========  =====  ==========  ===========
-master    content                                     params     SRAMs  plan cells  synthesized
-========  ==========================================  =========  =====  ==========  ===========
-core      five-stage RV32IM core, direct-mapped       MUL = 1    4      about       see runs/
+========  ==========================================  =========  =====  ==========  ======  ======
+master    content                                     params     SRAMs  plan cells  yosys   ORFS
+========  ==========================================  =========  =====  ==========  ======  ======
+core      five-stage RV32IM core, direct-mapped       MUL = 1    4      about       18,548  28,717
           1 KiB L1 instruction and data caches with                     18,000
           16-byte lines, write-through data cache,
           reset vector 0
-l2slice   2-way L2 slice, 64 sets, 16-byte lines,     N = 4      6      about       2,498
-          valid and LRU bits in flops, write-through                    14,000      (395 flops)
+l2slice   2-way L2 slice, 64 sets, 16-byte lines,     N = 4      6      about       2,498   3,894
+          valid and LRU bits in flops, write-through                    14,000
           without allocate, write acknowledged after
           memory, combinational bypass of uncached
           and remote requests to the hub
-hub       crossbar between the slices, chip memory    N = 4,     2      about       6,896
+hub       crossbar between the slices, chip memory    N = 4,     2      about       6,896   10,091
           and I/O ports, hub registers, sideband to   C = 4             10,000
           the cores
-========  ==========================================  =========  =====  ==========  ===========
+========  ==========================================  =========  =====  ==========  ======  ======
+
+Arrangement A therefore holds 4 x 28,717 + 4 x 3,894 + 10,091 = 140,535
+cells after ORFS synthesis, against the plan's 138,000, with the core above
+its figure and the slice far below it. Neither design was padded or cut to
+match.
 
 N is the number of slices and C the number of cores that the hub serves. MUL
 selects the multiply and divide unit. The hub synthesizes to 1,594 cells at
@@ -793,5 +800,12 @@ of section 9.3. The baseline is built at a trial period, and the worse of its
 two modes' boundary setup WNS at the slow corner is read. The period at which
 that WNS falls between 5 and 10% of the period is kept for every later run,
 the three baseline runs included. The top SDC takes the
-period from the variable ``clk_core_period``. The chosen value and its
-arithmetic are recorded in runs/.
+period from the variable ``clk_core_period``.
+
+The value is 850 ps. The full-size core, built on a 500 ps placeholder clock,
+had a slow-corner setup WNS of -329 ps after its clock tree with the 5%
+derate, so its limit is about 829 ps and 850 ps keeps the core clock near it.
+The baseline's boundary WNS at 850 ps is recorded in runs/ once the first
+baseline is judged. Where it falls outside 5 to 10% of the period, both
+figures are kept and the arithmetic is recorded, because the period is not
+chosen twice.

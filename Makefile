@@ -5,13 +5,13 @@
 PYTHON ?= python3
 JOBS   ?= 4
 
-.PHONY: ci test unit rtl reduced full
+.PHONY: ci test unit rtl mutants reduced full
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test reduced
+ci: test mutants reduced
 
 test: unit rtl
 
@@ -26,6 +26,9 @@ rtl:
 	$(PYTHON) tb/chip/elab_top.py
 	$(PYTHON) tb/chip/run_chip.py --arrangement a --jobs $(JOBS)
 	$(PYTHON) tb/chip/run_chip.py --arrangement r --jobs $(JOBS)
+
+mutants:
+	$(PYTHON) tests/mutants/run.py --jobs 2
 
 # ----------------------------------------------------------------------------
 # Flows

@@ -297,6 +297,8 @@ def merge_floorplan(config, geometry, timing, guides):
 
     modes = {}
     latency = {}
+    io = {}
+    plain_ports = {name.replace("\\", ""): name for name in pins if name.startswith("port:")}
     clock_nets = set()
     for mode in sorted(config.modes):
         clocks = None
@@ -328,6 +330,15 @@ def merge_floorplan(config, geometry, timing, guides):
                 if arrivals[pin]:
                     value = _latency(pin, mode, corner, arrivals[pin], corner_clocks)
                     latency.setdefault(pin, {}).setdefault(mode, {})[corner] = value
+            for port, record in _need(session, "io", f"{mode}/{corner}").items():
+                # The database keeps bus ports with escaped brackets, write_sdc without them
+                port = plain_ports.get(port, port)
+                if port not in pins:
+                    raise MeasureError(f"{mode}/{corner}: the SDC delays {port}, which the floorplan lacks")
+                entry = {"clock": record["clock"], "max": float(record["max"]), "min": float(record["min"])}
+                if record.get("reference"):
+                    entry["reference"] = record["reference"]
+                io.setdefault(port, {})[mode] = entry
             clock_nets.update(session.get("clock_nets", []))
         modes[mode] = {"case": dict(config.modes[mode].case), "clocks": clocks}
 
@@ -354,6 +365,7 @@ def merge_floorplan(config, geometry, timing, guides):
         "top_cells": {name: cell for name, cell in _need(geometry, "top_cells", where).items() if cell.get("pins")},
         "nets": nets,
         "latency": latency,
+        "io": io,
     }
 
 

@@ -93,9 +93,17 @@ class Run:
     def variant(self, name, sdc_dir, seed=1):
         folder = self.build / name
         sdc = folder / "sdc"
-        if sdc.exists():
-            shutil.rmtree(sdc)
-        shutil.copytree(sdc_dir, sdc)
+        # Files with unchanged content keep their dates, so that the block flows
+        # of masters whose budget did not move are not started again.
+        sdc.mkdir(parents=True, exist_ok=True)
+        wanted = {path.name for path in pathlib.Path(sdc_dir).iterdir()}
+        for path in sdc.iterdir():
+            if path.name not in wanted:
+                path.unlink()
+        for name in sorted(wanted):
+            source, target = pathlib.Path(sdc_dir) / name, sdc / name
+            if not target.exists() or target.read_bytes() != source.read_bytes():
+                shutil.copy2(source, target)
 
         views = folder / "views"
         self.parallel([

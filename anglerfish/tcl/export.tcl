@@ -185,6 +185,41 @@ proc generated_options {scratch} {
     return $found
 }
 
+# Port delays as write_sdc gives them: {port {clock max min reference}}
+proc io_delays {scratch} {
+    set stream [open $scratch]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach line [split [string map {"\\\n" " "} $text] \n] {
+        if {![regexp {^set_(input|output)_delay\s+(\S+)\s.*-clock \[get_clocks \{?([^\}\]]+)\}?\]} $line -> kind value clock]} continue
+        if {![regexp {\[get_ports \{([^\}]+)\}\]\s*$} $line -> port] && ![regexp {\[get_ports ([^\s\{\}]+)\]\s*$} $line -> port]} {
+            error "unparsed port delay in write_sdc output: $line"
+        }
+        set reference ""
+        regexp {\-reference_pin \[get_pins \{?([^\}\]]+)\}?\]} $line -> reference
+        set sides [expr {[regexp {\s-max(\s|$)} $line] ? "max" : ([regexp {\s-min(\s|$)} $line] ? "min" : "max min")}]
+        foreach side $sides {
+            if {[dict exists $found $port $side]} {
+                set value [expr {$side eq "max" ? max($value, [dict get $found $port $side]) : min($value, [dict get $found $port $side])}]
+            }
+            dict set found $port $side $value
+        }
+        dict set found $port clock $clock
+        dict set found $port reference $reference
+    }
+    set records {}
+    dict for {port entry} $found {
+        set record [list clock [jstr [dict get $entry clock]]]
+        foreach side {max min} {
+            lappend record $side [jnum [expr {[dict exists $entry $side] ? [dict get $entry $side] : 0.0}]]
+        }
+        lappend record reference [expr {[dict get $entry reference] eq "" ? "null" : [jstr [dict get $entry reference]]}]
+        dict set records "port:$port" [jobj $record]
+    }
+    return $records
+}
+
 proc source_name {pin} {
     set name [get_full_name $pin]
     if {[$pin is_top_level_port]} { return "port:$name" }
@@ -281,7 +316,8 @@ proc timing {} {
         }
     }
 
-    return [jobj [list kind [jstr timing] clocks [jobj $clocks] latency [jobj $latency] \
+    set io [io_delays $job(scratch)]
+    return [jobj [list kind [jstr timing] clocks [jobj $clocks] latency [jobj $latency] io [jobj $io] \
         clock_nets [jstrs [lsort $clock_nets]]]]
 }
 

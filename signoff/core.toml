@@ -7,7 +7,7 @@ name    = "core-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_r"
+arrangement = "cluster_a"
 variant     = "baseline-s1"
 design      = "designs/core.json"
 

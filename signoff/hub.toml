@@ -7,7 +7,7 @@ name    = "hub-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_r"
+arrangement = "cluster_a"
 variant     = "baseline-s1"
 design      = "designs/hub.json"
 

@@ -11,7 +11,7 @@ max_delay_ns = 0.5
 
 [[timing.clock]]
 name           = "*"
-period_ns      = 0.5
+period_ns      = 0.85
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

@@ -7,7 +7,7 @@ name    = "l2slice-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_r"
+arrangement = "cluster_a"
 variant     = "baseline-s1"
 design      = "designs/l2slice.json"
 

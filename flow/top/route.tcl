@@ -20,7 +20,6 @@ estimate_parasitics -global_routing
 source $::env(TOP_BUFFERING)
 set_max_transition  $max_slew [current_design]
 set_max_capacitance $max_cap  [current_design]
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells BUF*]
 unset_dont_use [get_lib_cells $buffer_cell]
@@ -30,7 +29,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_hold_by_mode $hold_cell
 detailed_placement
-global_route -end_incremental
+
+# The incremental router overflowed an edge counter after repair here
+# (GRT-0229, usage 65535), so the repaired top is routed again from scratch.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(TOP_REPORTS)/5_1_grt_congestion.rpt
 
 write_guides $::env(TOP_RESULTS)/5_1_grt.guide
 estimate_parasitics -global_routing

@@ -100,8 +100,8 @@ class Run:
         for path in sdc.iterdir():
             if path.name not in wanted:
                 path.unlink()
-        for name in sorted(wanted):
-            source, target = pathlib.Path(sdc_dir) / name, sdc / name
+        for file_name in sorted(wanted):
+            source, target = pathlib.Path(sdc_dir) / file_name, sdc / file_name
             if not target.exists() or target.read_bytes() != source.read_bytes():
                 shutil.copy2(source, target)
 

@@ -141,7 +141,7 @@ The findings on the method are given in the following table.
        of the total allowed about 5% of standard-cell growth.
      - medium
      - Total area and standard-cell area are both held to 3%.
-     - judge comparison; a planted 4% standard-cell increase fails
+     - tests/test_judge_compare.py::test_a_four_percent_standard_cell_growth_fails
 
 3. Findings on the test chip
 ============================

@@ -40,7 +40,10 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# A budget can ask a block for hold delay on hundreds of port bits (the hub's
+# chip-side inputs need about 185 ps at the fast corner), which takes more
+# buffers than the default fifth of the design.
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

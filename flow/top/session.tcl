@@ -32,6 +32,16 @@ proc read_flow_constraints {} {
   set_false_path -from [get_ports half_sel]
 }
 
+# The top has few cells of its own, so a fifth of them in buffers is far too
+# few for the channels. A repair that still runs out leaves its misses to
+# sign-off rather than stopping the flow.
+proc top_repair {args} {
+  if {[catch {repair_timing {*}$args -max_buffer_percent 100} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "top_repair: buffer limit reached, misses left to sign-off ($message)"
+  }
+}
+
 # Hold repair one mode at a time. In mode half the divided clock carries the
 # same mixed latency, so its paths are left to sign-off.
 proc repair_hold_by_mode {hold_cell} {
@@ -43,7 +53,7 @@ proc repair_hold_by_mode {hold_cell} {
       set_false_path -hold -to [get_clocks clk_div2]
       set_false_path -hold -from [get_clocks clk_div2]
     }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    top_repair -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     if {$select} {
       unset_path_exceptions -hold -to [get_clocks clk_div2]
       unset_path_exceptions -hold -from [get_clocks clk_div2]

@@ -59,6 +59,13 @@ set_timing_derate -late  1.05
 # Against the bare clock port every input missed hold by the whole insertion
 # delay, so the delays refer to a core clock pin, as for a deskewed clock.
 set io_reference [get_pins u_core0/clk]
+# Timed flat, u_core0/clk is a hierarchical pin, and OpenSTA crashes on a
+# hierarchical reference pin. The first leaf load on its net stands in.
+if {[get_property $io_reference is_hierarchical]} {
+  set loads [get_pins -of_objects [get_nets u_core0/clk] -filter "direction == input"]
+  set io_reference [lindex [lsort [lmap pin $loads { get_full_name $pin }]] 0]
+  set io_reference [get_pins $io_reference]
+}
 set chip_inputs  [get_ports -filter "direction == input"  {mem_* io_*}]
 set chip_outputs [get_ports -filter "direction == output" {mem_* io_*}]
 

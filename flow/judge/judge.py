@@ -58,11 +58,13 @@ def run_session(job, work, name):
         out_file.unlink()
     with open(log_file, "w") as log:
         try:
-            subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], stdout=log,
-                           stderr=subprocess.STDOUT, env={**os.environ, "JUDGE_JOB": str(job_file)},
-                           timeout=TIME_LIMIT, check=False)
+            finished = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], stdout=log,
+                                      stderr=subprocess.STDOUT, env={**os.environ, "JUDGE_JOB": str(job_file)},
+                                      timeout=TIME_LIMIT, check=False)
         except subprocess.TimeoutExpired:
             raise JudgeError(f"{name}: sta ran past {TIME_LIMIT} s; see {log_file}") from None
+    if finished.returncode != 0:
+        raise JudgeError(f"{name}: sta ended with status {finished.returncode}; see {log_file}")
     errors = [line for line in log_file.read_text().splitlines() if re.match(r"^(Error|\[ERROR)", line)]
     if errors:
         raise JudgeError(f"{name}: {errors[0]}; see {log_file}")

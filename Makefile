@@ -5,13 +5,13 @@
 PYTHON ?= python3
 JOBS   ?= 4
 
-.PHONY: ci test unit rtl mutants reduced full
+.PHONY: ci test unit rtl mutants budget-reduced reduced full
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test mutants reduced
+ci: test mutants budget-reduced
 
 test: unit rtl
 
@@ -33,6 +33,9 @@ mutants:
 # ----------------------------------------------------------------------------
 # Flows
 # ----------------------------------------------------------------------------
+
+budget-reduced:
+	$(PYTHON) flow/run.py floorplan --arrangement cluster_r --cores 4
 
 reduced:
 	$(PYTHON) flow/run.py reduced

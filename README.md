@@ -60,6 +60,8 @@ runs/.
 | budget pass, arrangement A | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.8 min | `python3 flow/run.py floorplan` |
 | baseline masters, placement, routing, equiv | PASS on core, l2slice and hub | runs/03-baseline-signoff.md |
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
+| reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran | runs/04-reduced-round0.md |
+| determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
 
 The block results of the first baseline (seed 1) and of the tool's first
 round on arrangement A are given in the following table, each against its
@@ -72,13 +74,19 @@ own SDC, at the slow corner unless marked (ORFS final report, ps).
 | hub | -102.9 / -54,263.1 | -238.9 / -100,730.9 | 0.0 | 14,472 / 18,169 |
 
 These block figures are not the bars. The bars are judged on the assembled
-chip, which is in runs/ where it finished.
+chip. On the reduced chip after round 0, the judge gave a boundary setup
+WNS of -119.9 ps (func) and -342.3 ps (half) at the slow corner and 43 to
+74 boundary hold misses at the fast corner (runs/04-reduced-round0.md).
 
 ### Open
 
-- Arrangement A is judged flat for the baseline and for round 0 only where
-  runs/ says so. The three baseline seeds, their spread, and the bars
-  against them are not yet measured.
+- No bar is met yet. Arrangement A's first baseline and round 0 were still
+  in top assembly when this was written, so neither has been judged flat,
+  and the three baseline seeds, their spread and the bars against them are
+  not measured.
+- Boundary hold misses remain on the reduced chip after round 0 (43 to 74
+  at the fast corner), and the flight estimate is within 10% on 12% of
+  sinks against the bar's 90%.
 - The rebudgeting rounds at full size, arrangement B and the netlist drop
   are not started.
 - The specification, the interfaces document and the review table are in
@@ -111,8 +119,9 @@ Every entry gives its reason.
 8. Common-path pessimism is not removed: the export writes no clock-trunk
    figure (conservative).
 9. The estimator's constants (detour factor, vias per bend, cost off the
-   guides) are unfitted defaults. The judge's flight comparison has not yet
-   run on an assembled chip, so the flight bar is unmeasured.
+   guides) are unfitted defaults. On the reduced chip the estimate fell
+   within 10% of the extracted delay on 12% of sinks (runs/04), and on 1 of
+   301 sinks of nets over 50 um. The cause has not been worked out.
 10. Rebuffering by van Ginneken's programme never triggers from the command
     line, because the required time that `estimate --round` passes is never
     below the current estimate.
@@ -143,8 +152,17 @@ Every entry gives its reason.
     the next request unless the outside memory is reset with the uncore.
 20. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
-21. CI takes about an hour, over the twenty-minute aim, because the reduced
-    core's detailed route alone takes about 20 minutes.
-22. The review rows DR-04, DR-05, DR-11, DR-12 and DR-13 are covered by runs
+21. CI runs the reduced configuration through its budget pass
+    (`make budget-reduced`), not through block implementation, assembly and
+    the judge. The whole loop (`make reduced`) ran once by hand
+    (runs/04-reduced-round0.md) and takes over an hour, mostly the reduced
+    core's block flow (55 min on 2 cores), which does not fit the
+    twenty-minute aim.
+22. In half mode the reduced chip's worst boundary setup paths run from the
+    divider register through uc_phase_i into the core's bus registers
+    (-342.3 ps), and its fast hold misses run from the core reset
+    synchronizer into the core (-28.0 ps). Neither has been traced to a
+    budget or a flow cause yet.
+23. The review rows DR-04, DR-05, DR-11, DR-12 and DR-13 are covered by runs
     that have not been made in full (the reduced slice and core port checks,
     the flight table and the three baselines).

@@ -61,6 +61,7 @@ runs/.
 | baseline masters, placement, routing, equiv | PASS on core, l2slice and hub | runs/03-baseline-signoff.md |
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
 | reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran | runs/04-reduced-round0.md |
+| arrangement A baseline, seed 1, judged flat | setup WNS -271.1 ps (func, slow), 342 hold misses (func, fast) | runs/05-baseline-s1.md |
 | determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
 
 The block results of the first baseline (seed 1) and of the tool's first
@@ -80,10 +81,15 @@ WNS of -119.9 ps (func) and -342.3 ps (half) at the slow corner and 43 to
 
 ### Open
 
-- No bar is met yet. Arrangement A's first baseline and round 0 were still
-  in top assembly when this was written, so neither has been judged flat,
-  and the three baseline seeds, their spread and the bars against them are
-  not measured.
+- No bar is met yet. Arrangement A's first baseline (seed 1) is judged flat:
+  boundary setup WNS -271.1 ps and TNS -52,747.3 ps (func, slow), 342
+  boundary hold misses (func, fast), 27,993.3 um2 of cells
+  (runs/05-baseline-s1.md). Round 0 of the tool on arrangement A was still
+  in top repair when this was written and is not judged. Seeds 2 and 3,
+  the spread and the bars against the baseline are not measured.
+- The baseline's boundary WNS is 31.9% of the 850 ps period, against the 5
+  to 10% that the period rule asks for. The period is kept, and the
+  arithmetic is in runs/05-baseline-s1.md.
 - Boundary hold misses remain on the reduced chip after round 0 (43 to 74
   at the fast corner), and the flight estimate is within 10% on 12% of
   sinks against the bar's 90%.
@@ -119,9 +125,9 @@ Every entry gives its reason.
 8. Common-path pessimism is not removed: the export writes no clock-trunk
    figure (conservative).
 9. The estimator's constants (detour factor, vias per bend, cost off the
-   guides) are unfitted defaults. On the reduced chip the estimate fell
-   within 10% of the extracted delay on 12% of sinks (runs/04), and on 1 of
-   301 sinks of nets over 50 um. The cause has not been worked out.
+   guides) are unfitted defaults. The estimate fell within 10% of the
+   extracted delay on 12% of sinks on the reduced chip (runs/04) and on 8%
+   on arrangement A's baseline (runs/05). The cause has not been worked out.
 10. Rebuffering by van Ginneken's programme never triggers from the command
     line, because the required time that `estimate --round` passes is never
     below the current estimate.

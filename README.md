@@ -62,6 +62,7 @@ runs/.
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
 | reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran | runs/04-reduced-round0.md |
 | arrangement A baseline, seed 1, judged flat | setup WNS -271.1 ps (func, slow), 342 hold misses (func, fast) | runs/05-baseline-s1.md |
+| arrangement A round 0, judged flat | setup TNS -94,875.0 ps (func, slow), 251 hold misses in all | runs/06-round0-a.md |
 | determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
 
 The block results of the first baseline (seed 1) and of the tool's first
@@ -84,9 +85,11 @@ WNS of -119.9 ps (func) and -342.3 ps (half) at the slow corner and 43 to
 - No bar is met yet. Arrangement A's first baseline (seed 1) is judged flat:
   boundary setup WNS -271.1 ps and TNS -52,747.3 ps (func, slow), 342
   boundary hold misses (func, fast), 27,993.3 um2 of cells
-  (runs/05-baseline-s1.md). Round 0 of the tool on arrangement A was still
-  in top repair when this was written and is not judged. Seeds 2 and 3,
-  the spread and the bars against the baseline are not measured.
+  (runs/05-baseline-s1.md). The tool's round 0 on arrangement A is judged
+  too (runs/06-round0-a.md): boundary hold misses fell from 747 to 251, but
+  boundary setup TNS doubled to -94,875.0 ps (func), standard-cell area grew
+  4.8% and internal hold misses appeared. No bar is met, and no rebudget
+  round has been built. Seeds 2 and 3 and the spread are not measured.
 - The baseline's boundary WNS is 31.9% of the 850 ps period, against the 5
   to 10% that the period rule asks for. The period is kept, and the
   arithmetic is in runs/05-baseline-s1.md.

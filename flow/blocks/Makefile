@@ -39,7 +39,7 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BLOCKS)/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) \
   MASTER=$(MASTER) ARRANGEMENT=$(ARRANGEMENT) RTL_FILES="$$(echo $$(cat $(SNAPSHOT)/files))" \
-  BLOCK_SDC_FILE=$(SDC) CLOCK_PERIOD_PS=$(PERIOD) OR_SEED=$(SEED) \
+  BLOCK_SDC_FILE=$(SDC) CLOCK_PERIOD_PS=$(PERIOD) OR_SEED=$(SEED) PLACE_SEED=$(SEED) \
   NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 STAGES := synth floorplan place cts grt route finish

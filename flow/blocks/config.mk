@@ -52,6 +52,10 @@ export MACRO_PLACE_HALO   = 2 2
 export PLACE_DENSITY_LB_ADDON = 0.20
 export LAYER_PARASITICS_FILE = $(BLOCKS_DIR)/rc.tcl
 
+# Placement seed (jitter.tcl): seed 1 keeps the placer's result
+export POST_GLOBAL_PLACE_TCL = $(BLOCKS_DIR)/jitter.tcl
+export PLACE_JITTER_UM    = 1.0
+
 # Clock tree
 # SRAM clock pins leave the macro tree and join the register tree after it.
 # The port budgets follow the built tree, so the SDC is read again before repair.

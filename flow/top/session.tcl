@@ -42,6 +42,14 @@ proc top_repair {args} {
   }
 }
 
+# Setup repair without its rebuffering move. On the reset synchronizer's
+# net the move strung 14 single-load buffers in series (about 280 ps at the
+# slow corner) ahead of 413 failing endpoints; the channels' buffers come
+# from repair_design, sized for slew and wire length.
+proc top_setup_repair {} {
+  top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
+}
+
 # Hold repair one mode at a time. In mode half the divided clock carries the
 # same mixed latency, so its paths are left to sign-off.
 proc repair_hold_by_mode {hold_cell} {

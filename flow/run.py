@@ -119,12 +119,17 @@ class Run:
                    [views, self.build / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
                    [top / f"{design}.v", top / f"{design}.slow.spef", top / f"{design}.fast.spef"])
 
+        # A round's own estimate, with the hold buffers it planned on top nets,
+        # is the one held to the flight bar.
+        flight = pathlib.Path(sdc_dir).parent / "flight.json"
+        if not flight.exists():
+            flight = self.tool / "flight.json"
         judge = folder / "judge"
         self.stage(f"{name}.judge", [PYTHON, ROOT / "flow/judge/judge.py", "run", "--config", self.config,
                                      "--variant-dir", folder, "--out", judge,
-                                     "--flight", self.tool / "flight.json",
+                                     "--flight", flight,
                                      "--floorplan", self.tool / "floorplan.json"],
-                   [views, top, ROOT / "flow/judge", ROOT / "constraints", self.tool / "flight.json"],
+                   [views, top, ROOT / "flow/judge", ROOT / "constraints", flight],
                    [judge / "judge.json"])
         return judge / "judge.json"
 

@@ -181,6 +181,9 @@ def judge(args):
                 "libs": config.liberty_files(corner), "netlists": netlists,
                 "spef_top": spef_top, "spef_blocks": blocks,
                 "sdcs": [top_sdc, modes_dir / f"{mode}.sdc"], "partitions": list(instances),
+                "common": ROOT / "anglerfish" / "tcl" / "common.tcl",
+                "clock_pins": [f"{instance}/{config.masters[master].clock_port}"
+                               for instance, master in instances.items()],
             }
 
     flight = None
@@ -215,6 +218,7 @@ def judge(args):
         result["timing"].setdefault(mode, {})[corner] = timing_figures(data)
         result["electrical"].setdefault(mode, {})[corner] = data["electrical"]
         result["register_clock"].setdefault(mode, {})[corner] = data["register_clock"]
+        result.setdefault("clock_pins", {}).setdefault(mode, {})[corner] = data["clock_pins"]
         area = data["area"]
         result["area"] = {"total": round(sum(area.values()), 3), "std_cell": round(area["std_cell"], 3),
                           "sram": round(area["sram"], 3), "physical": round(area["physical"], 3)}
@@ -323,6 +327,40 @@ def compare(args):
     return 0 if all(ok for *_, ok in bars) or not args.check else 1
 
 
+# ----------------------------------------------------------------------------
+# Clock latency as built, for the next round's budget
+# ----------------------------------------------------------------------------
+
+def asbuilt(args):
+    """floorplan.json with each clock-plan latency replaced by the judged one."""
+    judged = json.loads(pathlib.Path(args.judge).read_text())
+    plan = json.loads(pathlib.Path(args.floorplan).read_text())
+    measured = judged.get("clock_pins")
+    if not measured:
+        raise JudgeError(f"{args.judge}: no clock_pins section; judge the variant again")
+    replaced = 0
+    for pin, modes in sorted(plan["latency"].items()):
+        if modes is None:
+            continue
+        for mode, corners in sorted(modes.items()):
+            for corner, entry in sorted(corners.items()):
+                found = measured.get(mode, {}).get(corner, {}).get(pin)
+                if found is None:
+                    raise JudgeError(f"{pin}: no judged latency in {mode} at {corner}")
+                clock = entry["clock"]
+                if clock not in found:
+                    raise JudgeError(f"{pin}: plan clock {clock} not among the judged {sorted(found)} "
+                                     f"in {mode} at {corner}")
+                corners[corner] = {"clock": clock, "early": found[clock]["early"], "late": found[clock]["late"]}
+                replaced += 1
+    plan["latency_source"] = str(pathlib.Path(args.judge).resolve())
+    out = pathlib.Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(json.dumps(plan, indent=1, sort_keys=True) + "\n")
+    print(f"asbuilt: {replaced} latencies from {args.judge}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="judge.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -339,11 +377,17 @@ def main(argv=None):
     bars.add_argument("--unfixable", action="append")
     bars.add_argument("--out")
     bars.add_argument("--check", action="store_true", help="exit 1 unless every bar is met")
+    built = commands.add_parser("asbuilt", help="floorplan.json with the judged clock latencies")
+    built.add_argument("--judge", required=True, help="judge.json of a routed variant")
+    built.add_argument("--floorplan", required=True)
+    built.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     try:
         if args.command == "run":
             judge(args)
             return 0
+        if args.command == "asbuilt":
+            return asbuilt(args)
         return compare(args)
     except (JudgeError, config_module.ConfigError, KeyError, OSError) as error:
         print(f"judge: {error}", file=sys.stderr)

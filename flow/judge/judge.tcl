@@ -195,6 +195,55 @@ foreach instance $job(partitions) {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend latencies [format {"%s": {"registers": %d, "mean": %s, "min": %s, "max": %s}} $instance [llength $times] [ps $mean] [ps [tcl::mathfunc::min {*}$times]] [ps [tcl::mathfunc::max {*}$times]]]
 }
-puts $out "  \"register_clock\": \{[join $latencies {, }]\}"
+puts $out "  \"register_clock\": \{[join $latencies {, }]\},"
+
+# Clock latency as built: rise arrivals per clock at each partition's clock
+# input (its first leaf loads) and at the top's register clock pins, without
+# derate, as the export measures them on the floorplan.
+source $job(common)
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+report_checks -group_path_count 1 > /dev/null
+proc clock_record {name pins} {
+    set merged {}
+    foreach pin $pins {
+        dict for {clock sides} [::anglerfish::clock_arrivals $pin rise] {
+            foreach side {min max} {
+                if {![dict exists $sides $side]} continue
+                set time [dict get $sides $side]
+                if {[dict exists $merged $clock $side]} {
+                    set time [tcl::mathfunc::$side $time [dict get $merged $clock $side]]
+                }
+                dict set merged $clock $side $time
+            }
+        }
+    }
+    if {![dict size $merged]} { error "clock latency at $name: no clock arrives" }
+    set clocks {}
+    dict for {clock sides} $merged {
+        if {![dict exists $sides min] || ![dict exists $sides max]} {
+            error "clock latency at $name: $clock lacks an early or a late arrival"
+        }
+        lappend clocks [format {"%s": {"early": %s, "late": %s}} $clock [ps [dict get $sides min]] [ps [dict get $sides max]]]
+    }
+    return [format {"%s": {%s}} $name [join $clocks {, }]]
+}
+set records {}
+foreach pair $job(clock_pins) {
+    lassign [split $pair /] instance port
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $instance/$port] -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical]} continue
+        if {[owner [get_full_name $pin]] ne $instance} continue
+        lappend loads $pin
+    }
+    if {![llength $loads]} { error "clock latency: no leaf load inside $instance on $port" }
+    lappend records [clock_record $pair $loads]
+}
+foreach pin [all_registers -clock_pins] {
+    if {[owner [get_full_name $pin]] ne "top"} continue
+    lappend records [clock_record [get_full_name $pin] [list $pin]]
+}
+puts $out "  \"clock_pins\": \{[join $records {, }]\}"
 puts $out "\}"
 close $out

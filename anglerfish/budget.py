@@ -136,6 +136,19 @@ def segment_key(segment):
     return f"{segment[0]}:{segment[1]}"
 
 
+def segment_delay(record, segment, side):
+    """A block segment's delay in one master's timing record."""
+    kind, name = segment
+    port = split_pin(name)[1]
+    if kind == "through":
+        start, _, to = port.partition(">")
+        arc = record.through.get((start, to))
+        if arc is None:
+            raise BudgetError(f"{record.where}: no through arc {start} to {to}")
+        return arc[side]
+    return record.port_delay(port, side)
+
+
 def block_of(floorplan, segment):
     """(instance, master, port key) of a budgeted segment."""
     kind, name = segment
@@ -250,18 +263,8 @@ class Budgeter:
 
     def demand(self, segment, corner, mode, side):
         """Least achievable delay of a block segment, with any hold delay planned inside the block."""
-        kind, name = segment
-        inst, port = split_pin(name)
-        master = self.floorplan.master_of(inst)
-        record = self.timing[(master, corner, mode)]
-        if kind == "through":
-            start, _, to = port.partition(">")
-            arc = record.through.get((start, to))
-            if arc is None:
-                raise BudgetError(f"{record.where}: no through arc {start} to {to}")
-            value = arc[side]
-        else:
-            value = record.port_delay(port, side)
+        master = self.floorplan.master_of(split_pin(segment[1])[0])
+        value = segment_delay(self.timing[(master, corner, mode)], segment, side)
         extra = self.extra.get((master, block_of(self.floorplan, segment)[2]), 0.0)
         return value + (extra if corner == "fast" else extra * self.ratio)
 

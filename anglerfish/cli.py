@@ -180,8 +180,9 @@ def cmd_rebudget(args, config):
             renames = json.loads(pathlib.Path(args.renames).read_text())
         except (OSError, json.JSONDecodeError) as error:
             raise ModelError(f"rename map {pathlib.Path(args.renames).name}: {error}") from None
+    natural = load_demand(work / "demand", floorplan.masters)
     plan = Rebudgeter(config, floorplan, flight, timing, previous, args.guard, args.spread,
-                      load_renames(renames), hold_fixer())
+                      load_renames(renames), hold_fixer(), natural)
     budget = plan.run(liberty_arcs(config))
     staging = Staging()
     stage_round(staging, round_folder(work, plan.round), plan, budget)

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 from anglerfish import reasons
-from anglerfish.budget import BudgetError, Budgeter, assemble, segment_key, zero_slack_split
+from anglerfish.budget import (BudgetError, Budgeter, assemble, block_of, segment_delay, segment_key,
+                               zero_slack_split)
 from anglerfish.model import ModelError
 
 MAX_ROUND = 3
@@ -146,7 +147,7 @@ def old_shares(previous, mode, corner):
 
 class Rebudgeter(Budgeter):
     def __init__(self, config, floorplan, flight, timing, previous, guard=5.0, spread=1.0, renames=None,
-                 hold_fix=None):
+                 hold_fix=None, natural=None):
         round_number = int(previous.get("round", 0)) + 1
         if round_number > MAX_ROUND:
             raise BudgetError(f"round {round_number} is past the limit of {MAX_ROUND} rounds")
@@ -155,6 +156,39 @@ class Rebudgeter(Budgeter):
         self.guard = guard
         self.spread = spread
         self.renames = renames or {}
+        # The hold delay that the last round planned inside each block, summed per
+        # master and port as the budget sums it. A routed block's delay holds it.
+        self.natural = natural or {}
+        self.old_extra = {}
+        for fix in previous.get("hold_fixes", []):
+            kind, _, name = fix["segment"].partition(":")
+            if kind not in ("in", "out", "through"):
+                continue
+            _, master, key = block_of(self.floorplan, (kind, name))
+            self.old_extra[(master, key)] = self.old_extra.get((master, key), 0.0) + float(fix["extra"])
+        self._hold_ratio = None
+
+    def demand(self, segment, corner, mode, side):
+        """A routed block's delay with the last round's planned hold delay taken out.
+
+        The harvested setup delay carries the hold delay that the last budget
+        asked of the block. That delay is taken back at its slow-to-fast ratio,
+        never below the synthesized demand, before this round's own plan is
+        added, so that it is not counted twice.
+        """
+        value = super().demand(segment, corner, mode, side)
+        if side != "max":
+            return value
+        _, master, key = block_of(self.floorplan, segment)
+        old = self.old_extra.get((master, key), 0.0)
+        natural = self.natural.get((master, corner, mode))
+        if old <= 0.0 or natural is None:
+            return value
+        if self._hold_ratio is None:
+            self._hold_ratio = self.slow_fast_ratio()
+        cost = old if corner == "fast" else old * self._hold_ratio
+        planned = value - segment_delay(self.timing[(master, corner, mode)], segment, side)
+        return max(segment_delay(natural, segment, side) + planned, value - cost)
 
     def failed_paths(self, mode, corner):
         failed = {entry["path"] for entry in self.previous.get("unmet", []) if entry.get("path")}

@@ -299,6 +299,11 @@ Rebudget reads round K and writes round K+1, and refuses to go past round 3.
 For each mode and corner it compares each segment's achieved delay with its
 share and moves time by these rules.
 
+A segment's achieved delay is the harvested one less the hold delay that
+round K planned inside the block for that port (the sum of its block hold
+fixes, taken at the hold cell's slow-to-fast ratio at the slow corner). It is
+never taken below the synthesized demand with round K+1's own plan added.
+
 * A segment's slack is its share less its achieved delay. A donor gives at
   most half its slack and keeps at least the guard (5 ps by default) above
   its achieved delay.
@@ -316,7 +321,11 @@ share and moves time by these rules.
 The fit invariant is asserted on every path before any file is written. A
 round is converged when no share moved by more than the rerun spread (1.0 ps
 by default) or when it is round 3. With ``--flight`` and ``--floorplan``,
-extracted top delays and latencies replace the estimates.
+extracted top delays and latencies replace the estimates. The judge writes
+the latencies as built, the rise arrival per clock without derate at every
+partition clock input and top register clock pin, and ``judge.py asbuilt``
+puts them into a copy of floorplan.json. It fails when the judge result has
+no latencies, or lacks a pin or a clock of the plan.
 
 3.8 Netlist drops
 -----------------
@@ -727,6 +736,10 @@ and the derate is 0.95 early and 1.05 late. It never reads ``budget.json``.
   cells. Total area counts all three.
 
 The baseline is run three times with different placement seeds. The
+global placer has no seed of its own, so seed s above 1 moves every
+standard cell of the global placement by a random offset of up to 1 um in x
+and y, drawn from s, before repair and legalization, and seed 1 keeps the
+placer's result. The detailed router takes the same seed. The
 reference for the setup and area bars is the mean of the three runs, and the
 spread of a figure is its largest less its least value over the three.
 

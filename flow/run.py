@@ -11,11 +11,13 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
+import freeze  # noqa: E402
 import stage  # noqa: E402
 
 MASTERS = ["core", "l2slice", "hub"]
 MODES = ["func", "half"]
 CORNERS = ["slow", "fast"]
+ROUNDS = 2
 PYTHON = sys.executable
 
 
@@ -133,6 +135,19 @@ class Run:
                    [judge / "judge.json"])
         return judge / "judge.json"
 
+    def next_round(self, name, number):
+        """Harvest a judged round and budget the next one on its latencies as built."""
+        self.harvest(name)
+        asbuilt = self.tool / f"asbuilt-{name}" / "floorplan.json"
+        judged = self.build / name / "judge" / "judge.json"
+        self.stage(f"{name}.asbuilt", [PYTHON, ROOT / "flow/judge/judge.py", "asbuilt", "--judge", judged,
+                                       "--floorplan", self.tool / "floorplan.json", "--out", asbuilt],
+                   [judged, self.tool / "floorplan.json", ROOT / "flow/judge"], [asbuilt])
+        self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
+                                        "--round", str(number), "--floorplan", asbuilt],
+                   [self.tool / "results", self.tool / name, asbuilt, ROOT / "anglerfish", self.config],
+                   [self.tool / f"round{number + 1}" / "budget.json"])
+
     def harvest(self, name):
         folder = self.build / name
         for master in MASTERS:
@@ -173,6 +188,14 @@ def main():
         if args.what == "floorplan":
             run.floorplan()
             return 0
+        if args.what != "variant":
+            run.floorplan()
+        if args.arrangement in freeze.FROZEN:
+            # A frozen arrangement runs only as its manifest gives it
+            problems = freeze.check(args.arrangement, ROOT, freeze.built_files(args.arrangement, ROOT / "build"))
+            if problems:
+                raise stage.StageError(f"{args.arrangement} differs from its frozen manifest: "
+                                       + ", ".join(problems[:5]))
         if args.what == "variant":
             sdc = run.tool / args.sdc / "sdc"
             run.variant(args.name, sdc, args.seed)
@@ -180,20 +203,22 @@ def main():
                 run.harvest(args.name)
             return 0
 
-        run.floorplan()
         baselines = [run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)
                      for seed in range(1, args.seeds + 1)]
         if args.what == "baseline":
             return 0
-        candidate = run.variant("round0", run.tool / "round0" / "sdc")
-        run.harvest("round0")
-        command = [PYTHON, ROOT / "flow/judge/judge.py", "compare", "--candidate", candidate,
-                   "--out", run.build / "round0" / "judge" / "bars.json"]
-        for path in baselines:
-            command += ["--baseline", path]
-        run.stage("round0.bars", command, baselines + [candidate], [run.build / "round0" / "judge" / "bars.json"])
+        for number in range(ROUNDS):
+            name = f"round{number}"
+            candidate = run.variant(name, run.tool / name / "sdc")
+            command = [PYTHON, ROOT / "flow/judge/judge.py", "compare", "--candidate", candidate,
+                       "--out", run.build / name / "judge" / "bars.json"]
+            for path in baselines:
+                command += ["--baseline", path]
+            run.stage(f"{name}.bars", command, baselines + [candidate], [run.build / name / "judge" / "bars.json"])
+            if number + 1 < ROUNDS:
+                run.next_round(name, number)
         return 0
-    except stage.StageError as error:
+    except (stage.StageError, freeze.FreezeError) as error:
         print(f"run: {error}", file=sys.stderr)
         return 1
 

@@ -29,7 +29,7 @@ class FreezeError(Exception):
 def members(arrangement, root):
     spec = FROZEN[arrangement]
     skipped = [root / path for path in spec["skip"]]
-    found = [root / path for path in spec["files"]]
+    found = [root / path for path in spec["files"] if (root / path).is_file()]
     for folder in spec["folders"]:
         for path in sorted((root / folder).rglob("*")):
             if not path.is_file() or "__pycache__" in path.parts:
@@ -49,6 +49,9 @@ def manifest_path(arrangement, root):
 
 
 def write(arrangement, root, built):
+    for path in FROZEN[arrangement]["files"]:
+        if not (root / path).is_file():
+            raise FreezeError(f"frozen file {path} is missing")
     lines = [f"{digest(path)}  {path.relative_to(root)}" for path in members(arrangement, root)]
     for name, path in sorted(built.items()):
         if not path.is_file():

@@ -353,7 +353,6 @@ def asbuilt(args):
                                      f"in {mode} at {corner}")
                 corners[corner] = {"clock": clock, "early": found[clock]["early"], "late": found[clock]["late"]}
                 replaced += 1
-    plan["latency_source"] = str(pathlib.Path(args.judge).resolve())
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(json.dumps(plan, indent=1, sort_keys=True) + "\n")

@@ -39,8 +39,10 @@ make ci
 
 `make ci` runs the unit and specification tests (`make unit`), every
 testbench (`make rtl`), the planted faults (`make mutants`) and the reduced
-configuration end to end (`make reduced`). `.ci/run` installs what these need
-and calls it. Full-size runs are `make full`, outside CI. Every flow stage is
+configuration's budget pass (`make budget-reduced`: block floorplan views,
+top floorplan, export, demand, estimate, budget and baseline). `.ci/run`
+installs what these need and calls it. The whole reduced loop is `make
+reduced`. Full-size runs are `make full`, outside CI. Every flow stage is
 keyed on the content of its inputs, so a stage is redone only when an input
 changed. `build/` may be a link to a folder that survives a fresh checkout.
 

@@ -47,8 +47,14 @@ proc top_repair {args} {
 # buffers in series (about 280 ps at the slow corner) ahead of 413 failing
 # endpoints, while its load splitting on the other reset nets was worth
 # about 89 ns of TNS to the baseline. Chains of three or more are removed
-# and repair runs again without the move.
-proc top_setup_repair {} {
+# and repair runs again without the move. After global routing,
+# remove_buffers crashes in the net merge (signal 11), so repair there runs
+# without the move from the start.
+proc top_setup_repair {{rebuffer 1}} {
+  if {!$rebuffer} {
+    top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
+    return
+  }
   top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   set chained [rebuffer_chains 3]
   puts "top_setup_repair: [llength $chained] buffers in rebuffer chains removed"

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 
 # Setup
 set_dont_use $::env(DONT_USE_CELLS)
-top_setup_repair
+top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # Hold with the estimator's delay cell, which the platform bars by default
 repair_hold_by_mode $hold_cell

@@ -26,7 +26,7 @@ unset_dont_use [get_lib_cells $buffer_cell]
 repair_design -max_wire_length $max_wire_length
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use $::env(DONT_USE_CELLS)
-top_setup_repair 0
+top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_hold_by_mode $hold_cell
 detailed_placement
 

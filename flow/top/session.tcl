@@ -42,60 +42,6 @@ proc top_repair {args} {
   }
 }
 
-# Setup repair, with the rebuffering move's chains taken out after it. On
-# the core's uncore-reset synchronizer net the move strung 14 single-load
-# buffers in series (about 280 ps at the slow corner) ahead of 413 failing
-# endpoints, while its load splitting on the other reset nets was worth
-# about 89 ns of TNS to the baseline. Chains of three or more are removed
-# and repair runs again without the move. After global routing,
-# remove_buffers crashes in the net merge (signal 11), so repair there runs
-# without the move from the start.
-proc top_setup_repair {{rebuffer 1}} {
-  if {!$rebuffer} {
-    top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
-    return
-  }
-  top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-  set chained [rebuffer_chains 3]
-  puts "top_setup_repair: [llength $chained] buffers in rebuffer chains removed"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-    top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
-  }
-}
-
-proc single_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-  }
-  return ""
-}
-
-proc rebuffer_chains {shortest} {
-  set next {}
-  set previous {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set load [single_load $inst]
-    if {$load ne "" && [string match rebuffer* [$load getName]]} {
-      dict set next [$inst getName] [$load getName]
-      dict set previous [$load getName] [$inst getName]
-    }
-  }
-  set chained {}
-  foreach head [dict keys $next] {
-    if {[dict exists $previous $head]} continue
-    set chain [list $head]
-    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
-    if {[llength $chain] >= $shortest} { lappend chained {*}$chain }
-  }
-  return [lsort $chained]
-}
-
 # Hold repair one mode at a time. In mode half the divided clock carries the
 # same mixed latency, so its paths are left to sign-off.
 proc repair_hold_by_mode {hold_cell} {

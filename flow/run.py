@@ -59,8 +59,13 @@ class Run:
             for master in MASTERS])
 
         plan = self.build / "floorplan"
+        # Only what the floorplan step reads, so that a change to the later top
+        # stages leaves the frozen floorplan standing
+        top_scripts = [ROOT / "flow/top" / name for name in
+                       ("run_top.py", "synth.tcl", "floorplan.tcl", "pins.tcl", "pdn.tcl", "balance.tcl",
+                        "check_modes.tcl", "session.tcl", "common.mk", "buffering.tcl")]
         self.stage("floorplan.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement],
-                   [views, ROOT / "flow/top", ROOT / "constraints", ROOT / "rtl/top"],
+                   [views, ROOT / "flow/top" / self.arrangement, ROOT / "constraints", ROOT / "rtl/top"] + top_scripts,
                    [plan / "floorplan.odb", plan / "floorplan.guide"])
 
         self.stage("export", ["anglerfish", "export", "--config", self.config, "--work", self.tool,

@@ -123,6 +123,7 @@ The findings on the method are given in the following table.
      - Nets whose hold budget gives the top net a delay get the hold buffers
        that top repair will insert.
      - judge flight-time table by length and hold buffering
+       (runs/09-round1-a.md)
    * - DR-12
      - A full-size release did not fit a session.
      - high
@@ -135,7 +136,7 @@ The findings on the method are given in the following table.
      - high
      - Three baseline runs with different placement seeds give the spread of
        every figure.
-     - runs/ baseline records
+     - runs/08-baselines-a.md, read by ``judge.py compare``
    * - DR-14
      - The area bar on total area counted 42 SRAMs that never change, so 3%
        of the total allowed about 5% of standard-cell growth.

@@ -42,7 +42,10 @@ testbench (`make rtl`), the planted faults (`make mutants`) and the reduced
 configuration's budget pass (`make budget-reduced`: block floorplan views,
 top floorplan, export, demand, estimate, budget and baseline). `.ci/run`
 installs what these need and calls it. The whole reduced loop is `make
-reduced`. Full-size runs are `make full`, outside CI. Every flow stage is
+reduced`. Full-size runs are `make full`, outside CI: arrangement A's
+floorplan and budget, the three baseline seeds, round 0, its harvest, the
+latencies as built and round 1, each judged and held to the bars. Every flow
+stage is
 keyed on the content of its inputs, so a stage is redone only when an input
 changed. `build/` may be a link to a folder that survives a fresh checkout.
 
@@ -50,130 +53,147 @@ changed. `build/` may be a link to a folder that survives a fresh checkout.
 
 ### Met
 
-The figures below were read from the runs named beside them, at or after
-commit `bb74696` (the export of chip-port delays). Runs are recorded in
-runs/.
+The figures below were read from the runs named beside them. Runs are
+recorded in runs/. The full-size figures come from the top flow of commit
+`569a1db` and arrangement A's manifest of commit `58e969e`.
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 155 passed, 0 failed | `make unit` |
+| unit and specification tests | 187 passed, 0 failed | `make unit` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 80 + 80 runs, all passed | `make rtl` |
 | planted faults | 4 of 4 caught (one in the top SDC) | `make mutants`, table of seed 20261221 |
-| budget pass, arrangement A | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.8 min | `python3 flow/run.py floorplan` |
+| budget pass, arrangement A | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.8 min, rebudget 0.3 min | runs/06, runs/09 |
+| arrangement A frozen | RTL, block and top flows, top SDC with the 850 ps period, configuration, baseline rule and floorplan DEF in flow/frozen/cluster_a.sha256 | `python3 flow/freeze.py check --build build`, tests/test_frozen.py |
+| baseline, three placement seeds, judged flat | boundary setup TNS -68,012.5 ps mean, 84,779.2 ps spread (func, slow) | runs/08-baselines-a.md |
+| boundary setup bar, round 1 | TNS -10,158.9 ps (func) and -11,106.0 ps (half), 85% and 79% below the baseline mean | runs/09-round1-a.md |
+| area bars, round 1 | standard cells +1.6%, total +1.1% | runs/09-round1-a.md |
 | baseline masters, placement, routing, equiv | PASS on core, l2slice and hub | runs/03-baseline-signoff.md |
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
-| reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran | runs/04-reduced-round0.md |
-| arrangement A baseline, seed 1, judged flat | setup WNS -271.1 ps (func, slow), 342 hold misses (func, fast) | runs/05-baseline-s1.md |
-| arrangement A round 0, judged flat | setup TNS -94,875.0 ps (func, slow), 251 hold misses in all | runs/06-round0-a.md |
+| reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran; rerun from its stamps gave the same judged figures | runs/04-reduced-round0.md |
 | determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
 
-The block results of the first baseline (seed 1) and of the tool's first
-round on arrangement A are given in the following table, each against its
-own SDC, at the slow corner unless marked (ORFS final report, ps).
+The judged chip after each budget is compared in the following table (ps,
+5% derate, slow corner for setup, fast for hold).
 
-| master | baseline setup WNS / TNS | round 0 setup WNS / TNS | round 0 fast hold WNS | cells baseline / round 0 |
-|---|---|---|---|---|
-| core | -3.8 / -53.6 | -54.8 / -2,722.7 | -82.5 | 32,415 / 32,748 |
-| l2slice | -46.6 / -283.9 | -76.8 / -2,617.7 | -187.9 | 5,281 / 6,192 |
-| hub | -102.9 / -54,263.1 | -238.9 / -100,730.9 | 0.0 | 14,472 / 18,169 |
-
-These block figures are not the bars. The bars are judged on the assembled
-chip. On the reduced chip after round 0, the judge gave a boundary setup
-WNS of -119.9 ps (func) and -342.3 ps (half) at the slow corner and 43 to
-74 boundary hold misses at the fast corner (runs/04-reduced-round0.md).
+| figure | baseline mean | round 0 | round 1 |
+|---|---|---|---|
+| boundary setup TNS, func / half | -68,012.5 / -51,804.7 | -69,034.2 / -70,715.5 | -10,158.9 / -11,106.0 |
+| boundary setup WNS, func | -264.2 | -198.0 | -72.1 |
+| boundary hold misses, all four | 734.7 | 790 | 1,528 |
+| internal hold TNS, func, fast | 0 | -1,404.4 | -403.0 |
+| slew violations, func, slow | 3.7 | 22 | 50 |
+| standard-cell area (um2) | 19,057.4 | 19,808.7 | 19,357.2 |
+| flight within 10%, slow | 8.8% | 7.5% | 11.1% |
 
 ### Open
 
-- No bar is met yet. Arrangement A's first baseline (seed 1) is judged flat:
-  boundary setup WNS -271.1 ps and TNS -52,747.3 ps (func, slow), 342
-  boundary hold misses (func, fast), 27,993.3 um2 of cells
-  (runs/05-baseline-s1.md). The tool's round 0 on arrangement A is judged
-  too (runs/06-round0-a.md): boundary hold misses fell from 747 to 251, but
-  boundary setup TNS doubled to -94,875.0 ps (func), standard-cell area grew
-  4.8% and internal hold misses appeared. No bar is met, and no rebudget
-  round has been built. Seeds 2 and 3 and the spread are not measured.
-- The baseline's boundary WNS is 31.9% of the 850 ps period, against the 5
-  to 10% that the period rule asks for. The period is kept, and the
-  arithmetic is in runs/05-baseline-s1.md.
-- Boundary hold misses remain on the reduced chip after round 0 (43 to 74
-  at the fast corner), and the flight estimate is within 10% on 12% of
-  sinks against the bar's 90%.
-- The rebudgeting rounds at full size, arrangement B and the netlist drop
-  are not started.
-- The specification, the interfaces document and the review table are in
-  doc/. Review rows whose covering run has not been made are listed below.
+- The boundary hold bar is not met. Round 1 leaves 1,528 boundary hold
+  misses in the four corner and mode pairs, twice the baseline mean, mostly
+  from the cores into the hub and the slices' miss-buffer SRAMs
+  (runs/09-round1-a.md).
+- Internal hold (-403.0 ps in round 1 against 0), slew (50 against at most
+  11) and the flight estimate (11.1% within 10% against 90%) miss their bars.
+- A second rebudget round has not been built.
+- The baseline's WNS is 31.1% of the 850 ps period, against the 5 to 10%
+  that the period rule asks. The period is kept, with the arithmetic in
+  runs/05-baseline-s1.md and runs/08-baselines-a.md.
+- Arrangement B and the netlist drop are not started.
 
 ## Known issues
 
 Every entry gives its reason.
 
-1. Only one baseline seed has been built at full size. Seeds 2 and 3, and so
-   the rerun spread of every figure (DR-13), are not measured yet, because a
-   full round takes about two hours on this machine.
-2. OR_SEED seeds only the detailed router in this ORFS version, so the three
-   baseline seeds will vary routing, not placement.
-3. The tool's round 0 blocks miss their own budgets (table above). The slice
-   and core miss fast-corner hold by up to 188 ps, mostly on ports with
-   through arcs, and no rebudget round has been run on their results yet.
-4. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
+1. The global placer has no seed, and OR_SEED seeds only the detailed
+   router, so the baseline seeds move every cell of the global placement
+   by up to 1 um (flow/blocks/jitter.tcl). Seed 1 keeps the placer's result.
+2. The floorplan's clock latencies, from a global-route estimate of the
+   kept clock tree, are 100 to 270 ps above those of the routed chip, and
+   the uncore pins about 90 ps further off than the core pins
+   (runs/07). Round 0 budgeted on them, and asked for hold delay that the
+   chip did not need. Round 1 takes the latencies as built from the judged
+   round-0 chip (`judge.py asbuilt`, `rebudget --floorplan`). Why the
+   estimate is high was not worked out.
+3. Top setup repair strung 14 single-load rebuffer cells on a reset
+   synchronizer net in one top (runs/07). Skipping the move cost the
+   baseline about 89 ns of TNS, and removing the chains after repair
+   crashed remove_buffers after global routing, so the top flow keeps the
+   move as it is.
+4. The top's route-stage hold repair runs on placement parasitics, because
+   on global-route parasitics each inserted buffer reran the congested
+   global router and no top finished. The top is routed again after it.
+5. Block hold repair leaves misses where the same path misses setup
+   (RSZ-0064): the slice inserted 7 hold buffers for 564 violating
+   endpoints in round 1, on its miss-buffer SRAM pins. The budget splits
+   setup and hold per port, not per endpoint, and does not see that the
+   padded path is also the setup-critical one.
+6. The flight estimate counts the hold buffers that the budget plans on top
+   nets, but the top inserts its hold buffers where the blocks left hold
+   misses. On round 0, nets with planned hold buffers extracted a median of
+   113 ps below the estimate, and a quarter of the others 100 to 178 ps
+   above it. The estimator's constants are unfitted defaults as well.
+7. Harvest writes one results folder for the whole arrangement, so two
+   rounds harvested at once overwrite each other. This happened once with
+   rounds 0 and 1; round 1's harvest was then run again alone. No round 2
+   was built on it.
+8. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
    and the slice to 3,894 against 14,000. Neither was padded or cut, so
    arrangement A holds about 140,500 cells with a different mix.
-5. The 65% utilization rule is not met by l2slice (41%, its six SRAMs set the
+9. The 65% utilization rule is not met by l2slice (41%, its six SRAMs set the
    die) or hub (32%, its 1,230 pins per edge need a 90 um side).
-6. The clock plan puts about 950 ps of latency at the partition clock pins at
-   an 850 ps period, because the clock enters at the die edge and the uncore
-   clock passes the mux and a balance chain. The derate on that much clock
-   costs about 48 ps a side.
-7. Case analysis is applied only to the net of the case pin and to tie nets
-   when paths are traced, not through top gates, so the uc_phase path is
-   budgeted in func mode too (conservative).
-8. Common-path pessimism is not removed: the export writes no clock-trunk
-   figure (conservative).
-9. The estimator's constants (detour factor, vias per bend, cost off the
-   guides) are unfitted defaults. The estimate fell within 10% of the
-   extracted delay on 12% of sinks on the reduced chip (runs/04) and on 8%
-   on arrangement A's baseline (runs/05). The cause has not been worked out.
-10. Rebuffering by van Ginneken's programme never triggers from the command
+10. The clock plan puts about 450 to 610 ps (fast) and 730 to 950 ps (slow) of
+    latency at the partition clock pins of the routed chip, because the
+    clock enters at the die edge and the top balances each pin with a chain
+    of its own. The 5% derate on that much unshared clock costs up to about
+    90 ps a crossing path, since common-path pessimism is credited only on
+    the shared part.
+11. Case analysis is applied only to the net of the case pin and to tie nets
+    when paths are traced, not through top gates, so the uc_phase path is
+    budgeted in func mode too (conservative).
+12. Common-path pessimism is not removed by the tool: the export writes no
+    clock-trunk figure (conservative).
+13. Rebuffering by van Ginneken's programme never triggers from the command
     line, because the required time that `estimate --round` passes is never
     below the current estimate.
-11. Demand counts the modelled set_driving_cell delay on inputs (about 6 ps),
+14. Demand counts the modelled set_driving_cell delay on inputs (about 6 ps),
     which the budget may count a second time.
-12. The top flow repairs half-mode hold without the divided clock's paths,
+15. The top flow repairs half-mode hold without the divided clock's paths,
     because with both corners loaded OpenSTA takes a generated clock's
     latency from the slow corner at the fast one. The judge times each corner
     in its own session.
-13. The top's incremental global route overflowed an edge counter after
+16. The top's incremental global route overflowed an edge counter after
     repair (GRT-0229), so the repaired top is routed again from scratch.
-14. Top repair may add buffers up to the top's own cell count, and a repair
+17. Top repair may add buffers up to the top's own cell count, and a repair
     that still reaches the limit leaves its misses to the judge. Block hold
-    repair may use 60% of a block in buffers. Both limits were raised after the
-    baseline blocks were built, and the baseline blocks never reached the
-    old ones.
-15. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
+    repair may use 60% of a block in buffers.
+18. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
     not checked.
-16. signoff's function checks do not run on the masters: the benches override
+19. signoff's function checks do not run on the masters: the benches override
     parameters and print no BENCH PASS line. signoff does not time the
     hierarchy flat either, so the judge calls sta directly.
-17. The reset pins of the masters are synchronous inside, so recovery and
+20. The reset pins of the masters are synchronous inside, so recovery and
     removal (DR-08) appear as setup and hold on them.
-18. The core may keep req_valid_o high for one cycle after uc_rst_ni falls
+21. The core may keep req_valid_o high for one cycle after uc_rst_ni falls
     mid-cycle. No transfer can happen in that cycle, and the chip bench checks
     from the second edge on.
-19. A memory reply that arrives after an uncore reset is taken as the reply to
+22. A memory reply that arrives after an uncore reset is taken as the reply to
     the next request unless the outside memory is reset with the uncore.
-20. Both SPEF corners hold the same parasitics, because the platform has one
+23. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
-21. CI runs the reduced configuration through its budget pass
+24. CI runs the reduced configuration through its budget pass
     (`make budget-reduced`), not through block implementation, assembly and
-    the judge. The whole loop (`make reduced`) ran once by hand
-    (runs/04-reduced-round0.md) and takes over an hour, mostly the reduced
-    core's block flow (55 min on 2 cores), which does not fit the
-    twenty-minute aim.
-22. In half mode the reduced chip's worst boundary setup paths run from the
+    the judge. From an empty build the whole loop (`make reduced`) takes over
+    an hour, mostly the reduced core's clock tree, global route and detailed
+    route with their repairs, which does not fit the twenty-minute aim.
+25. In half mode the reduced chip's worst boundary setup paths run from the
     divider register through uc_phase_i into the core's bus registers
     (-342.3 ps), and its fast hold misses run from the core reset
     synchronizer into the core (-28.0 ps). Neither has been traced to a
     budget or a flow cause yet.
-23. The review rows DR-04, DR-05, DR-11, DR-12 and DR-13 are covered by runs
-    that have not been made in full (the reduced slice and core port checks,
-    the flight table and the three baselines).
+26. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
+    that have not been made in full.
+27. The top floorplan is a built file checked by its hash. Whether a
+    floorplan rebuilt on another machine gives the same DEF has not been
+    tried; if it does not, `make full` stops at the manifest check.
+28. The seed-1 baseline and round 0 were assembled four times while the top
+    flow changed (runs/07). Only the last assembly, with the frozen top flow,
+    is in runs/08 and runs/09; runs/05 and runs/06 hold the first.

@@ -190,10 +190,12 @@ declares no multicycle path, so a core that samples the uncore only at
 --------------
 
 The top flow builds its clock tree on the floorplan, with the partitions'
-clock pins and the top's own registers as sinks, and keeps it to the end.
-Export reports the early and late latency of every instance and top register
-clock pin at each corner and mode, and every budget uses exactly these
-figures. A top register without a clock-plan entry takes the far end's clock
+clock pins and the top's own registers as sinks, and keeps it to the end,
+apart from the buffers that the top's repair_design adds on long clock
+wires. Export reports the early and late latency of every instance and top
+register clock pin at each corner and mode from a global-route estimate of
+that tree, and round 0 uses exactly these figures. A rebudget may take the
+latencies as built of the last judged round in their place (section 3.7). A top register without a clock-plan entry takes the far end's clock
 and latency and is listed under ``assumed`` in ``budget.json``. Common-path
 pessimism is removed only on the shared top trunk, as 0.10 times the least of
 the trunk latency, the launch pin's late latency and the capture pin's early

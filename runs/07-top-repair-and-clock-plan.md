@@ -82,5 +82,16 @@ hold delay, plus the new plan's: up to 370 ps counted twice.
 
 Rebudget then planned 42 block hold fixes instead of 555, and 1,052 on top
 nets. Unmet entries went from 1,721 to 3,426 (2,663 of them segments whose
-round-0 delay is above the new share). Round 1 was built from commit
-`fb3c4da`'s budget with the top flow as restored.
+round-0 delay is above the new share). The rebudget ran with the code of
+commit `fb3c4da`.
+
+## Route-stage hold repair
+
+With the top flow restored, all five tops (three baselines, rounds 0 and
+1) again made no progress in the route stage's hold repair (1,239 to 1,287
+endpoints). A stack sample showed each inserted hold buffer rerunning the
+global router's overflow loop (`RepairHold::makeHoldDelay` into
+`GlobalRouter::updateDirtyRoutes` and `FastRouteCore::run`). The route
+stage now repairs hold on placement parasitics and routes the top again
+afterwards, as it already did (commit `569a1db`). All five tops then
+finished in about 25 minutes, and runs 08 and 09 come from them.

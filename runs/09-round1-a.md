@@ -57,6 +57,15 @@ slice -112.0 ps at the fast corner; slice hold repair inserted 7 buffers for
 miss setup). The hub's own setup misses sit on the chip-output paths
 (-213.7 ps against its budget).
 
+Most of these misses could be padded at their endpoints. Of the 776 func
+misses at the fast corner, 632 have a slow-corner setup slack at the same
+endpoint above 1.8 times the hold miss (the hold cell's slow-to-fast ratio),
+and 144, nearly all in the hub, have not (680 and 43 in half). Round 1 sent
+its hold shortfalls to the top nets (1,052 net fixes), but a top net that
+feeds a setup-critical branch as well cannot be padded, and the blocks were
+not asked to pad behind their ports. The next round must put such
+shortfalls inside the capturing block.
+
 Rebudget listed 3,426 unmet budgets: 2,663 segments whose round-0 delay is
 above the new share, 711 through arcs, and 52 hold shortfalls that no
 segment could take. It planned 1,052 hold fixes on top nets.

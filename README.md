@@ -90,7 +90,9 @@ The judged chip after each budget is compared in the following table (ps,
 - The boundary hold bar is not met. Round 1 leaves 1,528 boundary hold
   misses in the four corner and mode pairs, twice the baseline mean, mostly
   from the cores into the hub and the slices' miss-buffer SRAMs
-  (runs/09-round1-a.md).
+  (runs/09-round1-a.md). 632 of the 776 func misses at the fast corner have
+  the setup slack to be padded at their endpoints, but round 1 sent its
+  hold shortfalls to top nets that also feed setup-critical branches.
 - Internal hold (-403.0 ps in round 1 against 0), slew (50 against at most
   11) and the flight estimate (11.1% within 10% against 90%) miss their bars.
 - A second rebudget round has not been built.

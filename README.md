@@ -75,15 +75,21 @@ recorded in runs/. The full-size figures come from the top flow of commit
 The judged chip after each budget is compared in the following table (ps,
 5% derate, slow corner for setup, fast for hold).
 
-| figure | baseline mean | round 0 | round 1 |
-|---|---|---|---|
-| boundary setup TNS, func / half | -68,012.5 / -51,804.7 | -69,034.2 / -70,715.5 | -10,158.9 / -11,106.0 |
-| boundary setup WNS, func | -264.2 | -198.0 | -72.1 |
-| boundary hold misses, all four | 734.7 | 790 | 1,528 |
-| internal hold TNS, func, fast | 0 | -1,404.4 | -403.0 |
-| slew violations, func, slow | 3.7 | 22 | 50 |
-| standard-cell area (um2) | 19,057.4 | 19,808.7 | 19,357.2 |
-| flight within 10%, slow | 8.8% | 7.5% | 11.1% |
+| figure | baseline mean | round 0 | round 1 | round 2 |
+|---|---|---|---|---|
+| boundary setup TNS, func / half | -68,012.5 / -51,804.7 | -69,034.2 / -70,715.5 | -10,158.9 / -11,106.0 | -48,880.9 / -18,163.2 |
+| boundary setup WNS, func | -264.2 | -198.0 | -72.1 | -74.0 |
+| boundary hold misses, all four | 734.7 | 790 | 1,528 | 1,331 |
+| internal hold TNS, func, fast | 0 | -1,404.4 | -403.0 | -8.8 |
+| slew violations, func, slow | 3.7 | 22 | 50 | 184 |
+| standard-cell area (um2) | 19,057.4 | 19,808.7 | 19,357.2 | 19,506.7 |
+| flight within 10%, slow | 8.8% | 7.5% | 11.1% | 10.0% |
+
+Rounds 0 and 1 are in runs/09-round1-a.md and round 2 in
+runs/10-round2-a.md. Round 2 has not converged (largest move 170.2 ps). Its
+func TNS lies mostly on the uncore reset synchronizer's net, whose result
+varies more across the baseline seeds (-4.1 to -83.8 ns) than round 1's
+whole TNS.
 
 ### Open
 
@@ -95,7 +101,9 @@ The judged chip after each budget is compared in the following table (ps,
   hold shortfalls to top nets that also feed setup-critical branches.
 - Internal hold (-403.0 ps in round 1 against 0), slew (50 against at most
   11) and the flight estimate (11.1% within 10% against 90%) miss their bars.
-- A second rebudget round has not been built.
+- Round 2 traded setup back for hold: its func TNS (-48.9 ns) misses the
+  setup bar, and its slew violations (184) are the worst of all rounds. No
+  round 3 was built.
 - The baseline's WNS is 31.1% of the 850 ps period, against the 5 to 10%
   that the period rule asks. The period is kept, with the arithmetic in
   runs/05-baseline-s1.md and runs/08-baselines-a.md.
@@ -135,8 +143,8 @@ Every entry gives its reason.
    above it. The estimator's constants are unfitted defaults as well.
 7. Harvest writes one results folder for the whole arrangement, so two
    rounds harvested at once overwrite each other. This happened once with
-   rounds 0 and 1; round 1's harvest was then run again alone. No round 2
-   was built on it.
+   rounds 0 and 1; round 1's harvest was then run again alone, and round 2
+   was budgeted on that.
 8. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
    and the slice to 3,894 against 14,000. Neither was padded or cut, so
    arrangement A holds about 140,500 cells with a different mix.

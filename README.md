@@ -65,7 +65,7 @@ recorded in runs/. The full-size figures come from the top flow of commit
 | budget pass, arrangement A | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.8 min, rebudget 0.3 min | runs/06, runs/09 |
 | arrangement A frozen | RTL, block and top flows, top SDC with the 850 ps period, configuration, baseline rule and floorplan DEF in flow/frozen/cluster_a.sha256 | `python3 flow/freeze.py check --build build`, tests/test_frozen.py |
 | baseline, three placement seeds, judged flat | boundary setup TNS -68,012.5 ps mean, 84,779.2 ps spread (func, slow) | runs/08-baselines-a.md |
-| boundary setup bar, round 1 | TNS -10,158.9 ps (func) and -11,106.0 ps (half), 85% and 79% below the baseline mean | runs/09-round1-a.md |
+| boundary setup bar, round 1 | TNS -10,158.9 ps (func) and -11,106.0 ps (half), 85% and 79% below the baseline mean; round 2 misses it in func | runs/09-round1-a.md, runs/10-round2-a.md |
 | area bars, round 1 | standard cells +1.6%, total +1.1% | runs/09-round1-a.md |
 | baseline masters, placement, routing, equiv | PASS on core, l2slice and hub | runs/03-baseline-signoff.md |
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |

@@ -5,7 +5,15 @@
 # A mode sources constraints/modes/<mode>.sdc after this file. Times in ps,
 # loads in fF.
 
-if {![info exists ::clk_core_period]} { set ::clk_core_period 850.0 }
+# The run driver gives the arrangement's period in CLK_CORE_PERIOD; a
+# caller may also set ::clk_core_period before sourcing this file.
+if {![info exists ::clk_core_period]} {
+  if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set ::clk_core_period $::env(CLK_CORE_PERIOD)
+  } else {
+    set ::clk_core_period 850.0
+  }
+}
 set clk_core_period $::clk_core_period
 
 # ============================================================================

@@ -41,12 +41,12 @@ Insertion delays are never part of these figures. They are reported beside them.
 2. Configuration file (TOML, committed)
 =======================================
 
-One file per arrangement (``configs/cluster_a.toml``, ``configs/cluster_r.toml``).
+One file per arrangement (``configs/cluster_a2.toml``, ``configs/cluster_r.toml``).
 Paths are relative to the file.
 
 .. code-block:: toml
 
-   design      = "cluster_a"                 # top module
+   design      = "cluster_a2"                 # top module
    top_sdc     = "../constraints/cluster.sdc"
    buffering   = "../flow/top/buffering.tcl" # shared with the top flow (section 8)
    derate      = 0.05
@@ -79,7 +79,7 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
 
    {
      "format": "anglerfish-floorplan-1",
-     "design": "cluster_a",
+     "design": "cluster_a2",
      "die": [0.0, 0.0, 900.0, 900.0],
      "corners": ["fast", "slow"],
      "modes": {

@@ -13,9 +13,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # What an arrangement is made of: RTL, block and top flows, top SDC with
 # its period, the budgeting configuration and the baseline rule
 FROZEN = {
-    "cluster_a": {
+    "cluster_a2": {
         "folders": ["rtl", "flow/blocks", "flow/top", "constraints"],
-        "files": ["configs/cluster_a.toml", "anglerfish/baseline.py", "flow/stage.py"],
+        "files": ["configs/cluster_a2.toml", "anglerfish/baseline.py", "flow/stage.py"],
         "skip": ["flow/top/cluster_r", "rtl/top/cluster_r.sv"],
     },
 }
@@ -113,7 +113,7 @@ def built_files(arrangement, build):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="manifest of a frozen arrangement")
     parser.add_argument("command", choices=["write", "check"])
-    parser.add_argument("--arrangement", default="cluster_a", choices=sorted(FROZEN))
+    parser.add_argument("--arrangement", default="cluster_a2", choices=sorted(FROZEN))
     parser.add_argument("--build", help="build root, to take in or check the built floorplan")
     args = parser.parse_args(argv)
     built = built_files(args.arrangement, args.build) if args.build else {}

@@ -5,9 +5,11 @@
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import shutil
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
@@ -21,19 +23,44 @@ ROUNDS = 2
 PYTHON = sys.executable
 
 
+def config_period(config):
+    """The core clock period of an arrangement, in ps, from its configuration."""
+    data = tomllib.loads(pathlib.Path(config).read_text())
+    if "period" not in data:
+        raise stage.StageError(f"{config} gives no period")
+    return float(data["period"])
+
+
 class Run:
-    def __init__(self, arrangement, cores):
+    """One arrangement at one core clock period.
+
+    The top floorplan does not depend on the period and is shared. Everything
+    that does (the export, the budgets and every variant) sits under the
+    period's own folder, so that candidate periods build side by side.
+    """
+
+    def __init__(self, arrangement, cores, period=None):
         self.arrangement = arrangement
         self.cores = cores
-        self.build = ROOT / "build" / arrangement
-        self.tool = self.build / "tool"
         self.config = ROOT / "configs" / f"{arrangement}.toml"
+        self.period = float(period) if period else config_period(self.config)
+        self.root = ROOT / "build" / arrangement
+        self.tag = f"p{self.period:g}"
+        self.build = self.root / self.tag
+        self.tool = self.build / "tool"
         self.stamps = self.build / "stamps"
         self.logs = self.build / "logs"
         self.tool.mkdir(parents=True, exist_ok=True)
+        # Every tool that reads the top SDC takes the period from here
+        os.environ["CLK_CORE_PERIOD"] = f"{self.period:g}"
 
-    def stage(self, name, command, inputs, outputs):
-        return stage.run(f"{self.arrangement}.{name}", [str(part) for part in command],
+    def stage(self, name, command, inputs, outputs, shared=False):
+        """One stage, keyed on its inputs' content; shared stages do not depend on the period."""
+        if shared:
+            return stage.run(f"{self.arrangement}.{name}", [str(part) for part in command],
+                             [pathlib.Path(path) for path in inputs], outputs, self.root / "stamps",
+                             self.root / "logs" / f"{name}.log")
+        return stage.run(f"{self.arrangement}.{self.tag}.{name}", [str(part) for part in command],
                          [pathlib.Path(path) for path in inputs], outputs, self.stamps, self.logs / f"{name}.log")
 
     def parallel(self, calls):
@@ -45,20 +72,25 @@ class Run:
         return ["make", "-f", ROOT / "flow/blocks/Makefile", target, f"MASTER={master}",
                 f"ARRANGEMENT={self.arrangement}", f"VARIANT={variant}", f"SEED={seed}", f"CORES={self.cores}"]
 
+    def variant_path(self, name):
+        """A variant's folder under the arrangement, as the block and top flows name it."""
+        return f"{self.tag}/{name}"
+
     # ------------------------------------------------------------------------
     # Floorplan and budgets
     # ------------------------------------------------------------------------
 
     def floorplan(self):
-        views = self.build / "floorplan" / "views"
+        views = self.root / "floorplan" / "views"
         rtl = [ROOT / "rtl", ROOT / "flow/blocks"]
         self.parallel([
             (lambda master=master: self.stage(
                 f"floorplan.{master}", self.block_make(master, "floorplan", "floorplan-views"), rtl,
-                [views / f"{master}.lef", views / f"{master}.slow.lib", views / f"{master}.fast.lib"]))
+                [views / f"{master}.lef", views / f"{master}.slow.lib", views / f"{master}.fast.lib"],
+                shared=True))
             for master in MASTERS])
 
-        plan = self.build / "floorplan"
+        plan = self.root / "floorplan"
         # Only what the floorplan step reads, so that a change to the later top
         # stages leaves the frozen floorplan standing
         top_scripts = [ROOT / "flow/top" / name for name in
@@ -66,7 +98,7 @@ class Run:
                         "check_modes.tcl", "session.tcl", "common.mk", "buffering.tcl")]
         self.stage("floorplan.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement],
                    [views, ROOT / "flow/top" / self.arrangement, ROOT / "constraints", ROOT / "rtl/top"] + top_scripts,
-                   [plan / "floorplan.odb", plan / "floorplan.guide"])
+                   [plan / "floorplan.odb", plan / "floorplan.guide"], shared=True)
 
         self.stage("export", ["anglerfish", "export", "--config", self.config, "--work", self.tool,
                               "--odb", plan / "floorplan.odb", "--guides", plan / "floorplan.guide",
@@ -76,7 +108,7 @@ class Run:
 
         placeholder = ROOT / "flow/blocks/placeholder.sdc"
         for master in MASTERS:
-            netlist = (self.build / "floorplan/blocks" / master / "results/asap7" / master / "base/1_2_yosys.v")
+            netlist = (self.root / "floorplan/blocks" / master / "results/asap7" / master / "base/1_2_yosys.v")
             self.stage(f"demand.{master}",
                        ["anglerfish", "demand", "--config", self.config, "--work", self.tool, "--master", master,
                         "--netlist", netlist] + sum([["--sdc", f"{mode}={placeholder}"] for mode in MODES], []),
@@ -115,15 +147,16 @@ class Run:
         views = folder / "views"
         self.parallel([
             (lambda master=master: self.stage(
-                f"{name}.{master}", self.block_make(master, name, "flow", seed),
+                f"{name}.{master}", self.block_make(master, self.variant_path(name), "flow", seed),
                 [ROOT / "rtl", ROOT / "flow/blocks", sdc],
                 [views / f"{master}.v", views / f"{master}.slow.spef", views / f"{master}.fast.spef"]))
             for master in MASTERS])
 
         top = folder / "topviews"
         design = self.arrangement
-        self.stage(f"{name}.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement, "--variant", name],
-                   [views, self.build / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
+        self.stage(f"{name}.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement,
+                                   "--variant", self.variant_path(name), "--period", f"{self.period:g}"],
+                   [views, self.root / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
                    [top / f"{design}.v", top / f"{design}.slow.spef", top / f"{design}.fast.spef"])
 
         # A round's own estimate, with the hold buffers it planned on top nets,
@@ -167,19 +200,32 @@ class Run:
                         for corner in CORNERS for mode in MODES])
 
 
+def rounds(run):
+    """Round 0 and the rounds budgeted on it, each judged; returns the judged files in order."""
+    judged = []
+    for number in range(ROUNDS):
+        name = f"round{number}"
+        judged.append(run.variant(name, run.tool / name / "sdc"))
+        if number + 1 < ROUNDS:
+            run.next_round(name, number)
+    return judged
+
+
 def main():
     parser = argparse.ArgumentParser(description="reduced configuration or full-size runs")
     parser.add_argument("what", choices=["reduced", "full", "baseline", "floorplan", "variant"])
-    parser.add_argument("--arrangement", default="cluster_a")
+    parser.add_argument("--arrangement", default="cluster_a2")
     parser.add_argument("--name", help="variant folder, with 'variant'")
     parser.add_argument("--sdc", choices=["baseline", "round0", "round1", "round2"], help="budget of the variant")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, default=3, help="baseline seeds, 1 to this")
+    parser.add_argument("--first-seed", type=int, default=1, help="first baseline seed")
     parser.add_argument("--cores", type=int, default=5)
-    parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--period", type=float, help="core clock period in ps; default, the configuration's")
     args = parser.parse_args()
     try:
         if args.what == "reduced":
-            run = Run("cluster_r", args.cores)
+            run = Run("cluster_r", args.cores, args.period)
             run.floorplan()
             run.variant("round0", run.tool / "round0" / "sdc")
             run.harvest("round0")
@@ -189,14 +235,15 @@ def main():
                       [run.tool / "round1" / "budget.json"])
             return 0
 
-        run = Run(args.arrangement, args.cores)
+        run = Run(args.arrangement, args.cores, args.period)
         if args.what == "floorplan":
             run.floorplan()
             return 0
         if args.what != "variant":
             run.floorplan()
-        if args.arrangement in freeze.FROZEN:
-            # A frozen arrangement runs only as its manifest gives it
+        if args.arrangement in freeze.FROZEN and args.period is None:
+            # A frozen arrangement runs only as its manifest gives it. A
+            # candidate period (--period) is a trial before the freeze.
             problems = freeze.check(args.arrangement, ROOT, freeze.built_files(args.arrangement, ROOT / "build"))
             if problems:
                 raise stage.StageError(f"{args.arrangement} differs from its frozen manifest: "
@@ -208,20 +255,34 @@ def main():
                 run.harvest(args.name)
             return 0
 
-        baselines = [run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)
-                     for seed in range(1, args.seeds + 1)]
+        seeds = range(args.first_seed, args.seeds + 1)
         if args.what == "baseline":
+            run.parallel([(lambda seed=seed: run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed))
+                          for seed in seeds])
             return 0
-        for number in range(ROUNDS):
+
+        # The baseline seeds and the tool's rounds share nothing after the
+        # budget pass, so they build side by side; the bars wait for both.
+        outcome = {}
+
+        def baselines():
+            outcome["baselines"] = [None] * len(seeds)
+            run.parallel([(lambda index=index, seed=seed: outcome["baselines"].__setitem__(
+                index, run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)))
+                for index, seed in enumerate(seeds)])
+
+        def tool_rounds():
+            outcome["rounds"] = rounds(run)
+
+        run.parallel([baselines, tool_rounds])
+        for number, candidate in enumerate(outcome["rounds"]):
             name = f"round{number}"
-            candidate = run.variant(name, run.tool / name / "sdc")
             command = [PYTHON, ROOT / "flow/judge/judge.py", "compare", "--candidate", candidate,
                        "--out", run.build / name / "judge" / "bars.json"]
-            for path in baselines:
+            for path in outcome["baselines"]:
                 command += ["--baseline", path]
-            run.stage(f"{name}.bars", command, baselines + [candidate], [run.build / name / "judge" / "bars.json"])
-            if number + 1 < ROUNDS:
-                run.next_round(name, number)
+            run.stage(f"{name}.bars", command, outcome["baselines"] + [candidate],
+                      [run.build / name / "judge" / "bars.json"])
         return 0
     except (stage.StageError, freeze.FreezeError) as error:
         print(f"run: {error}", file=sys.stderr)

@@ -7,7 +7,7 @@ name    = "core-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_a"
+arrangement = "cluster_a2"
 variant     = "baseline-s1"
 design      = "designs/core.json"
 

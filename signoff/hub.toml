@@ -7,7 +7,7 @@ name    = "hub-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_a"
+arrangement = "cluster_a2"
 variant     = "baseline-s1"
 design      = "designs/hub.json"
 

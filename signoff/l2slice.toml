@@ -7,7 +7,7 @@ name    = "l2slice-$arrangement-$variant"
 design  = "$design"
 
 [vars]
-arrangement = "cluster_a"
+arrangement = "cluster_a2"
 variant     = "baseline-s1"
 design      = "designs/l2slice.json"
 

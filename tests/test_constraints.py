@@ -19,7 +19,7 @@ TOP_SDC = REPO / "constraints" / "cluster.sdc"
 MODE_SDC = {"func": REPO / "constraints" / "modes" / "func.sdc",
             "half": REPO / "constraints" / "modes" / "half.sdc"}
 BUFFERING = REPO / "flow" / "top" / "buffering.tcl"
-TOPS = [REPO / "rtl" / "top" / "cluster_a.sv", REPO / "rtl" / "top" / "cluster_r.sv"]
+TOPS = [REPO / "rtl" / "top" / "cluster_a2.sv", REPO / "rtl" / "top" / "cluster_r.sv"]
 
 PERIOD = 850.0
 SETUP_UNCERTAINTY = 20.0

@@ -11,7 +11,7 @@ import sys
 import pytest
 
 REPO        = pathlib.Path(__file__).resolve().parents[1]
-ARRANGEMENT = "cluster_a"
+ARRANGEMENT = "cluster_a2"
 FLOORPLAN   = "floorplan.def"
 
 # Import without bytecode so that nothing lands in flow/__pycache__
@@ -54,7 +54,7 @@ def test_manifest_skips_arrangement_r():
     names = freeze.read(ARRANGEMENT, REPO)
     assert not [name for name in names if "cluster_r" in name]
     assert f"@{FLOORPLAN}" in names
-    assert "configs/cluster_a.toml" in names
+    assert "configs/cluster_a2.toml" in names
     assert "anglerfish/baseline.py" in names
     assert "flow/stage.py" in names
 

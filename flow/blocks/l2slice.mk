@@ -2,7 +2,7 @@
 # l2slice.mk : L2 slice sizes and parameters per arrangement
 # ----------------------------------------------------------------------------
 
-PARAMS_cluster_a = N 4
+PARAMS_cluster_a2 = N 4
 PARAMS_cluster_r = N 1
 
 # Die in um, width then height. The six SRAMs set it, not the logic:
@@ -12,7 +12,7 @@ PARAMS_cluster_r = N 1
 #   columns at 67.8 um of core height: 8.36 + 16.72 + 14.63 wide with two 10 um
 #           channels, 59.7 um, which leaves the logic a 28 um strip at 54 um
 #   pins    612 on the north edge, 32 um of free M5 tracks, 55% of a 70 um edge
-DIE_cluster_a = 70 70
+DIE_cluster_a2 = 70 70
 DIE_cluster_r = 70 70
 
 # SRAMs on the east edge, pins towards the logic

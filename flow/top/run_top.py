@@ -54,7 +54,7 @@ def make_command(config, work, views, script, name):
 
 def main():
     parser = argparse.ArgumentParser(description="Top assembly of the test chip")
-    parser.add_argument("arrangement", choices=["cluster_a", "cluster_r"])
+    parser.add_argument("arrangement", choices=["cluster_a2", "cluster_r"])
     parser.add_argument("--variant", help="variant folder with final views; without it, the floorplan is built")
     parser.add_argument("--build", default=str(REPO / "build"), help="build root")
     parser.add_argument("--to", help="last stage to run")

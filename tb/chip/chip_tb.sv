@@ -41,7 +41,7 @@ module chip_tb;
 `ifdef CLUSTER_R
   cluster_r dut (.*);
 `else
-  cluster_a dut (.*);
+  cluster_a2 dut (.*);
 `endif
 
   always #(PERIOD / 2) clk_core = ~clk_core;

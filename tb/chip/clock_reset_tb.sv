@@ -27,7 +27,7 @@ module clock_reset_tb;
 `ifdef CLUSTER_R
   cluster_r dut (.*);
 `else
-  cluster_a dut (.*);
+  cluster_a2 dut (.*);
 `endif
 
   always #5 clk_core = ~clk_core;

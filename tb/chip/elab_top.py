@@ -36,7 +36,7 @@ CELL_MODELS = [
 ]
 
 TOPS = {
-    "cluster_a": {"core": 4, "l2slice": 4, "hub": 1},
+    "cluster_a2": {"core": 4, "l2slice": 4, "hub": 1},
     "cluster_r": {"core": 1, "l2slice": 1, "hub": 1},
 }
 CELLS = ["u_div_reg", "u_div_buf", "u_clk_mux", "u_div_run_q0", "u_div_run_q1", "u_sync_core_q0", "u_sync_core_q1",
@@ -119,7 +119,7 @@ def simulate(top, work, stubs, cells):
     for variant, extra in (("behavioral", []), ("cells", ["-DSYNTHESIS"] + cells)):
         binary = work / f"{top}.{variant}.vvp"
         command = ["iverilog", "-g2012", "-o", str(binary)] + extra + \
-                  ([] if top == "cluster_a" else ["-DCLUSTER_R"]) + \
+                  ([] if top == "cluster_a2" else ["-DCLUSTER_R"]) + \
                   [str(ROOT / "rtl" / "cluster_pkg.sv"), str(stubs),
                    str(ROOT / "rtl" / "top" / f"{top}.sv"),
                    str(ROOT / "tb" / "chip" / "clock_reset_tb.sv")]

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 """Build the chip testbench with Verilator and run every chip test in both modes.
 
-Usage: run_chip.py [--arrangement a|r] [--jobs N] [--only NAME] [--seed N] [--seeds N]
+Usage: run_chip.py [--arrangement a2|r] [--jobs N] [--only NAME] [--seed N] [--seeds N]
 """
 
 import argparse
@@ -118,7 +118,7 @@ def run_one(binary, name, program_files, plusargs, mode, seed, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--arrangement", choices=("a", "r"), default="a")
+    parser.add_argument("--arrangement", choices=("a2", "r"), default="a2")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--only", action="append", help="run only this test (repeatable)")
     parser.add_argument("--seed", type=int, default=1, help="first random seed")

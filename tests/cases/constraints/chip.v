@@ -2,7 +2,7 @@
 // chip.v : clock cells and chip ports of the test chip
 // ----------------------------------------------------------------------------
 
-module cluster_a (
+module cluster_a2 (
   input          clk_core,
   input          rst_core_ni,
   input          rst_uncore_ni,

@@ -10,7 +10,7 @@ proc probe_fail {message} { puts "PROBE-ERROR $message"; exit 1 }
 if {[catch {
   foreach lib $::env(PROBE_LIBS) { read_liberty $lib }
   read_verilog $::env(PROBE_NETLIST)
-  link_design cluster_a
+  link_design cluster_a2
 } message]} { probe_fail $message }
 
 # Top SDC, then the mode's case analysis

@@ -1,8 +1,8 @@
 // ----------------------------------------------------------------------------
-// cluster_a.sv : test chip, four cores and four slices
+// cluster_a2.sv : test chip, four cores and four slices
 // ----------------------------------------------------------------------------
 
-module cluster_a (
+module cluster_a2 (
   input  logic         clk_core,
   input  logic         rst_core_ni,
   input  logic         rst_uncore_ni,

@@ -335,9 +335,8 @@ def merge_floorplan(config, geometry, timing, guides):
                 port = plain_ports.get(port, port)
                 if port not in pins:
                     raise MeasureError(f"{mode}/{corner}: the SDC delays {port}, which the floorplan lacks")
-                entry = {"clock": record["clock"], "max": float(record["max"]), "min": float(record["min"])}
-                if record.get("reference"):
-                    entry["reference"] = record["reference"]
+                entry = {"clock": record["clock"], "max": float(record["max"]), "min": float(record["min"]),
+                         "reference": record.get("reference") or None}
                 io.setdefault(port, {})[mode] = entry
             clock_nets.update(session.get("clock_nets", []))
         modes[mode] = {"case": dict(config.modes[mode].case), "clocks": clocks}

@@ -42,11 +42,14 @@ Insertion delays are never part of these figures. They are reported beside them.
 =======================================
 
 One file per arrangement (``configs/cluster_a2.toml``, ``configs/cluster_r.toml``).
-Paths are relative to the file.
+Paths are relative to the file. The run driver passes ``period`` to every
+tool that reads the top SDC (environment variable ``CLK_CORE_PERIOD``), and a
+candidate period given on its command line overrides it.
 
 .. code-block:: toml
 
    design      = "cluster_a2"                 # top module
+   period      = 850.0                        # clk_core period, ps
    top_sdc     = "../constraints/cluster.sdc"
    buffering   = "../flow/top/buffering.tcl" # shared with the top flow (section 8)
    derate      = 0.05
@@ -125,7 +128,13 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
      },
      "latency": {
        "u_core0/clk": {"func": {"slow": {"clock": "clk_core", "early": 118.2, "late": 124.9},
-                                "fast": {"clock": "clk_core", "early": 70.1, "late": 74.0}}}
+                                "fast": {"clock": "clk_core", "early": 70.1, "late": 74.0}}},
+       "port:uc_clk_o": {"func": {"slow": {"clock": "clk_uncore", "early": 301.4, "late": 301.4},
+                                  "fast": {"clock": "clk_uncore", "early": 160.2, "late": 160.2}}}
+     },
+     "io": {
+       "port:mem_resp_rdata_i[0]": {"func": {"clock": "clk_uncore", "max": 250.0, "min": 50.0,
+                                             "reference": "port:uc_clk_o"}}
      }
    }
 
@@ -138,7 +147,14 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
 * ``guides`` are the global router's guides of the net, as boxes with layer.
 * ``latency`` gives, per instance clock pin, mode and corner, the clock that
   reaches it and its early and late arrival in chip time (propagated, after the
-  top clock tree, underated).
+  top clock tree, underated). The top's register clock pins and every
+  reference pin of a chip port delay are listed the same way. A chip port is
+  named ``port:NAME``, as is the forwarded uncore clock's pin.
+* ``io`` gives, per chip port and mode, the clock, the ``-max`` and ``-min``
+  delay and the reference pin (or null) of its input or output delay. A port
+  with delays against several clocks (``-add_delay``) keeps in each mode the
+  one whose clock reaches its reference pin. If none or more than one does,
+  the export stops with an error.
 
 4. demand/MASTER.json and results/MASTER/CORNER.MODE.json (Tcl layer)
 =====================================================================

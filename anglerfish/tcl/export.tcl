@@ -185,7 +185,10 @@ proc generated_options {scratch} {
     return $found
 }
 
-# Port delays as write_sdc gives them: {port {clock max min reference}}
+# Port delays as write_sdc gives them: {port {clock max min reference}}.
+# A port may carry delays against several clocks (-add_delay), such as the
+# memory port against each mode's uncore clock at the forwarded clock pin.
+# The mode keeps the clock that reaches the delay's reference pin.
 proc io_delays {scratch} {
     set stream [open $scratch]
     set text [read $stream]
@@ -197,20 +200,44 @@ proc io_delays {scratch} {
             error "unparsed port delay in write_sdc output: $line"
         }
         set reference ""
-        regexp {\-reference_pin \[get_pins \{?([^\}\]]+)\}?\]} $line -> reference
+        if {[regexp {\-reference_pin \[get_pins \{?([^\}\]]+)\}?\]} $line -> pin]} {
+            set reference $pin
+        } elseif {[regexp {\-reference_pin \[get_ports \{?([^\}\]]+)\}?\]} $line -> pin]} {
+            set reference "port:$pin"
+        } elseif {[regexp {\-reference_pin} $line]} {
+            error "unparsed reference pin in write_sdc output: $line"
+        }
         set sides [expr {[regexp {\s-max(\s|$)} $line] ? "max" : ([regexp {\s-min(\s|$)} $line] ? "min" : "max min")}]
         foreach side $sides {
-            if {[dict exists $found $port $side]} {
-                set value [expr {$side eq "max" ? max($value, [dict get $found $port $side]) : min($value, [dict get $found $port $side])}]
+            if {[dict exists $found $port $clock $side]} {
+                set value [expr {$side eq "max" ? max($value, [dict get $found $port $clock $side]) : min($value, [dict get $found $port $clock $side])}]
             }
-            dict set found $port $side $value
+            dict set found $port $clock $side $value
         }
-        dict set found $port clock $clock
-        dict set found $port reference $reference
+        dict set found $port $clock reference $reference
     }
     set records {}
-    dict for {port entry} $found {
-        set record [list clock [jstr [dict get $entry clock]]]
+    dict for {port by_clock} $found {
+        set clocks [dict keys $by_clock]
+        if {[llength $clocks] > 1} {
+            set reaching {}
+            foreach clock $clocks {
+                set reference [dict get $by_clock $clock reference]
+                if {$reference eq ""} {
+                    error "port $port has delays against [join $clocks {, }], and those against $clock have no reference pin"
+                }
+                if {[dict exists [::anglerfish::clock_arrivals [::anglerfish::pin [string map {port: {}} $reference]] rise] $clock]} {
+                    lappend reaching $clock
+                }
+            }
+            if {[llength $reaching] != 1} {
+                error "port $port: [llength $reaching] of its delay clocks ([join $clocks {, }]) reach their reference pins in this mode"
+            }
+            set clocks $reaching
+        }
+        set clock [lindex $clocks 0]
+        set entry [dict get $by_clock $clock]
+        set record [list clock [jstr $clock]]
         foreach side {max min} {
             lappend record $side [jnum [expr {[dict exists $entry $side] ? [dict get $entry $side] : 0.0}]]
         }
@@ -317,6 +344,19 @@ proc timing {} {
     }
 
     set io [io_delays $job(scratch)]
+
+    # and at every reference pin of a port delay, such as a forwarded clock's chip pin
+    foreach {port record} $io {
+        if {![regexp {"reference": "([^"]+)"} $record -> reference]} continue
+        if {[dict exists $latency $reference]} continue
+        set arrivals {}
+        dict for {clock sides} [::anglerfish::clock_arrivals [::anglerfish::pin [string map {port: {}} $reference]] rise] {
+            dict set arrivals $clock [jobj [list early [jnum [::anglerfish::ps [dict get $sides min]]] \
+                                                 late [jnum [::anglerfish::ps [dict get $sides max]]]]]
+        }
+        if {![dict size $arrivals]} { error "no clock reaches $reference, the reference pin of $port" }
+        dict set latency $reference [jobj $arrivals]
+    }
     return [jobj [list kind [jstr timing] clocks [jobj $clocks] latency [jobj $latency] io [jobj $io] \
         clock_nets [jstrs [lsort $clock_nets]]]]
 }

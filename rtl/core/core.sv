@@ -29,6 +29,24 @@ module core
 );
 
   // --------------------------------------------------------------------------
+  // Reset registers
+  // --------------------------------------------------------------------------
+
+  // Each reset pin drives only its register here. The registers clear at
+  // once with the pin, and release only at an uncore edge, so the core never
+  // leaves either reset after its slice.
+  logic rst_q;
+  logic uc_rst_q;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni)         rst_q <= 1'b0;
+    else if (uc_phase_i) rst_q <= 1'b1;
+
+  always_ff @(posedge clk or negedge uc_rst_ni)
+    if (!uc_rst_ni)      uc_rst_q <= 1'b0;
+    else if (uc_phase_i) uc_rst_q <= 1'b1;
+
+  // --------------------------------------------------------------------------
   // Encodings
   // --------------------------------------------------------------------------
 
@@ -131,8 +149,8 @@ module core
 
   core_bus u_bus (
     .clk         (clk),
-    .rst_ni      (rst_ni),
-    .uc_rst_ni   (uc_rst_ni),
+    .rst_ni      (rst_q),
+    .uc_rst_ni   (uc_rst_q),
     .uc_phase_i  (uc_phase_i),
     .ic_want_i   (ic_want),
     .ic_addr_i   (ic_want_addr),
@@ -161,7 +179,7 @@ module core
 
   core_icache u_icache (
     .clk         (clk),
-    .rst_ni      (rst_ni),
+    .rst_ni      (rst_q),
     .pc_i        (pc_f),
     .next_pc_i   (next_pc),
     .redirect_i  (trap || redirect_ex),
@@ -188,12 +206,12 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) pc_f <= 32'h0000_0000;
+    if (!rst_q) pc_f <= 32'h0000_0000;
     else         pc_f <= next_pc;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_ni || trap || redirect_ex) begin
+    if (!rst_q || trap || redirect_ex) begin
       id_valid <= 1'b0;
     end else if (!id_hold) begin
       id_valid <= if_valid;
@@ -465,7 +483,7 @@ module core
   if (MUL != 0) begin : g_muldiv
     core_muldiv u_muldiv (
       .clk      (clk),
-      .rst_ni   (rst_ni),
+      .rst_ni   (rst_q),
       .kill_i   (trap),
       .start_i  (ex_valid && ex_md && !ex_exc),
       .ack_i    (!mem_stall),
@@ -490,7 +508,7 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_ni || trap) begin
+    if (!rst_q || trap) begin
       ex_valid <= 1'b0;
     end else if (!ex_hold) begin
       ex_valid    <= id_valid && !load_use && !redirect_ex;
@@ -525,7 +543,7 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_ni || trap) begin
+    if (!rst_q || trap) begin
       mem_valid <= 1'b0;
     end else if (!mem_stall) begin
       mem_valid       <= ex_valid && !ex_hold;
@@ -565,7 +583,7 @@ module core
 
   core_dcache u_dcache (
     .clk          (clk),
-    .rst_ni       (rst_ni),
+    .rst_ni       (rst_q),
     .ex_addr_i    (ex_addr),
     .op_valid_i   (dc_op),
     .store_i      (mem_store),
@@ -636,7 +654,7 @@ module core
   assign trap_target = mem_mret && !exception ? mepc : {mtvec[31:2], 2'b00};
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       mtvec    <= '0;
       mepc     <= '0;
       mscratch <= '0;
@@ -677,7 +695,7 @@ module core
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       wb_valid <= 1'b0;
     end else begin
       wb_valid <= mem_valid && !mem_stall && !trap && mem_rd_we && mem_rd != 5'd0;

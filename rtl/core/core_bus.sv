@@ -100,7 +100,7 @@ module core_bus (
     end
   end
 
-  assign req_valid_o = valid_q & rst_ni;
+  assign req_valid_o = valid_q & rst_ni & uc_rst_ni;
   assign ic_done_o   = (state_q == DONE) && !owner_data_q;
   assign dc_done_o   = (state_q == DONE) && owner_data_q;
 

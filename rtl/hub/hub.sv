@@ -116,6 +116,19 @@ module hub
   endfunction
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+
+  // The reset pin drives only this register. It clears at once, because the
+  // uncore clock stops during a chip reset in mode half, and every port
+  // valid and ready is gated with it.
+  logic rst_q;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_q <= 1'b0;
+    else         rst_q <= 1'b1;
+
+  // --------------------------------------------------------------------------
   // Forward request registers
   // --------------------------------------------------------------------------
 
@@ -136,13 +149,13 @@ module hub
   logic [127:0]    answer_data [N];
 
   for (genvar i = 0; i < N; i++) begin : g_fwd
-    assign fwd_ready_o[i]                 = rst_ni & ~fwd_busy_q[i];
-    assign fwd_rsp_valid_o[i]             = rst_ni & fwd_rsp_valid_q[i];
+    assign fwd_ready_o[i]                 = rst_q & ~fwd_busy_q[i];
+    assign fwd_rsp_valid_o[i]             = rst_q & fwd_rsp_valid_q[i];
     assign fwd_rsp_err_o[i]               = fwd_rsp_err_q[i];
     assign fwd_rsp_data_o[i*128 +: 128]   = fwd_rsp_data_q[i];
 
     always_ff @(posedge clk) begin
-      if (!rst_ni) begin
+      if (!rst_q) begin
         fwd_busy_q[i]      <= 1'b0;
         fwd_wait_q[i]      <= 1'b0;
         fwd_rsp_valid_q[i] <= 1'b0;
@@ -162,8 +175,8 @@ module hub
 
     always_ff @(posedge clk) begin
       if (fwd_valid_i[i] && fwd_ready_o[i]) begin
-        fwd_q[i]        <= '{we: fwd_we_i[i], line: fwd_line_i[i], addr: fwd_addr_i[i*32 +: 32],
-                             wdata: fwd_wdata_i[i*32 +: 32], wstrb: fwd_wstrb_i[i*4 +: 4]};
+        fwd_q[i]        <= {fwd_we_i[i], fwd_line_i[i], fwd_addr_i[i*32 +: 32],
+                            fwd_wdata_i[i*32 +: 32], fwd_wstrb_i[i*4 +: 4]};
         fwd_target_q[i] <= target(fwd_addr_i[i*32 +: 32]);
       end
       if (answered[i]) begin
@@ -206,7 +219,7 @@ module hub
     assign port_req[p]     = fwd_q[port_src_q[p]];
 
     always_ff @(posedge clk) begin
-      if (!rst_ni) begin
+      if (!rst_q) begin
         port_q[p]     <= FREE;
         port_src_q[p] <= '0;
       end else begin
@@ -230,7 +243,7 @@ module hub
   end
 
   for (genvar j = 0; j < N; j++) begin : g_in
-    assign in_valid_o[j]             = rst_ni & (port_q[j] == ISSUE);
+    assign in_valid_o[j]             = rst_q & (port_q[j] == ISSUE);
     assign in_we_o[j]                = port_req[j].we;
     assign in_line_o[j]              = port_req[j].line;
     assign in_addr_o[j*32 +: 32]     = port_req[j].addr;
@@ -242,7 +255,7 @@ module hub
     assign port_rsp_data[j]          = in_rsp_data_i[j*128 +: 128];
   end
 
-  assign io_req_valid_o   = rst_ni & (port_q[N] == ISSUE);
+  assign io_req_valid_o   = rst_q & (port_q[N] == ISSUE);
   assign io_req_we_o      = port_req[N].we;
   assign io_req_addr_o    = port_req[N].addr;
   assign io_req_wdata_o   = port_req[N].wdata;
@@ -332,7 +345,7 @@ module hub
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       reg_q       <= REG_FREE;
       reg_src_q   <= '0;
       irq_q       <= '0;
@@ -390,7 +403,7 @@ module hub
     end
   end
 
-  assign sb_irq_o = irq_q;
+  assign sb_irq_o = {C{rst_q}} & irq_q;
 
   logic [31:0] reg_rsp_word;
 
@@ -443,27 +456,27 @@ module hub
   req_t          chip_req;
 
   assign chip_req        = mem_q[chip_src_q];
-  assign mem_req_valid_o = rst_ni & (chip_q == ISSUE);
+  assign mem_req_valid_o = rst_q & (chip_q == ISSUE);
   assign mem_req_we_o    = chip_req.we;
   assign mem_req_addr_o  = chip_req.addr;
   assign mem_req_wdata_o = chip_req.wdata;
   assign mem_req_wstrb_o = chip_req.wstrb;
 
   for (genvar i = 0; i < N; i++) begin : g_mem
-    assign mem_ready_o[i]               = rst_ni & ~mem_busy_q[i];
-    assign mem_rsp_valid_o[i]           = rst_ni & mem_rsp_valid_q[i];
+    assign mem_ready_o[i]               = rst_q & ~mem_busy_q[i];
+    assign mem_rsp_valid_o[i]           = rst_q & mem_rsp_valid_q[i];
     assign mem_rsp_err_o[i]             = 1'b0;
     assign mem_rsp_data_o[i*128 +: 128] = mem_rsp_data_q;
 
     always_ff @(posedge clk) begin
       if (mem_valid_i[i] && mem_ready_o[i])
-        mem_q[i] <= '{we: mem_we_i[i], line: mem_line_i[i], addr: mem_addr_i[i*32 +: 32],
-                      wdata: mem_wdata_i[i*32 +: 32], wstrb: mem_wstrb_i[i*4 +: 4]};
+        mem_q[i] <= {mem_we_i[i], mem_line_i[i], mem_addr_i[i*32 +: 32],
+                     mem_wdata_i[i*32 +: 32], mem_wstrb_i[i*4 +: 4]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       mem_wait_q      <= '0;
       mem_busy_q      <= '0;
       mem_rsp_valid_q <= '0;

@@ -74,6 +74,23 @@ module l2slice
   state_t state_q;
 
   // --------------------------------------------------------------------------
+  // Reset registers
+  // --------------------------------------------------------------------------
+
+  // Each reset pin drives only its register here. The registers clear at
+  // once, because the uncore clock stops during a chip reset in mode half.
+  logic rst_q;
+  logic core_rst_q;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_q <= 1'b0;
+    else         rst_q <= 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_ni)
+    if (!core_rst_ni) core_rst_q <= 1'b0;
+    else              core_rst_q <= 1'b1;
+
+  // --------------------------------------------------------------------------
   // Home port and forward bypass
   // --------------------------------------------------------------------------
 
@@ -83,7 +100,7 @@ module l2slice
   logic start, home_room, local_rsp;
 
   assign home_local = is_cacheable(req_addr_i) && owner(req_addr_i, N) == slice_id_i;
-  assign home_open  = rst_ni & core_rst_ni & ~discard_q;
+  assign home_open  = rst_q & core_rst_q & ~discard_q;
 
   assign fwd_valid_o = home_open & req_valid_i & ~home_local;
   assign fwd_we_o    = req_we_i;
@@ -100,7 +117,7 @@ module l2slice
   // forward response keeps a plain mux path to the core.
   assign local_rsp   = state_q == RESP && src_q == HOME;
   assign home_done   = fwd_rsp_valid_i | local_rsp;
-  assign rsp_valid_o = rst_ni & core_rst_ni & ~discard_q & (fwd_rsp_valid_i | local_rsp);
+  assign rsp_valid_o = rst_q & core_rst_q & ~discard_q & (fwd_rsp_valid_i | local_rsp);
 
   logic         err_q;
   logic [127:0] line_q;
@@ -110,7 +127,7 @@ module l2slice
 
   // A core reset with a response owed marks that response to be dropped.
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       home_pending_q <= 1'b0;
       discard_q      <= 1'b0;
     end else begin
@@ -121,7 +138,7 @@ module l2slice
 
       if (home_done)
         discard_q <= 1'b0;
-      else if (!core_rst_ni && home_pending_q)
+      else if (!core_rst_q && home_pending_q)
         discard_q <= 1'b1;
     end
   end
@@ -142,7 +159,7 @@ module l2slice
 
   assign start       = state_q == IDLE && (home_slot_q || in_slot_q);
   assign pick        = (home_slot_q && in_slot_q) ? ~src_q : in_slot_q;
-  assign in_ready_o  = rst_ni & ~in_slot_q & ~start & turn_q;
+  assign in_ready_o  = rst_q & ~in_slot_q & ~start & turn_q;
   assign in_accept   = in_valid_i & in_ready_o;
   assign home_accept = home_take & home_local;
 
@@ -170,7 +187,7 @@ module l2slice
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       home_slot_q <= 1'b0;
       in_slot_q   <= 1'b0;
       turn_q      <= 1'b0;
@@ -279,7 +296,7 @@ module l2slice
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_ni) begin
+    if (!rst_q) begin
       state_q    <= IDLE;
       src_q <= HOME;
       valid_q[0] <= '0;
@@ -354,14 +371,14 @@ module l2slice
   // Memory and incoming responses
   // --------------------------------------------------------------------------
 
-  assign mem_valid_o = rst_ni & (state_q == MEM_REQ);
+  assign mem_valid_o = rst_q & (state_q == MEM_REQ);
   assign mem_we_o    = cur_we;
   assign mem_line_o  = ~cur_we;
   assign mem_addr_o  = cur_we ? {8'd0, cur_word, 2'd0} : {8'd0, cur_word[21:2], 4'd0};
   assign mem_wdata_o = cur_wdata;
   assign mem_wstrb_o = cur_we ? cur_wstrb : 4'd0;
 
-  assign in_rsp_valid_o = rst_ni & (state_q == RESP) & (src_q == INCOMING);
+  assign in_rsp_valid_o = rst_q & (state_q == RESP) & (src_q == INCOMING);
   assign in_rsp_err_o   = err_q;
   assign in_rsp_data_o  = line_q;
 

@@ -9,6 +9,7 @@ module cluster_a2 (
   input  logic         half_sel,
   output logic         uc_phase_o,
 
+  output logic         uc_clk_o,
   output logic         mem_req_valid_o,
   input  logic         mem_req_ready_i,
   output logic         mem_req_we_o,
@@ -67,6 +68,9 @@ module cluster_a2 (
   INVx1_ASAP7_75t_R    u_clk_sel_inv (.A(half_sel), .Y(half_sel_n));
   AO22x2_ASAP7_75t_R   u_clk_mux     (.A1(clk_div2), .A2(half_sel), .B1(clk_core), .B2(half_sel_n),
                                       .Y(clk_uncore));
+
+  // Forwarded uncore clock of the chip memory and I/O ports
+  BUFx4_ASAP7_75t_R    u_uc_clk_o_buf (.A(clk_uncore), .Y(uc_clk_o));
 `else
   logic       div_clock_q;
   logic       div_data_q;
@@ -93,6 +97,7 @@ module cluster_a2 (
   assign div_qn     = ~div_data_q;
   assign clk_div2   = div_clock_q;
   assign clk_uncore = half_sel ? clk_div2 : clk_core;
+  assign uc_clk_o   = clk_uncore;
 `endif
 
   // Next clk_core edge is also a clk_uncore rising edge

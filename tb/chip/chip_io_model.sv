@@ -8,8 +8,8 @@ module chip_io_model #(
   parameter int MAX_LATENCY   = 8
 ) (
   input  logic        clk,
-  input  logic        phase,
   input  logic        rst_ni,
+  input  logic        ready_reset,
   input  logic        stall,
 
   input  logic        req_valid,
@@ -37,12 +37,13 @@ module chip_io_model #(
   logic [31:0] pending_addr;
   int          reads = 0;
 
+  // Forwarded uncore clock, one request at a time
   always @(posedge clk or negedge rst_ni) begin
     if (!rst_ni) begin
       busy      <= 1'b0;
-      req_ready <= 1'b0;
+      req_ready <= ready_reset;
       rsp_valid <= 1'b0;
-    end else if (phase) begin
+    end else begin
       logic busy_next;
       busy_next = busy;
       rsp_valid <= 1'b0;

@@ -7,8 +7,9 @@ module chip_mem_model #(
   parameter int MAX_LATENCY   = 6
 ) (
   input  logic         clk,
-  input  logic         phase,
   input  logic         rst_ni,
+  input  logic         ready_reset,
+  input  logic         stall,
 
   input  logic         req_valid,
   output logic         req_ready = 1'b0,
@@ -67,24 +68,25 @@ module chip_mem_model #(
     end
   end
 
-  // The model acts only at core edges that are also uncore edges, so every
-  // output is held for one whole uncore cycle.
+  // The model runs on the forwarded uncore clock. It takes one request at a
+  // time and raises req_ready no earlier than the reply to the last one.
   always @(posedge clk or negedge rst_ni) begin
     if (!rst_ni) begin
       busy      <= 1'b0;
-      req_ready <= 1'b0;
+      req_ready <= ready_reset;
       rsp_valid <= 1'b0;
-    end else if (phase) begin
+    end else begin
       logic busy_next;
       busy_next = busy;
       rsp_valid <= 1'b0;
 
+      // A stall holds a reply that is due until the stall ends
       if (busy) begin
-        if (countdown == 0) begin
+        if (countdown == 0 && !stall) begin
           rsp_valid <= 1'b1;
           rsp_data  <= pending;
           busy_next = 1'b0;
-        end else begin
+        end else if (countdown != 0) begin
           countdown <= countdown - 1;
         end
       end

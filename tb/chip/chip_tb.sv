@@ -25,6 +25,7 @@ module chip_tb;
   logic         rst_uncore_ni = 1'b1;
   logic         half_sel = 1'b0;
   logic         uc_phase_o;
+  logic         uc_clk_o;
 
   logic         mem_req_valid_o, mem_req_ready_i, mem_req_we_o;
   logic [31:0]  mem_req_addr_o, mem_req_wdata_o;
@@ -46,10 +47,23 @@ module chip_tb;
 
   always #(PERIOD / 2) clk_core = ~clk_core;
 
+  // The outside memory is reset with the uncore, except in the late reply
+  // test, where it keeps its reply across the uncore reset.
+  logic mem_rst_n;
+  logic mem_stall = 1'b0;
+  logic late_reply;
+
+  assign mem_rst_n = late_reply ? 1'b1 : rst_uncore_ni;
+
+  // In the chip reset test both devices come out of reset ready, so a stale
+  // valid at the first uncore edge after the reset would be taken.
+  logic ready_reset;
+
   chip_mem_model u_mem (
-    .clk       (clk_core),
-    .phase     (uc_phase_o),
-    .rst_ni    (rst_uncore_ni),
+    .clk         (uc_clk_o),
+    .rst_ni      (mem_rst_n),
+    .ready_reset (ready_reset),
+    .stall       (mem_stall),
     .req_valid (mem_req_valid_o),
     .req_ready (mem_req_ready_i),
     .req_we    (mem_req_we_o),
@@ -65,10 +79,10 @@ module chip_tb;
   chip_io_model #(
     .CORES (CORES)
   ) u_io (
-    .clk       (clk_core),
-    .phase     (uc_phase_o),
-    .rst_ni    (rst_uncore_ni),
-    .stall     (io_stall),
+    .clk         (uc_clk_o),
+    .rst_ni      (rst_uncore_ni),
+    .ready_reset (ready_reset),
+    .stall       (io_stall),
     .req_valid (io_req_valid_o),
     .req_ready (io_req_ready_i),
     .req_we    (io_req_we_o),
@@ -95,7 +109,8 @@ module chip_tb;
   int          expect_cross;
   logic [31:0] cross_base;
 
-  // State before the first reset edge is undefined, so checks wait for it
+  // In half mode the first uncore edge comes only after a reset pin rises,
+  // because the divider is held while both are low. Edge checks wait for it.
   logic armed = 1'b0;
 
   task automatic fail(input string message);
@@ -115,9 +130,15 @@ module chip_tb;
     if (!$value$plusargs("timeout=%d", timeout_cycles))  timeout_cycles = 100000;
     if (!$value$plusargs("reset_after=%d", reset_after)) reset_after    = 300;
     if (!$value$plusargs("half=%d", half))               half           = 0;
-    half_sel = half[0];
-    if (!(reset_kind inside {"none", "core", "uncore"})) begin
+    late_reply  = $test$plusargs("late_reply");
+    ready_reset = reset_kind == "chip";
+    half_sel    = half[0];
+    if (!(reset_kind inside {"none", "core", "uncore", "chip"})) begin
       $display("ERROR: unknown +reset=%s", reset_kind);
+      $fatal(1);
+    end
+    if (late_reply && reset_kind != "uncore") begin
+      $display("ERROR: +late_reply needs +reset=uncore");
       $fatal(1);
     end
 
@@ -153,12 +174,90 @@ module chip_tb;
   // Reset views
   // ==========================================================================
 
-  // Each side of a port is in reset while its own synchronized reset is low.
-  // A core port also counts the other domain's reset as seen by either side.
-  wire core_in_reset   = !dut.core_rst_n || !dut.uncore_rst_core_n ||
-                         !dut.uncore_rst_n || !dut.core_rst_uc_n;
-  wire uncore_in_reset = !dut.uncore_rst_n;
-  wire chip_in_reset   = !dut.uncore_rst_n || !rst_uncore_ni;
+  // Every master registers its reset pins once more. A register clears
+  // with its synchronizer output and rises one loading edge after it, and a
+  // core loads only at uncore edges. The views below are these registers,
+  // checked against the synchronizers at every edge and mid-cycle.
+  wire core_rst_seen   = dut.u_core0.rst_q;
+  wire core_uc_seen    = dut.u_core0.uc_rst_q;
+  wire slice_rst_seen  = dut.u_slice0.rst_q;
+  wire slice_core_seen = dut.u_slice0.core_rst_q;
+  wire hub_rst_seen    = dut.u_hub.rst_q;
+
+  // Each side of a port is in reset while its own view is low. A core port
+  // also counts the other domain's reset as seen by either side.
+  wire core_in_reset   = !core_rst_seen || !core_uc_seen || !slice_rst_seen || !slice_core_seen;
+  wire uncore_in_reset = !slice_rst_seen || !hub_rst_seen;
+
+  // Reset registers of the other instances
+`ifdef CLUSTER_R
+  wire views_agree = 1'b1;
+`else
+  wire views_agree =
+    {dut.u_core1.rst_q, dut.u_core2.rst_q, dut.u_core3.rst_q} == {3{core_rst_seen}} &&
+    {dut.u_core1.uc_rst_q, dut.u_core2.uc_rst_q, dut.u_core3.uc_rst_q} == {3{core_uc_seen}} &&
+    {dut.u_slice1.rst_q, dut.u_slice2.rst_q, dut.u_slice3.rst_q} == {3{slice_rst_seen}} &&
+    {dut.u_slice1.core_rst_q, dut.u_slice2.core_rst_q, dut.u_slice3.core_rst_q} ==
+      {3{slice_core_seen}};
+`endif
+
+  // Request register of each core's port, before its reset gating
+  logic [CORES-1:0] bus_valid_q;
+
+  assign bus_valid_q[0] = dut.u_core0.u_bus.valid_q;
+`ifndef CLUSTER_R
+  assign bus_valid_q[1] = dut.u_core1.u_bus.valid_q;
+  assign bus_valid_q[2] = dut.u_core2.u_bus.valid_q;
+  assign bus_valid_q[3] = dut.u_core3.u_bus.valid_q;
+`endif
+
+  // Expected register contents: the synchronizer outputs at the master's
+  // previous loading edge, cleared by a synchronizer that is low now
+  logic [1:0] core_expect, uncore_expect;
+  logic       core_expect_set = 1'b0, uncore_expect_set = 1'b0;
+  int         latency_checks = 0;
+
+  always @(posedge clk_core) if (armed) begin
+    if (core_expect_set) begin
+      latency_checks++;
+      if ({core_rst_seen, core_uc_seen} !== (core_expect & {dut.core_rst_n, dut.uncore_rst_core_n}))
+        fail($sformatf("core reset registers %b%b, expected %b",
+                       core_rst_seen, core_uc_seen,
+                       core_expect & {dut.core_rst_n, dut.uncore_rst_core_n}));
+    end
+    if (dut.uc_phase) begin
+      core_expect     = {dut.core_rst_n, dut.uncore_rst_core_n};
+      core_expect_set = 1'b1;
+    end
+  end
+
+  always @(posedge dut.clk_uncore) if (armed) begin
+    if (uncore_expect_set) begin
+      logic [1:0] expected;
+      expected = uncore_expect & {dut.uncore_rst_n, dut.core_rst_uc_n};
+      latency_checks++;
+      if ({slice_rst_seen, slice_core_seen} !== expected || hub_rst_seen !== expected[1])
+        fail($sformatf("slice and hub reset registers %b%b%b, expected %b",
+                       slice_rst_seen, slice_core_seen, hub_rst_seen, expected));
+    end
+    uncore_expect     = {dut.uncore_rst_n, dut.core_rst_uc_n};
+    uncore_expect_set = 1'b1;
+  end
+
+  always @(negedge clk_core) if (armed && !views_agree)
+    fail("reset registers differ between instances of a master");
+
+  // Assertion reaches every register at once, with or without a clock. The
+  // pins never change at a rising core edge, so the levels are compared there.
+  // Two-state random start values can leave a synchronizer low with no
+  // falling edge, so power-up is left to the four-state power-up bench.
+  always @(posedge clk_core) if (armed) begin
+    if ((!dut.core_rst_n && core_rst_seen !== 1'b0) || (!dut.uncore_rst_core_n && core_uc_seen !== 1'b0))
+      fail("core reset register not cleared with its synchronizer");
+    if ((!dut.uncore_rst_n && (slice_rst_seen !== 1'b0 || hub_rst_seen !== 1'b0)) ||
+        (!dut.core_rst_uc_n && slice_core_seen !== 1'b0))
+      fail("slice or hub reset register not cleared with its synchronizer");
+  end
 
   // ==========================================================================
   // Core ports, seen at core edges
@@ -173,12 +272,13 @@ module chip_tb;
 
   // Reset bookkeeping for the outcome checks
   longint      core_release_time, uncore_release_time, last_release_time;
-  longint      core_assert_time, uncore_assert_time;
+  longint      core_assert_time, uncore_assert_time, core_entry_time;
   logic        hit_by_uncore_reset [CORES];
   logic        await_first [CORES];
   logic        await_first_rsp [CORES];
   longint      first_request_delay [CORES];
-  logic        core_reset_done, uncore_reset_done;
+  logic        core_reset_done, uncore_reset_done, chip_reset_done;
+  longint      chip_assert_time;
 
   // Refill times by line, cleared by an uncore reset
   longint      refill_time [int unsigned];
@@ -194,20 +294,15 @@ module chip_tb;
            int'(owner(pend_addr[c], SLICES)) == (c ^ 1);
   endfunction
 
-  logic uc_reset_seen = 1'b0;
-
   always @(posedge clk_core) if (armed) begin
     cycle <= cycle + 1;
-    uc_reset_seen <= !dut.uncore_rst_core_n;
     for (int c = 0; c < CORES; c++) begin
       logic take, answer;
       take   = dut.core_req_valid[c] && dut.core_req_ready[c] && dut.uc_phase;
       answer = dut.core_rsp_valid[c] && dut.uc_phase;
 
-      // A request already presented may stay valid until the first edge at
-      // which the core sees uc_rst_ni low, because the reset falls mid-cycle.
-      if (dut.core_req_valid[c] && !dut.uncore_rst_core_n && uc_reset_seen)
-        fail($sformatf("core %0d presents a request while uc_rst_ni is low", c));
+      if (dut.core_req_valid[c] && !core_uc_seen)
+        fail($sformatf("core %0d presents a request while it sees the uncore in reset", c));
 
       if (take) begin
         core_takes[c]++;
@@ -284,22 +379,26 @@ module chip_tb;
       fail($sformatf("core %0d cross read %08h did not miss", c, pend_addr[c]));
   endtask
 
-  // Requests abandoned by a reset
-  always @(negedge dut.core_rst_n)
+  // Requests abandoned by a reset. A transfer at the edge where the views
+  // fall still counts, so the views, not the synchronizers, end them.
+  always @(negedge core_rst_seen) begin
+    core_entry_time = $time;
     for (int c = 0; c < CORES; c++) begin
       owed_forward[c] = outstanding[c] && fwd_pending[c];
       outstanding[c]  = 1'b0;
     end
+  end
 
-  always @(negedge dut.uncore_rst_core_n) begin
+  // A core that started a request at that edge ends it with an error too
+  always @(negedge core_uc_seen) begin
     for (int c = 0; c < CORES; c++) begin
-      hit_by_uncore_reset[c] = outstanding[c] || dut.core_req_valid[c];
+      hit_by_uncore_reset[c] = outstanding[c] || bus_valid_q[c];
       outstanding[c] = 1'b0;
     end
   end
 
   // First access after each reset
-  always @(posedge dut.core_rst_n) begin
+  always @(posedge core_rst_seen) begin
     core_release_time = $time;
     for (int c = 0; c < CORES; c++) begin
       await_first[c]         = 1'b1;
@@ -307,7 +406,7 @@ module chip_tb;
     end
   end
 
-  always @(posedge dut.uncore_rst_core_n) begin
+  always @(posedge core_uc_seen) begin
     uncore_release_time = $time;
     for (int c = 0; c < CORES; c++) begin
       await_first[c]         = 1'b1;
@@ -317,7 +416,7 @@ module chip_tb;
 
   always @(posedge clk_core) begin
     for (int c = 0; c < CORES; c++)
-      if (await_first[c] && dut.core_req_valid[c] && dut.core_rst_n && dut.uncore_rst_core_n) begin
+      if (await_first[c] && dut.core_req_valid[c] && core_rst_seen && core_uc_seen) begin
         await_first[c] = 1'b0;
         first_request_delay[c] = ($time - (core_release_time > uncore_release_time ?
                                            core_release_time : uncore_release_time)) / PERIOD - 1;
@@ -382,13 +481,13 @@ module chip_tb;
         if (uncore_in_reset) fail($sformatf("slice %0d incoming request taken in reset", s));
         if (in_pending[s])   fail($sformatf("slice %0d second incoming request", s));
         in_pending[s] = 1'b1;
-        if (!dut.core_rst_uc_n) in_taken_in_core_reset++;
+        if (!slice_core_seen) in_taken_in_core_reset++;
       end
       if (dut.in_rsp_valid[s]) begin
         if (uncore_in_reset) fail($sformatf("slice %0d incoming response in reset", s));
         if (!in_pending[s])  fail($sformatf("slice %0d incoming response without a request", s));
         in_pending[s] = 1'b0;
-        if (!dut.core_rst_uc_n) in_served_in_core_reset++;
+        if (!slice_core_seen) in_served_in_core_reset++;
       end
 
       if (dut.mem_valid[s] && dut.mem_ready[s] && uncore_in_reset)
@@ -398,10 +497,10 @@ module chip_tb;
     end
   end
 
-  always @(posedge dut.core_rst_uc_n)
+  always @(posedge slice_core_seen)
     slice_core_release_time = $time;
 
-  always @(negedge dut.uncore_rst_n) begin
+  always @(negedge hub_rst_seen) begin
     for (int s = 0; s < SLICES; s++) begin
       fwd_pending[s] = 1'b0;
       in_pending[s]  = 1'b0;
@@ -416,27 +515,90 @@ module chip_tb;
   int chip_mem_takes, chip_mem_rsps, hub_mem_takes, hub_mem_rsps;
   int chip_io_takes, chip_io_rsps, hub_io_takes, hub_io_rsps;
 
-  always @(posedge clk_core) if (armed) begin
-    if (!rst_uncore_ni)
+  // Requests held by the outside devices. Those held when the hub entered
+  // reset were cancelled, and their replies must be dropped.
+  logic   mem_held [$];
+  int     io_held;
+  logic   reply_due, reply_cancelled;
+  logic [127:0] reply_data;
+  int     late_replies, late_replies_waiting;
+
+  always @(negedge hub_rst_seen)
+    foreach (mem_held[i]) mem_held[i] = 1'b1;
+
+  always @(negedge mem_rst_n)
+    mem_held.delete();
+
+  always @(negedge rst_uncore_ni)
+    io_held = 0;
+
+  always @(posedge uc_clk_o) if (armed) begin
+    if (!slice_rst_seen)
       refill_time.delete();
-    if (uc_phase_o) begin
-      if (mem_req_valid_o && mem_req_ready_i) begin
-        chip_mem_takes++;
-        if (chip_in_reset) fail("memory port request taken in reset");
-        if (!mem_req_we_o) refill_time[mem_req_addr_o >> 4] = $time;
+
+    // A device takes a new request no earlier than its last reply
+    if (mem_req_ready_i && mem_held.size() > 0 && !mem_rsp_valid_i)
+      fail("memory port ready while a reply is owed");
+    if (io_req_ready_i && io_held > 0 && !io_rsp_valid_i)
+      fail("I/O port ready while a reply is owed");
+
+    // What the hub passes on belongs to the memory reply of the last edge
+    if (reply_due) begin
+      int passed;
+      passed = 0;
+      for (int s = 0; s < SLICES; s++)
+        if (dut.mem_rsp_valid[s]) begin
+          passed++;
+          if (reply_cancelled)
+            fail($sformatf("slice %0d given the reply to a request cancelled by reset", s));
+          else if (dut.mem_rsp_data[s] != reply_data)
+            fail($sformatf("slice %0d memory response %032h, the memory replied %032h",
+                           s, dut.mem_rsp_data[s], reply_data));
+        end
+      if (!reply_cancelled && hub_rst_seen && passed != 1)
+        fail($sformatf("memory reply passed to %0d slices", passed));
+      reply_due = 1'b0;
+    end else begin
+      for (int s = 0; s < SLICES; s++)
+        if (dut.mem_rsp_valid[s])
+          fail($sformatf("slice %0d memory response without a memory reply", s));
+    end
+
+    if (mem_rsp_valid_i) begin
+      chip_mem_rsps++;
+      if (!mem_rst_n) fail("memory port response in reset");
+      if (mem_held.size() == 0) begin
+        fail("memory reply without a request");
+      end else begin
+        reply_due       = 1'b1;
+        reply_cancelled = mem_held.pop_front();
+        reply_data      = mem_rsp_data_i;
+        if (reply_cancelled) begin
+          late_replies++;
+          if (hub_rst_seen && mem_req_valid_o) late_replies_waiting++;
+        end else if (!hub_rst_seen) begin
+          fail("memory reply to a live request while the hub is in reset");
+        end
       end
-      if (mem_rsp_valid_i) begin
-        chip_mem_rsps++;
-        if (chip_in_reset) fail("memory port response in reset");
-      end
-      if (io_req_valid_o && io_req_ready_i) begin
-        chip_io_takes++;
-        if (chip_in_reset) fail("I/O port request taken in reset");
-      end
-      if (io_rsp_valid_i) begin
-        chip_io_rsps++;
-        if (chip_in_reset) fail("I/O port response in reset");
-      end
+    end
+    if (mem_req_valid_o && mem_req_ready_i) begin
+      chip_mem_takes++;
+      if (!hub_rst_seen || !dut.uncore_rst_n || !mem_rst_n)
+        fail("memory port request taken in reset");
+      if (!mem_req_we_o) refill_time[mem_req_addr_o >> 4] = $time;
+      mem_held.push_back(1'b0);
+    end
+
+    if (io_rsp_valid_i) begin
+      chip_io_rsps++;
+      if (!hub_rst_seen || !rst_uncore_ni) fail("I/O port response in reset");
+      io_held--;
+    end
+    if (io_req_valid_o && io_req_ready_i) begin
+      chip_io_takes++;
+      if (!hub_rst_seen || !dut.uncore_rst_n || !rst_uncore_ni)
+        fail("I/O port request taken in reset");
+      io_held++;
     end
   end
 
@@ -482,14 +644,14 @@ module chip_tb;
   // are sampled mid-cycle, after the asynchronous reset edge has settled.
   always @(negedge clk_core) if (armed) begin
     for (int c = 0; c < CORES; c++) begin
-      if (!dut.core_rst_n && dut.core_req_valid[c])
-        fail($sformatf("core %0d request valid in core reset", c));
-      if ((!dut.uncore_rst_n || !dut.core_rst_uc_n) && dut.core_req_ready[c])
+      if ((!core_rst_seen || !core_uc_seen) && dut.core_req_valid[c])
+        fail($sformatf("core %0d request valid in reset", c));
+      if ((!slice_rst_seen || !slice_core_seen) && dut.core_req_ready[c])
         fail($sformatf("slice %0d ready to its core in reset", c));
-      if ((!dut.uncore_rst_n || !dut.core_rst_uc_n) && dut.core_rsp_valid[c])
+      if ((!slice_rst_seen || !slice_core_seen) && dut.core_rsp_valid[c])
         fail($sformatf("slice %0d response to its core in reset", c));
     end
-    if (!dut.uncore_rst_n) begin
+    if (!hub_rst_seen) begin
       for (int s = 0; s < SLICES; s++) begin
         if (dut.fwd_valid[s] || dut.fwd_ready[s] || dut.fwd_rsp_valid[s])
           fail($sformatf("slice %0d forward channel active in uncore reset", s));
@@ -501,8 +663,10 @@ module chip_tb;
       if (mem_req_valid_o || io_req_valid_o)
         fail("chip port request valid in uncore reset");
     end
-    if (!rst_uncore_ni && (mem_req_ready_i || mem_rsp_valid_i || io_req_ready_i || io_rsp_valid_i))
-      fail("chip port model active in uncore reset");
+    if (!mem_rst_n && ((mem_req_ready_i && !ready_reset) || mem_rsp_valid_i))
+      fail("memory model active in reset");
+    if (!rst_uncore_ni && ((io_req_ready_i && !ready_reset) || io_rsp_valid_i))
+      fail("I/O model active in uncore reset");
   end
 
   // ==========================================================================
@@ -524,14 +688,21 @@ module chip_tb;
     in_served_in_core_reset = 0;
     {chip_mem_takes, chip_mem_rsps, hub_mem_takes, hub_mem_rsps} = '0;
     {chip_io_takes, chip_io_rsps, hub_io_takes, hub_io_rsps} = '0;
+    io_held   = 0;
+    reply_due = 1'b0;
+    late_replies         = 0;
+    late_replies_waiting = 0;
     for (int s = 0; s < SLICES; s++) begin
       fwd_pending[s] = 1'b0;
       in_pending[s]  = 1'b0;
     end
     core_reset_done   = 1'b0;
     uncore_reset_done = 1'b0;
+    chip_reset_done   = 1'b0;
+    chip_assert_time  = -1;
     core_release_time = 0;
     core_assert_time = 0;
+    core_entry_time = 0;
     owed_response_time = -1;
     slice_core_release_time = 0;
     uncore_release_time = 0;
@@ -553,7 +724,13 @@ module chip_tb;
     #1;
     rst_core_ni   = 1'b0;
     rst_uncore_ni = 1'b0;
-    armed         = 1'b1;
+    fork
+      begin
+        @(posedge dut.clk_uncore);
+        @(negedge clk_core);
+        armed = 1'b1;
+      end
+    join_none
     repeat (6) @(posedge clk_core);
     #3 rst_uncore_ni = 1'b1;
     #4 rst_core_ni   = 1'b1;
@@ -561,8 +738,10 @@ module chip_tb;
 
     // Core reset alone, with core 0 owed an I/O response. The response is
     // held back so that it reaches slice 0 in the first cycle after the
-    // slice leaves core reset, which is when a slice that forgets the owed
-    // response would pass it on.
+    // slice's logic leaves core reset, which is when a slice that forgets
+    // the owed response would pass it on. The slice's reset register adds
+    // one uncore cycle, so the response is let go one uncore edge after the
+    // pin.
     if (reset_kind == "core") begin
       wait (cycle >= reset_after);
       @(negedge clk_core);
@@ -577,26 +756,70 @@ module chip_tb;
       @(negedge clk_core);
       while (!(uc_phase_o && u_io.countdown == 0)) @(negedge clk_core);
       rst_core_ni = 1'b1;
-      io_stall    = 1'b0;
       last_release_time = $time;
+      @(posedge dut.clk_uncore);
+      @(negedge clk_core);
+      while (!uc_phase_o) @(negedge clk_core);
+      io_stall = 1'b0;
       $display("core reset: asserted for %0d cycles at cycle %0d", hold, cycle);
-      wait (dut.core_rst_n && dut.core_rst_uc_n);
+      wait (core_rst_seen && slice_core_seen);
       core_reset_done = 1'b1;
     end
 
-    // Uncore reset alone, with core requests and a memory read in flight
+    // Uncore reset alone, with core requests and a memory access in flight.
+    // In the late reply test the memory is not reset and holds its reply
+    // until the hub, out of reset, waits with a new request.
     if (reset_kind == "uncore") begin
       wait (cycle >= reset_after);
-      while (!(u_mem.busy && busy_cores() >= (CORES > 1 ? 2 : 1))) @(posedge clk_core);
-      #3 rst_uncore_ni = 1'b0;
+      do begin
+        @(posedge clk_core);
+        #3;
+      end while (!(u_mem.busy && busy_cores() >= (CORES > 1 ? 2 : 1)));
+      rst_uncore_ni = 1'b0;
+      mem_stall     = late_reply;
       uncore_assert_time = $time;
       hold = $urandom_range(12, 4);
       repeat (hold) @(posedge clk_core);
       #6 rst_uncore_ni = 1'b1;
       last_release_time = $time;
       $display("uncore reset: asserted for %0d cycles at cycle %0d", hold, cycle);
-      wait (dut.uncore_rst_n && dut.uncore_rst_core_n);
+      wait (slice_rst_seen && hub_rst_seen && core_uc_seen);
       uncore_reset_done = 1'b1;
+      if (late_reply) begin
+        while (!mem_req_valid_o) @(negedge clk_core);
+        mem_stall = 1'b0;
+      end
+    end
+
+    // Both pins together while the hub holds a memory request that the
+    // device has not yet taken. In half mode the uncore clock stops, and at
+    // its first edge after the reset both devices are ready, so they would
+    // take a valid that the hub's reset register failed to clear.
+    if (reset_kind == "chip") begin
+      logic stale;
+      wait (cycle >= reset_after);
+      @(negedge clk_core);
+      while (!(mem_req_valid_o && !mem_req_ready_i)) @(negedge clk_core);
+      rst_core_ni   = 1'b0;
+      rst_uncore_ni = 1'b0;
+      chip_assert_time = $time;
+      hold = $urandom_range(12, 4);
+      repeat (hold) @(posedge clk_core);
+      #3 rst_uncore_ni = 1'b1;
+      #4 rst_core_ni   = 1'b1;
+      last_release_time = $time;
+      $display("chip reset: asserted for %0d cycles at cycle %0d", hold, cycle);
+
+      @(posedge uc_clk_o);
+      stale = (mem_req_valid_o && mem_req_ready_i) || (io_req_valid_o && io_req_ready_i);
+      $display("chip reset: devices ready %b%b, chip port transfer %b at the first uncore edge after the reset",
+               mem_req_ready_i, io_req_ready_i, stale);
+      if (!mem_req_ready_i || !io_req_ready_i)
+        fail("chip reset: devices not ready at the first uncore edge after the reset");
+      if (stale)
+        fail("chip reset: chip port transfer at the first uncore edge after the reset");
+      wait (core_rst_seen && core_uc_seen && slice_rst_seen && slice_core_seen && hub_rst_seen);
+      chip_reset_done = 1'b1;
     end
 
     // Run until every hart has reported after the last reset
@@ -643,8 +866,9 @@ module chip_tb;
       $display("core reset: %0d incoming requests taken and %0d served during the core reset",
                in_taken_in_core_reset, in_served_in_core_reset);
 
-      // The slice samples core_rst_ni high for the first time one uncore
-      // edge after it rises, and the owed response must be there then.
+      // The slice's logic sees its core reset register high for the first
+      // time one uncore edge after it rises, and the owed response must be
+      // there then.
       if (owed_response_time < 0)
         fail("core reset: the owed response never reached slice 0");
       else if (owed_response_time != slice_core_release_time +
@@ -664,7 +888,21 @@ module chip_tb;
           $display("uncore reset: hart %0d was idle, next request in cycle %0d after the reset ended",
                    c, first_request_delay[c]);
       check_first_cycle("uncore");
+      if (late_reply && (late_replies != 1 || late_replies_waiting != 1))
+        fail($sformatf("late reply: %0d replies to cancelled requests, %0d while a new request waited",
+                       late_replies, late_replies_waiting));
+      else if (late_reply)
+        $display("late reply: reply to the cancelled request dropped while a new request waited");
     end
+    if (reset_kind == "chip") begin
+      if (!chip_reset_done) fail("chip reset never happened");
+      check_first_cycle("chip");
+    end
+    if (latency_checks == 0)
+      fail("reset registers never checked");
+    else
+      $display("reset registers: %0d checks, cleared at once and released one loading edge behind the synchronizers",
+               latency_checks);
     if (expect_cross > 0) begin
       if (CORES < 2)
         $display("cross: one core, no partner slice to miss on");
@@ -687,8 +925,9 @@ module chip_tb;
     end
   endtask
 
-  // The synchronized reset rises just after a core edge, the logic sees it
-  // high at the next edge, and a registered request made there is cycle 1.
+  // The core's reset register rises just after an uncore edge, the logic
+  // sees it high at the next core edge, and a registered request made there
+  // is cycle 1.
   task automatic check_first_cycle(input string kind);
     longint earliest = -1;
     for (int c = 0; c < CORES; c++)
@@ -700,7 +939,9 @@ module chip_tb;
 
   // A trap record splits the trace: what came before must be a prefix of the
   // expected values and what follows must be all of them. A core reset splits
-  // it the same way at the time the core issued each write.
+  // it the same way, by whether the slice forwarded each write before the
+  // core's logic entered reset, and a chip reset by whether the device took
+  // the write before the pins fell.
   task automatic check_trace(input int c);
     logic [31:0] earlier [$];
     logic [31:0] later [$];
@@ -720,7 +961,9 @@ module chip_tb;
         later.delete();
       end else if (addr[7:0] == 8'h00) begin
         if (reset_kind == "core" && values < io_fwd_time[c].size() &&
-            io_fwd_time[c][values] < core_assert_time)
+            io_fwd_time[c][values] <= core_entry_time)
+          earlier.push_back(u_io.trace_data[i]);
+        else if (reset_kind == "chip" && u_io.trace_time[i] < chip_assert_time)
           earlier.push_back(u_io.trace_data[i]);
         else
           later.push_back(u_io.trace_data[i]);

@@ -9,6 +9,7 @@ module clock_reset_tb;
   logic         rst_uncore_ni = 1'b1;
   logic         half_sel = 1'b0;
   logic         uc_phase_o;
+  logic         uc_clk_o;
 
   logic         mem_req_valid_o, mem_req_we_o;
   logic [31:0]  mem_req_addr_o, mem_req_wdata_o;
@@ -34,12 +35,12 @@ module clock_reset_tb;
 
   // Levels mid-cycle, and the clocks just after each core edge
   always @(negedge clk_core)
-    $display("%0d half=%b pins=%b%b uncore=%b phase=%b resets=%b%b%b%b", $time, half_sel,
-             rst_core_ni, rst_uncore_ni, dut.clk_uncore, uc_phase_o, dut.core_rst_n,
-             dut.uncore_rst_n, dut.core_rst_uc_n, dut.uncore_rst_core_n);
+    $display("%0d half=%b pins=%b%b uncore=%b forwarded=%b phase=%b resets=%b%b%b%b", $time,
+             half_sel, rst_core_ni, rst_uncore_ni, dut.clk_uncore, uc_clk_o, uc_phase_o,
+             dut.core_rst_n, dut.uncore_rst_n, dut.core_rst_uc_n, dut.uncore_rst_core_n);
 
   always @(posedge clk_core)
-    #1 $display("%0d edge uncore=%b", $time, dut.clk_uncore);
+    #1 $display("%0d edge uncore=%b forwarded=%b", $time, dut.clk_uncore, uc_clk_o);
 
   // Full reset, then each domain alone, in both modes
   initial begin

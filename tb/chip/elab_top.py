@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # elab_top.py : elaborates both chip tops and checks their clock cells
 # ----------------------------------------------------------------------------
-"""Elaborate both tops in yosys and simulate their clock and reset cells.
+"""Elaborate both tops in yosys, simulate their clock and reset cells, and power them up.
 
 Usage: elab_top.py [--work DIR]
 """
@@ -39,7 +39,7 @@ TOPS = {
     "cluster_a2": {"core": 4, "l2slice": 4, "hub": 1},
     "cluster_r": {"core": 1, "l2slice": 1, "hub": 1},
 }
-CELLS = ["u_div_reg", "u_div_buf", "u_clk_mux", "u_div_run_q0", "u_div_run_q1", "u_sync_core_q0", "u_sync_core_q1",
+CELLS = ["u_div_reg", "u_div_buf", "u_clk_mux", "u_uc_clk_o_buf", "u_div_run_q0", "u_div_run_q1", "u_sync_core_q0", "u_sync_core_q1",
          "u_sync_uncore_q0", "u_sync_uncore_q1", "u_sync_core_uc_q0", "u_sync_core_uc_q1",
          "u_sync_uc_core_q0", "u_sync_uc_core_q1"]
 
@@ -141,10 +141,46 @@ def simulate(top, work, stubs, cells):
     return check_trace(traces["cells"])
 
 
+def powerup(top, work, liberty, cells):
+    """Four-state power-up in half mode: the chip port valids are 0, never X."""
+    sources = [ROOT / "rtl" / "cluster_pkg.sv"]
+    for folder in ("models", "core", "l2slice", "hub"):
+        sources += sorted((ROOT / "rtl" / folder).glob("*.sv"))
+    sources.append(ROOT / "rtl" / "top" / f"{top}.sv")
+
+    # Icarus reads the yosys netlist, because it cannot parse every master
+    netlist = work / f"{top}.powerup.v"
+    script = [f"read_liberty -lib {path}" for path in liberty]
+    script.append(f"read_slang -D SYNTHESIS --top {top} " + " ".join(str(path) for path in sources))
+    script += [f"hierarchy -check -top {top}", "proc", "flatten", "bwmuxmap",
+               f"write_verilog -noattr {netlist}"]
+    script_file = work / f"{top}.powerup.ys"
+    script_file.write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-s", str(script_file)], capture_output=True,
+                            text=True, timeout=600)
+    if result.returncode != 0:
+        return False, f"netlist failed: {result.stderr.strip()[:400]}"
+
+    binary = work / f"{top}.powerup.vvp"
+    command = ["iverilog", "-g2012", "-DSYNTHESIS", "-o", str(binary)] + \
+              ([] if top == "cluster_a2" else ["-DCLUSTER_R"]) + cells + \
+              [str(netlist), str(ROOT / "tb" / "chip" / "powerup_tb.sv")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    if result.returncode != 0:
+        return False, f"build failed: {result.stderr.strip()[:400]}"
+    result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True,
+                            timeout=600)
+    passed = re.search(r"^POWERUP PASSED: (.*)$", result.stdout, re.M)
+    if result.returncode != 0 or not passed:
+        errors = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
+        return False, "; ".join(errors[:3]) or "simulation did not finish"
+    return True, f"chip port valids 0 over {passed.group(1)}"
+
+
 def check_trace(lines):
     """uc_phase marks exactly the clk_core edges that are clk_uncore rising edges."""
-    level = re.compile(r"^(\d+) half=(\d) pins=(\d)(\d) uncore=(\d) phase=(\d) resets=")
-    edge = re.compile(r"^(\d+) edge uncore=(\d)$")
+    level = re.compile(r"^(\d+) half=(\d) pins=(\d)(\d) uncore=(\d) forwarded=(\d) phase=(\d) resets=")
+    edge = re.compile(r"^(\d+) edge uncore=(\d) forwarded=(\d)$")
     previous = None
     settle = 0
     rises = []
@@ -152,11 +188,15 @@ def check_trace(lines):
     for line in lines:
         match = level.match(line)
         if match:
+            if match.group(6) != match.group(5):
+                return False, f"uc_clk_o differs from the uncore clock at {match.group(1)} ns"
             previous = match
             continue
         match = edge.match(line)
         if not match or previous is None:
             continue
+        if match.group(3) != match.group(2):
+            return False, f"uc_clk_o differs from the uncore clock at the edge at {match.group(1)} ns"
         edges += 1
         half = previous.group(2) == "1"
         full_reset = previous.group(3) == "0" and previous.group(4) == "0"
@@ -164,7 +204,7 @@ def check_trace(lines):
         if full_reset:
             rises = []
         rising = previous.group(5) == "0" and match.group(2) == "1"
-        phase = previous.group(6) == "1"
+        phase = previous.group(7) == "1"
         if settle:
             continue
         if phase != (rising if half else True):
@@ -178,7 +218,7 @@ def check_trace(lines):
             rises = []
     if edges < 50:
         return False, "trace too short"
-    return True, "cells match behavioral, uc_phase and divided clock checked"
+    return True, "cells match behavioral, uc_phase, uc_clk_o and divided clock checked"
 
 
 def main():
@@ -205,7 +245,9 @@ def main():
     for top in TOPS:
         for kind, run in (("elaborate", lambda: elaborate(top, args.work, liberty)),
                           ("clock cells", lambda: simulate(top, args.work, stubs,
-                                                           [str(path) for path in cells]))):
+                                                           [str(path) for path in cells])),
+                          ("power-up", lambda: powerup(top, args.work, liberty,
+                                                       [str(path) for path in cells]))):
             ok, message = run()
             print(f"{'PASS' if ok else 'FAIL'} {top} {kind}: {message}")
             checks += 1

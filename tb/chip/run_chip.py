@@ -25,6 +25,8 @@ TESTS = [
     ("cross",        "chip_cross", []),
     ("core_reset",   "chip_basic", ["+reset=core"]),
     ("uncore_reset", "chip_basic", ["+reset=uncore"]),
+    ("late_reply",   "chip_basic", ["+reset=uncore", "+late_reply"]),
+    ("chip_reset",   "chip_basic", ["+reset=chip"]),
 ]
 MODES = {"func": 0, "half": 1}
 

@@ -90,15 +90,46 @@ module tb_core;
   endtask
 
   // --------------------------------------------------------------------------
-  // Reset ages, counted in core cycles
+  // Reset views and ages, counted in core cycles
   // --------------------------------------------------------------------------
 
-  int uc_age, uc_low_age, rst_age;
+  // The core's reset registers clear with their pins and rise at the next
+  // uncore edge. The slice model keeps the same view, as a slice sees a
+  // reset from the same moment on.
+  logic rst_seen = 1'b0, uc_seen = 1'b0;
+  logic views_set = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)        rst_seen <= 1'b0;
+    else if (uc_phase) rst_seen <= 1'b1;
+
+  always @(posedge clk or negedge uc_rst_n)
+    if (!uc_rst_n)     uc_seen <= 1'b0;
+    else if (uc_phase) uc_seen <= 1'b1;
 
   always @(posedge clk) begin
-    uc_age     <= uc_rst_n ? uc_age + 1 : 0;
-    uc_low_age <= uc_rst_n ? 0 : uc_low_age + 1;
-    rst_age    <= rst_n ? rst_age + 1 : 0;
+    if (views_set && (u_dut.rst_q !== rst_seen || u_dut.uc_rst_q !== uc_seen)) begin
+      $display("ERROR: reset registers %b%b, expected %b%b",
+               u_dut.rst_q, u_dut.uc_rst_q, rst_seen, uc_seen);
+      errors++;
+    end
+    if (uc_phase) views_set <= 1'b1;
+  end
+
+  // Assertion reaches the registers without a clock edge. The pins change
+  // at falling edges, so the levels are compared at rising ones.
+  always @(posedge clk)
+    if ((!rst_n && u_dut.rst_q !== 1'b0) || (!uc_rst_n && u_dut.uc_rst_q !== 1'b0)) begin
+      $display("ERROR: reset registers %b%b not cleared with their pins",
+               u_dut.rst_q, u_dut.uc_rst_q);
+      errors++;
+    end
+
+  int uc_age, rst_age;
+
+  always @(posedge clk) begin
+    uc_age  <= uc_seen ? uc_age + 1 : 0;
+    rst_age <= rst_seen ? rst_age + 1 : 0;
   end
 
   // --------------------------------------------------------------------------
@@ -141,7 +172,7 @@ module tb_core;
 
   always @(posedge clk) begin
     if (uc_phase) begin
-      if (!uc_rst_n) begin
+      if (!uc_seen) begin
         model_ready <= 1'b0;
         model_valid <= 1'b0;
         busy      <= 1'b0;
@@ -149,7 +180,7 @@ module tb_core;
         stray_due     <= 1'b0;
         stray_pending <= 1'b0;
         stray_sent    <= 1'b0;
-      end else if (!rst_n) begin
+      end else if (!rst_seen) begin
         // The response owed to a core in reset is sent as a stray afterwards
         model_ready <= 1'b0;
         model_valid <= 1'b0;
@@ -270,15 +301,15 @@ module tb_core;
   always @(posedge clk) begin
     uc_phase <= half ? !uc_phase : 1'b1;
 
-    if (!rst_n && req_valid) begin
+    if (!rst_seen && req_valid) begin
       $display("ERROR: request offered during core reset");
       errors++;
     end
-    if (!uc_rst_n && uc_low_age >= 1 && req_valid) begin
+    if (!uc_seen && req_valid) begin
       $display("ERROR: request offered during uncore reset");
       errors++;
     end
-    if (held_valid && rst_n && uc_rst_n &&
+    if (held_valid && rst_seen && uc_seen &&
         (!req_valid || held_fields != {req_we, req_line, req_addr, req_wdata, req_wstrb})) begin
       $display("ERROR: request changed before it was taken at %08x", req_addr);
       errors++;

@@ -64,6 +64,19 @@ module tb_hub;
     #7 -> sample_ev;
   end
 
+  // The hub registers its reset pin. The register clears with the pin and
+  // rises one cycle after it. The bench keeps the same view and checks the
+  // register against it.
+  logic rst_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_seen <= 1'b0;
+    else         rst_seen <= 1'b1;
+
+  always @(sample_ev)
+    check(dut.rst_q === rst_seen,
+          "reset register not cleared with the pin or not released one cycle after it");
+
   // --------------------------------------------------------------------------
   // Reference contents
   // --------------------------------------------------------------------------
@@ -111,8 +124,13 @@ module tb_hub;
   // Chip memory port model
   // --------------------------------------------------------------------------
 
+  // The memory takes a request no earlier than its reply to the last one. In
+  // the late reply case it keeps a request across the uncore reset and holds
+  // the reply back.
   int          chip_ready_pct = 60, chip_latency_max = 8;
   bit          chip_pending = 0;
+  bit          chip_keep = 0, chip_hold = 0;
+  int          late_replies = 0;
   int          chip_due;
   logic        chip_pending_we;
   logic [31:0] chip_pending_addr;
@@ -121,19 +139,25 @@ module tb_hub;
   always @(drive_ev) begin
     mem_rsp_valid_i = 1'b0;
     mem_rsp_data_i  = {$urandom, $urandom, $urandom, $urandom};
-    if (chip_pending && cycle >= chip_due) begin
+    if ((rst_seen || chip_keep) && chip_pending && cycle >= chip_due && !chip_hold) begin
       mem_rsp_valid_i = 1'b1;
       if (!chip_pending_we)
         mem_rsp_data_i = mem_line(chip_pending_addr);
       chip_pending = 1'b0;
+      if (chip_keep) begin
+        chip_keep = 1'b0;
+        late_replies++;
+        check(rst_seen && mem_req_valid_o, "late reply while a new request waits");
+      end
     end
-    mem_req_ready_i = $urandom_range(99) < chip_ready_pct;
+    mem_req_ready_i = !chip_pending && $urandom_range(99) < chip_ready_pct;
   end
 
   // Writes land when the port takes them.
   always @(sample_ev) begin
-    if (!rst_ni) begin
-      chip_pending = 1'b0;
+    if (!rst_seen) begin
+      if (!chip_keep)
+        chip_pending = 1'b0;
     end else if (mem_req_valid_o && mem_req_ready_i) begin
       check(!chip_pending, "one request outstanding at the memory port");
       check(mem_req_we_o || mem_req_addr_o[3:0] == 0, "memory read is a whole line");
@@ -164,17 +188,17 @@ module tb_hub;
   always @(drive_ev) begin
     io_rsp_valid_i = 1'b0;
     io_rsp_data_i  = $urandom;
-    if (io_pending && cycle >= io_due) begin
+    if (rst_seen && io_pending && cycle >= io_due) begin
       io_rsp_valid_i = 1'b1;
       if (!io_pending_we)
         io_rsp_data_i = io_word(io_pending_addr[31:2]);
       io_pending = 1'b0;
     end
-    io_req_ready_i = $urandom_range(99) < io_ready_pct;
+    io_req_ready_i = !io_pending && $urandom_range(99) < io_ready_pct;
   end
 
   always @(sample_ev) begin
-    if (!rst_ni) begin
+    if (!rst_seen) begin
       io_pending = 1'b0;
     end else if (io_req_valid_o && io_req_ready_i) begin
       check(!io_pending, "one request outstanding at the I/O port");
@@ -213,7 +237,7 @@ module tb_hub;
       in_rsp_valid_i[j] = 1'b0;
       in_rsp_err_i[j]   = 1'b0;
       in_rsp_data_i[j * 128 +: 128] = {$urandom, $urandom, $urandom, $urandom};
-      if (in_pending[j] && cycle >= in_due[j]) begin
+      if (rst_seen && in_pending[j] && cycle >= in_due[j]) begin
         int unsigned word;
         word = in_pending_addr[j][31:2];
         in_rsp_valid_i[j] = 1'b1;
@@ -229,7 +253,7 @@ module tb_hub;
 
   always @(sample_ev) begin
     for (int j = 0; j < N; j++) begin
-      if (!rst_ni) begin
+      if (!rst_seen) begin
         in_pending[j] = 1'b0;
       end else if (in_valid_o[j] && in_ready_i[j]) begin
         logic [31:0] addr;
@@ -383,7 +407,7 @@ module tb_hub;
     drive(k, 1'b1);
     while (!taken && epoch == reset_epoch) begin
       @(sample_ev);
-      if (rst_ni && (k < N ? fwd_ready_o[k] : mem_ready_o[k - N])) begin
+      if (rst_seen && (k < N ? fwd_ready_o[k] : mem_ready_o[k - N])) begin
         taken = 1;
         waiting[k] = 1;
       end
@@ -494,7 +518,7 @@ module tb_hub;
   // --------------------------------------------------------------------------
 
   always @(sample_ev) begin
-    if (!rst_ni)
+    if (!rst_seen)
       check({fwd_ready_o, fwd_rsp_valid_o, in_valid_o, mem_ready_o, mem_rsp_valid_o,
              mem_req_valid_o, io_req_valid_o} == 0, "valid and ready outputs low in reset");
   end
@@ -503,20 +527,47 @@ module tb_hub;
   // Directed cases
   // --------------------------------------------------------------------------
 
+  // The hub works on for one cycle after the pin falls, and requests and
+  // responses of that cycle still count.
   task automatic uncore_reset(input int cycles);
     @(drive_ev);
     rst_ni = 1'b0;
+    @(drive_ev);
     reset_epoch++;
     fwd_valid_i = '0;
     mem_valid_i = '0;
     for (int k = 0; k < 2 * N; k++)
       waiting[k] = 0;
-    repeat (cycles) @(drive_ev);
+    repeat (cycles - 1) @(drive_ev);
     view = mem;
     regs_view.delete();
     irq_view = '0;
     box_expect.delete();
     rst_ni = 1'b1;
+  endtask
+
+  // The memory keeps a read across an uncore reset and replies only once
+  // the hub waits with a new request. The hub must drop that reply and give
+  // the new request its own.
+  task automatic late_reply();
+    chip_keep = 1'b1;
+    chip_hold = 1'b1;
+    fork
+      access(N, MEMORY, 32'h0008_0000, 0, 0, 1);
+      begin
+        while (!chip_pending) @(drive_ev);
+        uncore_reset(4);
+      end
+    join
+    fork
+      access(N, MEMORY, 32'h0008_0040, 0, 0, 1);
+      begin
+        while (!mem_req_valid_o) @(drive_ev);
+        repeat (2) @(drive_ev);
+        chip_hold = 1'b0;
+      end
+    join
+    check(late_replies == 1 && answered[N], "late reply dropped and the next read answered");
   endtask
 
   task automatic mailbox();
@@ -600,6 +651,8 @@ module tb_hub;
         uncore_reset(5);
       end
     join
+
+    late_reply();
 
     // Requests present in the first cycle after the reset
     fork

@@ -68,6 +68,23 @@ module tb_l2slice;
     #7 -> sample_ev;
   end
 
+  // The slice registers both reset pins. A register clears with its pin and
+  // rises one cycle after it. The bench keeps the same view and checks the
+  // registers against it.
+  logic rst_seen = 1'b0, core_rst_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_seen <= 1'b0;
+    else         rst_seen <= 1'b1;
+
+  always @(posedge clk or negedge core_rst_ni)
+    if (!core_rst_ni) core_rst_seen <= 1'b0;
+    else              core_rst_seen <= 1'b1;
+
+  always @(sample_ev)
+    check(dut.rst_q === rst_seen && dut.core_rst_q === core_rst_seen,
+          "reset registers not cleared with the pins or not released one cycle after them");
+
   // --------------------------------------------------------------------------
   // Memory contents
   // --------------------------------------------------------------------------
@@ -144,7 +161,7 @@ module tb_l2slice;
     mem_rsp_valid_i = 1'b0;
     mem_rsp_err_i   = 1'b0;
     mem_rsp_data_i  = {$urandom, $urandom, $urandom, $urandom};
-    if (mem_pending && cycle >= mem_due) begin
+    if (rst_seen && mem_pending && cycle >= mem_due) begin
       mem_rsp_valid_i = 1'b1;
       if (mem_pending_we) begin
         int unsigned word;
@@ -161,7 +178,7 @@ module tb_l2slice;
   end
 
   always @(sample_ev) begin
-    if (!rst_ni) begin
+    if (!rst_seen) begin
       mem_pending = 1'b0;
     end else if (mem_valid_o && mem_ready_i) begin
       check(!mem_pending, "one memory request at a time");
@@ -195,7 +212,7 @@ module tb_l2slice;
     fwd_rsp_valid_i = 1'b0;
     fwd_rsp_err_i   = 1'b0;
     fwd_rsp_data_i  = {$urandom, $urandom, $urandom, $urandom};
-    if (fwd_pending && cycle >= fwd_due) begin
+    if (rst_seen && fwd_pending && cycle >= fwd_due) begin
       int unsigned word;
       word = fwd_pending_addr[31:2];
       fwd_rsp_valid_i = 1'b1;
@@ -212,7 +229,7 @@ module tb_l2slice;
   end
 
   always @(sample_ev) begin
-    if (!rst_ni) begin
+    if (!rst_seen) begin
       fwd_pending = 1'b0;
     end else if (fwd_valid_o && fwd_ready_i) begin
       check(!fwd_pending, "one forwarded request at a time");
@@ -296,7 +313,7 @@ module tb_l2slice;
     answered[who] = 0;
     while (!taken && epoch == reset_epoch) begin
       @(sample_ev);
-      if (rst_ni && (who == 0 ? core_rst_ni && req_ready_o : in_ready_o)) begin
+      if (rst_seen && (who == 0 ? core_rst_seen && req_ready_o : in_ready_o)) begin
         taken = 1;
         waiting[who] = 1;
       end
@@ -315,7 +332,7 @@ module tb_l2slice;
   // --------------------------------------------------------------------------
 
   always @(sample_ev) begin
-    if (!rst_ni) begin
+    if (!rst_seen) begin
       check({req_ready_o, rsp_valid_o, fwd_valid_o, in_ready_o, in_rsp_valid_o, mem_valid_o} == 0,
             "valid and ready outputs low in reset");
     end else begin
@@ -326,7 +343,7 @@ module tb_l2slice;
             "forward fields follow the request");
       if (req_valid_i && !is_local(req_addr_i))
         check(req_ready_o == (fwd_valid_o && fwd_ready_i), "forward ready follows the hub");
-      if (!core_rst_ni)
+      if (!core_rst_seen)
         check(!req_ready_o && !fwd_valid_o && !rsp_valid_o, "home port closed in core reset");
       if (fwd_rsp_valid_i && waiting[0])
         check(rsp_valid_o && rsp_err_o == fwd_rsp_err_i && rsp_data_o == fwd_rsp_data_i,
@@ -379,14 +396,17 @@ module tb_l2slice;
   // Directed cases
   // --------------------------------------------------------------------------
 
+  // The slice works on for one cycle after the pin falls, and requests and
+  // responses of that cycle still count.
   task automatic uncore_reset(input int cycles);
     @(drive_ev);
     rst_ni = 1'b0;
+    @(drive_ev);
     reset_epoch++;
     req_valid_i = 1'b0;
     in_valid_i  = 1'b0;
     waiting     = '{0, 0};
-    repeat (cycles) @(drive_ev);
+    repeat (cycles - 1) @(drive_ev);
     expect_word = mem;
     mem_acked.delete();
     rst_ni = 1'b1;

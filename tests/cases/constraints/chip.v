@@ -9,6 +9,7 @@ module cluster_a2 (
   input          half_sel,
   output         uc_phase_o,
 
+  output         uc_clk_o,
   output         mem_req_valid_o,
   input          mem_req_ready_i,
   output         mem_req_we_o,
@@ -38,6 +39,7 @@ module cluster_a2 (
   INVx1_ASAP7_75t_R    u_clk_sel_inv (.A(half_sel), .Y(half_sel_n));
   AO22x2_ASAP7_75t_R   u_clk_mux     (.A1(clk_div2), .A2(half_sel), .B1(clk_core), .B2(half_sel_n),
                                       .Y(clk_uncore));
+  BUFx4_ASAP7_75t_R    u_uc_clk_o_buf (.A(clk_uncore), .Y(uc_clk_o));
 
   // One partition of each master
   core    u_core0  (.clk(clk_core));

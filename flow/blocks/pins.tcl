@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The flow sources this inside a procedure
-global die_w die_h track_offset track_pitch edge_keepout strap_pitch strap_spans core_x0
+global die_w die_h track_offset track_pitch m3_offset m3_pitch edge_keepout occupancy
+global strap_pitch strap_spans core_x0
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -14,7 +15,10 @@ set die_h [ord::dbu_to_microns [$die yMax]]
 # the grid so that a strap never ends on a pin.
 set track_offset 0.012
 set track_pitch  0.048
+set m3_offset    0.009
+set m3_pitch     0.036
 set edge_keepout 2.0
+set occupancy    0.75
 set strap_pitch  5.4
 set strap_spans  {{0.18 0.612}}
 set core_x0      [ord::dbu_to_microns [[$block getCoreArea] xMin]]
@@ -49,34 +53,53 @@ proc free_track {side position} {
   return 1
 }
 
-# Spread names evenly over [start, end] of a side, one track each
+proc track_range {start end offset pitch} {
+  set first [expr {int(ceil(($start - $offset) / $pitch))}]
+  set last [expr {int(floor(($end - $offset) / $pitch))}]
+  set positions {}
+  for {set t $first} {$t <= $last} {incr t} {
+    lappend positions [expr {$offset + $t * $pitch}]
+  }
+  return $positions
+}
+
+# Spread names evenly over [start, end] of a side, one track each. A north or
+# south run that would fill more than the occupancy limit of its free M5
+# tracks takes the M3 tracks as well, so that the hub edges need not grow
+# with its pin count.
 proc place_side {side names start end} {
   if {![llength $names]} return
   set start [expr {max($start, $::edge_keepout)}]
   set length [expr {$side in {east west} ? $::die_h : $::die_w}]
   set end [expr {min($end, $length - $::edge_keepout)}]
-  set tracks {}
-  set first [expr {int(ceil(($start - $::track_offset) / $::track_pitch))}]
-  set last [expr {int(floor(($end - $::track_offset) / $::track_pitch))}]
-  for {set t $first} {$t <= $last} {incr t} {
-    set position [expr {$::track_offset + $t * $::track_pitch}]
-    if {[free_track $side $position]} { lappend tracks $position }
-  }
   set count [llength $names]
+  set vertical [expr {$side in {north south}}]
+
+  set tracks {}
+  foreach position [track_range $start $end $::track_offset $::track_pitch] {
+    if {[free_track $side $position]} {
+      lappend tracks [list $position [expr {$vertical ? "M5" : "M4"}]]
+    }
+  }
+  if {$vertical && $count > $::occupancy * [llength $tracks]} {
+    foreach position [track_range $start $end $::m3_offset $::m3_pitch] {
+      lappend tracks [list $position M3]
+    }
+    set tracks [lsort -real -index 0 $tracks]
+  }
   if {$count > [llength $tracks]} {
     error "pins.tcl: $count pins on the $side side need more than the [llength $tracks] tracks between $start and $end um"
   }
+
   set step [expr {double([llength $tracks]) / $count}]
-  if {$side in {east west}} {
-    set layer M4
-    set size {0.240 0.024}
-  } else {
-    set layer M5
-    set size {0.024 0.240}
-  }
   set index 0
   foreach name $names {
-    set position [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    lassign [lindex $tracks [expr {int(($index + 0.5) * $step)}]] position layer
+    switch $layer {
+      M3 { set size {0.018 0.240} }
+      M4 { set size {0.240 0.024} }
+      M5 { set size {0.024 0.240} }
+    }
     switch $side {
       west  { set location [list 0 $position] }
       east  { set location [list $::die_w $position] }

@@ -63,9 +63,38 @@ set_timing_derate -late  1.05
 # Chip memory and I/O ports
 # ============================================================================
 
-# The outside world runs on clk_core and sees the uncore phase on uc_phase_o.
-# Against the bare clock port every input missed hold by the whole insertion
-# delay, so the delays refer to a core clock pin, as for a deskewed clock.
+# The outside memory and I/O devices run on the uncore clock forwarded at
+# uc_clk_o, so their delays refer to that pin, once for each mode's uncore
+# clock. Case analysis leaves one of the two at the pin in each mode, and
+# the other mode's delays launch and capture nothing. While the mux clocks
+# are held back, clk_core and clk_div2 reach the pin in their place.
+# Assumed device and board figures (ps):
+#   clock-to-out 40 to 120, setup 50, hold 30,
+#   board flight 90 to 110 for uc_clk_o and for every data pin.
+set io_clocks [expr {[info exists ::clock_tree_built] && !$::clock_tree_built
+  ? {clk_core clk_div2} : {clk_uncore clk_uncore_half}}]
+set io_pin [get_ports uc_clk_o]
+
+set chip_inputs  [get_ports -filter "direction == input"  {mem_* io_*}]
+set chip_outputs [get_ports -filter "direction == output" {mem_* io_*}]
+
+set add {}
+foreach clock $io_clocks {
+  set_input_delay  -clock $clock -reference_pin $io_pin -max 340.0 {*}$add $chip_inputs
+  set_input_delay  -clock $clock -reference_pin $io_pin -min 220.0 -add_delay $chip_inputs
+  set_output_delay -clock $clock -reference_pin $io_pin -max  70.0 {*}$add $chip_outputs
+  set_output_delay -clock $clock -reference_pin $io_pin -min -50.0 -add_delay $chip_outputs
+  set add -add_delay
+}
+
+# ============================================================================
+# Resets, mode select and phase
+# ============================================================================
+
+# The reset and select drivers and the phase receiver run on clk_core.
+# Against the bare clock port every input missed hold by the whole
+# insertion delay, so the delays refer to a core clock pin, as for a
+# deskewed clock.
 set io_reference [get_pins u_core0/clk]
 # Timed flat, u_core0/clk is a hierarchical pin, and OpenSTA crashes on a
 # hierarchical reference pin. The first leaf load on its net stands in.
@@ -74,18 +103,6 @@ if {[get_property $io_reference is_hierarchical]} {
   set io_reference [lindex [lsort [lmap pin $loads { get_full_name $pin }]] 0]
   set io_reference [get_pins $io_reference]
 }
-set chip_inputs  [get_ports -filter "direction == input"  {mem_* io_*}]
-set chip_outputs [get_ports -filter "direction == output" {mem_* io_*}]
-
-set_input_delay  -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $chip_inputs
-set_input_delay  -clock clk_core -reference_pin $io_reference -min [expr {0.15 * $clk_core_period}] $chip_inputs
-set_output_delay -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $chip_outputs
-set_output_delay -clock clk_core -reference_pin $io_reference -min 0.0                              $chip_outputs
-
-# ============================================================================
-# Resets, mode select and phase
-# ============================================================================
-
 set misc_inputs [get_ports {rst_core_ni rst_uncore_ni half_sel}]
 
 set_input_delay  -clock clk_core -reference_pin $io_reference -max [expr {0.30 * $clk_core_period}] $misc_inputs

@@ -540,6 +540,12 @@ port on the divided clock thus gets that clock (slices and hub) or its phase
 (cores) at the boundary. ``uc_phase`` is launched by the divider register, so
 it is a budgeted crossing path into every core.
 
+The top also drives the uncore clock to chip pin ``uc_clk_o`` through one
+buffer (``u_uc_clk_o_buf``, BUFx4), beside the chip memory port. The chip
+memory and I/O ports are source-synchronous to it. The outside memory and
+I/O device run on ``uc_clk_o``, and every transfer on these ports happens at
+its rising edge.
+
 6.3 Resets
 ----------
 
@@ -547,9 +553,45 @@ Each domain has its own reset pin (``rst_core_ni``, ``rst_uncore_ni``),
 asserted asynchronously and released through a two-flop synchronizer on its
 own clock, and each reset is also synchronized into the other domain. The
 divider is cleared only while both reset pins are asserted, so a reset of one
-domain never stops or shifts the other domain's clock. A reset of one domain
-alone does what *anglerfish-tb interfaces and formats*, section 9.1, states,
-which is summarized here.
+domain never stops or shifts the other domain's clock.
+
+Every master registers each reset pin once more, at the pin, and its logic
+takes the reset from that register only. A synchronizer output therefore has
+one load in each partition, and the resets inside the masters stay
+synchronous. The register is cleared asynchronously by its pin and set
+through its D input, which is tied high, so assertion reaches the master at
+once, without a clock edge, and only the release is delayed. The release
+latency after the synchronizer output rises is given in the following table.
+
+========  =========================  =========================  =========================
+master    registered pins            release in ``func``        release in ``half``
+========  =========================  =========================  =========================
+core      ``rst_ni``, ``uc_rst_ni``  one core cycle             one or two core cycles,
+                                                                to the next uncore edge
+l2slice   ``rst_ni``,                one uncore cycle           one uncore cycle
+          ``core_rst_ni``
+hub       ``rst_ni``                 one uncore cycle           one uncore cycle
+========  =========================  =========================  =========================
+
+A core sets its reset registers only at edges where ``uc_phase`` is 1. Both
+synchronizers of a pin assert at the same moment, so every partition's
+registers are cleared together when the pin falls. Each master gates every
+``valid`` and ``ready`` that it drives to a partner or a chip port, and each
+interrupt to a core, with its registers, so these are 0 from that moment and
+no transfer happens at the next uncore edge. The logic itself is reset at the
+next edge of its own clock. On release the synchronizer on ``clk_core`` is
+never later than the one on the uncore clock, so a core leaves either reset
+no later than its slice and the hub. A core gates ``req_valid`` with both of
+its registers.
+
+In mode ``half`` the uncore clock stops while both pins are low. The
+registers of the slices and the hub are cleared all the same, so the chip
+port requests (``mem_req_valid_o``, ``io_req_valid_o``) are 0 through the
+reset, also at power-up before any clock edge, and the logic is reset at the
+uncore edges that follow the release, while the synchronizers still hold it.
+
+A reset of one domain alone does what *anglerfish-tb interfaces and
+formats*, section 9.1, states, which is summarized here.
 
 * A core reset alone restarts the core at address 0. Its home slice drops any
   response still owed to the core, local or forwarded, holds ``req_ready``
@@ -557,13 +599,23 @@ which is summarized here.
 * An uncore reset alone loses every request that the slices and the hub have
   accepted and not answered, and the slice caches come up empty. A core with
   a request pending or taken ends it as if an error response had come, takes
-  an access fault, and issues no request while its ``uc_rst_ni`` is low. A
-  write is acknowledged only after the chip memory port has taken it, so no
-  acknowledged write is lost.
+  an access fault, and issues no request while its ``uc_rst_ni`` register is
+  low. A request that the core starts at the edge where the reset reaches
+  its logic ends the same way. A write is acknowledged only after the chip
+  memory port has taken it, so no acknowledged write is lost.
 * A port whose logic is in reset accepts no transfer, as its ``ready`` and
   ``valid`` are 0. The two sides of a channel leave reset on different
   clocks, so a request made in the first cycle after a reset waits, with
   ``valid`` held, until the far side has left reset too.
+
+The chip memory and I/O ports hold one request at a time. An outside device
+keeps ``ready`` at 0 from the edge at which it takes a request until the
+cycle of its reply, and the hub takes a reply only while it waits on a
+request that the device has taken. An uncore reset cancels the hub's request
+without resetting the device. The device's reply to the cancelled request
+then comes before it can take another request, finds the hub in reset or
+not waiting, and is dropped, so the outside devices need not be reset with
+the uncore.
 
 6.4 Address map and hub registers
 ---------------------------------
@@ -635,20 +687,201 @@ side of 113 x 0.432 = 48.816 um, which holds the 42.0 um tall
 fakeram7_256x32 with its halo. The outline of record is computed from the
 block flow's own synthesized area and recorded in runs/.
 
+The slice and the hub of arrangement cluster_a2 do not reach 65% with a
+global route free of overflow. Their outlines are given in the following
+table, with the design area (standard cells and SRAMs) and the utilization
+after global routing of the block flow at 850 ps (run 12, block
+utilization).
+
+=========  ================  ===========  =============  ===========
+master     die (um)          core (um2)   design (um2)   utilization
+=========  ================  ===========  =============  ===========
+l2slice    64.800 x 50.112   2,994        1,899          63%
+hub        77.760 x 77.760   5,715        2,404          42%
+=========  ================  ===========  =============  ===========
+
+The slice's core is 47.95 um tall, just above the 47.52 um of its two
+stacked 128x64 macros with their 4.32 um gap. Its SRAMs then stand in three
+columns (the 256x32 macro, the two 128x64 macros, and the two 64x21 macros
+with the 64x28 macro), 8.36, 16.72 and 14.63 um wide and separated by two
+10 um channels, 59.7 um in all. The 62.64 um wide core leaves 2.9 um west of
+the last column, and the logic is placed in the channels. The SRAMs with
+their 2 um halos cover 2,105 of the 2,994 um2, so the 614 um2 of standard
+cells fill 69% of the rest. A narrower core would close the strip in front
+of the west column's pins.
+
+The hub's north and south edges each carry 1,230 pins, 615 for each slice
+in a run of half the edge. A run that would fill more than 75% of its free
+M5 tracks is placed on M3 as well. M5 gives 19.2 free tracks per um (20.8
+less those under the power straps) and M3 gives 27.8, so a run needs
+615 / 47.0 / 0.75 = 17.4 um plus the 2 um corner keepout, and the edge
+39 um, against 90 um on M5 alone. The hub is then limited by its wiring.
+Global routing left overflow in the rows west of the first SRAM column,
+where the memory port and the SRAM pins meet, at every smaller square
+outline tried, as given in the following table.
+
+=========  ===============  ========
+die (um)   routing usage    overflow
+=========  ===============  ========
+64.80      76%              4,842
+69.12      65%              463
+73.44      58%              119
+75.60      56%              42
+77.76      53%              0
+=========  ===============  ========
+
 6.7 Channels between partitions
 -------------------------------
 
-Partitions do not abut, and every top net runs in a channel. The channel
-width is set by the room that the top's repeaters and hold cells need on the
-rows between partitions. With one pin per track, a partition edge carries up
-to 1/0.048 = 20.8 pins per um. Each crossing bit is given one repeater
-(BUFx4, 0.378 um) and two hold cells (HB1xp67, 0.216 um each, about 23 ps
-each at the fast corner), 0.810 um of row. At the top's placement density of
-0.5 this is 20.8 x 0.810 / 0.5 = 33.7 um of row per um of edge, or 34 rows
-of 0.27 um, 9.2 um. A 2.0 um row halo at each of the two partition edges adds
-4.0 um, for 13.2 um. The channel is 25.0 um wide, and the remaining 11.8 um
-carries nets along the channel on M4 and M6, about 215 nets at half their
-tracks. The die margin outside the partitions is 30.0 um.
+Partitions do not abut, and every top net runs in a channel or on M7. A
+partition blocks M1 to M6 over its own area, so the top crosses a partition
+only on M7, which runs north-south. An east-west net must pass a partition
+through the channels beside it. The channel width is set by two demands,
+the rows that the top's repeaters and hold cells need and the east-west
+tracks that the nets crossing the hub need.
+
+With one pin per track, a partition edge carries up to 1/0.048 = 20.8 pins
+per um. Each crossing bit is given one repeater (BUFx4, 0.378 um) and two
+hold cells (HB1xp67, 0.216 um each, about 23 ps each at the fast corner),
+0.810 um of row. At the top's placement density of 0.5 this is
+20.8 x 0.810 / 0.5 = 33.7 um of row per um of edge, or 34 rows of 0.27 um,
+9.2 um. A 2.0 um row halo at each of the two partition edges adds 4.0 um,
+for 13.2 um of rows.
+
+The routing layers of the top are given in the following table, with their
+tracks from the kit's track definitions.
+
+=====  ===========  ==========  =============  ===============================
+layer  direction    pitch (um)  tracks per um  use at the top
+=====  ===========  ==========  =============  ===============================
+M2     east-west    0.039       22.2           pins of the channel's cells (7
+                                               tracks per 0.27 um row, one
+                                               under the rail)
+M3     north-south  0.036       27.8           channels only
+M4     east-west    0.048       20.8           channels only
+M5     north-south  0.048       20.8           channels only
+M6     east-west    0.064       15.6           channels only
+M7     north-south  0.064       15.6           channels and over partitions
+=====  ===========  ==========  =============  ===============================
+
+The global router keeps 75% of each layer's tracks (layer adjustment 0.25),
+so M4 and M6 give 0.75 x (20.8 + 15.6) = 27.3 east-west tracks per um. The
+tightest cut is a north-south line through a slice and the hub, where the
+only east-west room is the channel below the hub and the one above it. Each
+of these is the channel width W plus the 15.0 um by which a core is taller
+than a slice. In cluster_a2, 1,192 top nets have pins on both sides of that
+cut, counted from the pins' positions in the floorplan (report
+``floorplan_channels.rpt``). The two channels are full at
+
+.. code-block:: text
+
+   2 x (W + 15.0) x 27.3 = 1,192, so W = 6.8 um
+
+The channel is 25.0 um wide. The cut then has 2 x 40.0 x 27.3 = 2,184
+tracks, of which its nets use 55%, and 45% is left as margin for detours
+around the partitions, for the repeaters that repair adds and for the M4
+and M6 wiring of the channel's own cells. The 13.2 um of rows fit with
+11.8 um to spare. North-south routing is not tight, because M7 crosses every
+partition. No east-west cut uses more than 12% of its tracks.
+
+No partition pin faces the die edge, and every chip pin faces its hub pin
+across the middle band, so no top net needs to run in the die margin. The
+margin holds the pins (0.192 um), the core inset of 2.16 um and a 2.0 um
+row halo, and is 10.0 um wide.
+
+In the floorplan of run 11 the global route put 1,202 segments on M4 and M6
+and 3 on M2 across the tightest cut, and none in the margins. The top's
+global routes before and after route-stage repair had no overflow.
+
+6.8 Top clock
+-------------
+
+The core clock enters at chip pin ``clk_core``, which is placed on the die
+edge facing the clock root. The root lies in the channel beside the hub's
+clock pin, at the hub's mid-height, and its buffer ``u_clk_root`` ends the
+trunk that every clock pin shares. The divider, the clock mux and two delay
+chains stand at the root. The uncore branch leaves the mux through
+``u_clk_mux_buf``, and the core branch leaves the root through
+``u_clk_core_root``. Each branch forks once in the channel below the hub and
+once in the channel above it, midway between the outermost partition pins
+of each group, and each fork drives the partition clock pins of its half
+directly. No clock wire crosses the hub east-west, because the hub blocks
+every east-west layer.
+
+The clock cells are given in the following table.
+
+============================  ===================================  ======================================
+cell                          position                             drives
+============================  ===================================  ======================================
+``u_clk_root``                root                                 divider, mode chain, core branch
+``clkbal_mux_*``              root                                 ``u_clk_mux/B1``
+``u_clk_mux_buf``             root                                 uncore forks, uncore local fork
+``clkbal_core_*``             root                                 ``u_clk_core_root``
+``u_clk_core_root``           root                                 core forks, core local fork
+``u_clk_core_south``, ...     channel below or above the hub       partition clock pins
+``u_clk_core_local``          root                                 the top's core-clock registers
+``u_clk_uncore_local``        channel below the hub                the top's uncore registers,
+                                                                   ``u_clk_forward``
+``u_clk_forward``             channel below the hub's corner       ``u_uc_clk_o_buf``
+                              nearest ``uc_clk_o``
+``u_uc_clk_o_buf``            at pin ``uc_clk_o``                  ``uc_clk_o``
+============================  ===================================  ======================================
+
+The chains are balanced at the slow corner on placement parasitics. The
+mode chain ahead of ``u_clk_mux/B1`` matches the divider's clock-to-output,
+so that the mean uncore pin arrival is alike in ``func`` and ``half``. The
+core chain ahead of ``u_clk_core_root`` then brings the mean core pin arrival
+to the mean uncore pin arrival in ``func``. There is one core chain for all
+core pins and the top's core-clock registers. The top's registers hang on
+the local forks, so that they are not balanced with the partition pins and
+launch earlier.
+
+Two pins of a crossing pair share the trunk and the root buffer. A slice
+and the hub also share the uncore branch up to its fork. The judge times
+with OpenSTA's common-path pessimism removal on (its default, ``same_pin``),
+so the 5% derate is charged on the unshared part of the two clock paths
+alone. Run 11 gives the latencies and unshared parts before and after this
+plan.
+
+6.9 Memory and I/O port timing
+------------------------------
+
+The outside memory and I/O devices run on ``uc_clk_o``, the uncore clock
+forwarded through ``u_uc_clk_o_buf``, so the chip memory and I/O ports form a
+source-synchronous interface with the hub. Every ``mem_*`` and ``io_*`` port is
+constrained against the uncore clock as it arrives at pin ``uc_clk_o``
+(``-reference_pin``). Each port carries delays against ``clk_uncore`` and,
+with ``-add_delay``, against ``clk_uncore_half``. Case analysis leaves one
+of the two at the reference in each mode, so each mode times the port
+against its own uncore clock, over one uncore period for setup and zero for
+hold. Flow sessions, which hold the mux clocks back, use
+``clk_core`` and ``clk_div2`` in their place. The resets, ``half_sel`` and
+``uc_phase_o`` stay on ``clk_core`` with reference ``u_core0/clk``.
+
+The delays are derived from the assumed figures of the outside device and
+board given in the following table (ps).
+
+========================================  =====  =====  ========
+figure                                    min    max    source
+========================================  =====  =====  ========
+device clock-to-output                    40     120    assumed
+device setup                                     50     assumed
+device hold                                      30     assumed
+board flight of ``uc_clk_o`` to device    90     110    assumed
+board flight of a data pin                90     110    assumed
+========================================  =====  =====  ========
+
+An input is launched when the forwarded clock reaches the device, and its
+delay runs from the reference through both flights and the device.
+An output must reach the device one period after the clock that the device
+sees, less its setup, and must stay after that clock by its hold.
+
+.. code-block:: text
+
+   input  max = 110 + 120 + 110 = 340      min = 90 + 40 + 90   = 220
+   output max = 50 + 110 - 90   = 70       min = 90 - 110 - 30  = -50
+
+The delays do not scale with the period.
 
 7. Arrangements
 ===============
@@ -810,17 +1043,24 @@ to the limit.
 10. Period
 ==========
 
-The ``clk_core`` period is chosen once, before the tool is tuned, by the rule
-of section 9.3. The baseline is built at a trial period, and the worse of its
-two modes' boundary setup WNS at the slow corner is read. The period at which
-that WNS falls between 5 and 10% of the period is kept for every later run,
-the three baseline runs included. The top SDC takes the
-period from the variable ``clk_core_period``.
+The ``clk_core`` period is chosen once per frozen arrangement, before the
+tool is run on it, by the rule of section 9.3. The configuration file holds
+it (``period``), and the run driver hands it to every tool that reads the top
+SDC. Candidate periods are built side by side, each under its own build
+folder, and share one top floorplan, because the floorplan and its clock
+tree do not depend on the period.
 
-The value is 850 ps. The full-size core, built on a 500 ps placeholder clock,
-had a slow-corner setup WNS of -329 ps after its clock tree with the 5%
-derate, so its limit is about 829 ps and 850 ps keeps the core clock near it.
-The baseline's boundary WNS at 850 ps is recorded in runs/ once the first
-baseline is judged. Where it falls outside 5 to 10% of the period, both
-figures are kept and the arithmetic is recorded, because the period is not
-chosen twice.
+The fixed shares of the baseline scale with the period, so a candidate is
+judged only on a baseline built at that period, never by scaling another.
+Each candidate's seed-1 baseline is judged, and the worse of its two modes'
+boundary setup WNS at the slow corner is read against the period. The window
+of 5 to 10% applies to the mean of the three seeds at the period kept. A
+candidate whose seed-1 figure lies within half the measured WNS spread of an
+edge of the window is kept only once its three-seed mean is inside.
+
+Of the candidates inside the window, the shortest is kept, so that the core
+clock stays as near the core's limit (about 829 ps, from its block flow at a
+500 ps placeholder clock with the 5% derate) as the rule allows. The
+candidates, their figures and the choice are recorded in *Run 13, period of
+arrangement A2*. Arrangement A, the first frozen arrangement, ran at 850 ps,
+where its baseline's boundary WNS was 31.1% of the period.

@@ -214,11 +214,13 @@ class Probe:
                 bound = "max" if "-max" in settings else "min" if "-min" in settings else "both"
                 for name in objects(rest[-1]):
                     for which in (("max", "min") if bound == "both" else (bound,)):
-                        table.setdefault(name, {})[which] = {
-                            "value": float(rest[0]),
-                            "clock": objects(settings["-clock"][0]) if "-clock" in settings else [],
-                            "reference": objects(settings["-reference_pin"][0])
-                            if "-reference_pin" in settings else []}
+                        clocks = objects(settings["-clock"][0]) if "-clock" in settings else []
+                        entry = {"value": float(rest[0]), "clock": clocks,
+                                 "reference": objects(settings["-reference_pin"][0])
+                                 if "-reference_pin" in settings else []}
+                        table.setdefault(name, {})[which] = entry
+                        for clock in clocks or [""]:
+                            table[name].setdefault("by_clock", {}).setdefault(clock, {})[which] = entry
             elif command == "set_driving_cell":
                 for name in objects(rest[-1]):
                     self.driving_cells[name] = settings["-lib_cell"][0]
@@ -369,21 +371,41 @@ def check_margins(found):
     assert not narrowed, f"derate set for some delays only: {narrowed}"
 
 
+# Memory and I/O port timing: the forwarded uncore clock, one delay per
+# mode's uncore clock, with the derived figures that do not scale with the
+# period
+FORWARDED_PIN = "uc_clk_o"
+FORWARDED_CLOCKS = ["clk_uncore", "clk_uncore_half"]
+DEVICE_DELAYS = {"input": {"max": 340.0, "min": 220.0}, "output": {"max": 70.0, "min": -50.0}}
+
+
 def check_io_delays(found, ports, period=PERIOD):
     for port, direction in sorted(ports.items()):
-        if port == CLOCK_PORT:
+        if port in (CLOCK_PORT, FORWARDED_PIN):
             continue
         table = found.input_delays if direction == "input" else found.output_delays
         other = found.output_delays if direction == "input" else found.input_delays
         assert port not in other, f"{port} is an {direction} with a delay of the other direction"
         entry = table.get(port, {})
-        for bound in ("max", "min"):
-            assert bound in entry, f"{direction} {port} has no -{bound} delay"
-            delay = entry[bound]
-            assert delay["clock"] == ["clk_core"], f"{port} -{bound} against {delay['clock']}"
-            assert delay["reference"] == [REFERENCE_PIN], f"{port} -{bound} reference {delay['reference']}"
-            assert 0.0 <= delay["value"] < period, f"{port} -{bound} {delay['value']} outside one period"
-        assert entry["min"]["value"] <= entry["max"]["value"], f"{port} -min above -max"
+        if re.match(r"(mem|io)_", port):
+            by_clock = entry.get("by_clock", {})
+            assert sorted(by_clock) == FORWARDED_CLOCKS, f"{direction} {port} has delays against {sorted(by_clock)}"
+            for clock, bounds in sorted(by_clock.items()):
+                for bound in ("max", "min"):
+                    assert bound in bounds, f"{direction} {port} has no -{bound} delay against {clock}"
+                    delay = bounds[bound]
+                    assert delay["reference"] == [FORWARDED_PIN], \
+                        f"{port} -{bound} against {clock} reference {delay['reference']}"
+                    assert delay["value"] == DEVICE_DELAYS[direction][bound], \
+                        f"{port} -{bound} against {clock} is {delay['value']}"
+        else:
+            for bound in ("max", "min"):
+                assert bound in entry, f"{direction} {port} has no -{bound} delay"
+                delay = entry[bound]
+                assert delay["clock"] == ["clk_core"], f"{port} -{bound} against {delay['clock']}"
+                assert delay["reference"] == [REFERENCE_PIN], f"{port} -{bound} reference {delay['reference']}"
+                assert 0.0 <= delay["value"] < period, f"{port} -{bound} {delay['value']} outside one period"
+            assert entry["min"]["value"] <= entry["max"]["value"], f"{port} -min above -max"
         if direction == "input":
             cell = found.driving_cells.get(port)
             assert cell and liberty_cell(cell), f"input {port} has no kit driving cell ({cell})"
@@ -584,6 +606,16 @@ def test_bad_io_delays(tmp_path):
     found = bad_probe(tmp_path, '-filter "direction == output" {mem_* io_*}', '-filter "direction == output" {mem_*}')
     with pytest.raises(AssertionError, match="output io_"):
         check_io_delays(found, verilog_ports(CASES / "chip.v"))
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("set io_pin [get_ports uc_clk_o]", "set io_pin [get_ports uc_phase_o]", "reference"),
+    ("-max 340.0", "-max 300.0", "is 300.0"),
+    ("{clk_uncore clk_uncore_half}", "{clk_uncore}", "delays against"),
+])
+def test_bad_forwarded_delays(tmp_path, old, new, message):
+    with pytest.raises(AssertionError, match=message):
+        check_io_delays(bad_probe(tmp_path, old, new), verilog_ports(CASES / "chip.v"))
 
 
 def test_bad_pin_electrical(tmp_path):

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# balance.tcl : hand balance of the core and uncore clock pins
+# balance.tcl : mode and branch balance of the top clock
 # ----------------------------------------------------------------------------
 
 # The divider adds its clock-to-output to the uncore clock in mode half
-# only, and the mux adds its delay to every uncore pin. Delay cells ahead
-# of the mux's clk_core input make both modes alike. Delay cells ahead of
-# every core clock pin and of the top's core-side registers then meet the
-# uncore pins. Balanced at the slow corner.
+# only, and the mux and its buffer add their delay to every uncore pin.
+# Delay cells ahead of the mux's clk_core input make both modes alike. One
+# chain ahead of u_clk_core_root then brings the core pins to the uncore
+# pins. Balanced at the slow corner.
 
 # Plain buffers track the tree's buffers from corner to corner. Delay cells
 # balanced at the slow corner left 260 ps of skew at the fast one.
@@ -38,29 +38,33 @@ proc mode_arrival {pins select} {
   expr {$total / [llength $pins]}
 }
 
-# Delay chain ahead of a group of load pins until the first reaches target.
-# Buffer and net names differ, because a SPEF name shared by a net and an
-# instance reads back as a missing pin.
-# Coarse cells go in while one more still fits, fine cells close the gap.
-proc pad_pins {pins target select tag} {
+# Delay chain ahead of one load pin until the mean arrival at the measured
+# pins reaches target. Coarse cells go in while one more still fits. A
+# fine cell goes in while the gap is above half its last step, the first
+# one judged by the last coarse step. Buffer and net names differ, because
+# a SPEF name shared by a net and an instance reads back as a missing pin.
+proc pad_pin {load measured target select tag} {
   global coarse_cell fine_cell tolerance
+  set inst [[ord::get_db_block] findInst [file dirname $load]]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set count 0
   set step_delay 0.0
-  set arrival [mode_arrival [lindex $pins 0] $select]
+  set arrival [mode_arrival $measured $select]
   foreach cell [list $coarse_cell $fine_cell] {
     while {$count < 60} {
       if {$arrival >= $target - $tolerance} break
       if {$cell eq $coarse_cell && $step_delay > 0 && $arrival + $step_delay > $target} break
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+      if {$cell eq $fine_cell && $step_delay > 0 && $arrival + $step_delay / 2 > $target} break
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $location \
         -buffer_name clkbal_${tag}_$count -net_name clkbal_${tag}_net$count
       incr count
       set previous $arrival
-      set arrival [mode_arrival [lindex $pins 0] $select]
+      set arrival [mode_arrival $measured $select]
       set step_delay [expr {$arrival - $previous}]
     }
-    set step_delay 0.0
   }
-  puts [format "balance %-24s %3d cells, %7.1f ps for %7.1f" $tag $count $arrival $target]
+  puts [format "balance %-8s %3d cells, %7.1f ps for %7.1f" $tag $count $arrival $target]
 }
 
 set uncore_pins {}
@@ -74,30 +78,16 @@ foreach cell [get_cells -filter "ref_name == core || ref_name == l2slice || ref_
 set half_arrival [mode_arrival $uncore_pins 1]
 set func_arrival [mode_arrival $uncore_pins 0]
 set mux_target [expr {[mode_arrival u_clk_mux/B1 0] + $half_arrival - $func_arrival}]
-pad_pins u_clk_mux/B1 $mux_target 0 mux
+pad_pin u_clk_mux/B1 u_clk_mux/B1 $mux_target 0 mux
 
-# Cores and the top's core-side registers to the uncore pins. The divider
-# stays early, because its delay is the uncore clock's own in mode half.
-set uncore_arrival [mode_arrival $uncore_pins 0]
-set index 0
-foreach pin $core_pins {
-  pad_pins $pin $uncore_arrival 0 core$index
-  incr index
-}
-# One chain per clock net, because a chain drives all its loads from one
-# net and would move uncore registers onto the core clock.
-set register_groups [dict create]
-foreach cell [get_cells -filter "ref_name =~ DFF*" *] {
-  set name [get_full_name $cell]
-  if {$name eq "u_div_reg"} continue
-  if {[mode_arrival $name/CLK 0] < $uncore_arrival - $tolerance} {
-    dict lappend register_groups [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name/CLK
+# Core branch to the uncore pins
+pad_pin u_clk_core_root/A $core_pins [mode_arrival $uncore_pins 0] 0 core
+
+# Pin arrivals as balanced
+foreach {mode select} {func 0 half 1} {
+  foreach pin [concat $core_pins $uncore_pins] {
+    puts [format "balance arrival %-4s %-14s %7.1f ps" $mode $pin [mode_arrival $pin $select]]
   }
-}
-set index 0
-dict for {net pins} $register_groups {
-  pad_pins $pins $uncore_arrival 0 registers$index
-  incr index
 }
 
 detailed_placement

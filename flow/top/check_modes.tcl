@@ -88,5 +88,46 @@ foreach {from to launch_edge} $pairs {
   }
 }
 
+# ============================================================================
+# Memory and I/O ports against the forwarded clock
+# ============================================================================
+
+# Clock names and edge times in a report, launch before capture
+proc report_edges {args} {
+  set file [file join $::env(CHECK_WORK) io_path.rpt]
+  report_checks {*}$args -format full_clock_expanded > $file
+  set handle [open $file]
+  set report [read $handle]
+  close $handle
+  set edges {}
+  foreach {match time clock} [regexp -all -inline {\n\s*([-0-9.]+)\s+[-0-9.]+\s+clock (\S+) \((?:rise|fall) edge\)} $report] {
+    lappend edges $clock $time
+  }
+  return $edges
+}
+
+set uncore_period [get_property [get_clocks $uncore] period]
+foreach port {mem_rsp_valid_i io_rsp_valid_i mem_req_valid_o io_req_valid_o} {
+  set side [expr {[string match *_i $port] ? "-from" : "-to"}]
+  foreach {delay relation} [list max $uncore_period min 0.0] {
+    set edges [report_edges $side [get_ports $port] -path_delay $delay]
+    if {[llength $edges] != 4} { fail "$mode $port $delay: no timed path"; continue }
+    lassign $edges launch_clock launch capture_clock capture
+    if {$launch_clock ne $uncore || $capture_clock ne $uncore} {
+      fail "$mode $port $delay: launch $launch_clock, capture $capture_clock, expected $uncore"
+    } elseif {abs($capture - $launch - $relation) > 0.01} {
+      fail "$mode $port $delay: launch $launch capture $capture, expected a relation of $relation"
+    } else {
+      puts "ok   $mode $port $delay $launch_clock $launch -> $capture_clock $capture"
+    }
+  }
+
+  # The other mode's delays must time nothing
+  set edges [report_edges $side [get_ports $port] -path_delay min_max -group_path_count 20 -endpoint_path_count 20]
+  foreach {clock time} $edges {
+    if {$clock ne $uncore} { fail "$mode $port timed against $clock"; break }
+  }
+}
+
 puts "checked $failures failures"
 exit [expr {$failures ? 1 : 0}]

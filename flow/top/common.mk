@@ -42,7 +42,7 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(foreach master,$(MASTERS),$(T
 # ============================================================================
 
 export CHANNEL_WIDTH      = 25.0
-export DIE_MARGIN         = 30.0
+export DIE_MARGIN         = 10.0
 export MACRO_PLACE_HALO   = 2.0 2.0
 export MACRO_ROWS_HALO_X  = 2.0
 export MACRO_ROWS_HALO_Y  = 2.0

@@ -43,13 +43,16 @@ switch $::env(ARRANGEMENT) {
     set slice_x0 [expr {$margin + $core_w + $channel}]
     set core_x1  [expr {$die_w - $margin - $core_w}]
     set slice_x1 [expr {$core_x1 - $channel - $slice_w}]
+    # Each slice lines up with its core's edge toward the hub, so a slice
+    # lower than its core adds no length to its hub channel.
     set top_core  [expr {$die_h - $margin - $core_h}]
-    set top_slice [expr {$die_h - $margin - $slice_h}]
+    set top_slice [expr {$die_h - $margin - $row_h}]
+    set low_slice [expr {$margin + $row_h - $slice_h}]
     lappend places \
       u_core0  $core_x0  $margin    R0 \
-      u_slice0 $slice_x0 $margin    R0 \
+      u_slice0 $slice_x0 $low_slice R0 \
       u_core1  $core_x1  $margin    MY \
-      u_slice1 $slice_x1 $margin    MY \
+      u_slice1 $slice_x1 $low_slice MY \
       u_core2  $core_x0  $top_core  MX \
       u_slice2 $slice_x0 $top_slice MX \
       u_core3  $core_x1  $top_core  R180 \
@@ -96,6 +99,37 @@ foreach {name x y orientation} $places {
 puts [format "die %.3f x %.3f" $die_w $die_h]
 
 # ============================================================================
+# Clock root
+# ============================================================================
+
+# The root goes beside the hub's clock pin at the hub's mid-height. Each
+# branch forks there to one spot in the channel below the hub and one in
+# the channel above it, so that no clock wire runs east-west over the hub,
+# where M2, M4 and M6 are blocked.
+set hub_box  [[$block findInst u_hub] getBBox]
+set hub_x0   [ord::dbu_to_microns [$hub_box xMin]]
+set hub_y0   [ord::dbu_to_microns [$hub_box yMin]]
+set hub_x1   [ord::dbu_to_microns [$hub_box xMax]]
+set hub_y1   [ord::dbu_to_microns [$hub_box yMax]]
+set pin_box  [[[$block findInst u_hub] findITerm clk] getBBox]
+set pin_x    [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_gap 4.0
+if {abs($pin_x - $hub_x1) < 0.5} {
+  set root_side east
+  set root_x [expr {$hub_x1 + $root_gap}]
+} elseif {abs($pin_x - $hub_x0) < 0.5} {
+  set root_side west
+  set root_x [expr {$hub_x0 - $root_gap - 5.0}]
+} else {
+  error "the hub's clock pin is not on its east or west edge"
+}
+set root_y    [expr {($hub_y0 + $hub_y1) / 2}]
+set hub_mid_y $root_y
+set south_y   [expr {$hub_y0 - $channel / 2}]
+set north_y   [expr {$hub_y1 + $channel / 2}]
+puts [format "clock root %s %.3f %.3f, branch spots at %.3f and %.3f" $root_side $root_x $root_y $south_y $north_y]
+
+# ============================================================================
 # Top pins
 # ============================================================================
 
@@ -114,26 +148,50 @@ source $::env(PDN_TCL)
 # Top cells
 # ============================================================================
 
-read_constraints 0
+# The constraints are read once, after the clock is built. Read before
+# and again after, with the I/O delays on other clocks the second time,
+# they aborted OpenROAD (ORD-2018).
 set_wire_estimates
 global_placement -skip_io -density 0.5 -pad_left 2 -pad_right 2
 
-# The placer spread the divider and the mux across the hub, and the divider's
-# buffer then drove 150 um of wire. Both go beside the hub's clock pin.
-set clock_pin [[$block findInst u_hub] findITerm clk]
-set pin_box   [$clock_pin getBBox]
-set hub_box   [[$block findInst u_hub] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set gap   [expr {[ord::microns_to_dbu 4.0]}]
-switch [facing_side $hub_box [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] {
-  east  { set pin_x [expr {[$hub_box xMax] + $gap}] }
-  west  { set pin_x [expr {[$hub_box xMin] - $gap - [ord::microns_to_dbu 5.0]}] }
-  north { set pin_y [expr {[$hub_box yMax] + $gap}] }
-  south { set pin_y [expr {[$hub_box yMin] - $gap - [ord::microns_to_dbu 2.0]}] }
+proc place_at {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 }
-foreach name {u_div_reg u_div_clr u_div_inv u_div_buf u_clk_sel_inv u_clk_mux} {
-  [$block findInst $name] setLocation $pin_x $pin_y
+
+# insert_buffer numbers the names it is given, and later steps look the
+# clock cells and nets up by their plain names. The new net lies on the
+# load side or, for -net on a cell's output, on the driver side.
+proc add_buffer {cell name net_name args} {
+  set inst [insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${net_name}_feed {*}$args]
+  set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  $inst rename $name
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[string match ${net_name}_feed* [$input getName]]} { $input rename ${net_name}_feed }
+  $output rename $net_name
+}
+
+proc pin_y {pin} {
+  set box [[[ord::get_db_block] findITerm $pin] getBBox]
+  ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Divider, mux and select at the root
+set root_cells {u_div_reg u_div_clr u_div_inv u_div_buf u_div_run_q0 u_div_run_q1 u_div_rst_or
+                u_clk_sel_inv u_clk_mux}
+foreach name $root_cells { place_at $name $root_x $root_y }
+
+# The rest of the top's logic drives every partition. Placed in the channel
+# below the hub, its Steiner trunks run along that channel. At the hub's
+# height their repeaters landed on both sides of the hub, and the wire
+# between them crossed it where the router has no horizontal track.
+set top_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getName] in $root_cells} continue
+  place_at [$inst getName] $root_x $south_y
+  if {[string match DFF* [[$inst getMaster] getName]]} { lappend top_registers [$inst getName] }
 }
 
 # The divider's output also feeds the phase logic, whose wires to every core
@@ -146,33 +204,101 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_div_reg/QN]]
     lappend phase_loads $pin
   }
 }
-set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+set root [list $root_x $root_y]
 if {[llength $phase_loads] > 0} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $phase_loads -location $location \
-    -buffer_name u_div_phase_buf -net_name div_phase
+  add_buffer BUFx4_ASAP7_75t_R u_div_phase_buf div_phase -load_pins $phase_loads -location $root
 }
-insert_buffer -buffer_cell BUFx10_ASAP7_75t_R -net [get_nets -of_objects [get_pins u_clk_mux/Y]] \
-  -location $location -buffer_name u_clk_mux_buf -net_name clk_uncore_mux
+add_buffer BUFx10_ASAP7_75t_R u_clk_mux_buf clk_uncore_root -net [get_nets -of_objects [get_pins u_clk_mux/Y]] \
+  -location $root
+
+# ============================================================================
+# Clock branches
+# ============================================================================
+
+# One root buffer ends the trunk from clk_core. The core branch leaves it
+# through its own buffer, ahead of which balance.tcl puts the delay chain
+# that matches the uncore branch.
+add_buffer BUFx12_ASAP7_75t_R u_clk_root clk_root -net [get_nets clk_core] -location $root
+
+set core_loads {}
+set core_pins {}
+foreach cell [get_cells -filter "ref_name == core" *] { lappend core_pins [get_full_name $cell]/clk }
+foreach name $top_registers {
+  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] eq "clk_root"} { lappend core_loads $name/CLK }
+}
+add_buffer BUFx12_ASAP7_75t_R u_clk_core_root clk_core_root -load_pins [get_pins [concat $core_pins $core_loads]] \
+  -location $root
+
+set uncore_pins {}
+foreach cell [get_cells -filter "ref_name == l2slice || ref_name == hub" *] {
+  lappend uncore_pins [get_full_name $cell]/clk
+}
+
+# The top's registers and the forwarded clock hang on a local fork of each
+# branch, so that each branch's root sees the same load toward its south
+# and north forks.
+set uncore_loads {}
+foreach name $top_registers {
+  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] eq "clk_uncore_root"} { lappend uncore_loads $name/CLK }
+}
+if {[llength [get_cells -quiet u_uc_clk_o_buf]]} { lappend uncore_loads u_uc_clk_o_buf/A }
+if {[llength $core_loads]} {
+  add_buffer BUFx12_ASAP7_75t_R u_clk_core_local clk_core_local -load_pins [get_pins $core_loads] -location $root
+}
+if {[llength $uncore_loads]} {
+  add_buffer BUFx12_ASAP7_75t_R u_clk_uncore_local clk_uncore_local -load_pins [get_pins $uncore_loads] \
+    -location [list $root_x $south_y]
+}
+
+# The forwarded clock's buffer sits at its chip pin, and a repeater below
+# the hub's near corner keeps the long wire to it in the channel.
+if {[llength [get_cells -quiet u_uc_clk_o_buf]]} {
+  lassign [[$block findBTerm uc_clk_o] getFirstPinLocation] found port_x port_y
+  set port_x [ord::dbu_to_microns $port_x]
+  set port_y [ord::dbu_to_microns $port_y]
+  place_at u_uc_clk_o_buf [expr {min(max($port_x, $inset + 1.0), $die_w - $inset - 2.0)}] \
+    [expr {min(max($port_y, $inset + 1.0), $die_h - $inset - 1.0)}]
+  set corner_x [expr {$port_x < ($hub_x0 + $hub_x1) / 2 ? $hub_x0 - $root_gap - 2.0 : $hub_x1 + $root_gap}]
+  add_buffer BUFx12_ASAP7_75t_R u_clk_forward clk_forward -load_pins [get_pins u_uc_clk_o_buf/A] \
+    -location [list $corner_x $south_y]
+}
+
+# Each branch forks below and above the hub, midway between the outermost
+# pins of its group. The tree builder skipped nets whose driver was a
+# clock buffer (CTS-0105) and split the others into single-sink clones, so
+# the nine partition pins are fanned out here by hand and balanced by the
+# symmetry of the quadrants.
+proc pin_x {pin} {
+  set box [[[ord::get_db_block] findITerm $pin] getBBox]
+  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+foreach {branch pins} [list core $core_pins uncore $uncore_pins] {
+  foreach {spot y below} [list south $south_y 1 north $north_y 0] {
+    set group {}
+    set xs {}
+    foreach pin $pins {
+      if {[pin_y $pin] < $hub_mid_y == $below} {
+        lappend group $pin
+        lappend xs [pin_x $pin]
+      }
+    }
+    if {[llength $group] == 0} continue
+    set fork_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    add_buffer BUFx12_ASAP7_75t_R u_clk_${branch}_$spot clk_${branch}_$spot -load_pins [get_pins $group] \
+      -location [list $fork_x $y]
+  }
+}
 
 detailed_placement
 check_placement
-foreach name {u_div_reg u_div_buf u_clk_mux} {
+foreach name {u_clk_root u_div_reg u_clk_mux u_clk_core_root u_clk_core_south u_clk_uncore_south} {
   set box [[$block findInst $name] getBBox]
-  puts [format "clock cell %-14s %9.3f %9.3f" $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  puts [format "clock cell %-18s %9.3f %9.3f" $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
 # ============================================================================
-# Clock tree
+# Clock balance
 # ============================================================================
-
-# Without -no_insertion_delay the tree delays the divider with the top's
-# registers to meet the partitions' internal latency, and the divided clock
-# inherits that delay. The hand balance below aligns the pins instead.
-# Non-default rules on the tree stopped later repair (ODB-0445).
-set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) 0] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
-detailed_placement
 
 read_constraints 1
 source [file join [file dirname [info script]] balance.tcl]
@@ -195,6 +321,8 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner > $::env(TOP_REPORTS)/floorplan_latency.$corner.rpt
 }
+set channel_report $::env(TOP_REPORTS)/floorplan_channels.rpt
+source [file join [file dirname [info script]] channels.tcl]
 
 set out $::env(TOP_FLOORPLAN)
 write_db      $out/floorplan.odb

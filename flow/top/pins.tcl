@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # A chip port goes where its hub pin projects onto the die edge on the same
-# side. Clock, reset, select and phase pins go where the hub's clock pin
-# projects. Collisions move a pin to the next free track, in name order, so
-# the same netlist always gives the same pins.
+# side. Clock, reset, select and phase pins go where the clock root
+# projects, and the forwarded clock goes amid the memory port. Collisions
+# move a pin to the next free track, in name order, so the same netlist
+# always gives the same pins.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -38,20 +39,30 @@ proc anchor_of {iterm} {
   list $side [expr {$side eq "west" || $side eq "east" ? $y : $x}]
 }
 
-set hub_clock [[$block findInst u_hub] findITerm clk]
-set default_anchor [anchor_of $hub_clock]
+set default_anchor [list $root_side $root_y]
 
 # Wanted side and position of every signal pin
 set wanted [dict create west {} east {} south {} north {}]
+set memory_anchors {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] eq "uc_clk_o"} continue
   set anchor $default_anchor
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getName] eq "u_hub"} { set anchor [anchor_of $iterm]; break }
   }
+  if {[string match mem_* [$bterm getName]]} { lappend memory_anchors $anchor }
   lassign $anchor side position
   dict lappend wanted $side [list $position [$bterm getName]]
+}
+
+# Forwarded clock at the middle of the memory port
+if {[$block findBTerm uc_clk_o] ne "NULL"} {
+  if {[llength $memory_anchors] == 0} { error "uc_clk_o has no memory port to sit beside" }
+  set memory_anchors [lsort -real -index 1 $memory_anchors]
+  lassign [lindex $memory_anchors [expr {[llength $memory_anchors] / 2}]] side position
+  dict lappend wanted $side [list $position uc_clk_o]
 }
 
 # Assign tracks along each side

@@ -27,10 +27,6 @@ repair_design -max_wire_length $max_wire_length
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use $::env(DONT_USE_CELLS)
 top_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-# Hold repair on placement parasitics. On global-route parasitics every
-# inserted buffer reran the congested global router (FastRoute's overflow
-# loop), and no top got past its first hold iterations in 40 minutes.
-estimate_parasitics -placement
 repair_hold_by_mode $hold_cell
 detailed_placement
 

@@ -110,7 +110,7 @@ def main():
                   rtl + [FLOW_TOP / "synth.tcl"] + scripts, [netlist]),
         "floorplan": (make_command(config, work, views, FLOW_TOP / "floorplan.tcl", "floorplan"),
                       [netlist] + (views_of(views) if "floorplan" in stages else [])
-                      + [FLOW_TOP / name for name in ("floorplan.tcl", "pins.tcl", "pdn.tcl", "balance.tcl")] + sdc + scripts,
+                      + [FLOW_TOP / name for name in ("floorplan.tcl", "pins.tcl", "pdn.tcl", "balance.tcl", "channels.tcl")] + sdc + scripts,
                       [floorplan / "floorplan.odb", floorplan / "floorplan.guide", floorplan / "floorplan.def"]),
         "place": (make_command(config, work, views, FLOW_TOP / "place.tcl", "3_place"),
                   [floorplan / "floorplan.def", FLOW_TOP / "place.tcl"] + sdc + scripts

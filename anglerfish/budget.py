@@ -149,6 +149,20 @@ def segment_delay(record, segment, side):
     return record.port_delay(port, side)
 
 
+# A reset port that lands straight on an asynchronous clear has a negative
+# recovery time larger than its wire, so its demand is below zero. It is
+# split with this least weight and takes almost none of the slack.
+CLEAR_WEIGHT = 1.0
+
+
+def split_weight(record, segment, value):
+    """Weight of a block segment in the zero-slack split: its demand, floored on clear pins."""
+    kind, name = segment
+    if kind != "through" and record.port(split_pin(name)[1]).get("check") in ("recovery", "removal"):
+        return max(value, CLEAR_WEIGHT)
+    return value
+
+
 def block_of(floorplan, segment):
     """(instance, master, port key) of a budgeted segment."""
     kind, name = segment
@@ -268,6 +282,10 @@ class Budgeter:
         extra = self.extra.get((master, block_of(self.floorplan, segment)[2]), 0.0)
         return value + (extra if corner == "fast" else extra * self.ratio)
 
+    def weight(self, segment, corner, mode, value):
+        master = self.floorplan.master_of(split_pin(segment[1])[0])
+        return split_weight(self.timing[(master, corner, mode)], segment, value)
+
     def fixed(self, segment, corner, side):
         kind, name = segment
         index = 0 if side == "max" else 1
@@ -332,7 +350,7 @@ class Budgeter:
         self.setup_fixer = {}
         for mode in self.modes:
             for corner in self.corners:
-                rooms, members, demand = {}, {}, {}
+                rooms, members, demand, weight = {}, {}, {}, {}
                 for path in self.active[mode]:
                     budgeted = path.budgeted()
                     if not budgeted:
@@ -341,7 +359,8 @@ class Budgeter:
                     members[path.ident] = budgeted
                     for segment in budgeted:
                         demand[segment] = self.demand(segment, corner, mode, "max")
-                shares, _, fixer = zero_slack_split(rooms, members, demand, demand)
+                        weight[segment] = self.weight(segment, corner, mode, demand[segment])
+                shares, _, fixer = zero_slack_split(rooms, members, demand, weight)
                 self.setup[(mode, corner)] = shares
                 self.setup_fixer[(mode, corner)] = fixer
 
@@ -461,7 +480,7 @@ class Budgeter:
                 members[path.ident] = budgeted
                 for segment in budgeted:
                     demand[segment] = -self.demand(segment, corner, mode, "min")
-                    weight[segment] = self.demand(segment, corner, mode, "max")
+                    weight[segment] = self.weight(segment, corner, mode, self.demand(segment, corner, mode, "max"))
             shares, _, fixer = zero_slack_split(rooms, members, demand, weight)
             self.hold[mode] = {segment: -value for segment, value in shares.items()}
             self.hold_fixer[mode] = fixer

@@ -232,7 +232,8 @@ class Rebudgeter(Budgeter):
                     else:
                         fresh.add(segment)
                 if len(known) < len(achieved):
-                    known, _, _ = zero_slack_split(rooms, members, achieved, achieved, fixed=known)
+                    weight = {segment: self.weight(segment, corner, mode, value) for segment, value in achieved.items()}
+                    known, _, _ = zero_slack_split(rooms, members, achieved, weight, fixed=known)
                 failed = self.failed_paths(mode, corner) & set(members)
                 moved = move(rooms, members, known, achieved, failed, self.guard)
                 moved = absorb(rooms, members, moved, achieved)

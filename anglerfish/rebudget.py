@@ -17,14 +17,15 @@ MAX_ROUND = 3
 def move(rooms, members, shares, achieved, failed, guard):
     """One round of moves from met to missed segments.
 
-    A donor gives at most half its slack and keeps guard above its achieved
-    delay. On a path that failed, the receivers get only what the path's own
-    donors give; on any other path they may also take its unused room. A
+    A donor offers its slack above guard. Where a path's donors can cover its
+    whole deficit they give exactly that, and otherwise each gives half of its
+    offer. On a path that failed, the receivers get only what the path's own
+    donors give; on any other path they take its unused room first. A
     receiver grows by the least that any of its paths grants, and donors give
     only what their receivers take.
     """
     slack = {segment: shares[segment] - achieved[segment] for segment in shares}
-    give = {segment: max(0.0, min(value / 2, value - guard)) for segment, value in slack.items()}
+    offer = {segment: max(0.0, value - guard) for segment, value in slack.items()}
     paths_of = {}
     for path in sorted(members):
         for segment in members[path]:
@@ -39,8 +40,10 @@ def move(rooms, members, shares, achieved, failed, guard):
         if not needy:
             continue
         leftover[path] = 0.0 if path in failed else max(0.0, rooms[path] - sum(shares[s] for s in segments))
-        available = sum(give[segment] for segment in segments) + leftover[path]
         need = sum(-slack[segment] for segment in needy)
+        short = max(0.0, need - leftover[path])
+        total = sum(offer[segment] for segment in segments)
+        available = leftover[path] + (short if total >= short else total / 2)
         for segment in needy:
             grants.setdefault(segment, []).append(min(-slack[segment], available * (-slack[segment]) / need))
     growth = {segment: min(values) for segment, values in grants.items() if len(values) == len(paths_of[segment])}
@@ -51,12 +54,12 @@ def move(rooms, members, shares, achieved, failed, guard):
         segments = members[path]
         used = sum(growth.get(segment, 0.0) for segment in segments)
         from_donors = used - min(used, leftover[path])
-        total = sum(give[segment] for segment in segments)
+        total = sum(offer[segment] for segment in segments)
         if from_donors <= 0 or total <= 0:
             continue
         for segment in segments:
-            if give[segment] > 0:
-                cut[segment] = max(cut.get(segment, 0.0), from_donors * give[segment] / total)
+            if offer[segment] > 0:
+                cut[segment] = max(cut.get(segment, 0.0), from_donors * offer[segment] / total)
 
     new = dict(shares)
     for segment, value in growth.items():
@@ -64,6 +67,24 @@ def move(rooms, members, shares, achieved, failed, guard):
     for segment, value in cut.items():
         new[segment] -= value
     return new
+
+
+def coverable(members, shares, achieved, guard):
+    """Largest deficit left on any path that donors could still cover.
+
+    Each miss counts only up to the least donor slack above guard on any of
+    its segment's paths, because a segment grows only when all of them grant.
+    """
+    offer = {path: sum(max(0.0, shares[s] - achieved[s] - guard) for s in members[path]) for path in members}
+    reach = {}
+    for path in sorted(members):
+        for segment in members[path]:
+            reach[segment] = min(reach.get(segment, offer[path]), offer[path])
+    worst = 0.0
+    for path in sorted(members):
+        deficit = sum(min(max(0.0, achieved[s] - shares[s]), reach[s]) for s in members[path])
+        worst = max(worst, min(deficit, offer[path]))
+    return worst
 
 
 def absorb(rooms, members, shares, achieved):
@@ -211,6 +232,7 @@ class Rebudgeter(Budgeter):
         self.setup = {}
         self.setup_fixer = {}
         self.moves = 0.0
+        self.deficit = 0.0
         fresh = set()
         for mode in self.modes:
             for corner in self.corners:
@@ -238,6 +260,7 @@ class Rebudgeter(Budgeter):
                 moved = move(rooms, members, known, achieved, failed, self.guard)
                 moved = absorb(rooms, members, moved, achieved)
                 self.moves = max([self.moves] + [abs(moved[s] - known[s]) for s in moved])
+                self.deficit = max(self.deficit, coverable(members, moved, achieved, self.guard))
                 self.setup[(mode, corner)] = moved
                 self.setup_fixer[(mode, corner)] = self.fixers(moved, members, rooms)
         for segment in sorted(fresh):
@@ -265,8 +288,8 @@ class Rebudgeter(Budgeter):
             self.split_setup()
         self.split_hold()
         budget = assemble(self)
-        budget["moves"] = {"largest": self.moves, "spread": self.spread, "guard": self.guard,
-                           "converged": self.moves <= self.spread or self.round >= MAX_ROUND}
+        budget["moves"] = {"largest": self.moves, "deficit": self.deficit, "spread": self.spread,
+                           "guard": self.guard, "converged": self.deficit <= self.spread or self.round >= MAX_ROUND}
         return budget
 
 

@@ -198,3 +198,147 @@ the following table.
        port.
      - tests/test_measure.py untimed-port case; tests/test_spec_sdc.py
        half-mode port timing
+
+4. Findings on the revision after the first full-size runs
+==========================================================
+
+The plan was revised after arrangement A's first baseline and rounds: a top
+clock tree with a shared trunk, an estimator that follows the top flow's own
+buffering, hold decided per endpoint, resets registered at every partition
+port, the memory port on its forwarded clock, channels sized from routing
+demand and the period found from baseline builds. The revision and the
+specification were given, with the requirements alone, to a reviewer who
+had no part in them. Rows DR-19 to DR-23 were found first, and DR-24 to
+DR-32 in the review of the revised specification. An open row names its
+known issue in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - A slice input feeds E1 (3 ps at fast, 18 ps short of hold) and E2
+       (300 ps at slow through the miss-buffer compare). Judged on the
+       port's worst hold slack and least setup slack together, the slice's
+       share rises by the 32 ps slow-corner pad and the core is left 416 ps
+       against a 430 ps need, although E1 padded uses 37 ps of a 312 ps share.
+     - high
+     - Demand and harvest give each endpoint that misses hold with its own
+       setup slack, and a share rises only by the pad beyond that slack.
+     - open; unit case with these figures, and no RSZ-0064 on padded
+       endpoints on A2
+   * - DR-20
+     - The memory port's clock had no latency in the budget. A read path got
+       about 105 ps that the chip does not have and failed the judge by
+       about 65 ps on every read bit.
+     - high
+     - The memory and I/O ports are timed against the uncore clock forwarded
+       at ``uc_clk_o``. The export lists that pin's latency and keeps, in each
+       mode, the delays whose clock reaches it.
+     - tests/test_export_forwarded.py; judged memory-port paths on A2
+   * - DR-21
+     - Hold was budgeted at the fast corner only. A read path padded to zero
+       at fast is left 8 ps short at slow, because cell and wire terms grow
+       1.8 times while external delays and uncertainty do not.
+     - high
+     - Hold is split at both corners and the pad sized at the corner that
+       binds.
+     - open; unit case with these figures, and zero slow-corner boundary
+       hold misses on A2 apart from listed ones
+   * - DR-22
+     - Halved moves and a three-round cap left fixable paths failing. A
+       50 ps miss with a 60 ps donor and a 10 ps guard band is still 5 ps
+       short after two rounds.
+     - medium
+     - The whole miss moves in one round where the donor's slack above its
+       guard band covers it, and rounds stop on the remaining deficit that a
+       donor could cover.
+     - open; unit case converging in one round
+   * - DR-23
+     - A release did not fit five hours. One baseline build took about 95
+       minutes, so three seeds in series and three rounds passed eight hours.
+     - medium
+     - Independent stages run side by side (the baseline seeds beside round
+       0, candidate periods beside each other), the run survives a stop
+       between stages, and the README gives the wall time by part.
+     - tests/test_period.py; the wall times of the A2 baseline in the README
+   * - DR-24
+     - In mode half a chip reset clears the divider and stops the uncore
+       clock. Partition reset registers that load only on a clock edge stay
+       deasserted through the reset, so at the first uncore edge after
+       release the hub still drives its pre-reset memory request and a ready
+       device takes the old write.
+     - high
+     - Each partition reset register clears at once from its top net and
+       releases one loading edge later. Valids and readies are gated by it.
+     - chip bench ``chip_reset`` in half with ready devices; four-state
+       power-up bench of both tops
+   * - DR-25
+     - The per-endpoint hold rule and the donor rule spend the same slack
+       twice. A 39.6 ps slow-corner pad judged free against an endpoint's
+       60 ps and a 40 ps donation from the same segment leave the padded
+       endpoint 19.6 ps short of setup.
+     - high
+     - A donor's slack is taken after the pads planned for the next round.
+     - open; unit case with these figures
+   * - DR-26
+     - The top flow repairs every hold miss that the blocks leave, for the
+       baseline as for the rounds, so the top gets hold cells that no budget
+       planned. One unplanned cell puts a 50 um net 180 to 400% off its
+       estimate.
+     - high
+     - The estimate after a round follows the top's own hold repair, run on a
+       copy of the top with the round's block views.
+     - open; the judge's flight table with a bin for unplanned hold cells
+   * - DR-27
+     - The stop rule compares a path's deficit with chip-level spreads, but a
+       single boundary endpoint's slack moves by a median of 64.6 ps between
+       seeds of arrangement A, so the rounds chase noise.
+     - medium
+     - The threshold is the per-endpoint spread of the three baseline seeds.
+     - open; the A2 baseline record gives the per-endpoint spread
+   * - DR-28
+     - Hold pads that only move one way lock in pads placed for seed noise.
+       705 endpoints of arrangement A missed hold in some seed and 182 in
+       all three.
+     - medium
+     - A pad is kept for good only when its shortfall recurs or exceeds the
+       per-endpoint hold spread.
+     - open; synthetic run with 15 ps hold noise
+   * - DR-29
+     - The specification's sections on setup, hold and rebudgeting still
+       carry the rules before the revision (half-slack donor, 1 ps stop,
+       spare per port), and their tests enforce them.
+     - medium
+     - Sections 3.2, 3.5, 3.7 and 4.3 are carried over with the tool's
+       changes. Section 10 is carried over.
+     - open for 3.2 to 4.3; section 10 done
+   * - DR-30
+     - The period rule did not say which run must fall in the window. A
+       seed-1 candidate at 5.2% can have a three-seed mean of 4.9%.
+     - low
+     - The window applies to the three-seed mean. A seed-1 figure within
+       half the WNS spread of an edge is confirmed by all three seeds first.
+     - specification section 10; the A2 period record
+   * - DR-31
+     - One matching delay matches one mode only. The divider adds 113 ps
+       (slow) and 54 ps (fast) in half, about 124 ps of slow setup if left.
+     - low
+     - The top has two delays, ahead of the mux's core input (modes alike)
+       and at the root of the core branch (branches alike), both balanced at
+       the slow corner.
+     - specification section 6.2; the judge's clock-pin arrivals per mode
+   * - DR-32
+     - The derate does not fall mainly on the shared trunk for core-to-uncore
+       paths. Core and uncore branches part at the root, so on core0 to
+       slice0 at least 760 ps of clock is unshared and the derate costs at
+       least 38 ps at slow. The die centre lies inside the hub.
+     - low
+     - The root sits beside the hub. The unshared clock of every crossing
+       pair is recorded before and after the new clock plan.
+     - the top clock plan run record

@@ -212,6 +212,17 @@ locations.
 crossing path with its segments and shares at each corner and mode, every
 master port bit's binding budget with the path and instance that bind it, and
 the list of unmet budgets, each with one reason from section 6 and its figures.
+A rebudgeted round also holds a ``moves`` record, given in the following table.
+
+===============  ==============================================================
+key              value
+===============  ==============================================================
+``largest``      largest change of any setup share in the round (ps)
+``deficit``      largest coverable deficit left on any path (ps)
+``spread``       rerun spread that the deficit is compared with (ps)
+``guard``        slack that every donor keeps above its achieved delay (ps)
+``converged``    true when ``deficit`` is within ``spread`` or the round is 3
+===============  ==============================================================
 
 6. Reasons
 ==========

@@ -306,27 +306,47 @@ round K planned inside the block for that port (the sum of its block hold
 fixes, taken at the hold cell's slow-to-fast ratio at the slow corner). It is
 never taken below the synthesized demand with round K+1's own plan added.
 
-* A segment's slack is its share less its achieved delay. A donor gives at
-  most half its slack and keeps at least the guard (5 ps by default) above
-  its achieved delay.
+* A segment's slack is its share less its achieved delay, and a segment
+  with slack is a donor. A segment's miss is its achieved delay less its
+  share, and a path's deficit is the sum of its segments' misses. Every
+  donor keeps the guard (5 ps by default) above its achieved delay.
+* Where the slack above the guard of a path's donors together covers the
+  path's deficit, they offer the whole deficit in one round. Otherwise each
+  donor offers half of its slack above the guard, so moves shrink from round
+  to round and never swing back. A path grants what its donors offer to its
+  segments that missed, in proportion to their misses. For example, a slice
+  that misses by 50 ps on a path whose core has 60 ps of slack and a 10 ps
+  guard grows by 50 ps in one round, and the core keeps 10 ps. With 40 ps of
+  core slack the slice grows by 15 ps.
 * A path failed in the last round if it was listed as unmet or any of its
   segments' achieved delay exceeds its share. On a failed path, segments
   that missed grow only by what the path's own donors give. On other paths
-  they may also take the path's unused room.
+  they take the path's unused room first, and the donors' offer is made for
+  the rest.
 * A segment that missed grows by the least that any of its paths grants, and
-  only if all of them grant. Donors give only what the growth takes.
+  only if all of them grant. Donors give only what the growth takes, in
+  proportion to their slack above the guard, and a donor on several paths
+  gives the most that any one of them takes.
 * Where extracted flights, latencies or insertion delays have shrunk a
   path's room, the overrun is taken from its segments in proportion to their
   slack (share less achieved, at least zero), or to their shares where none
   has slack.
 
-The fit invariant is asserted on every path before any file is written. A
-round is converged when no share moved by more than the rerun spread (1.0 ps
-by default) or when it is round 3. With ``--flight`` and ``--floorplan``,
-extracted top delays and latencies replace the estimates. The judge writes
-the latencies as built, the rise arrival per clock without derate at every
-partition clock input and top register clock pin, and ``judge.py asbuilt``
-puts them into a copy of floorplan.json. It fails when the judge result has
+The fit invariant is asserted on every path before any file is written.
+
+A round is converged when no path has a coverable deficit above the rerun
+spread (1.0 ps by default), or when it is round 3. The coverable deficit is
+taken on the new shares against round K's achieved delays. Each miss counts
+only up to the least slack above the guard that the donors of any one path
+through its segment hold, because the segment grows only when all its paths
+grant. The sum is limited to the slack above the guard of the path's own
+donors. The last round built is the one judged.
+
+With ``--flight`` and ``--floorplan``, extracted top delays and latencies
+replace the estimates. The judge writes the latencies as built, the rise
+arrival per clock without derate at every partition clock input and top
+register clock pin, and ``judge.py asbuilt`` puts them into a copy of
+floorplan.json. It fails when the judge result has
 no latencies, or lacks a pin or a clock of the plan.
 
 3.8 Netlist drops
@@ -412,16 +432,21 @@ with rooms and needs to within 0.05 ps.
 
 * On a failed path no segment grows by more than the others shrink, so the
   sum of its shares never grows from one round to the next.
-* A donor gives at most half its slack and keeps the guard above its
-  achieved delay.
+* With a 10 ps guard, a slice that misses by 50 ps on a path whose core has
+  60 ps of slack at a corner grows by 50 ps in one round there, the core
+  shrinks by 50 ps and keeps 10 ps, and the path leaves no coverable deficit.
+  With 40 ps of core slack the slice grows by 15 ps, the core shrinks by
+  15 ps, and the path leaves a coverable deficit of 15 ps, so round 1 is not
+  converged.
 * Over twenty rounds with blocks that close half the gap to their shares,
   each segment moves in one direction only, the largest move never grows and
-  ends below 1 ps, and every path stays within its room.
+  ends below 1 ps, the last round is converged, and every path stays within
+  its room.
 * A larger extracted flight on a path whose ends both met is taken in
   proportion to slack (18 ps against 10 and 5 ps of slack is taken as 12 and
   6 ps), or the path is listed with a reason.
-* A fourth round is refused, and a port renamed through the map keeps its
-  history.
+* Round 3 is converged whatever deficit is left, a fourth round is refused,
+  and a port renamed through the map keeps its history.
 
 4.4 tests/test_spec_paths.py
 ----------------------------

@@ -95,7 +95,7 @@ class Run:
         # stages leaves the frozen floorplan standing
         top_scripts = [ROOT / "flow/top" / name for name in
                        ("run_top.py", "synth.tcl", "floorplan.tcl", "pins.tcl", "pdn.tcl", "balance.tcl",
-                        "check_modes.tcl", "session.tcl", "common.mk", "buffering.tcl")]
+                        "channels.tcl", "check_modes.tcl", "session.tcl", "common.mk", "buffering.tcl")]
         self.stage("floorplan.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement],
                    [views, ROOT / "flow/top" / self.arrangement, ROOT / "constraints", ROOT / "rtl/top"] + top_scripts,
                    [plan / "floorplan.odb", plan / "floorplan.guide"], shared=True)
@@ -107,13 +107,16 @@ class Run:
                    [self.tool / "floorplan.json"])
 
         placeholder = ROOT / "flow/blocks/placeholder.sdc"
-        for master in MASTERS:
+
+        def demand(master):
             netlist = (self.root / "floorplan/blocks" / master / "results/asap7" / master / "base/1_2_yosys.v")
             self.stage(f"demand.{master}",
                        ["anglerfish", "demand", "--config", self.config, "--work", self.tool, "--master", master,
                         "--netlist", netlist] + sum([["--sdc", f"{mode}={placeholder}"] for mode in MODES], []),
                        [netlist, placeholder, ROOT / "anglerfish", self.config],
                        [self.tool / "demand" / f"{master}.json"])
+
+        self.parallel([(lambda master=master: demand(master)) for master in MASTERS])
 
         self.stage("estimate", ["anglerfish", "estimate", "--config", self.config, "--work", self.tool],
                    [self.tool / "floorplan.json", ROOT / "anglerfish", ROOT / "flow/top/buffering.tcl", self.config],
@@ -211,6 +214,55 @@ def rounds(run):
     return judged
 
 
+# ----------------------------------------------------------------------------
+# Reduced configuration
+# ----------------------------------------------------------------------------
+
+class ReducedRun(Run):
+    """The reduced chip, whose block flows stop after global route."""
+
+    def block_make(self, master, variant, target, seed=1):
+        command = super().block_make(master, variant, target, seed)
+        return command + ["STOP_AFTER=grt"] if target == "flow" else command
+
+
+def reduced(run):
+    """Budget, round 0 built and judged, harvest, rebudget and the invariant check."""
+    run.floorplan()
+    judged = run.variant("round0", run.tool / "round0" / "sdc")
+
+    # The harvest of each master and the judged slack of each budgeted path
+    # do not wait on one another
+    folder = run.build / "round0"
+    views = folder / "views"
+    budget = run.tool / "round0" / "budget.json"
+    paths = folder / "judge" / "paths"
+    invariants = [PYTHON, ROOT / "flow/judge/invariants.py"]
+    common = ["--budget", budget, "--judge", judged, "--work", paths]
+    calls = [lambda: run.stage("round0.paths", invariants + ["measure", "--period", f"{run.period:g}"] + common,
+                               [budget, judged, ROOT / "flow/judge"],
+                               [paths / f"paths.{mode}.{corner}.tsv" for mode in MODES for corner in CORNERS])]
+    for master in MASTERS:
+        command = ["anglerfish", "harvest", "--config", run.config, "--work", run.tool, "--master", master,
+                   "--odb", views / f"{master}.odb"]
+        command += sum([["--spef", f"{corner}={views / f'{master}.{corner}.spef'}"] for corner in CORNERS], [])
+        command += sum([["--sdc", f"{mode}={folder / 'sdc' / f'{master}.{mode}.sdc'}"] for mode in MODES], [])
+        outputs = [run.tool / "results" / master / f"{corner}.{mode}.json" for corner in CORNERS for mode in MODES]
+        calls.append(lambda master=master, command=command, outputs=outputs: run.stage(
+            f"round0.harvest.{master}", command,
+            [views / f"{master}.odb", folder / "sdc", ROOT / "anglerfish", run.config], outputs))
+    run.parallel(calls)
+
+    run.stage("rebudget.round0", ["anglerfish", "rebudget", "--config", run.config, "--work", run.tool,
+                                  "--round", "0"],
+              [run.tool / "results", run.tool / "round0", ROOT / "anglerfish", run.config],
+              [run.tool / "round1" / "budget.json"])
+
+    check = folder / "judge" / "invariants.json"
+    run.stage("round0.invariants", invariants + ["check", "--results", run.tool / "results", "--out", check] + common,
+              [budget, run.tool / "results", judged, paths, ROOT / "flow/judge"], [check])
+
+
 def main():
     parser = argparse.ArgumentParser(description="reduced configuration or full-size runs")
     parser.add_argument("what", choices=["reduced", "full", "baseline", "floorplan", "variant"])
@@ -225,14 +277,7 @@ def main():
     args = parser.parse_args()
     try:
         if args.what == "reduced":
-            run = Run("cluster_r", args.cores, args.period)
-            run.floorplan()
-            run.variant("round0", run.tool / "round0" / "sdc")
-            run.harvest("round0")
-            run.stage("rebudget.round0", ["anglerfish", "rebudget", "--config", run.config, "--work", run.tool,
-                                          "--round", "0"],
-                      [run.tool / "results", run.tool / "round0", ROOT / "anglerfish"],
-                      [run.tool / "round1" / "budget.json"])
+            reduced(ReducedRun("cluster_r", args.cores, args.period))
             return 0
 
         run = Run(args.arrangement, args.cores, args.period)

@@ -222,17 +222,22 @@ def test_take_back_stops_at_synthesized_demand(tmp_path, kept):
 
 
 def test_floor_bounds_what_a_donor_gives(tmp_path):
-    # core0 misses by 100 ps. The hub gives half its slack over its synthesized
-    # delay, 77 ps; over the harvest less the full cost it would give all 100.
+    # core0 misses by 200 ps. Over its synthesized delay the hub has 150 ps
+    # above the guard, too little to cover the miss, so it gives half of that.
+    # Over the harvest less the full cost it would cover all 200.
     work, case, config, before, extra, cost, ratio = planned(tmp_path)
     old = shares(before)
-    core = harvest(old[OUT] + 100.0, CORE["fast"][0], CORE["fast"][1], table=CORE)
+    miss = 200.0
+    core = harvest(old[OUT] + miss, CORE["fast"][0], CORE["fast"][1], table=CORE)
     hub = harvest(HUB["slow"][0] + cost / 4, HUB["fast"][0] + extra / 4, HUB["fast"][1] + extra)
     after = round_one(case, config, work, hub, core)
 
-    give = (old[INTO] - HUB["slow"][0]) / 2
-    unfloored = min(100.0, (old[INTO] - (HUB["slow"][0] + cost / 4 - cost)) / 2)
-    assert unfloored > give + 10.0
+    offer = old[INTO] - HUB["slow"][0] - 5.0
+    assert offer < miss
+    give = offer / 2
+    unfloored = old[INTO] - (HUB["slow"][0] + cost / 4 - cost) - 5.0
+    assert unfloored >= miss
+    assert miss > give + 10.0
     assert shares(after)[INTO] == pytest.approx(old[INTO] - give, abs=ROUNDING)
     assert shares(after)[OUT] == pytest.approx(old[OUT] + give, abs=ROUNDING)
     assert shares(after)[INTO] >= HUB["slow"][0] + 5.0
@@ -240,7 +245,7 @@ def test_floor_bounds_what_a_donor_gives(tmp_path):
     # core0 stays short and is listed with its harvested delay
     entries = listed(after, OUT)
     assert entries, after["unmet"]
-    assert all(entry["figures"]["least"] == pytest.approx(old[OUT] + 100.0, abs=ROUNDING) for entry in entries)
+    assert all(entry["figures"]["least"] == pytest.approx(old[OUT] + miss, abs=ROUNDING) for entry in entries)
     assert not listed(after, INTO)
 
 
@@ -260,8 +265,8 @@ def test_port_without_old_fix_is_unchanged(tmp_path, core_max):
 
     assert achieved_delay(work, config, OUT, "slow") == pytest.approx(core_max, abs=1e-6)
     assert achieved_delay(work, config, OUT, "fast") == pytest.approx(core_max / 2, abs=1e-6)
-    slack = old[OUT] - core_max
-    give = min(slack / 2, slack - 5.0)
+    offer = old[OUT] - core_max - 5.0
+    give = 40.0 if offer >= 40.0 else offer / 2
     assert shares(after)[OUT] == pytest.approx(old[OUT] - give, abs=ROUNDING)
     assert shares(after)[INTO] == pytest.approx(old[INTO] + give, abs=ROUNDING)
 

@@ -243,7 +243,11 @@ judge's derate, so a path whose segments meet their shares passes the judge.
 
 The room is split by a weighted zero-slack algorithm. A segment's demand is
 its least achievable delay (the ``max`` figure of the port or arc), and its
-weight is the same demand, which must be positive, or the step fails. A
+weight is the same demand, which must be positive, or the step fails. The
+one exception is a port whose demand record carries ``check`` recovery or
+removal, such as a reset port that lands straight on an asynchronous clear.
+Its negative recovery time can exceed its wire, so its weight is its demand
+but at least 1.0 ps, and it takes almost none of the slack. A
 path's ratio is its room less the shares already fixed and the demand of its
 free segments, over the weight of its free segments. The path with the least
 ratio is split first, each free segment getting its demand plus its weight

@@ -2,16 +2,24 @@
 # Makefile : tests, reduced configuration and full-size runs
 # ----------------------------------------------------------------------------
 
-PYTHON ?= python3
-JOBS   ?= 4
+PYTHON        ?= python3
+JOBS          ?= 4
+REDUCED_CORES ?= 3
 
-.PHONY: ci test unit rtl mutants budget-reduced reduced full
+.PHONY: ci ci-tests test unit rtl mutants budget-reduced reduced full
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test mutants budget-reduced
+# The reduced loop takes longer than the tests, so the two run side by side.
+# The tests keep to one job at a time, as they do when run alone, and the
+# loop's output is printed whole when it ends.
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j2 ci-tests reduced
+
+ci-tests:
+	$(MAKE) --no-print-directory -j1 test mutants
 
 test: unit rtl
 
@@ -37,8 +45,12 @@ mutants:
 budget-reduced:
 	$(PYTHON) flow/run.py floorplan --arrangement cluster_r --cores 4
 
+# The block and top flows call make themselves and must not inherit this
+# make's flags. Under -k the stock flow stopped in floorplan with "No rule to
+# make target 2_1_floorplan.sdc", and under make ci they would share its two
+# job slots.
 reduced:
-	$(PYTHON) flow/run.py reduced
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PYTHON) flow/run.py reduced --cores $(REDUCED_CORES)
 
 full:
 	$(PYTHON) flow/run.py full

@@ -7,6 +7,7 @@ ARRANGEMENT ?= cluster_r
 VARIANT     ?= dev
 SEED        ?= 1
 CORES       ?= 2
+STOP_AFTER  ?= finish
 
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCKS      := $(ROOT)/flow/blocks
@@ -44,9 +45,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGES := synth floorplan place cts grt route finish
 
-.PHONY: flow views summary size check-inputs snapshot floorplan-views $(STAGES)
+.PHONY: flow views grt-views summary size check-inputs snapshot floorplan-views $(STAGES)
 
+# The reduced loop may stop after global route (STOP_AFTER=grt), with parasitics
+# estimated from the global routes in place of extraction
+ifeq ($(STOP_AFTER),grt)
+flow: grt grt-views
+else
 flow: finish views
+endif
 
 # Stages
 $(STAGES): check-inputs
@@ -84,6 +91,17 @@ views: check-inputs
 	@for view in lef slow.lib fast.lib slow.spef fast.spef v odb gds; do \
 	  test -s $(VIEWS)/$(MASTER).$$view || { echo "error: $(MASTER).$$view missing"; exit 1; }; done
 	@echo "views of $(MASTER) in $(VIEWS)"
+
+grt-views: check-inputs
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "error: $(MASTER) has no 5_1_grt.odb"; exit 1; }
+	rm -f $(foreach view,lef slow.lib fast.lib slow.spef fast.spef v odb,$(VIEWS)/$(MASTER).$(view))
+	$(ORFS) run RUN_SCRIPT=$(BLOCKS)/grt_views.tcl RUN_LOG_NAME_STEM=grt_views_slow \
+	  CORNERS=slow VIEW_CORNER=slow VIEW_LEF=1 VIEWS_DIR=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(BLOCKS)/grt_views.tcl RUN_LOG_NAME_STEM=grt_views_fast \
+	  CORNERS=fast VIEW_CORNER=fast VIEW_LEF=0 VIEWS_DIR=$(VIEWS)
+	@for view in lef slow.lib fast.lib slow.spef fast.spef v odb; do \
+	  test -s $(VIEWS)/$(MASTER).$$view || { echo "error: $(MASTER).$$view missing"; exit 1; }; done
+	@echo "views of $(MASTER) from global route in $(VIEWS)"
 
 floorplan-views:
 	$(MAKE) -f $(BLOCKS)/Makefile VARIANT=floorplan MASTER=$(MASTER) \

@@ -38,14 +38,32 @@ make ci
 ```
 
 `make ci` runs the unit and specification tests (`make unit`), every
-testbench (`make rtl`), the planted faults (`make mutants`) and the reduced
-configuration's budget pass (`make budget-reduced`: block floorplan views,
-top floorplan, export, demand, estimate, budget and baseline). `.ci/run`
-installs what these need and calls it. The whole reduced loop is `make
-reduced`. Full-size runs are `make full`, outside CI: arrangement A's
-floorplan and budget, the three baseline seeds, round 0, its harvest, the
-latencies as built and round 1, each judged and held to the bars. Every flow
-stage is
+testbench (`make rtl`) and the planted faults (`make mutants`). Beside them
+it runs the reduced configuration's whole loop (`make reduced`): block
+floorplan views, top floorplan, export, demand, estimate, budget and
+baseline, the three block flows on the round-0 SDCs, top assembly, the flat
+judge, harvest, rebudget and the check of the judged chip against its budget
+(`flow/judge/invariants.py`). `.ci/run` installs what these need and calls
+it. The budget pass alone is `make budget-reduced`.
+
+The reduced configuration runs at a core clock period of 1200 ps, and its
+block flows stop after global route, so that CI fits in about twenty minutes
+from an empty build folder. Its blocks are neither detail-routed nor
+extracted. Their parasitics are estimated from the global routes
+(`estimate_parasitics -global_routing -spef_file`), and the top, the judge
+and the harvest read those. The top itself is routed and extracted.
+
+The invariant check times every budgeted crossing path in the judge's own
+OpenSTA sessions. It fails when a path whose segments all met their
+shares in the harvest has negative setup slack at either corner (review row
+DR-01), and when the judge and the budget name different crossing paths. A
+budgeted path that the judge does not time is accepted, and listed, when a
+pin on it is held by case analysis or when a block as built has no figure
+for one of its segments.
+
+Full-size runs are `make full`, outside CI: arrangement A's floorplan and
+budget, the three baseline seeds, round 0, its harvest, the latencies as
+built and round 1, each judged and held to the bars. Every flow stage is
 keyed on the content of its inputs, so a stage is redone only when an input
 changed. `build/` may be a link to a folder that survives a fresh checkout.
 
@@ -71,6 +89,7 @@ recorded in runs/. The full-size figures come from the top flow of commit
 | core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
 | reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran; rerun from its stamps gave the same judged figures | runs/04-reduced-round0.md |
 | determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
+| reduced loop in CI at 1200 ps, from an empty build | every stage ran in 17.3 min on 6 CPUs beside the tests, and the invariant check passed on 1,140 paths a mode (worst setup slack 61.7 ps func and 49.2 ps half, slow) | `make ci` in a fresh copy |
 
 The judged chip after each budget is compared in the following table (ps,
 5% derate, slow corner for setup, fast for hold).
@@ -189,11 +208,13 @@ Every entry gives its reason.
     the next request unless the outside memory is reset with the uncore.
 23. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
-24. CI runs the reduced configuration through its budget pass
-    (`make budget-reduced`), not through block implementation, assembly and
-    the judge. From an empty build the whole loop (`make reduced`) takes over
-    an hour, mostly the reduced core's clock tree, global route and detailed
-    route with their repairs, which does not fit the twenty-minute aim.
+24. The reduced configuration runs at 1200 ps, not at the full chip's
+    850 ps, and its block flows stop after global route, so that `make ci`
+    fits in about twenty minutes. CI therefore neither detail-routes nor
+    extracts the reduced blocks, and their parasitics are the global
+    router's estimate. At 850 ps with detailed route the loop took over an
+    hour from an empty build, 55 min of it the core's block flow on 2 cores
+    (runs/04).
 25. In half mode the reduced chip's worst boundary setup paths run from the
     divider register through uc_phase_i into the core's bus registers
     (-342.3 ps), and its fast hold misses run from the core reset
@@ -207,3 +228,10 @@ Every entry gives its reason.
 28. The seed-1 baseline and round 0 were assembled four times while the top
     flow changed (runs/07). Only the last assembly, with the frozen top flow,
     is in runs/08 and runs/09; runs/05 and runs/06 hold the first.
+29. The invariant check accepts a budgeted path that the judge does not time
+    when a pin on it is held by case analysis (the uc_phase path in func,
+    issue 11), or when a block as built has no figure for one of its
+    segments. Demand is measured on the netlist synthesized at floorplan,
+    and a block synthesized again at its budget may lose an arc. At 1200 ps
+    every harvested path met its shares, so the reduced run checks DR-01
+    with room to spare. Hold is not checked.

@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/core.limits.toml"
-name    = "core-$arrangement-$variant"
+name    = "core-$arrangement-$label"
 design  = "$design"
 
 [vars]
 arrangement = "cluster_a2"
-variant     = "baseline-s1"
+variant     = "p850/baseline-s1"
+label       = "p850-baseline-s1"
 design      = "designs/core.json"
 
 [files]

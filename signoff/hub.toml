@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/hub.limits.toml"
-name    = "hub-$arrangement-$variant"
+name    = "hub-$arrangement-$label"
 design  = "$design"
 
 [vars]
 arrangement = "cluster_a2"
-variant     = "baseline-s1"
+variant     = "p850/baseline-s1"
+label       = "p850-baseline-s1"
 design      = "designs/hub.json"
 
 [files]

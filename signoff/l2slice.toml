@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/l2slice.limits.toml"
-name    = "l2slice-$arrangement-$variant"
+name    = "l2slice-$arrangement-$label"
 design  = "$design"
 
 [vars]
 arrangement = "cluster_a2"
-variant     = "baseline-s1"
+variant     = "p850/baseline-s1"
+label       = "p850-baseline-s1"
 design      = "designs/l2slice.json"
 
 [files]

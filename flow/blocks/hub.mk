@@ -24,3 +24,10 @@ DIE_cluster_r = 50 50
 
 # Pins on every edge, so the SRAMs stand in the middle
 export MACRO_SIDE = centre
+
+# Global route
+# With the placement jitter of seeds 2 and 3, the full-size hub's global
+# route ended with 7 and 2 units of overflow after its 30 iterations, which
+# detailed route can clear. A route without overflow is unchanged by this.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                           -allow_congestion

@@ -27,7 +27,9 @@ export MACRO_SIDE = centre
 
 # Global route
 # With the placement jitter of seeds 2 and 3, the full-size hub's global
-# route ended with 7 and 2 units of overflow after its 30 iterations, which
-# detailed route can clear. A route without overflow is unchanged by this.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-                           -allow_congestion
+# route ended with 7 and 2 units of overflow at the platform's 25% layer
+# adjustment, first after its 30 iterations and again in the incremental
+# route after repair. 20% leaves the router the capacity it lacked.
+ifeq ($(ARRANGEMENT),cluster_a2)
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCKS_DIR)/hub_route.tcl
+endif

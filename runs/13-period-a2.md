@@ -51,10 +51,14 @@ the top into the cores (-47.8 and -54.3 ps).
 
 The seed-2 and seed-3 hubs at 850 ps first stopped in global route with 7
 and 2 units of overflow (GRT-0116), which the placement jitter caused at
-the hub's new outline of run 12. The hub's flow now lets global route end
-with overflow for detailed route to clear (flow/blocks/hub.mk). A route
-without overflow, as every seed-1 hub had, is unchanged by it, and the
-seed-1 hub was not rebuilt. Seeds 2 and 3 at 1000 ps were started and
+the hub's new outline of run 12. Letting global route end with overflow
+did not serve, because the incremental route after repair stopped on the
+same congestion. The full-size hub's global route now runs at a layer
+adjustment of 20% in place of the platform's 25% (flow/blocks/hub.mk), and
+all three hubs at 850 ps were built again from global route on, seed 1
+included, so that the seeds differ only in placement. Their first global
+routes then had no overflow. The seed-1 figures above are those of the
+first seed-1 hub, and run 14 gives the rebuilt ones. Seeds 2 and 3 at 1000 ps were started and
 stopped once 850 ps was kept.
 
 Block flows ran 12 at a time on 15 cores, three cores each. Wall times:

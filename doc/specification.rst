@@ -916,17 +916,20 @@ The delays do not scale with the period.
 ===============
 
 The arrangements are given in the following table, with the planned cell
-totals beside those from the counts of section 6.1.
+totals beside those from the counts of section 6.1. A2 is arrangement A as
+frozen again after its resets, top clock, memory port and block outlines
+changed. A's own manifest is kept as history, and its runs are 05 to 10.
 
 ============  ===========================  ========================================  ===================
 arrangement   instances                    placement                                 cells (plan, RTL)
 ============  ===========================  ========================================  ===================
-A             4 cores, 4 slices (N = 4),   four quadrants around the hub, each a     138,000, and
-(cluster_a)   hub (N = C = 4)              core and its home slice, placed R0        4 x core + 16,888
+A2            4 cores, 4 slices (N = 4),   four quadrants around the hub, each a     138,000, and
+(cluster_a2)  hub (N = C = 4)              core and its home slice, placed R0        4 x core + 16,888
                                            (lower left), MY (lower right), MX
                                            (upper left) and R180 (upper right),
-                                           slices toward the middle, hub in the
-                                           middle row
+                                           slices toward the middle and lined up
+                                           with their cores' edges toward the
+                                           hub, hub in the middle row
 B (not        2 cores, 6 slices (N = 6),   slices on both sides of the hub, with     130,000, and
 built)        hub (N = 6, C = 2)           longer routes                             2 x core + 29,405
 ============  ===========================  ========================================  ===================

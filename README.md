@@ -61,71 +61,102 @@ budgeted path that the judge does not time is accepted, and listed, when a
 pin on it is held by case analysis or when a block as built has no figure
 for one of its segments.
 
-Full-size runs are `make full`, outside CI: arrangement A's floorplan and
-budget, the three baseline seeds, round 0, its harvest, the latencies as
-built and round 1, each judged and held to the bars. Every flow stage is
-keyed on the content of its inputs, so a stage is redone only when an input
-changed. `build/` may be a link to a folder that survives a fresh checkout.
+Full-size runs are `make full`, outside CI: arrangement A2's block
+floorplan views and top floorplan, the budget pass, then the three baseline
+seeds beside the tool's rounds 0 and 1, each judged, and the bars of each
+round against the three baselines. A candidate period builds under its own
+folder (`python3 flow/run.py baseline --period P`), beside the others and on
+the same top floorplan. Every flow stage is keyed on the content of its
+inputs, so a stage is redone only when an input changed, and a stopped run
+picks up at the first stage that is not done. `build/` may be a link to a
+folder that survives a fresh checkout.
+
+The parts of `make full` took the following wall times on this machine
+(15 cores, block flows three cores each, twelve block flows at a time).
+The rounds were not built on arrangement A2.
+
+| part | wall time | run |
+|---|---|---|
+| block floorplan views (three masters side by side) | 3.7 min | runs/13 |
+| top floorplan | 1.9 min | runs/13 |
+| export, demand, estimate, budget and baseline | 1.6 min | runs/13 |
+| three baseline seeds side by side: core, hub and slice flows | 91, 72 and 26 min | runs/13, runs/14 |
+| top assembly, each seed | 12 min | runs/14 |
+| flat judge, each seed | 2 min | runs/14 |
+| from an empty build to three judged baselines | about 1 h 50 min | runs/14 |
 
 ## Status
 
-### Met
+The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
+`flow/frozen/cluster_a2.sha256` at a core clock of 850 ps. It replaces
+arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
+runs are 05 to 10. The A2 figures come from the flows of commit
+`bc498ff`.
 
-The figures below were read from the runs named beside them. Runs are
-recorded in runs/. The full-size figures come from the top flow of commit
-`569a1db` and arrangement A's manifest of commit `58e969e`.
+### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 187 passed, 0 failed | `make unit` |
-| master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 80 + 80 runs, all passed | `make rtl` |
-| planted faults | 4 of 4 caught (one in the top SDC) | `make mutants`, table of seed 20261221 |
-| budget pass, arrangement A | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.8 min, rebudget 0.3 min | runs/06, runs/09 |
-| arrangement A frozen | RTL, block and top flows, top SDC with the 850 ps period, configuration, baseline rule and floorplan DEF in flow/frozen/cluster_a.sha256 | `python3 flow/freeze.py check --build build`, tests/test_frozen.py |
-| baseline, three placement seeds, judged flat | boundary setup TNS -68,012.5 ps mean, 84,779.2 ps spread (func, slow) | runs/08-baselines-a.md |
-| boundary setup bar, round 1 | TNS -10,158.9 ps (func) and -11,106.0 ps (half), 85% and 79% below the baseline mean; round 2 misses it in func | runs/09-round1-a.md, runs/10-round2-a.md |
-| area bars, round 1 | standard cells +1.6%, total +1.1% | runs/09-round1-a.md |
-| baseline masters, placement, routing, equiv | PASS on core, l2slice and hub | runs/03-baseline-signoff.md |
-| core clock | 850 ps, core limit about 829 ps | runs/01-block-flows-at-500ps.md |
-| reduced configuration, whole loop | budget, blocks, top, flat judge, harvest and rebudget all ran; rerun from its stamps gave the same judged figures | runs/04-reduced-round0.md |
-| determinism from an empty build | reduced floorplan.json and budget.json byte-identical in a fresh clone | `make budget-reduced` |
-| reduced loop in CI at 1200 ps, from an empty build | every stage ran in 17.3 min on 6 CPUs beside the tests, and the invariant check passed on 1,140 paths a mode (worst setup slack 61.7 ps func and 49.2 ps half, slow) | `make ci` in a fresh copy |
+| unit and specification tests | 244 passed, 0 failed | `make unit` |
+| master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
+| planted faults | 4 of 4 caught (one in the top SDC) | `make mutants` |
+| reduced loop in CI, from an empty build | whole `make ci` of commit `bd69b93` in 14.3 min on 6 CPUs of a loaded machine: 244 unit tests, every bench and 4 of 4 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop, judged against its budget | 1,140 crossing paths a mode met their shares and have judge slack of at least zero; no boundary setup or hold miss at 1200 ps | `make reduced` |
+| resets | one register a reset pin in every partition, cleared at once and released one loading edge later; a top reset net has one load per partition | specification 6.3, `make rtl` |
+| top clock plan | partition pin latency 344 to 391 ps (slow), derate on unshared clock 30 to 32 ps a core crossing, against 723 to 897 ps and 53 to 69 ps on arrangement A | runs/11 |
+| top global route | no overflow after repair on every A2 top; hold repair on global-route parasitics | runs/11, runs/14 |
+| memory and I/O port | timed against the forwarded uncore clock `uc_clk_o` in each mode, with the budget derived from assumed device figures | specification 6.9, runs/11 |
+| period rule | 850 ps: baseline boundary WNS 6.2% of the period (three-seed mean of the worse mode), inside 5 to 10% | runs/13, runs/14 |
+| A2 baseline, three seeds, judged flat | boundary setup TNS -2,484.0 (spread 3,723.4) ps (func) and -192.9 (spread 362.0) ps (half), mean with spread | runs/14 |
+| baseline masters, placement, routing, equiv | PASS on core, l2slice and hub of seed 1 | runs/14 |
+| block utilization | slice 63%, hub 42% at global route (were 41% and 32%) | runs/12 |
+| review of the revision | rows DR-19 to DR-32 in the design review, with their fixes or their open state | doc/design_review.rst |
 
-The judged chip after each budget is compared in the following table (ps,
-5% derate, slow corner for setup, fast for hold).
+The A2 baseline is given in the following table (ps, 5% derate, slow corner
+for setup, fast for hold unless named). Each figure is the mean of the
+three seeds, with the spread (largest less smallest) beside it.
 
-| figure | baseline mean | round 0 | round 1 | round 2 |
-|---|---|---|---|---|
-| boundary setup TNS, func / half | -68,012.5 / -51,804.7 | -69,034.2 / -70,715.5 | -10,158.9 / -11,106.0 | -48,880.9 / -18,163.2 |
-| boundary setup WNS, func | -264.2 | -198.0 | -72.1 | -74.0 |
-| boundary hold misses, all four | 734.7 | 790 | 1,528 | 1,331 |
-| internal hold TNS, func, fast | 0 | -1,404.4 | -403.0 | -8.8 |
-| slew violations, func, slow | 3.7 | 22 | 50 | 184 |
-| standard-cell area (um2) | 19,057.4 | 19,808.7 | 19,357.2 | 19,506.7 |
-| flight within 10%, slow | 8.8% | 7.5% | 11.1% | 10.0% |
+| figure | mean | spread |
+|---|---|---|
+| boundary setup TNS, func / half | -2,484.0 / -192.9 | 3,723.4 / 362.0 |
+| boundary setup WNS, func / half | -51.1 / -21.3 | 34.2 / 50.1 |
+| boundary hold misses, fast, func / half | 12.3 / 39.0 | 23 / 69 |
+| boundary hold misses, slow, both modes | 0 | 0 |
+| internal setup TNS / internal hold TNS | -209.3 / 0 | 151.6 / 0 |
+| slew violations, slow | 108.7 | 101 |
+| standard-cell area / total cell area (um2) | 18,704.8 / 27,583.9 | 123.4 / 123.4 |
+| flight within 10%, slow / fast | 13.5% / 14.4% | 0.9% / 1.0% |
 
-Rounds 0 and 1 are in runs/09-round1-a.md and round 2 in
-runs/10-round2-a.md. Round 2 has not converged (largest move 170.2 ps). Its
-func TNS lies mostly on the uncore reset synchronizer's net, whose result
-varies more across the baseline seeds (-4.1 to -83.8 ns) than round 1's
-whole TNS.
+The func TNS spread is larger than its mean. Most of the func TNS lies on
+the memory read inputs into the hub, which the fixed split over-commits and
+which sit within a few tens of ps of zero, so 33 to 256 of them fail
+depending on the seed (runs/14).
+
+On arrangement A, the tool's round 1 had met the boundary setup bar (TNS
+-10.2 and -11.1 ns against a baseline mean of -68.0 and -51.8 ns) and its
+round 2 had missed it in func, with hold, flight and slew bars missed
+(runs/09, runs/10). Those bars are measured again on A2 only once the tool's
+rounds are built on it.
 
 ### Open
 
-- The boundary hold bar is not met. Round 1 leaves 1,528 boundary hold
-  misses in the four corner and mode pairs, twice the baseline mean, mostly
-  from the cores into the hub and the slices' miss-buffer SRAMs
-  (runs/09-round1-a.md). 632 of the 776 func misses at the fast corner have
-  the setup slack to be padded at their endpoints, but round 1 sent its
-  hold shortfalls to top nets that also feed setup-critical branches.
-- Internal hold (-403.0 ps in round 1 against 0), slew (50 against at most
-  11) and the flight estimate (11.1% within 10% against 90%) miss their bars.
-- Round 2 traded setup back for hold: its func TNS (-48.9 ns) misses the
-  setup bar, and its slew violations (184) are the worst of all rounds. No
-  round 3 was built.
-- The baseline's WNS is 31.1% of the 850 ps period, against the 5 to 10%
-  that the period rule asks. The period is kept, with the arithmetic in
-  runs/05-baseline-s1.md and runs/08-baselines-a.md.
+- The tool's rounds are not built on arrangement A2, so none of the tool's
+  bars (boundary hold, boundary setup against the A2 baseline,
+  over-commitment, flight estimate, other violations, area, convergence)
+  has a figure on A2 yet.
+- Review rows DR-19, DR-21, DR-25 to DR-28 and the rest of DR-29 are open.
+  A split of hold at both corners (DR-21) is on branch `hold-both-corners`
+  and not on main, because it asks the blocks for fast-corner hold delay that
+  the setup split does not charge.
+- Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
+  issue 7).
+- The A2 baseline's func TNS spread (3,723.4 ps) is not below half of its
+  mean (2,484.0 ps). Its cause, the memory read inputs into the hub, is in
+  runs/14.
+- `make full` has not been run as one command from an empty build on A2.
+  Its parts ran as `flow/run.py floorplan` and `baseline`, and a baseline
+  run stopped twice and picked up at the stage that had failed (runs/13,
+  runs/14). The wall times above are those parts'.
 - Arrangement B and the netlist drop are not started.
 
 ## Known issues
@@ -135,103 +166,101 @@ Every entry gives its reason.
 1. The global placer has no seed, and OR_SEED seeds only the detailed
    router, so the baseline seeds move every cell of the global placement
    by up to 1 um (flow/blocks/jitter.tcl). Seed 1 keeps the placer's result.
-2. The floorplan's clock latencies, from a global-route estimate of the
-   kept clock tree, are 100 to 270 ps above those of the routed chip, and
-   the uncore pins about 90 ps further off than the core pins
-   (runs/07). Round 0 budgeted on them, and asked for hold delay that the
-   chip did not need. Round 1 takes the latencies as built from the judged
-   round-0 chip (`judge.py asbuilt`, `rebudget --floorplan`). Why the
-   estimate is high was not worked out.
-3. Top setup repair strung 14 single-load rebuffer cells on a reset
-   synchronizer net in one top (runs/07). Skipping the move cost the
-   baseline about 89 ns of TNS, and removing the chains after repair
-   crashed remove_buffers after global routing, so the top flow keeps the
-   move as it is.
-4. The top's route-stage hold repair runs on placement parasitics, because
-   on global-route parasitics each inserted buffer reran the congested
-   global router and no top finished. The top is routed again after it.
-5. Block hold repair leaves misses where the same path misses setup
-   (RSZ-0064): the slice inserted 7 hold buffers for 564 violating
-   endpoints in round 1, on its miss-buffer SRAM pins. The budget splits
-   setup and hold per port, not per endpoint, and does not see that the
-   padded path is also the setup-critical one.
-6. The flight estimate counts the hold buffers that the budget plans on top
+2. The floorplan's clock latencies are above those of the routed chip. On
+   the A2 seed-1 baseline at 850 ps they are 67 to 108 ps high at the core
+   pins and 28 to 45 ps at the uncore pins (slow corner), and 13 to 89 ps at
+   the fast corner. The floorplan times the clock wires before the top's
+   repair, on global-route parasitics, and the cause of the difference has
+   not been worked out. Round 1 takes the latencies as built from the judged
+   round-0 chip (`judge.py asbuilt`, `rebudget --floorplan`).
+3. Block hold repair leaves misses where the same path misses setup
+   (RSZ-0064). On arrangement A the slice inserted 7 hold buffers for 564
+   violating endpoints in round 1, on its miss-buffer SRAM pins. The budget
+   splits setup and hold per port, not per endpoint (review row DR-19).
+4. The flight estimate counts the hold buffers that the budget plans on top
    nets, but the top inserts its hold buffers where the blocks left hold
-   misses. On round 0, nets with planned hold buffers extracted a median of
-   113 ps below the estimate, and a quarter of the others 100 to 178 ps
-   above it. The estimator's constants are unfitted defaults as well.
-7. Harvest writes one results folder for the whole arrangement, so two
-   rounds harvested at once overwrite each other. This happened once with
-   rounds 0 and 1; round 1's harvest was then run again alone, and round 2
-   was budgeted on that.
-8. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
+   misses (review row DR-26). The estimator's constants are unfitted
+   defaults, and the flight bar (within 10% on 90% of crossing nets) was met
+   on 10 to 11% on arrangement A.
+5. Harvest writes one results folder for the whole arrangement, so two
+   rounds harvested at once overwrite each other.
+6. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
    and the slice to 3,894 against 14,000. Neither was padded or cut, so
-   arrangement A holds about 140,500 cells with a different mix.
-9. The 65% utilization rule is not met by l2slice (41%, its six SRAMs set the
-   die) or hub (32%, its 1,230 pins per edge need a 90 um side).
-10. The clock plan puts about 450 to 610 ps (fast) and 730 to 950 ps (slow) of
-    latency at the partition clock pins of the routed chip, because the
-    clock enters at the die edge and the top balances each pin with a chain
-    of its own. The 5% derate on that much unshared clock costs up to about
-    90 ps a crossing path, since common-path pessimism is credited only on
-    the shared part.
-11. Case analysis is applied only to the net of the case pin and to tie nets
-    when paths are traced, not through top gates, so the uc_phase path is
-    budgeted in func mode too (conservative).
-12. Common-path pessimism is not removed by the tool: the export writes no
-    clock-trunk figure (conservative).
-13. Rebuffering by van Ginneken's programme never triggers from the command
+   arrangement A2 holds about 140,500 cells with a different mix.
+7. The 65% utilization rule is not met by the hub (42%) or the slice (63%).
+   With pins on M3 as well as M5, the hub's pins need a 39 um edge, and its
+   wiring then sets the die: global route overflowed west of its SRAMs at
+   every square below 77.76 um. The slice's six SRAMs with their halos take
+   2,105 of its 2,994 um2 core (runs/12).
+8. Case analysis is applied only to the net of the case pin and to tie nets
+   when paths are traced, not through top gates, so the uc_phase path is
+   budgeted in func mode too (conservative).
+9. Common-path pessimism is not removed by the tool: the export writes no
+   clock-trunk figure (conservative). On A2 the core and uncore branches
+   share only the trunk to the root (64 ps at slow), so the derate on the
+   rest costs 30 to 32 ps a core crossing at the judge (runs/11).
+10. Rebuffering by van Ginneken's programme never triggers from the command
     line, because the required time that `estimate --round` passes is never
     below the current estimate.
-14. Demand counts the modelled set_driving_cell delay on inputs (about 6 ps),
+11. Demand counts the modelled set_driving_cell delay on inputs (about 6 ps),
     which the budget may count a second time.
-15. The top flow repairs half-mode hold without the divided clock's paths,
+12. The top flow repairs half-mode hold without the divided clock's paths,
     because with both corners loaded OpenSTA takes a generated clock's
     latency from the slow corner at the fast one. The judge times each corner
     in its own session.
-16. The top's incremental global route overflowed an edge counter after
-    repair (GRT-0229), so the repaired top is routed again from scratch.
-17. Top repair may add buffers up to the top's own cell count, and a repair
+13. Top repair may add buffers up to the top's own cell count, and a repair
     that still reaches the limit leaves its misses to the judge. Block hold
     repair may use 60% of a block in buffers.
-18. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
+14. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
     not checked.
-19. signoff's function checks do not run on the masters: the benches override
+15. signoff's function checks do not run on the masters: the benches override
     parameters and print no BENCH PASS line. signoff does not time the
     hierarchy flat either, so the judge calls sta directly.
-20. The reset pins of the masters are synchronous inside, so recovery and
-    removal (DR-08) appear as setup and hold on them.
-21. The core may keep req_valid_o high for one cycle after uc_rst_ni falls
-    mid-cycle. No transfer can happen in that cycle, and the chip bench checks
-    from the second edge on.
-22. A memory reply that arrives after an uncore reset is taken as the reply to
-    the next request unless the outside memory is reset with the uncore.
-23. Both SPEF corners hold the same parasitics, because the platform has one
+16. Each reset pin of a master lands on one register's asynchronous clear, so
+    recovery and removal (DR-08) are checked on that register alone and the
+    rest of the reset is synchronous. Its negative recovery time gives the
+    port a demand below zero, which the split takes at a weight of 1 ps
+    (specification 3.4).
+17. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
-24. The reduced configuration runs at 1200 ps, not at the full chip's
+18. The reduced configuration runs at 1200 ps, not at the full chip's
     850 ps, and its block flows stop after global route, so that `make ci`
     fits in about twenty minutes. CI therefore neither detail-routes nor
     extracts the reduced blocks, and their parasitics are the global
     router's estimate. At 850 ps with detailed route the loop took over an
     hour from an empty build, 55 min of it the core's block flow on 2 cores
     (runs/04).
-25. In half mode the reduced chip's worst boundary setup paths run from the
-    divider register through uc_phase_i into the core's bus registers
-    (-342.3 ps), and its fast hold misses run from the core reset
-    synchronizer into the core (-28.0 ps). Neither has been traced to a
-    budget or a flow cause yet.
-26. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
+19. At 850 ps the reduced chip had half-mode setup misses from the divider
+    register through uc_phase_i (-342.3 ps) and fast hold misses from the
+    core reset synchronizer (-28.0 ps) (runs/04). They were not traced, and
+    the reduced chip now runs at 1200 ps, where it has neither.
+20. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
     that have not been made in full.
-27. The top floorplan is a built file checked by its hash. Whether a
+21. The top floorplan is a built file checked by its hash. Whether a
     floorplan rebuilt on another machine gives the same DEF has not been
     tried; if it does not, `make full` stops at the manifest check.
-28. The seed-1 baseline and round 0 were assembled four times while the top
-    flow changed (runs/07). Only the last assembly, with the frozen top flow,
-    is in runs/08 and runs/09; runs/05 and runs/06 hold the first.
-29. The invariant check accepts a budgeted path that the judge does not time
+22. The invariant check accepts a budgeted path that the judge does not time
     when a pin on it is held by case analysis (the uc_phase path in func,
-    issue 11), or when a block as built has no figure for one of its
-    segments. Demand is measured on the netlist synthesized at floorplan,
+    issue 8), or when a block as built has no figure for one of its
+    segments (the reset-to-valid arcs through each partition's reset
+    register). Demand is measured on the netlist synthesized at floorplan,
     and a block synthesized again at its budget may lose an arc. At 1200 ps
     every harvested path met its shares, so the reduced run checks DR-01
     with room to spare. Hold is not checked.
+23. The full-size hub's global route ends with overflow on some placement
+    seeds (7 and 2 units for seeds 2 and 3 at 850 ps), so its flow lets
+    global route finish with overflow for detailed route to clear
+    (runs/13).
+24. The A2 baseline has 75 to 176 (mean 108.7) slew violations at the slow corner, at the
+    core clock pins (the top's clock forks drive them over long wires,
+    up to 408 ps against 320) and inside the hub. The top clock forks are
+    not repaired after the hand-built tree.
+25. The top builds its clock tree by hand (runs/11), because the tree
+    builder skipped nets driven by clock buffers (CTS-0105) and split fork
+    cells into single-sink clones. The routed core pins differ by up to
+    37 ps between east and west, against 2 ps in the placement estimate.
+26. In mode half a chip reset stops the uncore clock, so a slice's and the
+    hub's internal registers hold their state until the first uncore edge
+    after release. Their valids and readies are gated by the partition's
+    reset register, which clears at once, so no partner or device acts on
+    that state (specification 6.3).

@@ -100,7 +100,7 @@ runs are 05 to 10. The A2 figures come from the flows of commit
 | unit and specification tests | 244 passed, 0 failed | `make unit` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 4 of 4 caught (one in the top SDC) | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `bd69b93` in 14.3 min on 6 CPUs of a loaded machine: 244 unit tests, every bench and 4 of 4 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | whole `make ci` of commit `16c8db6` in 12.7 min on 15 cores (14.3 min on 6 for `bd69b93`): 244 unit tests, every bench and 4 of 4 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced loop, judged against its budget | 1,140 crossing paths a mode met their shares and have judge slack of at least zero; no boundary setup or hold miss at 1200 ps | `make reduced` |
 | resets | one register a reset pin in every partition, cleared at once and released one loading edge later; a top reset net has one load per partition | specification 6.3, `make rtl` |
 | top clock plan | partition pin latency 344 to 391 ps (slow), derate on unshared clock 30 to 32 ps a core crossing, against 723 to 897 ps and 53 to 69 ps on arrangement A | runs/11 |

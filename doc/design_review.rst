@@ -209,8 +209,8 @@ port, the memory port on its forwarded clock, channels sized from routing
 demand and the period found from baseline builds. The revision and the
 specification were given, with the requirements alone, to a reviewer who
 had no part in them. Rows DR-19 to DR-23 were found first, and DR-24 to
-DR-32 in the review of the revised specification. An open row names its
-known issue in the README.
+DR-32 in the review of the revised specification. An open row is listed among
+the open items of the README.
 
 .. list-table::
    :header-rows: 1

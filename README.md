@@ -167,12 +167,16 @@ Every entry gives its reason.
    router, so the baseline seeds move every cell of the global placement
    by up to 1 um (flow/blocks/jitter.tcl). Seed 1 keeps the placer's result.
 2. The floorplan's clock latencies are above those of the routed chip. On
-   the A2 seed-1 baseline at 850 ps they are 67 to 108 ps high at the core
-   pins and 28 to 45 ps at the uncore pins (slow corner), and 13 to 89 ps at
-   the fast corner. The floorplan times the clock wires before the top's
-   repair, on global-route parasitics, and the cause of the difference has
-   not been worked out. Round 1 takes the latencies as built from the judged
-   round-0 chip (`judge.py asbuilt`, `rebudget --floorplan`).
+   the A2 seed-1 baseline at 850 ps the late figures are 67.5 to 114.5 ps
+   high at the core pins and 30.9 to 49.8 ps at the uncore pins (slow
+   corner). The export and the floorplan time the clock wires with the
+   platform's layer RC, which gives 1.45 to 2.2 times the capacitance that
+   extraction finds on the same wires of this top, and the floorplan views
+   load each clock pin with 1.2 fF against 7 to 9 fF in the built views
+   (runs/15). A fitted layer RC and the real clock-pin loads brought the
+   core0 pin to within 4 ps in a trial, but neither is in the flow. Round 1
+   takes the latencies as built from the judged round-0 chip (`judge.py
+   asbuilt`, `rebudget --floorplan`).
 3. Block hold repair leaves misses where the same path misses setup
    (RSZ-0064). On arrangement A the slice inserted 7 hold buffers for 564
    violating endpoints in round 1, on its miss-buffer SRAM pins. The budget

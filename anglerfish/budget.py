@@ -279,8 +279,42 @@ class Budgeter:
         """Least achievable delay of a block segment, with any hold delay planned inside the block."""
         master = self.floorplan.master_of(split_pin(segment[1])[0])
         value = segment_delay(self.timing[(master, corner, mode)], segment, side)
-        extra = self.extra.get((master, block_of(self.floorplan, segment)[2]), 0.0)
+        key = block_of(self.floorplan, segment)[2]
+        extra = self.extra.get((master, key), 0.0)
+        if extra <= 0.0:
+            return value
+        if side == "max" and segment[0] == "in":
+            return self.padded_max(master, key, corner, mode, extra)
         return value + (extra if corner == "fast" else extra * self.ratio)
+
+    def padded_max(self, master, port, corner, mode, extra):
+        """Greatest delay behind an input bit once its endpoints are padded by extra at the fast corner.
+
+        Only the endpoints below the raised least delay take padding, each by
+        its own gap, and each adds that padding at this corner's ratio to its
+        own greatest delay. Endpoints past the listed cut are taken at the
+        bit's greatest delay, and a bit without a list pads as a whole.
+        """
+        here = self.timing[(master, corner, mode)]
+        fast = self.timing[(master, "fast", mode)]
+        factor = 1.0 if corner == "fast" else self.ratio
+        worst = here.port_delay(port, "max")
+        listing = fast.endpoints(port)
+        if listing is None:
+            return worst + extra * factor
+        listed, cut = listing
+        target = fast.port_delay(port, "min") + extra
+        own = {}
+        mine = here.endpoints(port)
+        if mine is not None:
+            own = {pin: high for pin, _, high in mine[0] if high is not None}
+        base = worst
+        for pin, low, _ in listed:
+            if low < target:
+                worst = max(worst, own.get(pin, base) + (target - low) * factor)
+        if cut is not None and cut < target:
+            worst = max(worst, base + (target - cut) * factor)
+        return worst
 
     def weight(self, segment, corner, mode, value):
         master = self.floorplan.master_of(split_pin(segment[1])[0])
@@ -491,17 +525,28 @@ class Budgeter:
         return self.block_spare(master, key)
 
     def _hold_on_block(self, path, mode, amount, ratio):
+        """Pad the capturing block behind its port where setup allows, else another block segment."""
         best = None
         for segment in path.budgeted():
-            left = self._spare_left(segment)
-            if left is not None and left >= amount * ratio and (best is None or left > best[0]):
-                best = (left, segment)
+            inst, master, key = block_of(self.floorplan, segment)
+            before = self._spare_left(segment)
+            if before is None:
+                continue
+            self.extra[(master, key)] = self.extra.get((master, key), 0.0) + amount
+            after = self._spare_left(segment)
+            self.extra[(master, key)] -= amount
+            if after < -TOLERANCE:
+                continue
+            rank = (segment[0] == "in", after)
+            if best is None or rank > best[0]:
+                best = (rank, segment, before - after)
         if best is None:
             return False
-        inst, master, key = block_of(self.floorplan, best[1])
+        _, segment, cost = best
+        inst, master, key = block_of(self.floorplan, segment)
         self.extra[(master, key)] = self.extra.get((master, key), 0.0) + amount
-        self.hold_fixes.append({"path": path.ident, "mode": mode, "segment": segment_key(best[1]),
-                                "extra": amount, "slow_cost": amount * ratio})
+        self.hold_fixes.append({"path": path.ident, "mode": mode, "segment": segment_key(segment),
+                                "extra": amount, "slow_cost": cost})
         return True
 
     def _hold_on_net(self, path, mode, amount, ratio):

@@ -418,6 +418,8 @@ def port_record(figures, budget, where):
             for field in ("max", "min"):
                 if field in raw:
                     record[field] = _number(raw, field, f"{where} {name}")
+            if "endpoints" in raw:
+                record["endpoints"] = endpoint_record(raw["endpoints"], f"{where} {name}")
         if budget is not None and kind in ("register", "through"):
             slacks = _need(budget, "ports", where).get(name, {})
             for field in ("slack_setup", "slack_hold"):
@@ -440,6 +442,22 @@ def port_record(figures, budget, where):
         through.append(entry)
     through.sort(key=lambda arc: (arc["from"], arc["to"]))
     return ports, through
+
+
+def endpoint_record(raw, where):
+    """The endpoints behind an input bit, lowest hold delay first, and the cut below which all are listed."""
+    listed = []
+    for item in _need(raw, "list", where):
+        entry = {"pin": _need(item, "pin", where), "min": _number(item, "min", where)}
+        if "max" in item:
+            entry["max"] = _number(item, "max", where)
+        listed.append(entry)
+    if not listed:
+        raise MeasureError(f"{where}: an empty endpoint list")
+    record = {"list": listed}
+    if "cut" in raw:
+        record["cut"] = _number(raw, "cut", where)
+    return record
 
 
 def insertion_estimate(registers, liberty_tag):

@@ -201,6 +201,17 @@ class BlockTiming:
             raise ModelError(f"{self.where}: port {port} is {entry.get('kind')}, not timed")
         return need_number(entry, side, f"{self.where}: port {port}")
 
+    def endpoints(self, port):
+        """([(pin, min, max or None)], cut or None) behind an input bit, or None without a list."""
+        entry = self.port(port).get("endpoints")
+        if entry is None:
+            return None
+        where = f"{self.where}: endpoints of {port}"
+        listed = [(need(item, "pin", where), need_number(item, "min", where),
+                   need_number(item, "max", where) if "max" in item else None)
+                  for item in need(entry, "list", where)]
+        return listed, (need_number(entry, "cut", where) if "cut" in entry else None)
+
     def arcs_from(self, port):
         return sorted(to for (start, to) in self.through if start == port)
 

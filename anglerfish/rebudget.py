@@ -180,13 +180,17 @@ class Rebudgeter(Budgeter):
         # The hold delay that the last round planned inside each block, summed per
         # master and port as the budget sums it. A routed block's delay holds it.
         self.natural = natural or {}
+        # Each fix's setup cost at the slow corner as planned, which is below
+        # its padding times the ratio where the padded endpoints had room.
         self.old_extra = {}
+        self.old_cost = {}
         for fix in previous.get("hold_fixes", []):
             kind, _, name = fix["segment"].partition(":")
             if kind not in ("in", "out", "through"):
                 continue
             _, master, key = block_of(self.floorplan, (kind, name))
             self.old_extra[(master, key)] = self.old_extra.get((master, key), 0.0) + float(fix["extra"])
+            self.old_cost[(master, key)] = self.old_cost.get((master, key), 0.0) + float(fix["slow_cost"])
         self._hold_ratio = None
 
     def demand(self, segment, corner, mode, side):
@@ -207,7 +211,9 @@ class Rebudgeter(Budgeter):
             return value
         if self._hold_ratio is None:
             self._hold_ratio = self.slow_fast_ratio()
-        cost = old if corner == "fast" else old * self._hold_ratio
+        cost = min(old * self._hold_ratio, self.old_cost.get((master, key), old * self._hold_ratio))
+        if corner == "fast":
+            cost /= self._hold_ratio
         planned = value - segment_delay(self.timing[(master, corner, mode)], segment, side)
         return max(segment_delay(natural, segment, side) + planned, value - cost)
 

@@ -178,7 +178,10 @@ derate. Format tags ``anglerfish-demand-1`` and ``anglerfish-result-1``.
      "ports": {
        "req_addr_i[3]": {"direction": "input", "kind": "register",
                          "max": 141.2, "min": 12.7,
-                         "slack_setup": 35.0, "slack_hold": 8.2},
+                         "slack_setup": 35.0, "slack_hold": 8.2,
+                         "endpoints": {"list": [{"pin": "u_tag_q_reg_3_/D", "min": 12.7, "max": 40.5},
+                                                {"pin": "u_miss_q_reg_0_/D", "min": 31.0, "max": 141.2}],
+                                       "cut": 44.9}},
        "rst_ni":        {"direction": "input", "kind": "register", "check": "recovery",
                          "max": 60.0, "min": 5.0, "slack_setup": 12.0, "slack_hold": 30.0},
        "slice_id_i[0]": {"direction": "input", "kind": "unconstrained"}
@@ -194,6 +197,11 @@ derate. Format tags ``anglerfish-demand-1`` and ``anglerfish-result-1``.
   A port with both register paths and through arcs is ``register`` and also
   appears in ``through``.
 * ``check`` is ``setup`` by default and ``recovery`` for asynchronous reset pins.
+* ``endpoints`` is given on an input ``register`` port. It lists the register
+  pins behind the bit in order of their least delay from it, up to 24 and
+  within 300 ps of the first, each with its own least (``min``) and greatest
+  (``max``) delay from the bit. ``cut`` is the least delay of the first pin
+  left out, and is absent when none was.
 * ``demand`` files hold the same record under ``corners.CORNER.modes.MODE``
   (one file for the master), with ``insertion`` set to the estimate and the
   slack fields absent.
@@ -212,6 +220,9 @@ locations.
 crossing path with its segments and shares at each corner and mode, every
 master port bit's binding budget with the path and instance that bind it, and
 the list of unmet budgets, each with one reason from section 6 and its figures.
+Each entry of ``hold_fixes`` gives the path, mode and segment that takes a
+hold shortfall, the shortfall at the fast corner (``extra``) and the growth of
+the least setup spare at the slow corner that it costs (``slow_cost``).
 A rebudgeted round also holds a ``moves`` record, given in the following table.
 
 ===============  ==============================================================

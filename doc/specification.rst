@@ -276,12 +276,31 @@ path's own top nets are tried first.
 * A top net takes the shortfall as hold cells in front of its sink, added
   until the fast-corner delay grows by the shortfall, provided the slow-corner
   growth fits the least setup slack of the paths through that sink.
-* The block segment with the most spare takes it if that spare is at least
-  the shortfall times the hold cell's slow-to-fast delay ratio. The spare is
-  the least slow-corner setup share less demand over every path, placement
-  and mode of the port bit, because the master has one SDC. The segment's
-  fast demand then grows by the shortfall and its slow demand by the
-  shortfall times the ratio, and setup is split again.
+* A block segment takes it if its spare stays at or above zero once its
+  demand has grown by the padding. The spare is the least slow-corner setup
+  share less demand over every path, placement and mode of the port bit,
+  because the master has one SDC. The capturing block's input segment is
+  preferred, and among the rest the one with the most spare left. The
+  segment's fast ``min`` demand grows by the shortfall and setup is split
+  again.
+
+The setup demand of a padded input bit is decided on the endpoints behind it.
+Demand and harvest list, for every input bit that ends on registers, the
+endpoints in order of their least delay from that bit, up to 24 and within
+300 ps of the first, each with its own least and greatest delay, and give as
+the cut the least delay of the first endpoint left out. Raising the bit's
+least delay at the fast corner from m to m + S pads every listed endpoint
+whose least delay d is below m + S by m + S - d. Its greatest delay G at a
+corner grows by that padding times the corner's ratio (1 at the fast corner),
+and an endpoint without its own G at that corner takes the bit's. Endpoints
+past the cut are taken at the bit's greatest delay, padded by m + S less the
+cut. The bit's demand is the largest of these figures and its own greatest
+delay, so an endpoint with setup room costs the path nothing. For example, a
+slice input with E1 (least 3 ps, greatest 40 ps at the slow corner) and E2
+(least 80 ps, greatest 300 ps) and an 18 ps shortfall pads E1 alone, and its
+slow demand stays 300 ps at a ratio of 1.8. Output bits and through arcs pad
+as a whole, by the shortfall at the fast corner and the shortfall times the
+ratio at the slow one.
 
 The ratio comes from the kit's Liberty, or failing that from the median
 slow-to-fast ratio of the masters' port delays. A shortfall that fits nowhere
@@ -305,10 +324,11 @@ Rebudget reads round K and writes round K+1, and refuses to go past round 3.
 For each mode and corner it compares each segment's achieved delay with its
 share and moves time by these rules.
 
-A segment's achieved delay is the harvested one less the hold delay that
-round K planned inside the block for that port (the sum of its block hold
-fixes, taken at the hold cell's slow-to-fast ratio at the slow corner). It is
-never taken below the synthesized demand with round K+1's own plan added.
+A segment's achieved delay is the harvested one less the setup cost of the
+hold delay that round K planned inside the block for that port (the sum of
+the ``slow_cost`` of its block hold fixes, at most their ``extra`` times the
+ratio, and divided by the ratio at the fast corner). It is never taken below
+the synthesized demand with round K+1's own plan added.
 
 * A segment's slack is its share less its achieved delay, and a segment
   with slack is a donor. A segment's miss is its achieved delay less its

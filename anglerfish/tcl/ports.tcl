@@ -4,6 +4,10 @@
 
 namespace eval ::anglerfish::ports {
     variable many 1000000
+    # Endpoints kept per input bit, lowest hold delay first, within a window
+    # of the bit's least delay; the first one left out is given as the cut.
+    variable endpoint_window 300.0
+    variable endpoint_limit  24
 }
 
 # Clock, edge and clock time of a path start, from its tag
@@ -70,15 +74,49 @@ proc ::anglerfish::ports::from_input {port mean} {
         set role [$end check_role]
         if {$role in {recovery removal}} { dict set facts recovery 1 }
         set skew [expr {[$end target_clk_delay] - $mean}]
+        set endpoint [get_full_name $pin]
         if {$side eq "max"} {
-            keep facts max max [::anglerfish::ps [expr {$delay + [$end margin] - $skew}]]
+            set value [::anglerfish::ps [expr {$delay + [$end margin] - $skew}]]
+            keep facts max max $value
             keep facts slack_setup min [::anglerfish::ps [$end slack]]
         } else {
-            keep facts min min [::anglerfish::ps [expr {$delay - [$end margin] - $skew}]]
+            set value [::anglerfish::ps [expr {$delay - [$end margin] - $skew}]]
+            keep facts min min $value
             keep facts slack_hold min [::anglerfish::ps [$end slack]]
         }
+        dict set at $endpoint $side $value
     }
+    if {[info exists at]} { dict set facts endpoints [endpoint_list $at] }
     return $facts
+}
+
+# The endpoints behind one input bit that hold padding would reach first,
+# each with its own least and greatest delay from that bit
+proc ::anglerfish::ports::endpoint_list {at} {
+    variable endpoint_window
+    variable endpoint_limit
+    set ranked {}
+    dict for {endpoint figures} $at {
+        if {[dict exists $figures min]} { lappend ranked [list $endpoint [dict get $figures min]] }
+    }
+    set ranked [lsort -real -index 1 [lsort -index 0 $ranked]]
+    set kept {}
+    set cut {}
+    foreach item $ranked {
+        lassign $item endpoint low
+        if {[llength $kept] >= $endpoint_limit || $low >= [lindex $ranked 0 1] + $endpoint_window} {
+            set cut $low
+            break
+        }
+        set fields [list pin [::anglerfish::jstr $endpoint] min [::anglerfish::jnum $low]]
+        if {[dict exists $at $endpoint max]} {
+            lappend fields max [::anglerfish::jnum [dict get $at $endpoint max]]
+        }
+        lappend kept [::anglerfish::jobj $fields]
+    }
+    set list [list list [::anglerfish::jarr $kept]]
+    if {$cut ne ""} { lappend list cut [::anglerfish::jnum $cut] }
+    return $list
 }
 
 # Register-launched path ends at every output port, one search for all
@@ -168,6 +206,9 @@ proc ::anglerfish::ports::measure {clock_port skip scratch} {
         }
         lappend record kind [::anglerfish::jstr $kind] loaded [expr {[has_load $name] ? "true" : "false"}]
         if {[dict exists $facts recovery]} { lappend record check [::anglerfish::jstr recovery] }
+        if {[dict exists $facts endpoints]} {
+            lappend record endpoints [::anglerfish::jobj [dict get $facts endpoints]]
+        }
         dict set ports $name [::anglerfish::jobj [concat $record [timing_fields $name $facts $constrained]]]
     }
 

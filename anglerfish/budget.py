@@ -7,7 +7,7 @@ import heapq
 import statistics
 
 from anglerfish import reasons
-from anglerfish.model import ModelError, need, need_number
+from anglerfish.model import Exact, ModelError, need, need_number
 from anglerfish.paths import BUDGETED, case_constant_nets, edge_pair, split_pin, trace
 
 # Top-level cells of the kit (RVT, x1 drive, light load) measured with OpenSTA.
@@ -788,9 +788,9 @@ def assemble(plan):
         "format": "anglerfish-budget-1",
         "round": plan.round,
         "design": plan.floorplan.design,
-        "derate": plan.config.derate,
+        "derate": Exact(plan.config.derate),
         "uncertainty": {"setup": plan.config.setup_uncertainty, "hold": plan.config.hold_uncertainty},
-        "slow_fast_ratio": getattr(plan, "ratio", 0.0),
+        "slow_fast_ratio": Exact(getattr(plan, "ratio", 0.0)),
         "paths": paths,
         "ports": ports,
         "unmet": unmet,

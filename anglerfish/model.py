@@ -24,7 +24,13 @@ def tenth(value):
     return 0.0 if rounded == 0 else rounded
 
 
+class Exact(float):
+    """A ratio or factor, written to four places instead of the tenth of a ps that times get."""
+
+
 def _rounded(value):
+    if isinstance(value, Exact):
+        return round(float(value), 4)
     if isinstance(value, bool) or value is None or isinstance(value, (int, str)):
         return value
     if isinstance(value, float):

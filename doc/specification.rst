@@ -37,7 +37,8 @@ step       runs in     reads                                    writes
 =========  ==========  =======================================  ===============================
 export     OpenROAD    top floorplan database after the top     ``floorplan.json``
                        clock tree, route guides, master
-                       abstracts, top SDC, kit Liberty and LEF
+                       abstracts' Liberty, top SDC, kit Liberty
+                       and layer RC
 demand     OpenSTA     a master's synthesized netlist, its      ``demand/MASTER.json``
                        SDC per mode
 estimate   Python      ``floorplan.json``, kit Liberty and RC,  ``flight.json``
@@ -83,7 +84,7 @@ block time when the instance's clock-plan latency (``floorplan.json``) and the
 master's insertion delay (the mean register clock arrival in ``demand`` or
 ``results``) are subtracted from it. At floorplan the insertion delay is
 estimated as one stage more than the levels that a fanout of 8 needs to reach
-every register, at 40 ps a stage at the slow corner and 18 ps at the fast.
+every register, at 28.0 ps a stage at the slow corner and 17.5 ps at the fast.
 It is measured in every later round. Each end of a path has its own latency
 and insertion delay, so their difference enters the budget as a skew term.
 
@@ -98,8 +99,8 @@ Times are in ps, capacitances in fF and distances in um. Corners are ``slow``
 Every file that the tool writes (``floorplan.json``, ``demand/``,
 ``flight.json``, ``budget.json``, ``results/`` and every SDC, the baseline's
 included) is a pure function of its inputs. JSON keys are sorted, times and
-distances are printed to 0.1 (a negative zero as 0.0), SDC delays carry one
-decimal, and no date, host name or absolute path is written. The order of
+distances are printed to 0.1 (a negative zero as 0.0), ratios such as the
+derate to 0.0001, SDC delays carry one decimal, and no date, host name or absolute path is written. The order of
 keys or of name lists in an input never changes an output.
 
 2.3 Block SDCs
@@ -359,7 +360,11 @@ the synthesized demand with round K+1's own plan added.
 The fit invariant is asserted on every path before any file is written.
 
 A round is converged when no path has a coverable deficit above the rerun
-spread (1.0 ps by default), or when it is round 3. The coverable deficit is
+spread (1.0 ps by default), or when it is round 3. The full run passes as
+the spread the median over boundary endpoints of the range of an endpoint's
+func setup slack at the slow corner across the judged baseline seeds
+(``judge.py spread``), because a single endpoint moves by that much between
+seeds. It builds rounds until one is converged. The coverable deficit is
 taken on the new shares against round K's achieved delays. Each miss counts
 only up to the least slack above the guard that the donors of any one path
 through its segment hold, because the segment grows only when all its paths

@@ -5,9 +5,11 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import shutil
+import subprocess
 import sys
 import tomllib
 
@@ -19,7 +21,7 @@ import stage  # noqa: E402
 MASTERS = ["core", "l2slice", "hub"]
 MODES = ["func", "half"]
 CORNERS = ["slow", "fast"]
-ROUNDS = 2
+LAST_ROUND = 3
 PYTHON = sys.executable
 
 
@@ -176,7 +178,17 @@ class Run:
                    [judge / "judge.json"])
         return judge / "judge.json"
 
-    def next_round(self, name, number):
+    def spread(self, seeds):
+        """Per-endpoint setup spread of the judged baseline seeds, the rebudget's stop threshold."""
+        command = [PYTHON, ROOT / "flow/judge/judge.py", "spread"]
+        for seed in seeds:
+            command += ["--judge-dir", self.build / f"baseline-s{seed}" / "judge"]
+        done = subprocess.run([str(part) for part in command], capture_output=True, text=True)
+        if done.returncode != 0:
+            raise stage.StageError(f"baseline spread: {done.stderr.strip()}")
+        return float(done.stdout.strip())
+
+    def next_round(self, name, number, spread):
         """Harvest a judged round and budget the next one on its latencies as built."""
         self.harvest(name)
         asbuilt = self.tool / f"asbuilt-{name}" / "floorplan.json"
@@ -185,7 +197,8 @@ class Run:
                                        "--floorplan", self.tool / "floorplan.json", "--out", asbuilt],
                    [judged, self.tool / "floorplan.json", ROOT / "flow/judge"], [asbuilt])
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
-                                        "--round", str(number), "--floorplan", asbuilt],
+                                        "--round", str(number), "--floorplan", asbuilt,
+                                        "--spread", f"{spread:.1f}"],
                    [self.tool / "results", self.tool / name, asbuilt, ROOT / "anglerfish", self.config],
                    [self.tool / f"round{number + 1}" / "budget.json"])
 
@@ -203,14 +216,24 @@ class Run:
                         for corner in CORNERS for mode in MODES])
 
 
-def rounds(run):
-    """Round 0 and the rounds budgeted on it, each judged; returns the judged files in order."""
-    judged = []
-    for number in range(ROUNDS):
-        name = f"round{number}"
+def converged(budget):
+    """The stop rule's verdict, written by rebudget into the round's budget."""
+    data = json.loads(pathlib.Path(budget).read_text())
+    verdict = data.get("moves", {}).get("converged")
+    if not isinstance(verdict, bool):
+        raise stage.StageError(f"{budget} has no moves.converged verdict")
+    return verdict
+
+
+def rounds(run, round0, spread):
+    """Rounds budgeted on a judged round 0 until the stop rule ends them; the judged files in order."""
+    judged = [round0]
+    for number in range(LAST_ROUND):
+        run.next_round(f"round{number}", number, spread)
+        name = f"round{number + 1}"
         judged.append(run.variant(name, run.tool / name / "sdc"))
-        if number + 1 < ROUNDS:
-            run.next_round(name, number)
+        if converged(run.tool / name / "budget.json"):
+            break
     return judged
 
 
@@ -265,10 +288,12 @@ def reduced(run):
 
 def main():
     parser = argparse.ArgumentParser(description="reduced configuration or full-size runs")
-    parser.add_argument("what", choices=["reduced", "full", "baseline", "floorplan", "variant"])
+    parser.add_argument("what", choices=["reduced", "full", "baseline", "floorplan", "variant", "round"])
+    parser.add_argument("--number", type=int, help="round to budget and build, with 'round'")
     parser.add_argument("--arrangement", default="cluster_a2")
     parser.add_argument("--name", help="variant folder, with 'variant'")
-    parser.add_argument("--sdc", choices=["baseline", "round0", "round1", "round2"], help="budget of the variant")
+    parser.add_argument("--sdc", choices=["baseline"] + [f"round{number}" for number in range(LAST_ROUND + 1)],
+                        help="budget of the variant")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--seeds", type=int, default=3, help="baseline seeds, 1 to this")
     parser.add_argument("--first-seed", type=int, default=1, help="first baseline seed")
@@ -284,7 +309,7 @@ def main():
         if args.what == "floorplan":
             run.floorplan()
             return 0
-        if args.what != "variant":
+        if args.what not in ("variant", "round"):
             run.floorplan()
         if args.arrangement in freeze.FROZEN and args.period is None:
             # A frozen arrangement runs only as its manifest gives it. A
@@ -301,25 +326,31 @@ def main():
             return 0
 
         seeds = range(args.first_seed, args.seeds + 1)
+        if args.what == "round":
+            # One round as make full builds it, from the judged round before
+            if args.number is None or not 0 <= args.number <= LAST_ROUND:
+                raise stage.StageError(f"--number must be 0 to {LAST_ROUND}")
+            if args.number > 0:
+                run.next_round(f"round{args.number - 1}", args.number - 1, run.spread(seeds))
+            name = f"round{args.number}"
+            run.variant(name, run.tool / name / "sdc", args.seed)
+            return 0
+
         if args.what == "baseline":
             run.parallel([(lambda seed=seed: run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed))
                           for seed in seeds])
             return 0
 
-        # The baseline seeds and the tool's rounds share nothing after the
-        # budget pass, so they build side by side; the bars wait for both.
-        outcome = {}
-
-        def baselines():
-            outcome["baselines"] = [None] * len(seeds)
-            run.parallel([(lambda index=index, seed=seed: outcome["baselines"].__setitem__(
-                index, run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)))
-                for index, seed in enumerate(seeds)])
-
-        def tool_rounds():
-            outcome["rounds"] = rounds(run)
-
-        run.parallel([baselines, tool_rounds])
+        # Round 0 and the baseline seeds share nothing after the budget pass,
+        # so they build side by side. The later rounds stop on the seeds'
+        # per-endpoint spread, so they wait for the baselines.
+        outcome = {"baselines": [None] * len(seeds)}
+        calls = [(lambda index=index, seed=seed: outcome["baselines"].__setitem__(
+            index, run.variant(f"baseline-s{seed}", run.tool / "baseline" / "sdc", seed)))
+            for index, seed in enumerate(seeds)]
+        calls.append(lambda: outcome.__setitem__("round0", run.variant("round0", run.tool / "round0" / "sdc")))
+        run.parallel(calls)
+        outcome["rounds"] = rounds(run, outcome["round0"], run.spread(seeds))
         for number, candidate in enumerate(outcome["rounds"]):
             name = f"round{number}"
             command = [PYTHON, ROOT / "flow/judge/judge.py", "compare", "--candidate", candidate,

@@ -313,7 +313,9 @@ def test_budget_is_byte_identical_across_runs_and_input_order(tmp_path):
     for other in runs[1:]:
         assert other == runs[0]
     text = runs[0]["budget.json"].decode()
-    assert "/work" not in text and not re.search(r"\d\.\d\d", text)
+    times = re.sub(r'"(derate|slow_fast_ratio)": [0-9.]+', "", text)
+    assert "/work" not in text and not re.search(r"\d\.\d\d", times)
+    assert '"derate": 0.05' in text
 
 
 def test_budget_lists_reset_pins_and_reasons(tmp_path):

@@ -75,4 +75,5 @@ def test_no_date_host_or_path_in_outputs(tmp_path):
                              text), name
         assert not re.search(r"\b" + re.escape(host) + r"\b", text), name
         if name.endswith(".json"):
-            assert not re.search(r"\d\.\d\d", text), f"{name} holds a figure finer than 0.1 ps"
+            times = re.sub(r'"(derate|slow_fast_ratio)": [0-9.]+', "", text)
+            assert not re.search(r"\d\.\d\d", times), f"{name} holds a figure finer than 0.1 ps"

@@ -360,6 +360,32 @@ def asbuilt(args):
     return 0
 
 
+# ----------------------------------------------------------------------------
+# Rerun spread of single endpoints, for the rebudget's stop rule
+# ----------------------------------------------------------------------------
+
+def endpoint_spread(args):
+    """Median over boundary endpoints of the slack range across baseline seeds, setup at slow in func."""
+    if len(args.judge_dir) < 2:
+        raise JudgeError("the spread needs at least two judged baseline seeds")
+    slacks = []
+    for folder in args.judge_dir:
+        path = pathlib.Path(folder) / f"timing.{args.mode}.slow.json"
+        raw = json.loads(path.read_text())
+        records = raw["setup"]["boundary"]
+        if not records:
+            raise JudgeError(f"{path}: no boundary setup endpoints")
+        slacks.append({record[0]: record[1] for record in records})
+    common = sorted(set.intersection(*(set(found) for found in slacks)))
+    if not common:
+        raise JudgeError("the baseline seeds share no boundary endpoint")
+    ranges = sorted(max(found[end] for found in slacks) - min(found[end] for found in slacks) for end in common)
+    middle = len(ranges) // 2
+    median = ranges[middle] if len(ranges) % 2 else (ranges[middle - 1] + ranges[middle]) / 2
+    print(f"{median:.1f}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="judge.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -380,6 +406,9 @@ def main(argv=None):
     built.add_argument("--judge", required=True, help="judge.json of a routed variant")
     built.add_argument("--floorplan", required=True)
     built.add_argument("--out", required=True)
+    spread = commands.add_parser("spread", help="median per-endpoint setup slack spread of baseline seeds")
+    spread.add_argument("--judge-dir", action="append", required=True, help="judge folder of one seed")
+    spread.add_argument("--mode", default="func")
     args = parser.parse_args(argv)
     try:
         if args.command == "run":
@@ -387,6 +416,8 @@ def main(argv=None):
             return 0
         if args.command == "asbuilt":
             return asbuilt(args)
+        if args.command == "spread":
+            return endpoint_spread(args)
         return compare(args)
     except (JudgeError, config_module.ConfigError, KeyError, OSError) as error:
         print(f"judge: {error}", file=sys.stderr)

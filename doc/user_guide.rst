@@ -1,0 +1,972 @@
+.. ----------------------------------------------------------------------------
+.. user_guide.rst : block owner's guide to budgets and results
+.. ----------------------------------------------------------------------------
+
+==============================
+anglerfish-tb user guide
+==============================
+
+1. Design
+=========
+
+``anglerfish`` gives every port bit of every partition of the cluster a
+setup and a hold budget, writes them as block SDCs, and moves time between
+partitions once the blocks are built. A block owner receives the SDCs of a
+round, builds the block on them and hands back the routed database with its
+parasitics, from which the tool reads what the block achieved at each port.
+
+The tool reads the arrangement's configuration file (TOML), the top
+floorplan database after the top clock tree with its global-route guides,
+the floorplan views of the masters, each master's synthesized netlist with
+an SDC per mode, and after each round each master's routed database with
+its SPEF per corner. It writes everything into one work folder, which holds
+the floorplan extract, the block demand, the top-net flight estimate, one
+folder per round with its SDCs and budget table, the harvested block
+results and the fixed-split baseline.
+
+Every step is one command. Steps that need the design database or the timer
+start OpenROAD or OpenSTA sessions on the Tcl scripts in ``anglerfish/tcl``,
+which only measure and write JSON. Every decision is taken in Python. The
+loop of one arrangement is given in the following table, where K is the
+round number. The run driver ``flow/run.py`` carries it out.
+
+=====  ============  ==================================  =================================
+step   name          command or flow                     writes
+=====  ============  ==================================  =================================
+1      export        ``anglerfish export``               ``floorplan.json``
+2      demand        ``anglerfish demand``, per master   ``demand/MASTER.json``
+3      estimate      ``anglerfish estimate``             ``flight.json``
+4      budget        ``anglerfish budget --round 0``     ``round0/``, and ``baseline/``
+                     and ``anglerfish baseline``
+5      block flows   ``flow/blocks/Makefile``, per       routed database, SPEF, netlist
+                     master, on ``roundK/sdc``           and views of each master
+6      top           ``flow/top/run_top.py``             routed and extracted top
+7      judge         ``flow/judge/judge.py run``         ``judge.json`` of the round
+8      harvest       ``anglerfish harvest``, per master  ``results/MASTER/``
+9      rebudget      ``anglerfish rebudget --round K``   ``round<K+1>/``
+=====  ============  ==================================  =================================
+
+Steps 5 to 9 repeat once per round. The rebudget reports whether its moves
+have converged, and refuses to write a round past round 3.
+``make reduced`` builds and judges round 0 of the reduced configuration,
+harvests it and writes round 1. ``make full`` builds and judges round 0 of
+arrangement A2 and the rounds rebudgeted from it, beside three baseline
+seeds, and each rebudget takes the clock latencies of the judged chip
+(``judge.py asbuilt``).
+
+The block owner works on step 5. The block is implemented on
+``MASTER.sdc`` of the round, and the owner returns the routed database, the
+SPEF of each corner, the netlist and the Liberty and LEF views. Harvest then
+times the returned block against each ``MASTER.MODE.sdc`` of the same round.
+The method behind the shares is given in *anglerfish-tb specification*,
+section 3.
+
+2. Inputs
+=========
+
+The files that the tool reads are given in the following table, with the
+command and option that read each, its producer and its format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 32 24
+
+   * - file
+     - read by
+     - producer
+     - format
+   * - arrangement configuration, ``configs/ARRANGEMENT.toml``
+     - every command, ``--config``
+     - committed
+     - TOML (section 2.1)
+   * - top SDC, ``constraints/cluster.sdc``
+     - export
+     - committed, named by ``top_sdc``
+     - SDC, period from ``CLK_CORE_PERIOD``
+   * - top buffering settings, ``flow/top/buffering.tcl``
+     - estimate, budget
+     - committed, named by ``buffering``, sourced by the top flow too
+     - plain ``set NAME VALUE`` lines
+   * - top floorplan database, ``floorplan.odb``
+     - export, ``--odb``
+     - top flow floorplan stage, after the top clock tree
+     - OpenDB
+   * - global-route guides, ``floorplan.guide``
+     - export, ``--guides``
+     - top flow floorplan stage
+     - net name, then boxes ``x0 y0 x1 y1 LAYER`` in database units between
+       ``(`` and ``)``
+   * - floorplan views, ``MASTER.slow.lib`` and ``MASTER.fast.lib``
+     - export, ``--views`` (the folder)
+     - block flow target ``floorplan-views``
+     - Liberty abstract per corner
+   * - synthesized netlist, ``1_2_yosys.v``
+     - demand, ``--netlist``
+     - block flow synthesis at floorplan
+     - Verilog
+   * - block SDC per mode at floorplan, ``flow/blocks/placeholder.sdc``
+     - demand, ``--sdc MODE=PATH``
+     - committed
+     - SDC (clocks made ideal and derate removed by the tool)
+   * - routed database, ``views/MASTER.odb``
+     - harvest, ``--odb``
+     - block flow
+     - OpenDB
+   * - parasitics per corner, ``views/MASTER.CORNER.spef``
+     - harvest, ``--spef CORNER=PATH``
+     - block flow extraction (global-route estimate in the reduced run)
+     - SPEF
+   * - round SDC per mode, ``roundK/sdc/MASTER.MODE.sdc``
+     - harvest, ``--sdc MODE=PATH``
+     - budget or rebudget
+     - SDC (section 4.3)
+   * - block results, ``results/``
+     - rebudget, and budget with ``--results``
+     - harvest
+     - ``anglerfish-result-1`` (section 4.6)
+   * - floorplan with latencies as built
+     - rebudget, ``--floorplan``
+     - ``flow/judge/judge.py asbuilt``
+     - ``anglerfish-floorplan-1``
+   * - extracted flight times
+     - rebudget, ``--flight``
+     - nothing in this repository writes one
+     - ``anglerfish-flight-1``
+   * - port rename map
+     - rebudget, ``--renames``
+     - block owner, after a netlist drop
+     - JSON ``{master: {old port: new port}}``
+   * - kit Liberty (SS and FF, NLDM), LEF and ``setRC.tcl``
+     - export, demand, estimate, budget, harvest
+     - ORFS ASAP7 platform under ``FLOW_HOME``
+     - Liberty, LEF, Tcl
+
+2.1 Configuration file
+----------------------
+
+Paths in the configuration are relative to the file. Its keys are given in
+the following table.
+
+==================  ========  =================================  =====================================
+key                 required  reduced value                      use
+==================  ========  =================================  =====================================
+``design``          yes       ``"cluster_r"``                    top module, copied into every output
+``period``          no        ``1200.0``                         core clock (ps), read only by
+                                                                 ``flow/run.py``, which passes it as
+                                                                 ``CLK_CORE_PERIOD``
+``top_sdc``         yes       ``"../constraints/cluster.sdc"``   top SDC
+``buffering``       yes       ``"../flow/top/buffering.tcl"``    top buffering settings
+``derate``          yes       ``0.05``                           timing derate (early 0.95, late
+                                                                 1.05)
+``uncertainty``     yes       ``{setup = 20.0, hold = 10.0}``    clock uncertainty (ps)
+``vt``              no        ``["LVT", "RVT", "SLVT"]``         kit Vt flavours, all three by
+                                                                 default
+``macros``          no        six ``fakeram7_*`` names           SRAM Liberty and LEF names
+``corners.NAME``    yes       ``liberty = "SS"`` (slow),         Liberty tag of each corner, for
+                              ``liberty = "FF"`` (fast)          exactly ``slow`` and ``fast``
+``modes.NAME``      yes       ``case = { half_sel = 0 }``        case analysis of each mode, and
+                              (func), ``1`` (half)               ``func`` must be one of them
+``masters.NAME``    yes       ``clock_port = "clk"`` for         clock port of each master, ``clk``
+                              ``core``, ``l2slice``, ``hub``     by default
+==================  ========  =================================  =====================================
+
+2.2 Environment
+---------------
+
+The environment variables that the tool reads are given in the following
+table.
+
+======================  ==================  ================================================
+variable                default             effect
+======================  ==================  ================================================
+``FLOW_HOME``           ``/opt/orfs/flow``  ORFS root, with the kit in ``platforms/asap7``
+``CLK_CORE_PERIOD``     unset               core clock period (ps) of the top SDC, which
+                                            falls back to 850.0 ps when it is unset
+``ANGLERFISH_JOBS``     2                   timer sessions run side by side by export,
+                                            demand and harvest
+``ANGLERFISH_TIMEOUT``  7200                seconds after which a timer session is ended
+======================  ==================  ================================================
+
+Note that export must be given ``CLK_CORE_PERIOD`` when it is run by hand,
+because the top SDC falls back to 850.0 ps and the extract would then carry
+the wrong period. Each OpenROAD session runs on one thread.
+
+3. Commands
+===========
+
+Every command takes the form
+``anglerfish COMMAND --config FILE --work FOLDER [options]``, and the work
+folder must exist. The two common options are given in the following table.
+
+============  ========  =====================================================
+option        required  value
+============  ========  =====================================================
+``--config``  yes       arrangement configuration (TOML)
+``--work``    yes       work folder, into which every output is written
+============  ========  =====================================================
+
+The exit statuses are given in the following table.
+
+======  ==================================================================
+status  meaning
+======  ==================================================================
+0       done, or help printed (``-h``, ``--help``)
+1       fault not caught by the tool, reported with a Python traceback
+2       input refused, with one line on standard error (section 6)
+======  ==================================================================
+
+3.1 export
+----------
+
+Export writes ``floorplan.json`` from the top floorplan. It runs one
+OpenROAD session for the geometry and one timing session for each mode and
+corner. The options are given in the following table.
+
+============  ========  =====================================================
+option        required  value
+============  ========  =====================================================
+``--odb``     yes       top floorplan database after the top clock tree
+``--guides``  yes       global-route guides of the top nets
+``--views``   yes       folder of the masters' abstracts, holding
+                        ``MASTER.slow.lib`` and ``MASTER.fast.lib``
+============  ========  =====================================================
+
+3.2 demand
+----------
+
+Demand writes ``demand/MASTER.json`` from a synthesized netlist. It runs one
+OpenSTA session for each corner and mode, with ideal clocks and no derate
+whatever the SDC sets. The options are given in the following table.
+
+=================  ========  ===================================================
+option             required  value
+=================  ========  ===================================================
+``--master``       yes       master name of the configuration
+``--netlist``      yes       synthesized Verilog netlist of the master
+``--sdc``          yes       ``MODE=PATH``, given once for every mode of the
+                             configuration
+=================  ========  ===================================================
+
+3.3 estimate
+------------
+
+Estimate writes ``flight.json``, the flight time of every top net sink at
+both corners, and replaces any earlier one. The only option is given in the
+following table.
+
+=============  ========  ========================================================
+option         required  value
+=============  ========  ========================================================
+``--round K``  no        rebuffer the nets that the budget of round K cannot
+                         afford, reading ``roundK/budget.json``
+=============  ========  ========================================================
+
+Under ``--round`` a sink's required time is its estimate plus the least
+slow-corner setup slack of its paths, taken as zero where it is negative.
+It is never below the estimate, so no net is rebuffered at present. A
+round must be budgeted again after a new estimate.
+
+3.4 budget
+----------
+
+Budget splits the floorplan's budget and writes ``roundK/``. The options are
+given in the following table.
+
+===============  ========  =======  ================================================
+option           required  default  value
+===============  ========  =======  ================================================
+``--round K``    no        0        round to write
+``--results``    no        off      use ``results/`` in place of the demand for
+                                    every master that has a results folder
+===============  ========  =======  ================================================
+
+3.5 rebudget
+------------
+
+Rebudget reads round K, the block results and the inputs of budget, and
+writes round K+1. It prints one line, for example
+``round1: largest move 18.0 ps, converged`` (or ``moving``). The options are
+given in the following table.
+
+=================  ========  =======  ==============================================
+option             required  default  value
+=================  ========  =======  ==============================================
+``--round K``      yes                round to start from
+``--flight``       no                 extracted flight times in place of
+                                      ``flight.json``
+``--floorplan``    no                 ``floorplan.json`` with extracted latencies
+``--renames``      no                 JSON map ``{master: {old port: new port}}``
+``--guard``        no        5.0      ps that a donor keeps above its achieved delay
+``--spread``       no        1.0      ps of rerun spread below which moves stop
+=================  ========  =======  ==============================================
+
+3.6 harvest
+-----------
+
+Harvest writes ``results/MASTER/CORNER.MODE.json`` from a routed block. It
+runs one OpenROAD session for each corner and mode, with every real clock
+propagated and ``::clock_tree_built`` set to 1. The options are given in the
+following table.
+
+=================  ========  ===================================================
+option             required  value
+=================  ========  ===================================================
+``--master``       yes       master name of the configuration
+``--odb``          yes       routed database of the master
+``--spef``         yes       ``CORNER=PATH``, given for ``slow`` and ``fast``
+``--sdc``          yes       ``MODE=PATH``, the round's ``MASTER.MODE.sdc``,
+                             given once for every mode
+=================  ========  ===================================================
+
+The work folder has one ``results/`` folder, so a harvest of another round
+replaces it. Every master of one round is harvested before its rebudget.
+
+3.7 baseline
+------------
+
+Baseline writes the fixed-split SDCs into ``baseline/sdc/`` from
+``floorplan.json`` and ``demand/``. It takes no option beyond the common
+two. Its shares are those of *anglerfish-tb specification*, section 8.
+
+4. Outputs
+==========
+
+4.1 Work folder
+---------------
+
+The work folder of the reduced run is ``build/cluster_r/p1200/tool``, and
+that of a full-size run ``build/cluster_a2/p850/tool``. Its layout is given
+below.
+
+.. code-block:: text
+
+   WORK/
+     floorplan.json               export
+     demand/MASTER.json           demand
+     flight.json                  estimate
+     round0/                      budget --round 0
+       budget.json
+       flight.json                only when hold cells are planned on top nets
+       sdc/MASTER.MODE.sdc        one per master and mode, read by harvest
+       sdc/MASTER.sdc             one per master, read by the block flow
+     round1/                      rebudget --round 0, same files
+     results/MASTER/CORNER.MODE.json   harvest, latest round only
+     baseline/sdc/                baseline, same SDC files as a round
+     asbuilt-round0/floorplan.json    judge.py asbuilt, full-size runs only
+
+An ``anglerfish`` command never deletes a file. A file that an earlier
+run wrote into a round folder and that a new run does not write (such as a
+round's ``flight.json``) stays in place.
+
+4.2 Round folder of the flow
+----------------------------
+
+The run driver builds each round beside the work folder, in
+``build/ARRANGEMENT/pPERIOD/roundK/``. Its contents are given in the
+following table.
+
+================  ==============================================================
+folder or file    content
+================  ==============================================================
+``sdc/``          copy of the round's SDCs, which the block flows read
+``blocks/``       ORFS work folder of each master
+``views/``        ``MASTER.v``, ``MASTER.odb``, ``MASTER.lef``,
+                  ``MASTER.CORNER.lib`` and ``MASTER.CORNER.spef``
+``top/``          top flow work folder
+``topviews/``     assembled top netlist, database and SPEF per corner
+``judge/``        ``judge.json``, ``judge.txt`` and the session logs. The
+                  reduced run adds ``paths/`` and ``invariants.json``, and a
+                  full-size run adds ``bars.json``
+================  ==============================================================
+
+Stage stamps and logs are kept in ``build/ARRANGEMENT/pPERIOD/stamps`` and
+``logs``.
+
+4.3 Block SDCs
+--------------
+
+A round writes ``MASTER.MODE.sdc`` for every master and mode and a merged
+``MASTER.sdc`` for every master. The per-mode file holds, for every port bit
+and through arc, the binding share over every placement of the master
+(least setup share, largest hold share). The merged file keeps the least
+setup share, the largest hold share and the largest load of the per-mode
+files and the driving cell of the first mode in name order, and is written
+against the ``func`` period. A port bit on no budgeted path, such as a
+tied one, gets no delay. Each file stands alone and holds the sections
+given in the following table, in this order.
+
+======================  ==============================================================
+section                 commands
+======================  ==============================================================
+Clock                   ``create_clock`` on the master's clock port at the period of
+                        the clock that reaches it in the mode, waveform 0 to T/2,
+                        ``set_clock_uncertainty -setup`` and ``-hold``, and
+                        ``set_timing_derate -early 0.95`` and ``-late 1.05``
+Boundary cells and      ``set_driving_cell -lib_cell`` on each input, the cell that
+loads                   drives the port in the flight estimate (top repeater,
+                        driver or hold cell), and ``set_load`` in fF on each
+                        output, the largest estimated net load over corners and
+                        placements
+Reference register      procedure ``budget_reference`` and the variables
+                        ``reference``, ``late``, ``early`` and ``skew``
+Inputs                  ``set_input_delay -max`` and ``-min`` per input bit
+Outputs                 ``set_output_delay -max`` and ``-min`` per output bit
+Through arcs            ``set_max_delay`` and ``set_min_delay`` between the two
+                        ports of each arc
+======================  ==============================================================
+
+Every delay is written against the master's own clock. No virtual clock is
+used, because a reference pin must lie in the network of the named clock,
+and the offset between the real launch or capture clock and the master's
+clock is folded into the values. While ``::clock_tree_built`` is unset or 0,
+``budget_reference`` returns the plain clock and zero arrivals. Once it is
+1, the procedure propagates the clock and names as reference pin the clock
+pin of the register (memories left out) whose mean of late and early
+arrival is nearest the mean of all registers. A block flow must therefore
+set ``::clock_tree_built 1`` before it sources the SDC after clock tree
+synthesis. The file already sets the derate, uncertainty, loads and driving
+cells that the budget assumes, so the block flow must not set them again.
+
+The written values follow from the shares as given in the following table,
+where T is the period, S a setup share, H a hold share, Us and Uh the setup
+and hold uncertainty, and Dmax and Dmin the sum of the written values of
+an arc's two end ports. Values are taken from the unrounded shares and
+printed to 0.1 ps, so a value recomputed from the shares of
+``budget.json`` may differ in its last digit.
+
+===============  ====================================  =====================================
+item             ``-max``                              ``-min``
+===============  ====================================  =====================================
+input            (T - Us - 1.05 S) - skew              (Uh - 0.95 H) + skew
+output           T - Us - 1.05 S                       Uh - 0.95 H
+through arc      (1.05 S + Us + Dmax) + early          (0.95 H - Uh + Dmin) + late
+===============  ====================================  =====================================
+
+Here ``skew`` is the reference register's late less early arrival, and
+``early`` and ``late`` its arrivals. They are 0 before the tree is built. A
+setup share is the most that the segment may take (underated, in block
+time), and a hold share the least that it must keep. A hold share may be
+negative, in which case the segment may be that much faster than zero. A
+port with through arcs only gets the share (T - Us)/1.05 for setup and
+Uh/0.95 for hold, so its port delays are 0.0 and its arcs carry the
+budget.
+
+4.4 budget.json
+---------------
+
+``budget.json`` (format ``anglerfish-budget-1``) holds the whole split of one
+round. Every number is rounded to 0.1 and keys are sorted. Its top-level
+keys are given in the following table.
+
+===================  ==================================================================
+key                  value
+===================  ==================================================================
+``format``           ``anglerfish-budget-1``
+``round``            round number
+``design``           top module
+``derate``           configuration derate, rounded to 0.1 like every number in the
+                     file, so that 0.05 is written as 0.1 (the SDCs carry 0.95 and
+                     1.05)
+``uncertainty``      ``setup`` and ``hold`` uncertainty (ps)
+``slow_fast_ratio``  slow-to-fast delay ratio of the hold cell in the kit, used to
+                     cost hold delay at the slow corner
+``paths``            every crossing path, by name (the pins joined with ``" > "``)
+``ports``            binding budget of every master port bit and through arc
+``unmet``            every budget that cannot be met, with its reason (section 4.5)
+``dropped``          paths left out, with the net and the cause
+``assumed``          figures the export did not give, taken from the far end
+``hold_fixes``       hold delay planned on a block segment or a top net
+``moves``            rebudgeted rounds only, the moves of the round
+===================  ==================================================================
+
+Each path entry holds ``launch``, ``capture``, ``check`` (``setup`` or
+``recovery``), ``segments`` and ``modes``. A mode in which case analysis holds
+a net of the path is left out of ``modes``. The segments are named
+``KIND:NAME``, with the kinds given in the following table. Only ``out``,
+``in`` and ``through`` are budgeted.
+
+============  ====================  ================================================================
+kind          name                  delay
+============  ====================  ================================================================
+``out``       ``INSTANCE/PORT``     partition output, from its register
+``in``        ``INSTANCE/PORT``     partition input, to its register
+``through``   ``INSTANCE/IN>OUT``   combinational arc of a partition
+``net``       ``NET>SINK``          top net to one sink, from ``flight.json``
+``cell``      ``CELL/PIN>OUT``      top combinational cell
+``clk_to_q``  ``CELL/PIN``          top register clock-to-output
+``setup``     ``CELL/PIN``          top register setup time (max), less its hold time (min)
+``input``     ``port:NAME``         chip input, 0 (its external delay is in the room)
+``output``    ``port:NAME``         chip output, 0 (likewise)
+============  ====================  ================================================================
+
+Each mode holds one entry per corner, with the fields given in the
+following table.
+
+=========================  =============================================================
+field                      value (ps)
+=========================  =============================================================
+``edges``                  ``setup`` and ``hold`` separation of the two clocks, and the
+                           ``launch`` and ``capture`` edges of the setup pair
+``clocks``                 ``launch`` and ``capture`` clock names
+``latency.launch``,        ``early`` and ``late`` clock-plan latency of the end's clock
+``latency.capture``        pin in chip time, and the master's ``insertion`` delay (all
+                           0 at a chip port)
+``crpr``                   pessimism removed, 0 while the export writes no trunk
+``fixed``                  ``max`` and ``min`` underated delay of the segments that are
+                           not budgeted
+``setup.room``             time for the budgeted segments (*anglerfish-tb
+                           specification*, section 3.4)
+``setup.shares``           setup share of each budgeted segment
+``setup.slack``            room less the sum of the shares
+``hold.need``              fast corner only, the sum that the hold shares must reach
+``hold.shares``            fast corner only, hold share of each budgeted segment
+=========================  =============================================================
+
+``ports`` is keyed by master, then by port bit or ``through:IN>OUT``, then by
+mode. Each mode holds ``setup`` and ``hold``, each with ``share`` (the
+written share, least setup at the slow corner and largest hold at the fast
+corner over every placement), ``instance`` (the placement that binds) and
+``path`` (the path that fixed it). The entries of the four lists are given
+in the following table.
+
+================  ===================================================================
+list              fields of each entry
+================  ===================================================================
+``unmet``         ``reason``, ``figures``, and where it applies: ``path``, ``mode``,
+                  ``corner`` and ``check`` for a path, ``master``, ``port``, ``mode``
+                  and ``path`` for a port bit (slow corner), or ``master``, ``port``
+                  and ``mode`` for ``no_history``
+``dropped``       ``path`` (or the sink pin of a tied net), ``net``, and ``why``,
+                  which is ``tied`` or ``case in MODE``
+``assumed``       ``pin``, ``mode``, ``clock``, and ``what``, which is ``io`` (a chip
+                  port budgeted with zero external delay) or ``latency`` (a top
+                  register given the far end's clock and latency)
+``hold_fixes``    ``path``, ``mode``, ``segment`` (the block segment or
+                  ``net:NET>SINK`` that takes it), ``extra`` (fast-corner hold delay
+                  added, ps) and ``slow_cost`` (its slow-corner setup cost, ps)
+================  ===================================================================
+
+A round written by rebudget also holds ``moves``, whose fields are given in
+the following table.
+
+=============  ==================================================================
+field          value
+=============  ==================================================================
+``largest``    largest change of any setup share in the round (ps)
+``deficit``    largest coverable deficit left on any path (ps)
+``spread``     ``--spread`` (ps)
+``guard``      ``--guard`` (ps)
+``converged``  true when ``deficit`` is at most ``spread``, or at round 3
+=============  ==================================================================
+
+4.5 Reasons
+-----------
+
+Every entry of ``unmet`` carries exactly one reason, and a budget listed
+twice keeps its first. For a path's setup check the first four reasons
+below are tried in order, and the first that applies is kept. The reasons
+and their figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reason
+     - figures
+     - meaning
+   * - ``latency_mismatch``
+     - ``edge``, ``launch_latency``, ``capture_latency``, ``room``
+     - The clock latency difference between the two ends alone breaks the
+       check. ``edge`` is the setup separation, ``launch_latency`` the
+       launch end's late latency plus insertion, ``capture_latency`` the
+       capture end's early latency plus insertion, and ``room`` the derated
+       time left after the clocks, the uncertainty and any external delay,
+       which is zero or less.
+   * - ``flight_over_period``
+     - ``flight``, ``room``
+     - The top alone uses up the time. ``flight`` is the fixed delay (top
+       nets, top cells, top register clock-to-output and setup) and ``room``
+       the time before it, divided by 1.05.
+   * - ``through_over_share``
+     - ``segment``, ``share``, ``least`` on a path, or ``share``, ``least``,
+       ``instance`` on a port bit
+     - A through arc's least delay exceeds its setup share. ``least`` is the
+       demand (or the harvested delay after a round) with any hold delay
+       planned in the block.
+   * - ``segment_over_share``
+     - as ``through_over_share``
+     - A port's least achievable delay exceeds its setup share.
+   * - ``hold_unabsorbed``
+     - ``shortfall``, ``slow_cost``, ``best_spare``
+     - No segment can take a hold shortfall without breaking setup.
+       ``shortfall`` is the fast-corner hold need less the sum of the
+       segments' least delays,
+       ``slow_cost`` the shortfall times ``slow_fast_ratio``, and
+       ``best_spare`` the largest setup spare left among the path's block
+       segments.
+   * - ``no_history``
+     - ``share``, ``instance``
+     - After a netlist drop a port has no earlier result by name, by net
+       sequence or by the rename map, and was split afresh. ``share`` is
+       its slow-corner setup share in the first mode.
+
+What a block owner does about each reason is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reason
+     - action
+   * - ``latency_mismatch``
+     - Nothing inside the block closes it. The path is reported to the top,
+       where the clock plan or the period must change.
+   * - ``flight_over_period``
+     - Nothing inside the block closes it. The owner checks that the block's
+       pin on the path sits where the floorplan placed it and reports the
+       path to the top, where the route or its repeaters must change.
+   * - ``through_over_share``
+     - The arc is made as fast as the logic allows. If the built arc still
+       misses, a rebudget grants it time from the other segments of its
+       paths that met their shares, and a lasting miss asks for the port to
+       be registered in a later netlist.
+   * - ``segment_over_share``
+     - The logic between the port and its register is made as fast as it
+       allows, and a rebudget grants time as for a through arc.
+   * - ``hold_unabsorbed``
+     - The written ``-min`` is closed where setup allows, and never at the
+       cost of the setup share. A miss that the judge then finds is reported
+       to the top.
+   * - ``no_history``
+     - A renamed port is given in a rename map (``--renames``) so that it
+       keeps its history. A new port takes its share as a first estimate.
+
+4.6 Results and demand
+----------------------
+
+Harvest writes one result per master, corner and mode (format
+``anglerfish-result-1``), timed with derate for the slacks and without it
+for the delays. Demand writes the same per-port records for every corner
+and mode in one file per master (format ``anglerfish-demand-1``, under
+``corners.CORNER.modes.MODE``), with the insertion delay estimated and no
+slack fields. The fields are given in the following table, all in block
+time.
+
+=========================  ===============================================================
+field                      value
+=========================  ===============================================================
+``insertion``              ``mean`` of each register's midpoint between early and late
+                           clock arrival, least early (``min``) and greatest late
+                           (``max``), memories left out. Demand writes one stage more
+                           than a fanout of 8 needs, at 28.0 ps a stage (SS) and 17.5 ps
+                           (FF), as all three
+``ports.P.direction``      ``input`` or ``output``
+``ports.P.kind``           ``register``, ``through`` (through arcs only), ``clock`` or
+                           ``unconstrained``
+``ports.P.check``          ``recovery`` where the port reaches an asynchronous pin
+``ports.P.max``, ``min``   register ports only. For an output, the latest and earliest
+                           arrival at the port after the clock edge. For an input, the
+                           longest delay to a register plus setup and the shortest
+                           less hold
+``ports.P.slack_setup``,   result only, the least derated slack against the round's
+``slack_hold``             SDC
+``through``                list of arcs with ``from``, ``to``, ``max``, ``min`` and, in a
+                           result, ``slack_setup`` and ``slack_hold``
+=========================  ===============================================================
+
+A port that the SDC constrains and the timer leaves untimed stops the
+harvest (and the demand), because it would otherwise be recorded as
+unconstrained.
+
+5. Worked round
+===============
+
+5.1 Run and commands
+--------------------
+
+The excerpts below come from the reduced configuration, made by
+``make reduced`` at 1200 ps with the block flows stopped after global route.
+Its blocks are neither detail-routed nor extracted, and their SPEF is the
+global router's estimate. The top is routed and extracted. The run driver
+gave the commands below, with ``CLK_CORE_PERIOD=1200``,
+``C=configs/cluster_r.toml``, ``W=build/cluster_r/p1200/tool`` and
+``R=build/cluster_r/p1200/round0``, and built the blocks, the top and the
+judge between the budget and the harvest. Demand and harvest were run for
+every master and are shown for one.
+
+.. code-block:: text
+
+   anglerfish export   --config $C --work $W --odb build/cluster_r/floorplan/floorplan.odb \
+                       --guides build/cluster_r/floorplan/floorplan.guide \
+                       --views build/cluster_r/floorplan/views
+   anglerfish demand   --config $C --work $W --master core \
+                       --netlist build/cluster_r/floorplan/blocks/core/results/asap7/core/base/1_2_yosys.v \
+                       --sdc func=flow/blocks/placeholder.sdc --sdc half=flow/blocks/placeholder.sdc
+   anglerfish estimate --config $C --work $W
+   anglerfish budget   --config $C --work $W --round 0
+   anglerfish baseline --config $C --work $W
+   anglerfish harvest  --config $C --work $W --master core --odb $R/views/core.odb \
+                       --spef slow=$R/views/core.slow.spef --spef fast=$R/views/core.fast.spef \
+                       --sdc func=$R/sdc/core.func.sdc --sdc half=$R/sdc/core.half.sdc
+   anglerfish rebudget --config $C --work $W --round 0
+
+The round-0 budget was run again for this guide in the scratch work folder
+``build/dev_guide/work``, on copies of the run's ``floorplan.json``,
+``demand/`` and ``flight.json``, and the rebudget after it with a copy of
+``results/`` added. Its SDCs are byte-identical to those that the round-0
+blocks were built with (``build/cluster_r/p1200/round0/sdc``), and its round
+1 is byte-identical to the run's ``tool/round1``. The commands are given
+below.
+
+.. code-block:: text
+
+   anglerfish budget   --config configs/cluster_r.toml --work build/dev_guide/work --round 0
+   anglerfish rebudget --config configs/cluster_r.toml --work build/dev_guide/work --round 0
+   round1: largest move 18.0 ps, converged
+
+5.2 Round 0 budget
+------------------
+
+Round 0 holds 1,141 crossing paths, of which 1,140 are budgeted in each
+mode. The remaining one, from chip pin ``half_sel`` to ``u_core0/uc_phase_i``,
+is held by case analysis in both modes. ``dropped`` lists it twice and the
+five tied ports (``hart_id_i[1:0]`` of the core and ``slice_id_i[2:0]`` of
+the slice). ``unmet`` and ``assumed`` are empty. ``hold_fixes`` plans 461
+hold delays, all inside the blocks (268 on outputs, 185 on inputs and 8 on
+through arcs), at a ``slow_fast_ratio`` of 1.8.
+
+The path followed here runs from the slice's memory channel to the hub.
+Its slow-corner entry in ``func`` is given below, condensed from the JSON.
+
+.. code-block:: text
+
+   "u_slice0/mem_addr_o[20] > u_hub/mem_addr_i[20]"
+   segments  out:u_slice0/mem_addr_o[20]
+             net:mem_addr\[20\]>u_hub/mem_addr_i[20]
+             in:u_hub/mem_addr_i[20]
+   func.slow edges    {"setup": 1200.0, "hold": 0.0, "launch": 0.0, "capture": 1200.0}
+             latency  launch  {"early": 285.8, "late": 294.2, "insertion": 112.0}
+                      capture {"early": 290.4, "late": 298.8, "insertion": 112.0}
+             fixed    {"max": 96.6, "min": 95.5}
+             setup    {"room": 985.1, "slack": 0.0,
+                       "shares": {"out:u_slice0/mem_addr_o[20]": 815.9,
+                                  "in:u_hub/mem_addr_i[20]": 169.2}}
+
+The room is the setup separation less the clock terms and the uncertainty,
+derated, less the top net's 96.6 ps.
+
+.. code-block:: text
+
+   room = (1200 + 0.95 (290.4 + 112.0) - 1.05 (294.2 + 112.0) - 20) / 1.05 - 96.6 = 985.1
+
+The two segments' demands are 205.4 ps (slice output) and 42.6 ps (hub
+input), so each gets its demand times (1 + (985.1 - 248.0)/248.0), which is
+815.9 ps and 169.2 ps. At the fast corner in ``func`` the hold need is
+-14.1 ps, split as 0.5 ps to the slice and -14.6 ps to the hub.
+
+5.3 Round 0 SDCs
+----------------
+
+The slice's per-mode file begins as given below.
+
+.. code-block:: tcl
+
+   # ----------------------------------------------------------------------------
+   # l2slice.func.sdc : l2slice port budgets in mode func
+   # ----------------------------------------------------------------------------
+
+   # Clock
+   create_clock -name clk -period 1200.0 -waveform {0.0 600.0} [get_ports clk]
+   set_clock_uncertainty -setup 20.0 [get_clocks clk]
+   set_clock_uncertainty -hold 10.0 [get_clocks clk]
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+The lines that concern the path are given below, the first five from
+``l2slice.func.sdc`` and the last three from ``hub.func.sdc``, with the lines
+between them left out.
+
+.. code-block:: tcl
+
+   set_load 2.5 [get_ports {mem_addr_o[20]}]
+   lassign [budget_reference clk] reference late early
+   set skew [expr {$late - $early}]
+   set_output_delay {*}$reference -max 323.3 [get_ports {mem_addr_o[20]}]
+   set_output_delay {*}$reference -min 9.5 [get_ports {mem_addr_o[20]}]
+
+   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {mem_addr_i[20]}]
+   set_input_delay {*}$reference -max [expr {1002.3 - $skew}] [get_ports {mem_addr_i[20]}]
+   set_input_delay {*}$reference -min [expr {23.9 + $skew}] [get_ports {mem_addr_i[20]}]
+
+The slice output's ``-max`` is 1200 - 20 - 1.05 x 815.9 = 323.3 and its
+``-min`` 10 - 0.95 x 0.5 = 9.5. The hub input's ``-max`` is
+1200 - 20 - 1.05 x 169.2 = 1002.3 and its ``-min`` 10 + 0.95 x 14.6 = 23.9.
+The merged files take the larger hold share of ``half`` where it binds, so
+``l2slice.sdc`` writes ``-min 7.5`` (hold share 2.6) and ``hub.sdc`` writes
+``-min 23.4`` (hold share -14.1). A through arc of the slice and its
+through-only output are written as below.
+
+.. code-block:: tcl
+
+   set_output_delay {*}$reference -max 0.0 [get_ports {fwd_addr_o[5]}]
+   set_max_delay [expr {817.3 + $early}] -from [get_ports {req_addr_i[5]}] -to [get_ports {fwd_addr_o[5]}]
+   set_min_delay [expr {22.0 + $late}] -from [get_ports {req_addr_i[5]}] -to [get_ports {fwd_addr_o[5]}]
+
+5.4 Built blocks, judge and harvest
+-----------------------------------
+
+The judge of the assembled round-0 chip found no setup or hold violation in
+either mode or corner. Its summary (``round0/judge/judge.txt``) gives, among
+others, the lines below.
+
+.. code-block:: text
+
+   mode   corner check  class        WNS ps      TNS ps   viol
+   func   fast   hold   boundary        3.7         0.0      0
+   func   slow   setup  boundary      158.2         0.0      0
+   half   slow   setup  boundary      290.8         0.0      0
+   flight fast: 74 of 826 sinks within 10% (0.09), 13 unmeasured
+   flight slow: 63 of 826 sinks within 10% (0.076), 13 unmeasured
+
+The flight lines compare the top-net estimate with the extracted top and
+are not a figure of any block.
+
+The check of the judged chip against its budget
+(``round0/judge/invariants.json``) printed the lines below. No path that
+met its shares has negative judged slack (column ``breach``). The 20 or 21
+paths of a frame that the judge does not time are accepted (column
+``known``), because they are the ``uc_phase`` path held by case analysis in
+``func`` and the reset-to-valid arcs that the blocks as built do not have.
+The example path has 619.3 ps of judged setup slack at the slow corner in
+``func``.
+
+.. code-block:: text
+
+   frame         paths  timed    met    worst  breach  budget  judge  known
+   func.fast      1140   1119   1120    520.1       0       0      0     21
+   func.slow      1140   1119   1120    158.2       0       0      0     21
+   half.fast      1140   1120   1120    703.5       0       0      0     20
+   half.slow      1140   1120   1120    290.8       0       0      0     20
+   invariants: PASS
+
+The harvest of the two ports at the slow corner in ``func`` is given below,
+condensed from ``results/l2slice/slow.func.json`` and
+``results/hub/slow.func.json``.
+
+.. code-block:: text
+
+   l2slice  insertion {"mean": 135.2, "min": 123.6, "max": 173.7}
+            mem_addr_o[20] {"kind": "register", "max": 229.0, "min": 204.8,
+                            "slack_setup": 620.1, "slack_hold": 197.7}
+   hub      insertion {"mean": 114.5, "min": 104.7, "max": 136.1}
+            mem_addr_i[20] {"kind": "register", "max": 72.6, "min": 40.5,
+                            "slack_setup": 105.4, "slack_hold": 54.5}
+
+No segment of round 0 missed its share at the slow corner. The closest was
+the slice's arc from ``req_addr_i[22]`` to ``fwd_addr_o[22]``, 100.0 ps
+against 105.3 ps in ``func``.
+
+5.5 Round 1
+-----------
+
+Round 1 holds 1,121 paths. The 20 reset-to-valid paths through each
+partition's reset register are gone, because from round 1 on the port kinds
+and through arcs come from the results, and the blocks as built have no
+such arc. ``unmet`` is empty, ``hold_fixes`` plans 6 hold delays, and
+``moves`` is given below, condensed.
+
+.. code-block:: text
+
+   "moves": {"converged": true, "deficit": 0.0, "guard": 5.0, "largest": 18.0, "spread": 1.0}
+
+The largest move (18.0 ps) is on the example path, among others. No
+segment missed, so no time was granted. The harvested insertion delays
+(135.2 ps at the slice and 114.5 ps at the hub) replace the estimate of
+112.0 ps that round 0 used, which shrinks the room by 21.0 ps. The overrun
+is taken from the two segments in proportion to their slack, 586.9 ps on
+the slice (815.9 - 229.0) and 96.6 ps on the hub (169.2 - 72.6), so the
+slice gives 18.0 ps and the hub 3.0 ps. The path before and after is given
+in the following table (ps, ``func``, slow corner unless named).
+
+=================================  ========  ========
+figure                             round 0   round 1
+=================================  ========  ========
+slice insertion                    112.0     135.2
+hub insertion                      112.0     114.5
+room                               985.1     964.1
+slice setup share                  815.9     797.9
+hub setup share                    169.2     166.2
+slice ``-max`` (l2slice.func.sdc)  323.3     342.2
+slice ``-min`` (l2slice.func.sdc)  9.5       17.6
+hub ``-max`` (hub.func.sdc)        1002.3    1005.4
+hub ``-min`` (hub.func.sdc)        23.9      27.4
+hold need, fast corner             -14.1     -26.3
+=================================  ========  ========
+
+A smaller share gives a larger ``-max``, so the slice is asked for 18.9 ps
+less delay at ``mem_addr_o[20]`` in round 1. Round 1 converged at once,
+because no path left a coverable deficit above the 1.0 ps spread.
+
+6. Errors
+=========
+
+A refused input ends the command with status 2 and one line on standard
+error, of the form ``anglerfish: error: MESSAGE``, where MESSAGE is the first
+line of the error. The classes of error are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - class
+     - raised for
+     - example message
+   * - usage
+     - a bad command line, a work folder that does not exist, an unknown
+       master, a ``NAME=PATH`` value without its name or path, a missing
+       module
+     - ``work folder build/dev_guide/none does not exist``,
+       ``unknown master 'cpu'; the configuration has ['core', 'hub',
+       'l2slice']``, ``--sdc takes NAME=PATH, not 'func'``
+   * - configuration
+     - an unreadable configuration, a missing key, corners other than
+       ``slow`` and ``fast``, no ``func`` mode, missing kit files
+     - ``configs/none.toml: [Errno 2] No such file or directory:
+       'configs/none.toml'``
+   * - model
+     - an unreadable or malformed JSON input, a wrong format tag, a
+       floorplan that contradicts itself or the configuration, a weight that
+       is not positive, a failed budget invariant, a round past 3
+     - ``budget.json: cannot read (No such file or directory)``,
+       ``round 4 is past the limit of 3 rounds``
+   * - measure
+     - a missing input file, OpenROAD or OpenSTA missing, failed or timed
+       out, an incomplete session result, a port constrained but left
+       untimed
+     - ``missing netlist: x.v``, ``SESSION: TOOL failed: FIRST ERROR LINE
+       (log PATH)``
+   * - estimate
+     - unreadable buffering settings, layer RC or technology LEF, a net
+       that cannot be routed or buffered
+     - ``net NAME: ...``, ``PATH:LINE: not a plain set line: ...``
+   * - Liberty
+     - a kit Liberty file that cannot be parsed, read by budget (estimate
+       reports the same fault as an estimate error, prefixed by the corner)
+     - ``FILE cell CELL ...: table KIND is RxC, its indices RxC``
+
+Any other failure is a fault of the tool and ends with a Python traceback
+and status 1. A configuration whose corner lacks ``liberty``, for example,
+ends this way.
+
+A refused command leaves the work folder as it was. Budget, rebudget,
+estimate and baseline do every check, including the budget invariants,
+before they write. They then write each output under a hidden temporary
+name (``.NAME.partial``) beside its target and rename all of them only once
+every one is written, and a failed write removes the temporary files.
+Export, demand and harvest run their timer sessions in a scratch folder
+(``anglerfish-*`` in the system temporary folder) and write their outputs
+only once every session has succeeded, each under ``NAME.part`` and then
+renamed. A failed session keeps its scratch folder, with the job files and
+logs, and the message names the log. The unit tests (``make unit``) check,
+for a set of refused inputs, the status, the single line and a work folder
+unchanged byte for byte.

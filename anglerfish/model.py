@@ -216,6 +216,8 @@ class BlockTiming:
         listed = [(need(item, "pin", where), need_number(item, "min", where),
                    need_number(item, "max", where) if "max" in item else None)
                   for item in need(entry, "list", where)]
+        if not listed:
+            raise ModelError(f"{where}: an empty endpoint list")
         return listed, (need_number(entry, "cut", where) if "cut" in entry else None)
 
     def arcs_from(self, port):

@@ -37,6 +37,12 @@ class Master:
 
 
 @dataclass
+class ClockEntry:
+    layer: str
+    root_cell: str
+
+
+@dataclass
 class Config:
     path: pathlib.Path
     design: str
@@ -50,10 +56,22 @@ class Config:
     corners: dict = field(default_factory=dict)
     modes: dict = field(default_factory=dict)
     masters: dict = field(default_factory=dict)
+    layer_rc: pathlib.Path = None
+    clock_entry: ClockEntry = None
 
     @property
     def platform(self):
         return pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+    def rc_files(self):
+        """Layer RC files to source in order: the platform's setRC.tcl, then the fitted layers."""
+        files = [self.platform / "setRC.tcl"]
+        if self.layer_rc is not None:
+            files.append(self.layer_rc)
+        missing = [str(path) for path in files if not path.is_file()]
+        if missing:
+            raise ConfigError("missing layer RC files: " + ", ".join(missing))
+        return files
 
     def liberty_files(self, corner):
         """Kit Liberty files of one corner: every group and Vt flavour, then the SRAM macros."""
@@ -110,6 +128,16 @@ def load(path):
         vt=list(data.get("vt", ["RVT", "LVT", "SLVT"])),
         macros=list(data.get("macros", [])),
     )
+    if "layer_rc" in data:
+        if not isinstance(data["layer_rc"], str) or not data["layer_rc"]:
+            raise ConfigError(f"{path}: layer_rc must name a file")
+        config.layer_rc = (base / data["layer_rc"]).resolve()
+    if "clock_entry" in data:
+        entry = data["clock_entry"]
+        if not isinstance(entry, dict) or set(entry) != {"layer", "root_cell"} \
+                or not all(isinstance(value, str) and value for value in entry.values()):
+            raise ConfigError(f"{path}: clock_entry takes exactly layer and root_cell, both names")
+        config.clock_entry = ClockEntry(entry["layer"], entry["root_cell"])
     for name, entry in sorted(need("corners").items()):
         config.corners[name] = Corner(name, entry["liberty"])
     for name, entry in sorted(need("modes").items()):

@@ -24,7 +24,7 @@ class EstimateError(Exception):
 # ----------------------------------------------------------------------------
 # Only the reduced configuration may be used to fit these.
 
-DETOUR_FACTOR   = 1.00     # routed length over tree length
+DETOUR_FACTOR   = 0.993    # routed length over tree length, flow/estimator/fit_rc.py
 VIAS_PER_BEND   = 1        # via cuts at each change of layer
 SITE_PITCH      = 10.0     # um between candidate repeater sites
 OFF_GUIDE_COST  = 4.0      # cost per um of tree edge outside the guides
@@ -80,23 +80,30 @@ def read_buffering(path):
     return settings
 
 
-def read_rc(path):
-    """Layer and via RC from the platform's set_layer_rc lines.
+def read_rc(path, fitted=False):
+    """Layer and via RC from set_layer_rc lines.
 
     Resistance is in kohm per um and capacitance in fF per um, so that R times C
     is in ps. A 100 um M4 wire then has about 2 kohm and 19 fF, and its bare
     Elmore delay of about 19 ps is the right size for the kit, where ohm or pF
     would be off by three orders.
+
+    The platform's file holds other commands as well, which are passed over. A
+    fitted file must hold nothing but comments and complete layer lines.
     """
     path = pathlib.Path(path)
     try:
         lines = path.read_text().splitlines()
     except OSError as error:
-        raise EstimateError(f"cannot read platform RC {path}: {error}") from None
+        raise EstimateError(f"cannot read layer RC {path}: {error}") from None
     layers, vias = {}, {}
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
-        if not words or words[0] != "set_layer_rc":
+        if not words:
+            continue
+        if words[0] != "set_layer_rc":
+            if fitted:
+                raise EstimateError(f"{path}:{number}: not a set_layer_rc line: {line.strip()!r}")
             continue
         options = {}
         rest = words[1:]
@@ -106,10 +113,15 @@ def read_rc(path):
             if key not in ("-layer", "-via", "-resistance", "-capacitance"):
                 raise EstimateError(f"{path}:{number}: unknown option {key}")
             options[key] = value
+        if fitted and set(options) != {"-layer", "-resistance", "-capacitance"}:
+            raise EstimateError(f"{path}:{number}: a fitted line needs -layer, -resistance and -capacitance")
         try:
             resistance = float(options["-resistance"])
             if "-layer" in options:
-                layers[options["-layer"]] = (resistance, float(options["-capacitance"]))
+                value = (resistance, float(options["-capacitance"]))
+                if fitted and (options["-layer"] in layers or min(value) <= 0):
+                    raise ValueError(f"layer {options['-layer']} is repeated or not positive")
+                layers[options["-layer"]] = value
             elif "-via" in options:
                 vias[options["-via"]] = resistance
             else:
@@ -118,6 +130,22 @@ def read_rc(path):
             raise EstimateError(f"{path}:{number}: cannot read {line.strip()!r} ({error})") from None
     if not layers:
         raise EstimateError(f"{path}: no set_layer_rc lines")
+    return layers, vias
+
+
+def layer_rc(config):
+    """Layer and via RC of the top: the platform's, then the configuration's fitted layers over it."""
+    try:
+        files = config.rc_files()
+    except ConfigError as error:
+        raise EstimateError(str(error)) from None
+    layers, vias = read_rc(files[0])
+    for path in files[1:]:
+        fitted, _ = read_rc(path, fitted=True)
+        unknown = sorted(set(fitted) - set(layers))
+        if unknown:
+            raise EstimateError(f"{path} sets layer(s) {', '.join(unknown)}, which {files[0].name} lacks")
+        layers.update(fitted)
     return layers, vias
 
 
@@ -145,7 +173,7 @@ class Technology:
 
     def __init__(self, config, cells):
         self.rule = read_buffering(config.buffering)
-        self.layers, self.vias = read_rc(config.platform / "setRC.tcl")
+        self.layers, self.vias = layer_rc(config)
         try:
             tech_lef = config.lef_files()[0]
         except ConfigError as error:

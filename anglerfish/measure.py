@@ -7,6 +7,7 @@ import json
 import math
 import os
 import pathlib
+import re
 import shutil
 import signal
 import subprocess
@@ -368,33 +369,124 @@ def merge_floorplan(config, geometry, timing, guides):
     }
 
 
+def _layer_rc(config):
+    """RC files to source and the merged layer RC, with the fitted file checked line by line first."""
+    from anglerfish import estimate
+    try:
+        files = config.rc_files()
+        layers, _ = estimate.layer_rc(config)
+    except Exception as error:
+        raise MeasureError(str(error)) from None
+    return files, layers
+
+
+def clock_entry_loads(config, geometry, layers):
+    """Modelled clock pin load per master and corner in fF.
+
+    The block's tree starts at a root cell near the core centre, so its clock
+    pin sees the wire from the pin to the centre and the root cell's input.
+    """
+    from anglerfish import liberty
+    entry = config.clock_entry
+    if entry.layer not in layers:
+        raise MeasureError(f"clock entry layer {entry.layer} has no layer RC")
+    per_um = layers[entry.layer][1]
+    masters = _need(geometry, "masters", "geometry")
+    loads = {}
+    for corner in sorted(config.corners):
+        try:
+            cells = liberty.load_cells(_liberty(config, corner), [entry.root_cell])
+        except liberty.LibertyError as error:
+            raise MeasureError(f"clock entry root cell: {error}") from None
+        cell = cells.get(entry.root_cell)
+        if cell is None:
+            raise MeasureError(f"clock entry root cell {entry.root_cell} is not in the {corner} Liberty files")
+        if len(cell.inputs()) != 1:
+            raise MeasureError(f"clock entry root cell {entry.root_cell} has {len(cell.inputs())} inputs")
+        root = cell.pins[cell.inputs()[0]].capacitance
+        for name in sorted(config.masters):
+            where = f"master {name}"
+            record = _need(masters, name, "geometry")
+            port = _need(_need(record, "ports", where), config.masters[name].clock_port, where)
+            width, height = (float(value) for value in _need(record, "size", where))
+            length = abs(_number(port, "x", where) - width / 2) + abs(_number(port, "y", where) - height / 2)
+            loads.setdefault(name, {})[corner] = {"wire": per_um * length, "root": root, "length": length,
+                                                  "total": per_um * length + root}
+    return loads
+
+
+def loaded_view(source, target, cell, port, load):
+    """A copy of a Liberty view with the clock pin's capacitance set to load (fF)."""
+    text = source.read_text()
+    if not re.search(r"capacitive_load_unit\s*\(\s*1(\.0*)?\s*,\s*ff\s*\)", text, re.IGNORECASE):
+        raise MeasureError(f"{source}: capacitance unit is not 1 fF")
+    cells = list(re.finditer(r'\bcell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{', text))
+    if len(cells) != 1:
+        raise MeasureError(f"{source}: {len(cells)} cell groups named {cell}")
+    pins = list(re.finditer(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text[cells[0].end():]))
+    if not pins:
+        raise MeasureError(f"{source}: cell {cell} has no pin {port}")
+    start = cells[0].end() + pins[0].end()
+    # The pin's own attributes come ahead of its first group
+    head_end = start + re.search(r"[{}]", text[start:]).start()
+    head = text[start:head_end]
+    if re.search(r"\b(rise|fall)_capacitance\b", head):
+        raise MeasureError(f"{source}: pin {port} has rise or fall capacitance, which is not replaced")
+    found = list(re.finditer(r"\bcapacitance\s*:\s*[^;]+;", head))
+    if len(found) != 1:
+        raise MeasureError(f"{source}: pin {port} has {len(found)} capacitance attributes")
+    line = found[0]
+    text = text[:start + line.start()] + f"capacitance : {load:.4f};" + text[start + line.end():]
+    target.write_text(text)
+    return target
+
+
 def export(config, odb, guides, views_dir, out_path):
     """Write floorplan.json from the top floorplan database and its route guides."""
     odb, guides, views_dir = _existing([odb, guides, views_dir], "export input")
     masters = sorted(config.masters)
     libraries = {}
+    views = {}
     for corner in sorted(config.corners):
-        views = _existing([views_dir / f"{master}.{corner}.lib" for master in masters], "block abstract")
-        libraries[corner] = _liberty(config, corner) + views
-    rc = _existing([config.platform / "setRC.tcl"], "layer RC settings")[0]
+        views[corner] = _existing([views_dir / f"{master}.{corner}.lib" for master in masters], "block abstract")
+        libraries[corner] = _liberty(config, corner) + views[corner]
+    rc, layers = _layer_rc(config)
     top_sdc = _existing([config.top_sdc], "top SDC")[0]
 
     base = {"odb": odb, "masters": masters}
     clock_pins = [f"{master}:{config.masters[master].clock_port}" for master in masters]
-    sessions = [("openroad", "export.tcl", "geometry",
-                 dict(base, kind="geometry", liberty=libraries["slow" if "slow" in libraries else sorted(libraries)[0]]))]
-    for mode in sorted(config.modes):
-        case = [word for port, value in sorted(config.modes[mode].case.items()) for word in (port, value)]
-        for corner in sorted(config.corners):
-            sessions.append(("openroad", "export.tcl", f"timing.{mode}.{corner}",
-                             dict(base, kind="timing", liberty=libraries[corner], sdc=top_sdc, case=case, rc=rc,
-                                  clock_ports=clock_pins)))
+    geometry_session = ("openroad", "export.tcl", "geometry",
+                        dict(base, kind="geometry", liberty=libraries["slow" if "slow" in libraries else sorted(libraries)[0]]))
     with _Scratch() as scratch:
+        # The modelled clock load needs the masters' clock pins, so geometry goes first
+        loads = None
+        if config.clock_entry is None:
+            sessions = [geometry_session]
+        else:
+            geometry = _run_all([geometry_session], scratch)["geometry"]
+            loads = clock_entry_loads(config, geometry, layers)
+            for corner in sorted(config.corners):
+                copies = [loaded_view(view, scratch / view.name, master, config.masters[master].clock_port,
+                                      loads[master][corner]["total"])
+                          for master, view in zip(masters, views[corner])]
+                libraries[corner] = _liberty(config, corner) + copies
+            sessions = []
+        for mode in sorted(config.modes):
+            case = [word for port, value in sorted(config.modes[mode].case.items()) for word in (port, value)]
+            for corner in sorted(config.corners):
+                sessions.append(("openroad", "export.tcl", f"timing.{mode}.{corner}",
+                                 dict(base, kind="timing", liberty=libraries[corner], sdc=top_sdc, case=case, rc=rc,
+                                      clock_ports=clock_pins)))
         results = _run_all(sessions, scratch)
-        geometry = results["geometry"]
+        if loads is None:
+            geometry = results["geometry"]
         timing = {(mode, corner): results[f"timing.{mode}.{corner}"]
                   for mode in config.modes for corner in config.corners}
         floorplan = merge_floorplan(config, geometry, timing, parse_guides(guides, _number(geometry, "dbu", "geometry")))
+        if loads is not None:
+            for master, by_corner in loads.items():
+                floorplan["masters"][master]["clock_load"] = {corner: figures["total"]
+                                                              for corner, figures in by_corner.items()}
         _write(out_path, floorplan)
     return floorplan
 

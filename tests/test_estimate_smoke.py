@@ -164,9 +164,13 @@ def straight_net(length):
     }
 
 
-def test_elmore_by_hand(config):
+def test_elmore_by_hand(config, monkeypatch):
     # 50 um of M4 (horizontal in the kit LEF) into a BUFx4 input, no repeater:
     # setRC gives 2.03083e-2 kohm/um and 1.89434e-1 fF/um, the SS Liberty 0.511385 fF.
+    # The figures are the platform's own, so the fitted layers and the detour are left out.
+    monkeypatch.setattr(estimate, "DETOUR_FACTOR", 1.0)
+    config = copy.copy(config)
+    config.layer_rc = None
     resistance = 2.03083e-2 * 50
     wire_cap = 1.89434e-1 * 50
     expected = resistance * (wire_cap / 2 + 0.511385)

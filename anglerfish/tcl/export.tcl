@@ -262,7 +262,7 @@ proc timing {} {
     }
     set_propagated_clock [all_clocks]
     unset_timing_derate
-    source $job(rc)
+    foreach file $job(rc) { source $file }
     estimate_parasitics -global_routing
     sta::worst_slack_cmd max
 

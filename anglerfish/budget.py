@@ -265,11 +265,18 @@ class Budgeter:
             self.assumed.append(note)
 
     def crpr(self, launch, capture, mode, corner):
-        trunk = self.floorplan.trunk.get(mode, {}).get(corner)
-        if trunk is None or not launch["pin"] or not capture["pin"]:
+        """Derate returned on the clock path that the two ends share, as the judge removes it."""
+        if not launch["pin"] or not capture["pin"]:
             return 0.0
-        shared = min(float(trunk), launch["late"], capture["early"])
-        return (self.late - self.early) * shared
+        if launch["pin"] == capture["pin"]:
+            shared = min(launch["late"], capture["early"])
+        else:
+            table = self.floorplan.trunk.get(mode, {}).get(corner) or {}
+            shared = table.get(" ".join(sorted((launch["pin"], capture["pin"]))))
+            if shared is None:
+                return 0.0
+            shared = min(float(shared), launch["late"], capture["early"])
+        return (self.late - self.early) * max(shared, 0.0)
 
     # ------------------------------------------------------------------
     # Segment delays

@@ -301,8 +301,10 @@ def merge_floorplan(config, geometry, timing, guides):
     io = {}
     plain_ports = {name.replace("\\", ""): name for name in pins if name.startswith("port:")}
     clock_nets = set()
+    trunk = {}
     for mode in sorted(config.modes):
         clocks = None
+        constants = None
         for corner in sorted(config.corners):
             session = timing[(mode, corner)]
             corner_clocks = {}
@@ -340,7 +342,14 @@ def merge_floorplan(config, geometry, timing, guides):
                          "reference": record.get("reference") or None}
                 io.setdefault(port, {})[mode] = entry
             clock_nets.update(session.get("clock_nets", []))
-        modes[mode] = {"case": dict(config.modes[mode].case), "clocks": clocks}
+            trunk.setdefault(mode, {})[corner] = {pair: float(value)
+                                                  for pair, value in _need(session, "trunk", f"{mode}/{corner}").items()}
+            held = {net: int(value) for net, value in _need(session, "constants", f"{mode}/{corner}").items()}
+            if constants is None:
+                constants = held
+            elif constants != held:
+                raise MeasureError(f"mode {mode}: the corners hold different nets constant")
+        modes[mode] = {"case": dict(config.modes[mode].case), "clocks": clocks, "constants": constants}
 
     nets = {}
     for name, record in _need(geometry, "nets", where).items():
@@ -366,6 +375,7 @@ def merge_floorplan(config, geometry, timing, guides):
         "nets": nets,
         "latency": latency,
         "io": io,
+        "trunk": trunk,
     }
 
 

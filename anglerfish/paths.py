@@ -250,8 +250,8 @@ def trace(floorplan, timing, cell_arcs=None):
 
 
 def case_constant_nets(floorplan, mode):
-    """Nets held by case analysis in a mode: those driven by a top port named in the mode's case."""
-    held = set()
+    """Nets held by case analysis in a mode: those of the case ports and those the timer finds held through gates."""
+    held = set(floorplan.modes[mode].get("constants") or {})
     for port in floorplan.case(mode):
         net = floorplan.net_of_driver.get(f"port:{port}")
         if net is not None:

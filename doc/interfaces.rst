@@ -88,6 +88,7 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
      "modes": {
        "func": {
          "case": {"half_sel": 0},
+         "constants": {"half_sel": 0, "uc_phase_o": 1},
          "clocks": {
            "clk_core":   {"period": 500.0, "waveform": [0.0, 250.0], "source": "port:clk_core"},
            "clk_uncore": {"period": 500.0, "waveform": [0.0, 250.0], "source": "u_clk_mux/A1",
@@ -99,6 +100,7 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
        "core": {
          "size": [300.0, 260.0],
          "clock_port": "clk",
+         "clock_load": {"fast": 10.1, "slow": 10.3},
          "ports": {
            "req_addr_o[3]": {"direction": "output", "x": 0.0, "y": 12.3, "layer": "M4"}
          }
@@ -135,6 +137,9 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
      "io": {
        "port:mem_resp_rdata_i[0]": {"func": {"clock": "clk_uncore", "max": 250.0, "min": 50.0,
                                              "reference": "port:uc_clk_o"}}
+     },
+     "trunk": {
+       "func": {"slow": {"u_core0/clk u_hub/clk": 57.9, "u_hub/clk u_slice0/clk": 338.0}}
      }
    }
 
@@ -150,6 +155,13 @@ clock tree has been built. Format tag ``anglerfish-floorplan-1``.
   top clock tree, underated). The top's register clock pins and every
   reference pin of a chip port delay are listed the same way. A chip port is
   named ``port:NAME``, as is the forwarded uncore clock's pin.
+* ``modes.*.constants`` lists the nets whose driver the timer holds at 0 or 1
+  under the mode's case values, through the top's gates.
+* ``masters.*.clock_load`` is the modelled clock entry load in fF per corner,
+  present when the configuration gives ``clock_entry``.
+* ``trunk`` gives, per mode and corner, the late arrival (underated) at the
+  last pin that the clock paths of two sinks share, keyed by the two pin
+  names in sorted order and joined by a space.
 * ``io`` gives, per chip port and mode, the clock, the ``-max`` and ``-min``
   delay and the reference pin (or null) of its input or output delay. A port
   with delays against several clocks (``-add_delay``) keeps in each mode the

@@ -166,7 +166,9 @@ it passes a through arc. Clock nets are never traced. A path is named by its
 pins joined with ``" > "``. A path that passes a net tied to a constant is
 dropped and listed with the net and the cause ``tied``, and one that passes a
 net held by a mode's case analysis is dropped in that mode with the cause
-``case in MODE``. Port kinds and through arcs come from ``demand`` before the
+``case in MODE``. A net is held when it is driven by a case port or when the
+timer, with the mode's case values set, finds its driver at a constant
+through the top's gates (``modes.MODE.constants`` of floorplan.json). Port kinds and through arcs come from ``demand`` before the
 first round and from ``results`` afterwards.
 
 The top's reset synchronizers are top registers, so they launch paths into
@@ -196,11 +198,25 @@ apart from the buffers that the top's repair_design adds on long clock
 wires. Export reports the early and late latency of every instance and top
 register clock pin at each corner and mode from a global-route estimate of
 that tree, and round 0 uses exactly these figures. A rebudget may take the
-latencies as built of the last judged round in their place (section 3.7). A top register without a clock-plan entry takes the far end's clock
-and latency and is listed under ``assumed`` in ``budget.json``. Common-path
-pessimism is removed only on the shared top trunk, as 0.10 times the least of
-the trunk latency, the launch pin's late latency and the capture pin's early
-latency. Export does not yet report the trunk, so no pessimism is removed.
+latencies as built of the last judged round in their place (section 3.7).
+A top register without a clock-plan entry takes the far end's clock
+and latency and is listed under ``assumed`` in ``budget.json``.
+
+The export times the tree with the platform's layer RC overlaid by the
+configuration's fitted layers (``layer_rc``), and loads each partition clock
+pin with a modelled entry load in place of the floorplan view's pin
+capacitance (``clock_entry``): the Manhattan distance from the pin to the
+centre of the master on the entry layer at its fitted capacitance, plus the
+input capacitance of the root cell of the block's tree.
+
+Common-path pessimism is removed on the clock path that the two ends of a
+path share, as 0.10 times the least of the shared latency, the launch pin's
+late latency and the capture pin's early latency. Export gives, per mode and
+corner, the late arrival at the last pin that the clock paths of each pair of
+sinks share (``trunk``). A clock path is followed back through a generated
+clock's source to the net that drives it, and not through a register, so
+the divided clock shares no path with the core clock. Two ends on the same
+clock pin share their whole latency, and a pair without an entry shares none.
 External delays of chip ports belong to the top SDC, but export does not yet
 write them, so a chip port is budgeted with zero external delay on its far
 end's clock and listed under ``assumed``.

@@ -253,6 +253,52 @@ proc source_name {pin} {
     return $name
 }
 
+# Clock network pins from the root port to one sink, on the latest rising
+# path, carried back through each generated clock's source to its master
+proc clock_chain {pin} {
+    set chain {}
+    set current $pin
+    for {set step 0} {$step < 8} {incr step} {
+        set best ""
+        set paths [[::anglerfish::vertex $current] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![string match "*(clock prop)*" [$path tag]]} continue
+            if {$best eq "" || [$path arrival] > [$best arrival]} { set best $path }
+        }
+        $paths finish
+        if {$best eq ""} break
+        set names [lmap each [$best pins] { get_full_name $each }]
+        if {[llength $chain] && [lindex $names 0] eq [lindex $chain end]} { set names [lrange $names 1 end] }
+        lappend chain {*}$names
+        set source [::anglerfish::pin [lindex $chain end]]
+        if {[$source is_top_level_port]} break
+        set driver ""
+        foreach other [get_pins -of_objects [get_nets -of_objects $source]] {
+            if {[sta::pin_direction $other] eq "output"} { set driver $other }
+        }
+        if {$driver eq "" || [get_full_name $driver] eq [lindex $chain end]} break
+        set current $driver
+    }
+    return [lreverse $chain]
+}
+
+# Latest arrival at the last pin two chains share, or nothing
+proc common_arrival {first second} {
+    set common ""
+    foreach one $first other $second {
+        if {$one ne $other} break
+        set common $one
+    }
+    if {$common eq ""} { return "" }
+    set latest ""
+    dict for {clock sides} [::anglerfish::clock_arrivals [::anglerfish::pin $common] rise] {
+        set value [dict get $sides max]
+        if {$latest eq "" || $value > $latest} { set latest $value }
+    }
+    return $latest
+}
+
 proc timing {} {
     global block job partitions
     set ::clock_tree_built 1
@@ -330,6 +376,42 @@ proc timing {} {
         if {[dict size $arrivals]} { dict set latency $name [jobj $arrivals] }
     }
 
+    # shared clock path of every pair of clock sinks, for common-path pessimism
+    set chains {}
+    foreach name [lsort [dict keys $latency]] {
+        if {[dict get $latency $name] eq "null"} continue
+        set chain [clock_chain [::anglerfish::pin $name]]
+        if {[llength $chain]} { dict set chains $name $chain }
+    }
+    set trunk {}
+    set sinks [dict keys $chains]
+    foreach first $sinks {
+        foreach second $sinks {
+            if {[string compare $first $second] >= 0} continue
+            set shared [common_arrival [dict get $chains $first] [dict get $chains $second]]
+            if {$shared eq ""} continue
+            dict set trunk "$first $second" [jnum [::anglerfish::ps $shared]]
+        }
+    }
+
+    # nets that a case value holds constant in this mode
+    set constants {}
+    foreach net [$block getNets] {
+        if {[is_supply $net]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set driver [pin_name $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set driver [$bterm getName] }
+        }
+        if {$driver eq ""} continue
+        set value [sta::pin_sim_logic_value [::anglerfish::pin $driver]]
+        if {$value in {0 1}} { dict set constants [$net getName] $value }
+    }
+
     # nets that carry a clock in this mode
     set clock_nets {}
     foreach net [$block getNets] {
@@ -358,7 +440,7 @@ proc timing {} {
         dict set latency $reference [jobj $arrivals]
     }
     return [jobj [list kind [jstr timing] clocks [jobj $clocks] latency [jobj $latency] io [jobj $io] \
-        clock_nets [jstrs [lsort $clock_nets]]]]
+        clock_nets [jstrs [lsort $clock_nets]] trunk [jobj $trunk] constants [jobj $constants]]]
 }
 
 ::anglerfish::write_json $job(output) [$job(kind)]

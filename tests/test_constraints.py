@@ -532,6 +532,14 @@ def test_buffering():
     check_buffering(BUFFERING)
 
 
+def test_buffering_as_documented():
+    text = (REPO / "doc" / "interfaces.rst").read_text()
+    section = text.split("8. Top flow buffering settings", 1)[1].split("\n9. ", 1)[0]
+    documented = dict(re.findall(r"^\s+set\s+(\w+)\s+(\S+)\s*$", section, re.MULTILINE))
+    assert documented, "interfaces section 8 gives no settings"
+    assert read_buffering(BUFFERING) == documented
+
+
 # ============================================================================
 # Each check on a bad input
 # ============================================================================

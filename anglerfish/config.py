@@ -57,6 +57,7 @@ class Config:
     modes: dict = field(default_factory=dict)
     masters: dict = field(default_factory=dict)
     layer_rc: pathlib.Path = None
+    pin_loads: pathlib.Path = None
     clock_entry: ClockEntry = None
 
     @property
@@ -132,6 +133,10 @@ def load(path):
         if not isinstance(data["layer_rc"], str) or not data["layer_rc"]:
             raise ConfigError(f"{path}: layer_rc must name a file")
         config.layer_rc = (base / data["layer_rc"]).resolve()
+    if "pin_loads" in data:
+        if not isinstance(data["pin_loads"], str) or not data["pin_loads"]:
+            raise ConfigError(f"{path}: pin_loads must name a file")
+        config.pin_loads = (base / data["pin_loads"]).resolve()
     if "clock_entry" in data:
         entry = data["clock_entry"]
         if not isinstance(entry, dict) or set(entry) != {"layer", "root_cell"} \

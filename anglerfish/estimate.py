@@ -112,6 +112,8 @@ def read_rc(path, fitted=False):
         for key, value in zip(rest[::2], rest[1::2]):
             if key not in ("-layer", "-via", "-resistance", "-capacitance"):
                 raise EstimateError(f"{path}:{number}: unknown option {key}")
+            if key in options:
+                raise EstimateError(f"{path}:{number}: option {key} given twice")
             options[key] = value
         if fitted and set(options) != {"-layer", "-resistance", "-capacitance"}:
             raise EstimateError(f"{path}:{number}: a fitted line needs -layer, -resistance and -capacitance")
@@ -119,7 +121,7 @@ def read_rc(path, fitted=False):
             resistance = float(options["-resistance"])
             if "-layer" in options:
                 value = (resistance, float(options["-capacitance"]))
-                if fitted and (options["-layer"] in layers or min(value) <= 0):
+                if fitted and (options["-layer"] in layers or not all(math.isfinite(v) and v > 0 for v in value)):
                     raise ValueError(f"layer {options['-layer']} is repeated or not positive")
                 layers[options["-layer"]] = value
             elif "-via" in options:
@@ -149,6 +151,34 @@ def layer_rc(config):
     return layers, vias
 
 
+def read_pin_loads(path, masters):
+    """{(master, corner): fF} of partition input pins, one line per master and corner."""
+    path = pathlib.Path(path)
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise EstimateError(f"cannot read pin loads {path}: {error}") from None
+    loads = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or words[1] not in ("slow", "fast"):
+            raise EstimateError(f"{path}:{number}: not 'master corner capacitance': {line.strip()!r}")
+        try:
+            value = float(words[2])
+        except ValueError:
+            raise EstimateError(f"{path}:{number}: {words[2]!r} is not a number") from None
+        if value <= 0 or (words[0], words[1]) in loads:
+            raise EstimateError(f"{path}:{number}: load of {words[0]} {words[1]} is repeated or not positive")
+        loads[(words[0], words[1])] = value
+    missing = [f"{master} {corner}" for master in sorted(masters) for corner in ("fast", "slow")
+               if (master, corner) not in loads]
+    if missing:
+        raise EstimateError(f"{path}: no load for {', '.join(missing)}")
+    return loads
+
+
 def read_directions(path):
     """Preferred direction of every routing layer in the technology LEF."""
     path = pathlib.Path(path)
@@ -174,6 +204,11 @@ class Technology:
     def __init__(self, config, cells):
         self.rule = read_buffering(config.buffering)
         self.layers, self.vias = layer_rc(config)
+        # Partition inputs load a net with their entry wire and port buffer,
+        # which the buffer cell's own input leaves out.
+        self.pin_loads = {}
+        if config.pin_loads is not None:
+            self.pin_loads = read_pin_loads(config.pin_loads, config.masters)
         try:
             tech_lef = config.lef_files()[0]
         except ConfigError as error:
@@ -584,15 +619,21 @@ def nominal_state():
 class NetModel:
     """What the timing of one net needs: tree, sink loads and driver per corner."""
 
-    def __init__(self, name, tree, driver_cell, driver_pin, sink_cells, technology):
+    def __init__(self, name, tree, driver_cell, driver_pin, sink_cells, technology, sink_masters=None):
         self.name = name
         self.tree = tree
         self.driver_cell = driver_cell
         self.driver_pin = driver_pin
         self.sink_cells = sink_cells
+        self.sink_masters = sink_masters or {}
         self.technology = technology
 
     def sink_cap(self, corner, sink):
+        master = self.sink_masters.get(sink)
+        if master is not None and self.technology.pin_loads:
+            if (master, corner) not in self.technology.pin_loads:
+                raise EstimateError(f"sink {sink}: no pin load for master {master} at {corner}")
+            return self.technology.pin_loads[(master, corner)]
         cell_name, pin = self.sink_cells[sink]
         cell = self.technology.cells[corner][cell_name]
         if pin is None:
@@ -853,11 +894,14 @@ def net_model(floorplan, name, net, technology):
     else:
         driver_cell, driver_pin = technology.rule["driver_cell"], None
     sink_cells = {}
+    sink_masters = {}
     for sink in sinks:
         kind, cell, pin = pin_kind(floorplan, sink)
         sink_cells[sink] = (cell, pin) if kind == "cell" else (technology.rule["buffer_cell"], None)
+        if kind == "partition":
+            sink_masters[sink] = floorplan["instances"][split_pin(sink)[0]]["master"]
     tree = build_tree(floorplan, net, technology)
-    return NetModel((name, driver), tree, driver_cell, driver_pin, sink_cells, technology)
+    return NetModel((name, driver), tree, driver_cell, driver_pin, sink_cells, technology, sink_masters)
 
 
 def timed_nets(floorplan):

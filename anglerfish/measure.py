@@ -433,7 +433,13 @@ def loaded_view(source, target, cell, port, load):
     cells = list(re.finditer(r'\bcell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{', text))
     if len(cells) != 1:
         raise MeasureError(f"{source}: {len(cells)} cell groups named {cell}")
-    pins = list(re.finditer(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text[cells[0].end():]))
+    depth, end = 1, cells[0].end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    if depth:
+        raise MeasureError(f"{source}: cell {cell} has no closing brace")
+    pins = list(re.finditer(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text[cells[0].end():end]))
     if not pins:
         raise MeasureError(f"{source}: cell {cell} has no pin {port}")
     start = cells[0].end() + pins[0].end()

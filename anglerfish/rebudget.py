@@ -229,7 +229,8 @@ class Rebudgeter(Budgeter):
                     failed.add(entry_id)
         return failed
 
-    def split_setup(self):
+    def split_setup(self, moving=True):
+        """Last round's shares fitted to the new rooms, and with moving, the donors' moves on top."""
         mapping = match_history(self, self.previous, self.renames)
         self.key_to_segment = {}
         for path in self.paths:
@@ -262,8 +263,10 @@ class Rebudgeter(Budgeter):
                 if len(known) < len(achieved):
                     weight = {segment: self.weight(segment, corner, mode, value) for segment, value in achieved.items()}
                     known, _, _ = zero_slack_split(rooms, members, achieved, weight, fixed=known)
-                failed = self.failed_paths(mode, corner) & set(members)
-                moved = move(rooms, members, known, achieved, failed, self.guard)
+                moved = known
+                if moving:
+                    failed = self.failed_paths(mode, corner) & set(members)
+                    moved = move(rooms, members, known, achieved, failed, self.guard)
                 moved = absorb(rooms, members, moved, achieved)
                 self.moves = max([self.moves] + [abs(moved[s] - known[s]) for s in moved])
                 self.deficit = max(self.deficit, coverable(members, moved, achieved, self.guard))
@@ -286,12 +289,14 @@ class Rebudgeter(Budgeter):
         return {segment: path for segment, (_, path) in found.items()}
 
     def run(self, cell_arcs=None):
+        # Pads are planned on the last round's shares, before any donor gives,
+        # so that a segment never donates the setup room its own pad needs.
         self.trace(cell_arcs)
         self.frames()
-        self.split_setup()
+        self.split_setup(moving=False)
         if self.absorb_hold():
             self.frames()
-            self.split_setup()
+        self.split_setup()
         self.split_hold()
         budget = assemble(self)
         budget["moves"] = {"largest": self.moves, "deficit": self.deficit, "spread": self.spread,

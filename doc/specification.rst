@@ -373,6 +373,11 @@ the synthesized demand with round K+1's own plan added.
   slack (share less achieved, at least zero), or to their shares where none
   has slack.
 
+Hold shortfalls are placed (section 3.5) on round K's shares, fitted to the
+new rooms but before any donor moves, and the moves are then made with the
+padded demand as the achieved delay. A segment therefore never donates the
+setup room that its own pad needs.
+
 The fit invariant is asserted on every path before any file is written.
 
 A round is converged when no path has a coverable deficit above the rerun

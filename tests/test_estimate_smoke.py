@@ -24,6 +24,8 @@ CASES = ROOT / "tests" / "cases" / "estimate"
 def config():
     loaded = config_module.load(ROOT / "configs" / "cluster_r.toml")
     loaded.buffering = CASES / "buffering.tcl"
+    # The case's partitions are not cluster_r's masters
+    loaded.pin_loads = None
     return loaded
 
 

@@ -153,7 +153,33 @@ and 1.36 to 1.37 fF (l2slice, hub). With the lower fitted wire
 capacitance that missing pin load weighs more. Neither was changed here,
 because both would be fitted on cluster_a2.
 
-## 5. Commands
+## 5. Partition input loads
+
+A second fit gives every partition input pin the median input capacitance of
+its master's built view on cluster_r (flow/estimator/fit_pins.py into
+flow/estimator/pin_loads.txt, configuration key `pin_loads`): 0.90 fF
+(core), 1.33 fF (hub) and 1.01 fF (l2slice) at slow, in place of the
+buffer cell's 0.51 fF. Judged again on baseline-s1 with the export of
+commit `dc09a60` and these loads (build/dev_hold/judge-s1), the flight bar
+reads as follows.
+
+| corner | fitted RC | fitted RC and pin loads |
+|---|---|---|
+| slow | 7.8% | 13.3% |
+| fast | 9.2% | 14.7% |
+
+The 2104 plain-wire sinks still come out low, by a median of 0.9 ps on a
+median extracted delay of 5.5 ps (-20%). The 1152 sinks above 30 ps were
+traced in the routed top of baseline-s1: 880 are driven by a BUFx4 that the
+top's repair_design inserted at the partition output (`wire` instances, on
+nets of about 58 um, for example `u_core3/req_addr_o[6]` to
+`u_slice3/req_addr_i[6]`), 262 by a hold buffer (HB1xp67), and 10 by other
+buffers. The estimator models partition outputs as the buffer cell, so it
+never sees the slew that makes the top buffer a weak block output. Both
+would need the blocks' own output drivers, which are known only once a
+round has been built.
+
+## 6. Commands
 
     python3 flow/estimator/fit_rc.py --config configs/cluster_r.toml \
         --topviews build/cluster_r/p1200/round0/topviews \
@@ -169,12 +195,10 @@ because both would be fitted on cluster_a2.
 The RC-only export used a copy of configs/cluster_a2.toml without
 `clock_entry` (build/dev_rcfit/a2_rconly.toml).
 
-## 6. Not checked
+## 7. Not checked
 
-- configs/cluster_a2.toml now differs from flow/frozen/cluster_a2.sha256,
-  and tests/test_frozen.py fails until the arrangement is frozen again.
-  flow/freeze.py was not run. flow/estimator is not among the frozen
-  folders.
+- flow/estimator is not among the frozen folders. The A2 manifest was
+  written again for the new configuration keys.
 - The top flow (flow/top/session.tcl, balance.tcl) still uses setRC.tcl, so
   the chain lengths at the clock root were balanced on the old values. No
   floorplan or clock report was rebuilt.

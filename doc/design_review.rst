@@ -230,8 +230,9 @@ the open items of the README.
      - high
      - Demand and harvest give each endpoint that misses hold with its own
        setup slack, and a share rises only by the pad beyond that slack.
-     - open; unit case with these figures, and no RSZ-0064 on padded
-       endpoints on A2
+     - tests/test_spec_endpoints.py (the core keeps 447.7 ps where the
+       whole-port rule left 415.3 against 430); on A2, no RSZ-0064 on padded
+       endpoints is still to be shown
    * - DR-20
      - The memory port's clock had no latency in the budget. A read path got
        about 105 ps that the chip does not have and failed the judge by
@@ -258,7 +259,7 @@ the open items of the README.
      - The whole miss moves in one round where the donor's slack above its
        guard band covers it, and rounds stop on the remaining deficit that a
        donor could cover.
-     - open; unit case converging in one round
+     - tests/test_spec_rebudget.py
    * - DR-23
      - A release did not fit five hours. One baseline build took about 95
        minutes, so three seeds in series and three rounds passed eight hours.
@@ -285,7 +286,7 @@ the open items of the README.
        endpoint 19.6 ps short of setup.
      - high
      - A donor's slack is taken after the pads planned for the next round.
-     - open; unit case with these figures
+     - tests/test_spec_donor.py, with these figures
    * - DR-26
      - The top flow repairs every hold miss that the blocks leave, for the
        baseline as for the rounds, so the top gets hold cells that no budget
@@ -301,7 +302,8 @@ the open items of the README.
        seeds of arrangement A, so the rounds chase noise.
      - medium
      - The threshold is the per-endpoint spread of the three baseline seeds.
-     - open; the A2 baseline record gives the per-endpoint spread
+     - ``judge.py spread`` gives 43.4 ps on the A2 seeds (runs/14), which
+       ``make full`` passes to every rebudget
    * - DR-28
      - Hold pads that only move one way lock in pads placed for seed noise.
        705 endpoints of arrangement A missed hold in some seed and 182 in

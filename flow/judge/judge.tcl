@@ -244,6 +244,13 @@ foreach pin [all_registers -clock_pins] {
     if {[owner [get_full_name $pin]] ne "top"} continue
     lappend records [clock_record [get_full_name $pin] [list $pin]]
 }
+
+# and at every chip output that carries a clock, such as the forwarded uncore clock
+foreach port [all_outputs] {
+    set pin [sta::get_port_pin_error pin [get_full_name $port]]
+    if {![dict size [::anglerfish::clock_arrivals $pin rise]]} continue
+    lappend records [clock_record "port:[get_full_name $port]" [list $pin]]
+}
 puts $out "  \"clock_pins\": \{[join $records {, }]\}"
 puts $out "\}"
 close $out

@@ -203,7 +203,7 @@ class Rebudgeter(Budgeter):
         """
         value = super().demand(segment, corner, mode, side)
         if side != "max":
-            return value
+            return self._released_min(segment, corner, mode, value)
         _, master, key = block_of(self.floorplan, segment)
         old = self.old_extra.get((master, key), 0.0)
         natural = self.natural.get((master, corner, mode))
@@ -216,6 +216,37 @@ class Rebudgeter(Budgeter):
             cost /= self._hold_ratio
         planned = value - segment_delay(self.timing[(master, corner, mode)], segment, side)
         return max(segment_delay(natural, segment, side) + planned, value - cost)
+
+    def release_pads(self):
+        """Hold delay of last round's fixes whose path no longer exists in its mode, per master and port."""
+        self.released = {}
+        for fix in self.previous.get("hold_fixes", []):
+            kind, _, name = fix["segment"].partition(":")
+            if kind not in ("in", "out", "through"):
+                continue
+            path = self.by_id.get(fix["path"])
+            if path is not None and path in self.active.get(fix["mode"], []):
+                continue
+            _, master, key = block_of(self.floorplan, (kind, name))
+            self.released[(master, key)] = self.released.get((master, key), 0.0) + float(fix["extra"])
+
+    def _released_min(self, segment, corner, mode, value):
+        """A harvested least delay without the pads planned for paths that a case value or a drop removed.
+
+        Pads stay one way while their path needs them. One placed for a path
+        that no longer exists would otherwise hold the block's least delay up
+        for good, and with it the setup cost of the pad.
+        """
+        _, master, key = block_of(self.floorplan, segment)
+        released = getattr(self, "released", {}).get((master, key), 0.0)
+        natural = self.natural.get((master, corner, mode))
+        if released <= 0.0 or natural is None:
+            return value
+        if self._hold_ratio is None:
+            self._hold_ratio = self.slow_fast_ratio()
+        taken = released if corner == "fast" else released * self._hold_ratio
+        planned = value - segment_delay(self.timing[(master, corner, mode)], segment, "min")
+        return max(segment_delay(natural, segment, "min") + planned, value - taken)
 
     def failed_paths(self, mode, corner):
         failed = {entry["path"] for entry in self.previous.get("unmet", []) if entry.get("path")}
@@ -292,6 +323,7 @@ class Rebudgeter(Budgeter):
         # Pads are planned on the last round's shares, before any donor gives,
         # so that a segment never donates the setup room its own pad needs.
         self.trace(cell_arcs)
+        self.release_pads()
         self.frames()
         self.split_setup(moving=False)
         if self.absorb_hold():

@@ -373,6 +373,12 @@ the synthesized demand with round K+1's own plan added.
   slack (share less achieved, at least zero), or to their shares where none
   has slack.
 
+A pad that round K planned for a path which no longer exists in its mode
+(dropped by case analysis or by a netlist drop) is released. The segment's
+least delay is then taken without it, at the ratio at the slow corner and
+never below the synthesized demand with round K+1's own plan added, so a
+pad that no path needs does not hold a block's least delay up for good.
+
 Hold shortfalls are placed (section 3.5) on round K's shares, fitted to the
 new rooms but before any donor moves, and the moves are then made with the
 padded demand as the achieved delay. A segment therefore never donates the

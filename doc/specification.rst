@@ -399,7 +399,11 @@ grant. The sum is limited to the slack above the guard of the path's own
 donors. The last round built is the one judged.
 
 With ``--flight`` and ``--floorplan``, extracted top delays and latencies
-replace the estimates. The judge writes the latencies as built, the rise
+replace the estimates. ``judge.py asbuilt --flight`` writes the flight times
+as built: each sink's late delay at the slow corner and early delay at the
+fast one as the judge measures them, the other side of each corner at the
+estimate's ratio to the measured side. The run driver passes both to every
+rebudget. The judge writes the latencies as built, the rise
 arrival per clock without derate at every partition clock input and top
 register clock pin, and ``judge.py asbuilt`` puts them into a copy of
 floorplan.json. It fails when the judge result has

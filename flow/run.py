@@ -164,11 +164,12 @@ class Run:
                    [views, self.root / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
                    [top / f"{design}.v", top / f"{design}.slow.spef", top / f"{design}.fast.spef"])
 
-        # A round's own estimate, with the hold buffers it planned on top nets,
-        # is the one held to the flight bar.
-        flight = pathlib.Path(sdc_dir).parent / "flight.json"
-        if not flight.exists():
-            flight = self.tool / "flight.json"
+        # The flight bar holds the floorplan estimate. Round 0's own flight.json
+        # adds the hold buffers it planned on top nets. Later rounds budget on
+        # the flight times as built, so their own flight.json is no estimate.
+        flight = self.tool / "flight.json"
+        if name == "round0" and (pathlib.Path(sdc_dir).parent / "flight.json").exists():
+            flight = pathlib.Path(sdc_dir).parent / "flight.json"
         judge = folder / "judge"
         self.stage(f"{name}.judge", [PYTHON, ROOT / "flow/judge/judge.py", "run", "--config", self.config,
                                      "--variant-dir", folder, "--out", judge,
@@ -192,14 +193,17 @@ class Run:
         """Harvest a judged round and budget the next one on its latencies as built."""
         self.harvest(name)
         asbuilt = self.tool / f"asbuilt-{name}" / "floorplan.json"
+        flight = asbuilt.with_name("flight.json")
         judged = self.build / name / "judge" / "judge.json"
         self.stage(f"{name}.asbuilt", [PYTHON, ROOT / "flow/judge/judge.py", "asbuilt", "--judge", judged,
-                                       "--floorplan", self.tool / "floorplan.json", "--out", asbuilt],
-                   [judged, self.tool / "floorplan.json", ROOT / "flow/judge"], [asbuilt])
+                                       "--floorplan", self.tool / "floorplan.json", "--out", asbuilt,
+                                       "--flight", self.tool / "flight.json", "--flight-out", flight],
+                   [judged.parent, self.tool / "floorplan.json", self.tool / "flight.json", ROOT / "flow/judge"],
+                   [asbuilt, flight])
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
-                                        "--round", str(number), "--floorplan", asbuilt,
+                                        "--round", str(number), "--floorplan", asbuilt, "--flight", flight,
                                         "--spread", f"{spread:.1f}"],
-                   [self.tool / "results", self.tool / name, asbuilt, ROOT / "anglerfish", self.config],
+                   [self.tool / "results", self.tool / name, asbuilt, flight, ROOT / "anglerfish", self.config],
                    [self.tool / f"round{number + 1}" / "budget.json"])
 
     def harvest(self, name):

@@ -357,7 +357,47 @@ def asbuilt(args):
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(json.dumps(plan, indent=1, sort_keys=True) + "\n")
     print(f"asbuilt: {replaced} latencies from {args.judge}")
+    if args.flight:
+        asbuilt_flight(args)
     return 0
+
+
+def asbuilt_flight(args):
+    """flight.json with every measured top delay in place of its estimate.
+
+    The judge measures each sink's late delay at the slow corner and its
+    early delay at the fast one. The other side of each corner keeps the
+    estimate's ratio to the measured side, and a sink the judge could not
+    measure keeps its estimate.
+    """
+    if not args.flight_out:
+        raise JudgeError("--flight needs --flight-out")
+    flight = json.loads(pathlib.Path(args.flight).read_text())
+    folder = pathlib.Path(args.judge).parent
+    measured = {}
+    for corner in ("slow", "fast"):
+        path = folder / f"flight.{corner}.json"
+        if not path.exists():
+            raise JudgeError(f"{path} is missing; judge the variant with --flight")
+        data = json.loads(path.read_text())
+        measured[corner] = (data["side"], {(driver, sink): delay for driver, sink, delay in data["sinks"]})
+    replaced = 0
+    for net in flight["nets"].values():
+        for sink, corners in net["sinks"].items():
+            for corner, (side, delays) in measured.items():
+                delay = delays.get((net["driver"], sink))
+                if delay is None:
+                    continue
+                entry = corners[corner]
+                other = "min" if side == "max" else "max"
+                ratio = entry[other] / entry[side] if entry[side] > 0 else 1.0
+                entry[side] = delay
+                entry[other] = delay * ratio
+                replaced += 1
+    out = pathlib.Path(args.flight_out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(json.dumps(flight, indent=1, sort_keys=True) + "\n")
+    print(f"asbuilt: {replaced} flight times from {folder}")
 
 
 # ----------------------------------------------------------------------------
@@ -406,6 +446,8 @@ def main(argv=None):
     built.add_argument("--judge", required=True, help="judge.json of a routed variant")
     built.add_argument("--floorplan", required=True)
     built.add_argument("--out", required=True)
+    built.add_argument("--flight", help="flight.json of the plan, whose top delays the judged ones replace")
+    built.add_argument("--flight-out", help="where the flight.json as built goes")
     spread = commands.add_parser("spread", help="median per-endpoint setup slack spread of baseline seeds")
     spread.add_argument("--judge-dir", action="append", required=True, help="judge folder of one seed")
     spread.add_argument("--mode", default="func")

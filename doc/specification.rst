@@ -37,8 +37,7 @@ step       runs in     reads                                    writes
 =========  ==========  =======================================  ===============================
 export     OpenROAD    top floorplan database after the top     ``floorplan.json``
                        clock tree, route guides, master
-                       abstracts' Liberty, top SDC, kit Liberty
-                       and layer RC
+                       Liberty, top SDC, kit Liberty, layer RC
 demand     OpenSTA     a master's synthesized netlist, its      ``demand/MASTER.json``
                        SDC per mode
 estimate   Python      ``floorplan.json``, kit Liberty and RC,  ``flight.json``
@@ -522,9 +521,31 @@ with rooms and needs to within 0.05 ps.
 * Every step run twice, and once more on inputs with shuffled key and
   name-list order, gives byte-identical files.
 * No output holds a date, a host name or an absolute path, and no JSON
-  number has more than one decimal.
+  number but ``derate`` and ``slow_fast_ratio`` has more than one decimal.
 * A step given bad input exits with status 2 and leaves the work folder
   unchanged.
+
+4.6 Hold, clock and estimator rules
+-----------------------------------
+
+The rules added with the endpoint hold split, the shared clock paths and the
+fitted estimator are checked by the files in the following table.
+
+=================================  ==========================================================
+file                               rules
+=================================  ==========================================================
+``tests/test_spec_endpoints.py``   section 3.5: endpoint lists, padding by own gap, cuts,
+                                   whole-bit padding of outputs and arcs, the capturing input
+                                   preferred, the take-back of ``slow_cost`` in section 3.7
+``tests/test_spec_donor.py``       section 3.7: pads placed before donors move
+``tests/test_spec_release.py``     section 3.7: pads of paths that no longer exist released
+``tests/test_spec_stop_rule.py``   section 3.7: ``judge.py spread`` and rounds until one is
+                                   converged, at most round 3
+``tests/test_spec_trunk.py``       sections 3.1 and 3.2: pessimism per pair of clock pins,
+                                   case constants through gates
+``tests/test_spec_layer_rc.py``    section 3.2: ``layer_rc``, ``clock_entry``, the fitted file
+                                   and the modelled clock pin load
+=================================  ==========================================================
 
 5. Reasons
 ==========

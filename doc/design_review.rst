@@ -249,8 +249,10 @@ the open items of the README.
      - high
      - Hold is split at both corners and the pad sized at the corner that
        binds.
-     - open; unit case with these figures, and zero slow-corner boundary
-       hold misses on A2 apart from listed ones
+     - open; the split at both corners is kept off the main line, because
+       it asked the blocks for fast hold delay that setup does not pay for.
+       The three A2 baselines and round 0 have no slow-corner boundary hold
+       miss (runs/14, runs/17)
    * - DR-22
      - Halved moves and a three-round cap left fixable paths failing. A
        50 ps miss with a 60 ps donor and a 10 ps guard band is still 5 ps
@@ -295,7 +297,9 @@ the open items of the README.
      - high
      - The estimate after a round follows the top's own hold repair, run on a
        copy of the top with the round's block views.
-     - open; the judge's flight table with a bin for unplanned hold cells
+     - open; rebudget now takes the flight times as built, but the estimate
+       still lacks the top's buffers at weak partition outputs (880 of 3,256
+       sinks of baseline-s1) and its hold cells (262), runs/16
    * - DR-27
      - The stop rule compares a path's deficit with chip-level spreads, but a
        single boundary endpoint's slack moves by a median of 64.6 ps between
@@ -311,7 +315,8 @@ the open items of the README.
      - medium
      - A pad is kept for good only when its shortfall recurs or exceeds the
        per-endpoint hold spread.
-     - open; synthetic run with 15 ps hold noise
+     - partly; a pad whose path no longer exists is released
+       (tests/test_spec_release.py), and the spread rule is open
    * - DR-29
      - The specification's sections on setup, hold and rebudgeting still
        carry the rules before the revision (half-slack donor, 1 ps stop,
@@ -319,7 +324,8 @@ the open items of the README.
      - medium
      - Sections 3.2, 3.5, 3.7 and 4.3 are carried over with the tool's
        changes. Section 10 is carried over.
-     - open for 3.2 to 4.3; section 10 done
+     - sections 3.2, 3.5, 3.7 and 4 carried over with their tests; section
+       10 done
    * - DR-30
      - The period rule did not say which run must fall in the window. A
        seed-1 candidate at 5.2% can have a three-seed mean of 4.9%.

@@ -16,7 +16,7 @@ and a top-level port is named ``port:NAME``. Corners are named ``slow`` (ASAP7 S
 Liberty) and ``fast`` (ASAP7 FF Liberty). Modes are named ``func`` and ``half``.
 
 Every JSON file carries a ``format`` key. Keys are sorted, times and distances are
-printed to 0.1, and no date, host name or absolute path is written. The same
+printed to 0.1 (``derate`` and ``slow_fast_ratio`` to 0.0001), and no date, host name or absolute path is written. The same
 inputs therefore give byte-identical files.
 
 Two time references are used.
@@ -52,6 +52,9 @@ candidate period given on its command line overrides it.
    period      = 850.0                        # clk_core period, ps
    top_sdc     = "../constraints/cluster.sdc"
    buffering   = "../flow/top/buffering.tcl" # shared with the top flow (section 8)
+   layer_rc    = "../flow/estimator/layer_rc.tcl"   # optional, fitted top layers
+   pin_loads   = "../flow/estimator/pin_loads.txt"  # optional, fitted partition input loads
+   clock_entry = { layer = "M5", root_cell = "BUFx12_ASAP7_75t_L" }  # optional
    derate      = 0.05
    uncertainty = { setup = 20.0, hold = 10.0 }
 
@@ -233,8 +236,9 @@ crossing path with its segments and shares at each corner and mode, every
 master port bit's binding budget with the path and instance that bind it, and
 the list of unmet budgets, each with one reason from section 6 and its figures.
 Each entry of ``hold_fixes`` gives the path, mode and segment that takes a
-hold shortfall, the shortfall at the fast corner (``extra``) and the growth of
-the least setup spare at the slow corner that it costs (``slow_cost``).
+hold shortfall, the shortfall at the fast corner (``extra``) and its setup cost at the slow
+corner (``slow_cost``): the drop in the least setup spare of a block segment,
+or the slow-corner delay growth of a top net.
 A rebudgeted round also holds a ``moves`` record, given in the following table.
 
 ===============  ==============================================================
@@ -438,31 +442,31 @@ mem_rsp_*_i        in     refill data and write acknowledge
 hub (clock ``clk`` = ``clk_uncore``), with every per-slice field packed as
 ``[N*width-1:0]`` and slice ``i`` in bits ``[i*width +: width]``:
 
-=================  =====  ======================================================
-port               dir    meaning
-=================  =====  ======================================================
-clk                in     uncore clock
-rst_ni             in     uncore reset, synchronized
-fwd_*_i            in     forward requests of every slice
-fwd_ready_o        out
-fwd_rsp_*_o        out
-in_*_o             out    requests to owner slices
-in_ready_i         in
-in_rsp_*_i         in
-mem_*_i            in     memory channels of every slice
-mem_ready_o        out
-mem_rsp_*_o        out
-sb_irq_o[C-1:0]    out    sideband interrupt of every core
-sb_status_i[C*8-1:0] in   sideband status of every core
-mem_req_*_o        out    chip memory port (valid, we, addr, wdata, wstrb)
-mem_req_ready_i    in
-mem_rsp_valid_i    in
-mem_rsp_data_i     in     128 bits
-io_req_*_o         out    chip I/O port (valid, we, addr, wdata, wstrb)
-io_req_ready_i     in
-io_rsp_valid_i     in
-io_rsp_data_i      in     32 bits
-=================  =====  ======================================================
+====================  =====  ======================================================
+port                  dir    meaning
+====================  =====  ======================================================
+clk                   in     uncore clock
+rst_ni                in     uncore reset, synchronized
+fwd_*_i               in     forward requests of every slice
+fwd_ready_o           out
+fwd_rsp_*_o           out
+in_*_o                out    requests to owner slices
+in_ready_i            in
+in_rsp_*_i            in
+mem_*_i               in     memory channels of every slice
+mem_ready_o           out
+mem_rsp_*_o           out
+sb_irq_o[C-1:0]       out    sideband interrupt of every core
+sb_status_i[C*8-1:0]  in     sideband status of every core
+mem_req_*_o           out    chip memory port (valid, we, addr, wdata, wstrb)
+mem_req_ready_i       in
+mem_rsp_valid_i       in
+mem_rsp_data_i        in     128 bits
+io_req_*_o            out    chip I/O port (valid, we, addr, wdata, wstrb)
+io_req_ready_i        in
+io_rsp_valid_i        in
+io_rsp_data_i         in     32 bits
+====================  =====  ======================================================
 
 The memory channel from a slice to the hub is separate from its forward
 channel, and the hub serves memory channels and incoming requests without

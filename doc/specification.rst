@@ -233,7 +233,10 @@ sources. Walking from the sinks up, a repeater goes at the last site (every
 paths have negative setup slack in a round is rebuffered by van Ginneken's
 programme over the same sites, and the result is kept only if it improves the
 worst slack. Stage delays and slews come from the NLDM tables at each corner,
-and wire delays are Elmore delays on the kit's layer and via RC. Hold cells
+and wire delays are Elmore delays on the kit's layer and via RC, with the
+layers of the configuration's fitted file (``layer_rc``) in place of the
+kit's. A partition input loads its net with its master's fitted input
+capacitance (``pin_loads``), and every other sink with its cell's own. Hold cells
 that the budget plans at a sink (section 3.5) are added to its delay.
 Estimates are underated. The estimator's constants are fitted on the reduced
 configuration only, and the estimator never reads a routed top of an
@@ -284,7 +287,8 @@ At the fast corner the sum of a path's hold shares must reach
 
 with Eh the hold separation and the other terms as in section 3.4. The
 shortfall is the need less the sum of the segments' least ``min`` delays.
-Shortfalls over 0.05 ps are placed before the split, largest first. Where
+Setup is split once, shortfalls over 0.05 ps are then placed, largest first,
+and setup is split again with the padded demand. Where
 every placement of the path's port bits falls short, a block segment is tried
 before a top net. Otherwise the shortfall belongs to this placement, and the
 path's own top nets are tried first.
@@ -403,8 +407,8 @@ as built: each sink's late delay at the slow corner and early delay at the
 fast one as the judge measures them, the other side of each corner at the
 estimate's ratio to the measured side. The run driver passes both to every
 rebudget. The judge writes the latencies as built, the rise
-arrival per clock without derate at every partition clock input and top
-register clock pin, and ``judge.py asbuilt`` puts them into a copy of
+arrival per clock without derate at every partition clock input, top
+register clock pin and chip output that carries a clock (``port:uc_clk_o``), and ``judge.py asbuilt`` puts them into a copy of
 floorplan.json. It fails when the judge result has
 no latencies, or lacks a pin or a clock of the plan.
 

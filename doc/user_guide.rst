@@ -18,10 +18,11 @@ parasitics, from which the tool reads what the block achieved at each port.
 The tool reads the arrangement's configuration file (TOML), the top
 floorplan database after the top clock tree with its global-route guides,
 the floorplan views of the masters, each master's synthesized netlist with
-an SDC per mode, and after each round each master's routed database with
-its SPEF per corner. It writes everything into one work folder, which holds
-the floorplan extract, the block demand, the top-net flight estimate, one
-folder per round with its SDCs and budget table, the harvested block
+an SDC per mode, the fitted top layer RC and partition input loads that the
+configuration names, and after each round each master's routed database
+with its SPEF per corner. It writes everything into one work folder, which
+holds the floorplan extract, the block demand, the top-net flight estimate,
+one folder per round with its SDCs and budget table, the harvested block
 results and the fixed-split baseline.
 
 Every step is one command. Steps that need the design database or the timer
@@ -43,16 +44,21 @@ step   name          command or flow                     writes
 6      top           ``flow/top/run_top.py``             routed and extracted top
 7      judge         ``flow/judge/judge.py run``         ``judge.json`` of the round
 8      harvest       ``anglerfish harvest``, per master  ``results/MASTER/``
-9      rebudget      ``anglerfish rebudget --round K``   ``round<K+1>/``
+9      as built      ``flow/judge/judge.py asbuilt``,    ``asbuilt-roundK/floorplan.json``
+                     full-size runs only                 and ``flight.json``
+10     rebudget      ``anglerfish rebudget --round K``   ``round<K+1>/``
 =====  ============  ==================================  =================================
 
-Steps 5 to 9 repeat once per round. The rebudget reports whether its moves
-have converged, and refuses to write a round past round 3.
+Steps 5 to 10 repeat once per round. The rebudget reports whether its
+moves have converged, and refuses to write a round past round 3.
 ``make reduced`` builds and judges round 0 of the reduced configuration,
-harvests it and writes round 1. ``make full`` builds and judges round 0 of
-arrangement A2 and the rounds rebudgeted from it, beside three baseline
-seeds, and each rebudget takes the clock latencies of the judged chip
-(``judge.py asbuilt``).
+harvests it and writes round 1 with the default stop threshold of 1.0 ps.
+``make full`` builds and judges round 0 of arrangement A2 beside three
+baseline seeds. It then takes the stop threshold from the judged seeds
+(``judge.py spread``) and builds rounds until one is converged, at most
+round 3. Each of its rebudgets takes the clock latencies and top-net delays
+of the judged chip (``judge.py asbuilt``) and that threshold
+(``--spread``). These commands are given in section 3.8.
 
 The block owner works on step 5. The block is implemented on
 ``MASTER.sdc`` of the round, and the owner returns the routed database, the
@@ -87,6 +93,16 @@ command and option that read each, its producer and its format.
      - estimate, budget
      - committed, named by ``buffering``, sourced by the top flow too
      - plain ``set NAME VALUE`` lines
+   * - fitted top layer RC, ``flow/estimator/layer_rc.tcl``
+     - export, estimate, and budget or rebudget when they plan hold cells on
+       a top net
+     - ``flow/estimator/fit_rc.py`` (section 2.3), named by ``layer_rc``
+     - ``set_layer_rc`` lines (section 2.3)
+   * - fitted partition input loads, ``flow/estimator/pin_loads.txt``
+     - estimate, and budget or rebudget when they plan hold cells on a top
+       net
+     - ``flow/estimator/fit_pins.py`` (section 2.3), named by ``pin_loads``
+     - one ``MASTER CORNER LOAD`` line per master and corner, in fF
    * - top floorplan database, ``floorplan.odb``
      - export, ``--odb``
      - top flow floorplan stage, after the top clock tree
@@ -99,7 +115,8 @@ command and option that read each, its producer and its format.
    * - floorplan views, ``MASTER.slow.lib`` and ``MASTER.fast.lib``
      - export, ``--views`` (the folder)
      - block flow target ``floorplan-views``
-     - Liberty abstract per corner
+     - Liberty abstract per corner, in fF, with one plain ``capacitance``
+       on the clock pin where ``clock_entry`` is given
    * - synthesized netlist, ``1_2_yosys.v``
      - demand, ``--netlist``
      - block flow synthesis at floorplan
@@ -124,13 +141,13 @@ command and option that read each, its producer and its format.
      - rebudget, and budget with ``--results``
      - harvest
      - ``anglerfish-result-1`` (section 4.6)
-   * - floorplan with latencies as built
+   * - floorplan with latencies as built, ``asbuilt-roundK/floorplan.json``
      - rebudget, ``--floorplan``
-     - ``flow/judge/judge.py asbuilt``
+     - ``flow/judge/judge.py asbuilt`` (section 3.8)
      - ``anglerfish-floorplan-1``
-   * - extracted flight times
+   * - flight times as built, ``asbuilt-roundK/flight.json``
      - rebudget, ``--flight``
-     - nothing in this repository writes one
+     - ``flow/judge/judge.py asbuilt --flight`` (section 3.8)
      - ``anglerfish-flight-1``
    * - port rename map
      - rebudget, ``--renames``
@@ -139,7 +156,7 @@ command and option that read each, its producer and its format.
    * - kit Liberty (SS and FF, NLDM), LEF and ``setRC.tcl``
      - export, demand, estimate, budget, harvest
      - ORFS ASAP7 platform under ``FLOW_HOME``
-     - Liberty, LEF, Tcl
+     - Liberty, LEF, Tcl (``setRC.tcl`` is sourced ahead of ``layer_rc``)
 
 2.1 Configuration file
 ----------------------
@@ -147,28 +164,47 @@ command and option that read each, its producer and its format.
 Paths in the configuration are relative to the file. Its keys are given in
 the following table.
 
-==================  ========  =================================  =====================================
-key                 required  reduced value                      use
-==================  ========  =================================  =====================================
-``design``          yes       ``"cluster_r"``                    top module, copied into every output
-``period``          no        ``1200.0``                         core clock (ps), read only by
-                                                                 ``flow/run.py``, which passes it as
-                                                                 ``CLK_CORE_PERIOD``
-``top_sdc``         yes       ``"../constraints/cluster.sdc"``   top SDC
-``buffering``       yes       ``"../flow/top/buffering.tcl"``    top buffering settings
-``derate``          yes       ``0.05``                           timing derate (early 0.95, late
-                                                                 1.05)
-``uncertainty``     yes       ``{setup = 20.0, hold = 10.0}``    clock uncertainty (ps)
-``vt``              no        ``["LVT", "RVT", "SLVT"]``         kit Vt flavours, all three by
-                                                                 default
-``macros``          no        six ``fakeram7_*`` names           SRAM Liberty and LEF names
-``corners.NAME``    yes       ``liberty = "SS"`` (slow),         Liberty tag of each corner, for
-                              ``liberty = "FF"`` (fast)          exactly ``slow`` and ``fast``
-``modes.NAME``      yes       ``case = { half_sel = 0 }``        case analysis of each mode, and
-                              (func), ``1`` (half)               ``func`` must be one of them
-``masters.NAME``    yes       ``clock_port = "clk"`` for         clock port of each master, ``clk``
-                              ``core``, ``l2slice``, ``hub``     by default
-==================  ========  =================================  =====================================
+================  ========  ========================================  ====================================
+key               required  reduced value                             use
+================  ========  ========================================  ====================================
+``design``        yes       ``"cluster_r"``                           top module, copied into every output
+``period``        no        ``1200.0``                                core clock (ps), read only by
+                                                                      ``flow/run.py``, which passes it as
+                                                                      ``CLK_CORE_PERIOD``
+``top_sdc``       yes       ``"../constraints/cluster.sdc"``          top SDC
+``buffering``     yes       ``"../flow/top/buffering.tcl"``           top buffering settings
+``layer_rc``      no        ``"../flow/estimator/layer_rc.tcl"``      fitted top layer RC, sourced after
+                                                                      the platform's ``setRC.tcl``
+``pin_loads``     no        ``"../flow/estimator/pin_loads.txt"``     fitted load of a partition data
+                                                                      input, per master and corner
+``clock_entry``   no        ``{layer = "M5",``                        layer and root cell of the masters'
+                            ``root_cell = "BUFx12_ASAP7_75t_L"}``     clock trees, from which export
+                                                                      models each clock pin's load
+``derate``        yes       ``0.05``                                  timing derate (early 0.95, late
+                                                                      1.05)
+``uncertainty``   yes       ``{setup = 20.0, hold = 10.0}``           clock uncertainty (ps)
+``vt``            no        ``["LVT", "RVT", "SLVT"]``                kit Vt flavours, all three by
+                                                                      default
+``macros``        no        six ``fakeram7_*`` names                  SRAM Liberty and LEF names
+``corners.NAME``  yes       ``liberty = "SS"`` (slow),                Liberty tag of each corner, for
+                            ``liberty = "FF"`` (fast)                 exactly ``slow`` and ``fast``
+``modes.NAME``    yes       ``case = { half_sel = 0 }``               case analysis of each mode, and
+                            (func), ``1`` (half)                      ``func`` must be one of them
+``masters.NAME``  yes       ``clock_port = "clk"`` for                clock port of each master, ``clk``
+                            ``core``, ``l2slice``, ``hub``            by default
+================  ========  ========================================  ====================================
+
+The keys ``layer_rc``, ``pin_loads`` and ``clock_entry`` are given in both
+committed configurations. Without ``layer_rc`` the platform's layer RC is
+used alone, and without ``pin_loads`` a partition input is loaded as the
+input of the top buffer cell. Without ``clock_entry`` export keeps the clock
+pin capacitance of the floorplan views and writes no ``clock_load``. With
+it, a master's clock pin is loaded with the wire on the entry layer from the
+pin to the master's centre (Manhattan distance, at the layer's fitted
+capacitance) plus the input capacitance of the root cell, which must have
+exactly one input. A configuration in which ``layer_rc`` or ``pin_loads``
+names no file, or ``clock_entry`` holds other keys than ``layer`` and
+``root_cell``, is refused.
 
 2.2 Environment
 ---------------
@@ -190,6 +226,58 @@ variable                default             effect
 Note that export must be given ``CLK_CORE_PERIOD`` when it is run by hand,
 because the top SDC falls back to 850.0 ps and the extract would then carry
 the wrong period. Each OpenROAD session runs on one thread.
+
+2.3 Fitted estimator files
+--------------------------
+
+The top layer RC and the partition input loads are fitted on the reduced
+configuration only, so that the estimator is never fitted on an arrangement
+on which it is judged. Both generators refuse any configuration whose
+design is not ``cluster_r``, and ``fit_rc.py`` also refuses a floorplan or
+SPEF of another design. Each writes its command line and the SHA-256 of its
+sources into the file's header, and the file is never edited by hand. The
+generators and their inputs are given in the following table.
+
+=========================  ===============================  ================================================
+generator                  writes                           reads
+=========================  ===============================  ================================================
+``fit_rc.py``              ``layer_rc.tcl``                 ``--topviews``, the routed reduced top
+                                                            (``cluster_r.odb`` and ``cluster_r.slow.spef``),
+                                                            and ``--floorplan``, its ``floorplan.json``
+``fit_pins.py``            ``pin_loads.txt``                ``--views``, a built reduced round's
+                                                            ``MASTER.CORNER.lib``
+=========================  ===============================  ================================================
+
+Both take ``--config`` and ``--out``, and both exit with status 2 and one
+line on standard error when they refuse. The committed files were written by
+the commands below, on round 0 of the reduced run at 1200 ps.
+
+.. code-block:: text
+
+   python3 flow/estimator/fit_rc.py --config configs/cluster_r.toml \
+           --topviews build/cluster_r/p1200/round0/topviews \
+           --floorplan build/cluster_r/p1200/tool/floorplan.json --out flow/estimator/layer_rc.tcl
+   python3 flow/estimator/fit_pins.py --config configs/cluster_r.toml \
+           --views build/cluster_r/p1200/round0/views --out flow/estimator/pin_loads.txt
+
+``fit_rc.py`` fits resistance and capacitance per layer by non-negative least
+squares over the routed nets, and writes only the layers on which at least
+20 nets run 5 um or more (M2 to M6 in the committed file). The other
+layers keep the platform's value. It also reports the routed length over
+the estimator's tree length, which ``anglerfish/estimate.py`` carries by
+hand as its detour factor (0.993). A fitted file holds nothing but comments and complete
+``set_layer_rc -layer L -resistance R -capacitance C`` lines (kohm/um and
+fF/um), each for a layer that ``setRC.tcl`` has, at most once and with
+positive values. ``fit_pins.py`` writes the median capacitance of each
+master's data input pins at each corner, which includes the pin's entry
+wire and port buffer, and needs at least 20 such pins per view.
+
+Note that the run driver does not start export or estimate again when only
+a fitted file changes, because these stages are keyed on the configuration
+and the package but not on ``flow/estimator``. After a new fit, their
+stamps (``ARRANGEMENT.pPERIOD.export.stamp`` and
+``ARRANGEMENT.pPERIOD.estimate.stamp`` under
+``build/ARRANGEMENT/pPERIOD/stamps``) must be removed by hand.
 
 3. Commands
 ===========
@@ -220,7 +308,13 @@ status  meaning
 
 Export writes ``floorplan.json`` from the top floorplan. It runs one
 OpenROAD session for the geometry and one timing session for each mode and
-corner. The options are given in the following table.
+corner. Where the configuration gives ``clock_entry``, the geometry session
+runs first, and the timing sessions read copies of the masters' views in
+which the clock pin carries the modelled entry load. Each timing session
+sources ``setRC.tcl`` and then ``layer_rc`` before it estimates the top
+clock tree's parasitics. The fields that export adds for the clock plan and
+case analysis are given in section 4.7. The options are given in the
+following table.
 
 ============  ========  =====================================================
 option        required  value
@@ -236,7 +330,9 @@ option        required  value
 
 Demand writes ``demand/MASTER.json`` from a synthesized netlist. It runs one
 OpenSTA session for each corner and mode, with ideal clocks and no derate
-whatever the SDC sets. The options are given in the following table.
+whatever the SDC sets. Like harvest, it lists the endpoints behind every
+input bit that ends on registers (section 4.6). The options are given in
+the following table.
 
 =================  ========  ===================================================
 option             required  value
@@ -251,8 +347,10 @@ option             required  value
 ------------
 
 Estimate writes ``flight.json``, the flight time of every top net sink at
-both corners, and replaces any earlier one. The only option is given in the
-following table.
+both corners, and replaces any earlier one. Wires are timed on the
+platform's layer RC with the fitted layers of ``layer_rc`` over it, and a
+partition input is loaded with its master's fitted load from
+``pin_loads``. The only option is given in the following table.
 
 =============  ========  ========================================================
 option         required  value
@@ -292,13 +390,38 @@ given in the following table.
 option             required  default  value
 =================  ========  =======  ==============================================
 ``--round K``      yes                round to start from
-``--flight``       no                 extracted flight times in place of
+``--flight``       no                 flight times as built, in place of
                                       ``flight.json``
-``--floorplan``    no                 ``floorplan.json`` with extracted latencies
+``--floorplan``    no                 ``floorplan.json`` with latencies as built
 ``--renames``      no                 JSON map ``{master: {old port: new port}}``
 ``--guard``        no        5.0      ps that a donor keeps above its achieved delay
 ``--spread``       no        1.0      ps of rerun spread below which moves stop
 =================  ========  =======  ==============================================
+
+A segment's achieved delay is the harvested one less the setup cost of the
+hold delay that round K planned in the block for that port. The cost is the
+sum of the ``slow_cost`` of its hold fixes, at most their ``extra`` times
+the slow-to-fast ratio, and is divided by the ratio at the fast corner. The
+achieved delay is never taken below the synthesized demand with round K+1's
+own hold plan added. The round is then written in the order below.
+
+1. Pads that round K planned for a path which no longer exists in its mode
+   (dropped by case analysis or by a netlist drop) are released, and the
+   segment's least delay is taken without them.
+2. Round K's shares are fitted to the new rooms without any donor move, and
+   the hold shortfalls are placed on these shares by the rules of budget
+   (section 4.4).
+3. Time is moved from donors to the segments that missed, with the padded
+   demand as the achieved delay, so a segment never donates the setup room
+   that its own pad needs.
+4. Hold is split again.
+
+The round is converged when no path has a coverable deficit above
+``--spread``, or when it is round 3. The run driver of a full-size run
+passes as ``--spread`` the median per-endpoint setup spread of the judged
+baseline seeds (section 3.8), because a single boundary endpoint's slack
+moves by that much between seeds, and it passes ``--floorplan`` and
+``--flight`` as built. The reduced run passes none of these.
 
 3.6 harvest
 -----------
@@ -320,6 +443,8 @@ option             required  value
 
 The work folder has one ``results/`` folder, so a harvest of another round
 replaces it. Every master of one round is harvested before its rebudget.
+Each result lists the endpoints behind every input bit that ends on
+registers (section 4.6).
 
 3.7 baseline
 ------------
@@ -327,6 +452,54 @@ replaces it. Every master of one round is harvested before its rebudget.
 Baseline writes the fixed-split SDCs into ``baseline/sdc/`` from
 ``floorplan.json`` and ``demand/``. It takes no option beyond the common
 two. Its shares are those of *anglerfish-tb specification*, section 8.
+
+3.8 Run driver and judge
+------------------------
+
+The run driver and the judge give a full-size run its rounds, its inputs
+as built and its stop threshold. The commands that a tool user calls by
+hand are given in the following table, with A2 as the arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - command
+     - effect
+   * - ``flow/run.py round --number K``
+     - For K from 1 to 3, harvests round K-1, writes
+       ``asbuilt-round<K-1>/``, rebudgets round K-1 with the baselines'
+       spread and builds and judges round K, as ``make full`` does. K = 0
+       builds and judges round 0 from its existing budget. The floorplan
+       stage is not run. ``--seed`` sets the block flows' seed and
+       ``--seeds`` the baseline seeds that the spread is taken over.
+   * - ``flow/judge/judge.py asbuilt --judge J --floorplan F --out O``
+       ``[--flight FL --flight-out FO]``
+     - Copies F with every clock-plan latency replaced by the judged rise
+       arrival of the plan's clock, and with ``--flight`` writes FO, the
+       flight times of FL with the judged top-net delays.
+   * - ``flow/judge/judge.py spread --judge-dir D`` (once per seed)
+       ``[--mode func]``
+     - Prints the stop threshold in ps to 0.1.
+
+``judge.py asbuilt`` replaces the latency of every pin that ``floorplan.json``
+lists, and fails when the judge result has no ``clock_pins`` section, lacks
+a pin or lacks the plan's clock at a pin. The plan includes chip outputs
+that carry a clock, such as ``port:uc_clk_o``, the reference pin of the
+memory and I/O port delays, and the judge records the latency at these
+outputs. A ``judge.json`` written before the judge recorded them must be
+judged again. The ``trunk`` of the export is kept. With ``--flight``, each
+sink's late delay at the slow corner and early delay at the fast corner are
+taken from the judge folder's ``flight.slow.json`` and ``flight.fast.json``,
+the other side of each corner keeps the estimate's ratio to the measured
+side, and a sink the judge could not measure keeps its estimate. The judge
+still holds the flight bar of every round to the floorplan estimate, with
+round 0's planned hold cells where it has any.
+
+``judge.py spread`` reads ``timing.MODE.slow.json`` in each judge folder and
+takes, for every boundary setup endpoint that all seeds share, the range of
+its slack over the seeds. It prints the median of these ranges, and needs at
+least two seeds. On the three A2 baseline seeds at 850 ps it gives 43.4 ps.
 
 4. Outputs
 ==========
@@ -349,10 +522,11 @@ below.
        flight.json                only when hold cells are planned on top nets
        sdc/MASTER.MODE.sdc        one per master and mode, read by harvest
        sdc/MASTER.sdc             one per master, read by the block flow
-     round1/                      rebudget --round 0, same files
+     round1/ to round3/           rebudget --round 0 to 2, same files
      results/MASTER/CORNER.MODE.json   harvest, latest round only
      baseline/sdc/                baseline, same SDC files as a round
-     asbuilt-round0/floorplan.json    judge.py asbuilt, full-size runs only
+     asbuilt-roundK/floorplan.json    judge.py asbuilt, full-size runs only
+     asbuilt-roundK/flight.json       judge.py asbuilt --flight, likewise
 
 An ``anglerfish`` command never deletes a file. A file that an earlier
 run wrote into a round folder and that a new run does not write (such as a
@@ -374,10 +548,15 @@ folder or file    content
                   ``MASTER.CORNER.lib`` and ``MASTER.CORNER.spef``
 ``top/``          top flow work folder
 ``topviews/``     assembled top netlist, database and SPEF per corner
-``judge/``        ``judge.json``, ``judge.txt`` and the session logs. The
-                  reduced run adds ``paths/`` and ``invariants.json``, and a
+``judge/``        ``judge.json``, ``judge.txt``, the timing results
+                  ``timing.MODE.CORNER.json``, the measured flights
+                  ``flight.CORNER.json`` and the session logs. The reduced
+                  run adds ``paths/`` and ``invariants.json``, and a
                   full-size run adds ``bars.json``
 ================  ==============================================================
+
+A full-size run writes ``round0/`` to ``round3/`` as far as its rounds go,
+and the baseline seeds in ``baseline-sS/``.
 
 Stage stamps and logs are kept in ``build/ARRANGEMENT/pPERIOD/stamps`` and
 ``logs``.
@@ -451,12 +630,26 @@ port with through arcs only gets the share (T - Us)/1.05 for setup and
 Uh/0.95 for hold, so its port delays are 0.0 and its arcs carry the
 budget.
 
+A hold pad that the budget plans on an input bit raises the bit's least
+delay at the fast corner from m to m + S, where S is the shortfall, and the
+bit's hold share and ``-min`` are split from the raised figure. The budget
+counts this as padding on the endpoints behind the bit whose least delay d
+is below m + S, each by m + S - d, and charges each of them that padding
+times ``slow_fast_ratio`` on its own greatest delay at the slow corner.
+Endpoints past the listed cut are taken at the bit's greatest delay, padded
+by m + S less the cut. The setup share of the bit allows for the largest of
+these figures and no more. Hold repair must therefore add the delay in
+front of the registers that fall short, and not at the port, where it
+would also delay the endpoints with long paths. The rule is given in full
+in *anglerfish-tb specification*, section 3.5.
+
 4.4 budget.json
 ---------------
 
 ``budget.json`` (format ``anglerfish-budget-1``) holds the whole split of one
-round. Every number is rounded to 0.1 and keys are sorted. Its top-level
-keys are given in the following table.
+round. Every number is rounded to 0.1, apart from ``derate`` and
+``slow_fast_ratio``, which are written to four places, and keys are sorted.
+Its top-level keys are given in the following table.
 
 ===================  ==================================================================
 key                  value
@@ -464,9 +657,7 @@ key                  value
 ``format``           ``anglerfish-budget-1``
 ``round``            round number
 ``design``           top module
-``derate``           configuration derate, rounded to 0.1 like every number in the
-                     file, so that 0.05 is written as 0.1 (the SDCs carry 0.95 and
-                     1.05)
+``derate``           configuration derate (0.05, the SDCs carry 0.95 and 1.05)
 ``uncertainty``      ``setup`` and ``hold`` uncertainty (ps)
 ``slow_fast_ratio``  slow-to-fast delay ratio of the hold cell in the kit, used to
                      cost hold delay at the slow corner
@@ -511,7 +702,9 @@ field                      value (ps)
 ``latency.launch``,        ``early`` and ``late`` clock-plan latency of the end's clock
 ``latency.capture``        pin in chip time, and the master's ``insertion`` delay (all
                            0 at a chip port)
-``crpr``                   pessimism removed, 0 while the export writes no trunk
+``crpr``                   pessimism removed, 0.10 times the least of the shared
+                           clock latency, the launch pin's late latency and the
+                           capture pin's early latency
 ``fixed``                  ``max`` and ``min`` underated delay of the segments that are
                            not budgeted
 ``setup.room``             time for the budgeted segments (*anglerfish-tb
@@ -542,9 +735,33 @@ list              fields of each entry
                   port budgeted with zero external delay) or ``latency`` (a top
                   register given the far end's clock and latency)
 ``hold_fixes``    ``path``, ``mode``, ``segment`` (the block segment or
-                  ``net:NET>SINK`` that takes it), ``extra`` (fast-corner hold delay
-                  added, ps) and ``slow_cost`` (its slow-corner setup cost, ps)
+                  ``net:NET>SINK`` that takes it), ``extra`` (the shortfall added at
+                  the fast corner, ps) and ``slow_cost`` (ps, on a block segment the
+                  drop of its least slow-corner setup spare, on a top net the
+                  growth of its slow-corner delay)
 ================  ===================================================================
+
+The shared clock latency of ``crpr`` is the ``trunk`` entry of the two
+clock pins in ``floorplan.json`` (section 4.7). Two ends on the same clock
+pin share their whole latency, and a pair without an entry shares none. A
+net is held by case analysis when a case port drives it or when the mode's
+``constants`` hold its driver through the top's gates, so a path through a
+gate whose output a case value fixes is dropped in that mode.
+
+Hold shortfalls above 0.05 ps are placed once setup has been split,
+largest first, and setup is then split again on the padded demand.
+Where every placement of the path's port bits falls short, a block segment
+is tried before a top net, and otherwise the path's own top nets are tried
+first. A top net takes it as hold cells in front of its sink, provided the
+slow-corner growth fits the setup slack of the paths through that sink. A
+block segment takes it if its setup spare (the least slow-corner share less
+demand over every path, placement and mode of the port bit) stays at or
+above zero once its demand has grown by the pad. The capturing block's
+input is preferred, and among the other segments the one with the most
+spare left. An output bit or through arc grows as a whole, by the
+shortfall at the fast corner and the shortfall times ``slow_fast_ratio``
+at the slow corner. An input bit is padded on the endpoints behind it, as
+given in section 4.3, so an endpoint with setup room costs nothing.
 
 A round written by rebudget also holds ``moves``, whose fields are given in
 the following table.
@@ -670,13 +887,46 @@ field                      value
                            less hold
 ``ports.P.slack_setup``,   result only, the least derated slack against the round's
 ``slack_hold``             SDC
+``ports.P.endpoints``      input register ports only. ``list`` holds the register pins
+                           behind the bit in order of their least delay from it, up to 24
+                           and within 300 ps of the first, each with ``pin``, its own
+                           least delay ``min`` and, where timed, its greatest delay
+                           ``max``. ``cut`` is the least delay of the first pin left out,
+                           and is absent when none was
 ``through``                list of arcs with ``from``, ``to``, ``max``, ``min`` and, in a
                            result, ``slack_setup`` and ``slack_hold``
 =========================  ===============================================================
 
 A port that the SDC constrains and the timer leaves untimed stops the
 harvest (and the demand), because it would otherwise be recorded as
-unconstrained.
+unconstrained. An ``endpoints`` record with an empty list is refused.
+
+4.7 Floorplan extract
+---------------------
+
+``floorplan.json`` (format ``anglerfish-floorplan-1``) follows *anglerfish-tb
+interfaces and formats*, section 3. The fields that carry the clock plan's
+shared paths, the modelled clock loads and the case constants are given in
+the following table.
+
+========================  ===================================================================
+field                     value
+========================  ===================================================================
+``modes.MODE.constants``  every net whose driver the timer holds at 0 or 1 under the
+                          mode's case values, through the top's gates, with that value.
+                          Both corners must agree
+``masters.M.clock_load``  modelled clock entry load (fF) per corner, only where the
+                          configuration gives ``clock_entry``. Nothing in the budget reads it
+``trunk``                 per mode and corner, the late arrival (ps, underated) at the last
+                          pin that the clock paths of two sinks share, keyed by the two pin
+                          names in sorted order joined by a space
+========================  ===================================================================
+
+A clock path is followed back through a generated clock's source to the net
+that drives it and not through a register, so in ``half`` the divided
+uncore clock shares no path with the core clock, and core-to-uncore pairs
+have no ``trunk`` entry there. ``judge.py asbuilt`` replaces the latencies
+and keeps the rest of the file.
 
 5. Worked round
 ===============
@@ -710,18 +960,25 @@ every master and are shown for one.
                        --sdc func=$R/sdc/core.func.sdc --sdc half=$R/sdc/core.half.sdc
    anglerfish rebudget --config $C --work $W --round 0
 
-The round-0 budget was run again for this guide in the scratch work folder
-``build/dev_guide/work``, on copies of the run's ``floorplan.json``,
-``demand/`` and ``flight.json``, and the rebudget after it with a copy of
-``results/`` added. Its SDCs are byte-identical to those that the round-0
-blocks were built with (``build/cluster_r/p1200/round0/sdc``), and its round
-1 is byte-identical to the run's ``tool/round1``. The commands are given
-below.
+The excerpts are those of the tool at commit d09a00c and are kept as that
+commit wrote them. Later commits fit the top layer RC, model the clock
+entry load, export ``trunk`` and ``constants``, list endpoints in demand and
+results, and place hold pads by the endpoint rule on the capturing input
+first. The tool as it stands therefore writes other latencies, a pessimism
+term, other hold fixes and other moves for the same floorplan, and the
+excerpts are not its output.
+
+Budget and rebudget at commit d09a00c were run again in a scratch work
+folder S, on copies of the run's ``floorplan.json``, ``demand/``,
+``flight.json`` and ``results/``. Their round-0 SDCs are byte-identical to
+those that the round-0 blocks were built with
+(``build/cluster_r/p1200/round0/sdc``), and their round 1 is byte-identical
+to the run's ``tool/round1``. The commands are given below.
 
 .. code-block:: text
 
-   anglerfish budget   --config configs/cluster_r.toml --work build/dev_guide/work --round 0
-   anglerfish rebudget --config configs/cluster_r.toml --work build/dev_guide/work --round 0
+   anglerfish budget   --config configs/cluster_r.toml --work $S --round 0
+   anglerfish rebudget --config configs/cluster_r.toml --work $S --round 0
    round1: largest move 18.0 ps, converged
 
 5.2 Round 0 budget
@@ -733,7 +990,8 @@ is held by case analysis in both modes. ``dropped`` lists it twice and the
 five tied ports (``hart_id_i[1:0]`` of the core and ``slice_id_i[2:0]`` of
 the slice). ``unmet`` and ``assumed`` are empty. ``hold_fixes`` plans 461
 hold delays, all inside the blocks (268 on outputs, 185 on inputs and 8 on
-through arcs), at a ``slow_fast_ratio`` of 1.8.
+through arcs), at a ``slow_fast_ratio`` of 1.8. That commit wrote the ratio
+and the derate to 0.1.
 
 The path followed here runs from the slice's memory channel to the hub.
 Its slow-corner entry in ``func`` is given below, condensed from the JSON.
@@ -753,7 +1011,8 @@ Its slow-corner entry in ``func`` is given below, condensed from the JSON.
                                   "in:u_hub/mem_addr_i[20]": 169.2}}
 
 The room is the setup separation less the clock terms and the uncertainty,
-derated, less the top net's 96.6 ps.
+derated, less the top net's 96.6 ps. The export of that commit wrote no
+``trunk``, so ``crpr`` was 0.0 and no pessimism was removed.
 
 .. code-block:: text
 
@@ -925,30 +1184,42 @@ line of the error. The classes of error are given in the following table.
      - a bad command line, a work folder that does not exist, an unknown
        master, a ``NAME=PATH`` value without its name or path, a missing
        module
-     - ``work folder build/dev_guide/none does not exist``,
+     - ``work folder build/none does not exist``,
        ``unknown master 'cpu'; the configuration has ['core', 'hub',
        'l2slice']``, ``--sdc takes NAME=PATH, not 'func'``
    * - configuration
      - an unreadable configuration, a missing key, corners other than
-       ``slow`` and ``fast``, no ``func`` mode, missing kit files
+       ``slow`` and ``fast``, no ``func`` mode, missing kit files, a
+       ``layer_rc`` or ``pin_loads`` that names no file, a ``clock_entry``
+       with other keys than ``layer`` and ``root_cell``
      - ``configs/none.toml: [Errno 2] No such file or directory:
-       'configs/none.toml'``
+       'configs/none.toml'``, ``FILE: clock_entry takes exactly layer and
+       root_cell, both names``
    * - model
      - an unreadable or malformed JSON input, a wrong format tag, a
-       floorplan that contradicts itself or the configuration, a weight that
-       is not positive, a failed budget invariant, a round past 3
+       floorplan that contradicts itself or the configuration, an empty
+       endpoint list, a weight that is not positive, a failed budget
+       invariant, a round past 3
      - ``budget.json: cannot read (No such file or directory)``,
        ``round 4 is past the limit of 3 rounds``
    * - measure
      - a missing input file, OpenROAD or OpenSTA missing, failed or timed
        out, an incomplete session result, a port constrained but left
-       untimed
+       untimed, a layer RC file that is missing or malformed (export), a
+       clock entry layer without RC, a root cell that is not in the kit or
+       has more than one input, a view whose clock pin capacitance cannot
+       be replaced, corners that hold different nets constant
      - ``missing netlist: x.v``, ``SESSION: TOOL failed: FIRST ERROR LINE
-       (log PATH)``
+       (log PATH)``, ``missing layer RC files: PATH``
    * - estimate
-     - unreadable buffering settings, layer RC or technology LEF, a net
-       that cannot be routed or buffered
-     - ``net NAME: ...``, ``PATH:LINE: not a plain set line: ...``
+     - unreadable buffering settings, layer RC, pin loads or technology
+       LEF, a fitted layer RC line that is not a complete
+       ``set_layer_rc -layer`` line or that repeats a layer or sets one that
+       ``setRC.tcl`` lacks, a pin loads file without a load for every master
+       and corner, a net that cannot be routed or buffered
+     - ``net NAME: ...``, ``PATH:LINE: not a plain set line: ...``,
+       ``PATH:LINE: a fitted line needs -layer, -resistance and
+       -capacitance``, ``PATH: no load for core fast, core slow``
    * - Liberty
      - a kit Liberty file that cannot be parsed, read by budget (estimate
        reports the same fault as an estimate error, prefixed by the corner)

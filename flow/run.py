@@ -23,6 +23,8 @@ MODES = ["func", "half"]
 CORNERS = ["slow", "fast"]
 LAST_ROUND = 3
 PYTHON = sys.executable
+# Fitted estimator files, which the configuration names
+ESTIMATOR = ROOT / "flow/estimator"
 
 
 def config_period(config):
@@ -105,7 +107,8 @@ class Run:
         self.stage("export", ["anglerfish", "export", "--config", self.config, "--work", self.tool,
                               "--odb", plan / "floorplan.odb", "--guides", plan / "floorplan.guide",
                               "--views", views],
-                   [plan / "floorplan.odb", plan / "floorplan.guide", views, ROOT / "anglerfish", self.config],
+                   [plan / "floorplan.odb", plan / "floorplan.guide", views, ROOT / "anglerfish", ESTIMATOR,
+                    self.config],
                    [self.tool / "floorplan.json"])
 
         placeholder = ROOT / "flow/blocks/placeholder.sdc"
@@ -121,7 +124,8 @@ class Run:
         self.parallel([(lambda master=master: demand(master)) for master in MASTERS])
 
         self.stage("estimate", ["anglerfish", "estimate", "--config", self.config, "--work", self.tool],
-                   [self.tool / "floorplan.json", ROOT / "anglerfish", ROOT / "flow/top/buffering.tcl", self.config],
+                   [self.tool / "floorplan.json", ROOT / "anglerfish", ROOT / "flow/top/buffering.tcl", ESTIMATOR,
+                    self.config],
                    [self.tool / "flight.json"])
         inputs = [self.tool / "floorplan.json", self.tool / "demand", self.tool / "flight.json",
                   ROOT / "anglerfish", self.config]
@@ -203,7 +207,8 @@ class Run:
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
                                         "--round", str(number), "--floorplan", asbuilt, "--flight", flight,
                                         "--spread", f"{spread:.1f}"],
-                   [self.tool / "results", self.tool / name, asbuilt, flight, ROOT / "anglerfish", self.config],
+                   [self.tool / "results", self.tool / name, asbuilt, flight, ROOT / "anglerfish", ESTIMATOR,
+                    self.config],
                    [self.tool / f"round{number + 1}" / "budget.json"])
 
     def harvest(self, name):

@@ -272,12 +272,8 @@ positive values. ``fit_pins.py`` writes the median capacitance of each
 master's data input pins at each corner, which includes the pin's entry
 wire and port buffer, and needs at least 20 such pins per view.
 
-Note that the run driver does not start export or estimate again when only
-a fitted file changes, because these stages are keyed on the configuration
-and the package but not on ``flow/estimator``. After a new fit, their
-stamps (``ARRANGEMENT.pPERIOD.export.stamp`` and
-``ARRANGEMENT.pPERIOD.estimate.stamp`` under
-``build/ARRANGEMENT/pPERIOD/stamps``) must be removed by hand.
+The run driver keys export, estimate and rebudget on ``flow/estimator`` as
+well, so a new fit is taken up by the next run.
 
 3. Commands
 ===========

@@ -179,7 +179,31 @@ never sees the slew that makes the top buffer a weak block output. Both
 would need the blocks' own output drivers, which are known only once a
 round has been built.
 
-## 6. Commands
+## 6. Repair decided on the top flow's wire model
+
+The top's repair_design places on `set_wire_rc -signal` over M4 and M5 with
+the platform's RC, so a third trial let the estimator decide its repeaters
+on that model (the mean platform RC of the two layers, no vias) and time
+them on the fitted RC. It planned 362 repeaters where the fitted RC gave 40,
+and the flight bar stayed at 13.3% (slow) and 14.7% (fast) on baseline-s1
+(build/dev_hold/judge-s1b). The change was not kept.
+
+The round-0 top of run 17, timed before its repair on the same model with
+a 100 ps limit, has 2,752 slew violators. Apart from the divider, reset and
+phase nets (up to 2,545 ps), they sit at 101 to 105 ps on partition pins,
+most on the hub's and slices' response buses, for example:
+
+    u_hub/fwd_rsp_data_o[0]          100.00  104.49   -4.49 (VIOLATED)
+    u_slice2/fwd_rsp_data_i[14]      100.00  104.57   -4.57 (VIOLATED)
+
+A block's own output stage sets these slews, and the estimator drives every
+partition net with its buffer cell. The top flow's 3,000 to 3,500 repair
+buffers therefore come from the blocks as built, which the floorplan
+estimate cannot see. Three attempts have been made on the flight bar (the
+fitted RC, the fitted pin loads, the top's wire model for repair), and its
+best figure is 13.3% at slow and 14.7% at fast against 90%.
+
+## 7. Commands
 
     python3 flow/estimator/fit_rc.py --config configs/cluster_r.toml \
         --topviews build/cluster_r/p1200/round0/topviews \
@@ -195,7 +219,7 @@ round has been built.
 The RC-only export used a copy of configs/cluster_a2.toml without
 `clock_entry` (build/dev_rcfit/a2_rconly.toml).
 
-## 7. Not checked
+## 8. Not checked
 
 - flow/estimator is not among the frozen folders. The A2 manifest was
   written again for the new configuration keys.

@@ -271,6 +271,7 @@ class Rebudgeter(Budgeter):
         self.setup_fixer = {}
         self.moves = 0.0
         self.deficit = 0.0
+        self.correction = 0.0
         fresh = set()
         for mode in self.modes:
             for corner in self.corners:
@@ -298,7 +299,10 @@ class Rebudgeter(Budgeter):
                 if moving:
                     failed = self.failed_paths(mode, corner) & set(members)
                     moved = move(rooms, members, known, achieved, failed, self.guard)
-                moved = absorb(rooms, members, moved, achieved)
+                fitted = absorb(rooms, members, moved, achieved)
+                if moving:
+                    self.correction = max([self.correction] + [abs(fitted[s] - moved[s]) for s in fitted])
+                moved = fitted
                 self.moves = max([self.moves] + [abs(moved[s] - known[s]) for s in moved])
                 self.deficit = max(self.deficit, coverable(members, moved, achieved, self.guard))
                 self.setup[(mode, corner)] = moved
@@ -332,7 +336,9 @@ class Rebudgeter(Budgeter):
         self.split_hold()
         budget = assemble(self)
         budget["moves"] = {"largest": self.moves, "deficit": self.deficit, "spread": self.spread,
-                           "guard": self.guard, "converged": self.deficit <= self.spread or self.round >= MAX_ROUND}
+                           "guard": self.guard, "correction": self.correction,
+                           "converged": (self.deficit <= self.spread and self.correction <= self.spread)
+                           or self.round >= MAX_ROUND}
         return budget
 
 

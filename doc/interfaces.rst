@@ -248,7 +248,9 @@ key              value
 ``deficit``      largest coverable deficit left on any path (ps)
 ``spread``       rerun spread that the deficit is compared with (ps)
 ``guard``        slack that every donor keeps above its achieved delay (ps)
-``converged``    true when ``deficit`` is within ``spread`` or the round is 3
+``correction``   largest cut of a share to fit a room that shrank (ps)
+``converged``    true when ``deficit`` and ``correction`` are within ``spread``,
+                 or the round is 3
 ===============  ==============================================================
 
 6. Reasons

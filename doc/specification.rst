@@ -390,7 +390,10 @@ setup room that its own pad needs.
 The fit invariant is asserted on every path before any file is written.
 
 A round is converged when no path has a coverable deficit above the rerun
-spread (1.0 ps by default), or when it is round 3. The full run passes as
+spread (1.0 ps by default) and no share was cut by more than the spread to fit
+a room that the figures as built shrank (``correction``), or when it is
+round 3. A round whose rooms moved that far was built on figures that did not
+hold, so it is built again. The full run passes as
 the spread the median over boundary endpoints of the range of an endpoint's
 func setup slack at the slow corner across the judged baseline seeds
 (``judge.py spread``), because a single endpoint moves by that much between

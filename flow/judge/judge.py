@@ -114,7 +114,7 @@ def flight_figures(flight, measured):
         for name, net in sorted(flight["nets"].items()):
             for sink, estimate in sorted(net["sinks"].items()):
                 key = (net["driver"], sink)
-                if key not in extracted:
+                if key not in extracted or "/" not in net["driver"] or "/" not in sink:
                     continue
                 actual = extracted[key]
                 rows.append({"net": name, "sink": sink, "corner": corner, "length": net.get("length", 0.0),
@@ -189,10 +189,13 @@ def judge(args):
     flight = None
     if args.flight:
         flight = json.loads(pathlib.Path(args.flight).read_text())
+        # Nets to and from chip ports are measured too, for the flight times as
+        # built, but only nets between partition and cell pins count in the bar.
         pairs = []
         for net in flight["nets"].values():
             for sink in net["sinks"]:
-                if "/" in net["driver"] and "/" in sink:
+                if ("/" in net["driver"] or net["driver"].startswith("port:")) and \
+                        ("/" in sink or sink.startswith("port:")):
                     pairs += [net["driver"], sink]
         for corner in sorted(config.corners):
             libs = config.liberty_files(corner) + [views / f"{master}.{corner}.lib" for master in masters]

@@ -82,6 +82,15 @@ puts $out "  \"mode\": [json_string $job(mode)],"
 # Flight: pin-to-pin top-level delay of crossing nets
 # ----------------------------------------------------------------------------
 
+# A pin of the flight estimate, or a chip port written port:NAME with escaped brackets
+proc flight_pin {name} {
+    if {[string match "port:*" $name]} {
+        if {[catch {sta::get_port_pin_error pin [string map {\\ {}} [string range $name 5 end]]} pin]} { return "" }
+        return $pin
+    }
+    return [get_pins -quiet $name]
+}
+
 if {$job(kind) eq "flight"} {
     report_checks -group_path_count 1 > /dev/null
     set side [expr {$job(corner) eq "fast" ? "min" : "max"}]
@@ -89,8 +98,8 @@ if {$job(kind) eq "flight"} {
     puts $out "  \"sinks\": \["
     set first 1
     foreach {driver sink} $job(pairs) {
-        set driver_pin [get_pins -quiet $driver]
-        set sink_pin [get_pins -quiet $sink]
+        set driver_pin [flight_pin $driver]
+        set sink_pin [flight_pin $sink]
         if {$driver_pin eq "" || $sink_pin eq ""} {
             set delay null
         } else {

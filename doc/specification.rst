@@ -408,7 +408,11 @@ With ``--flight`` and ``--floorplan``, extracted top delays and latencies
 replace the estimates. ``judge.py asbuilt --flight`` writes the flight times
 as built: each sink's late delay at the slow corner and early delay at the
 fast one as the judge measures them, the other side of each corner at the
-estimate's ratio to the measured side. The run driver passes both to every
+estimate's ratio to the measured side. Nets to and from chip ports count,
+and so does every combinational top cell, from its latest (earliest) input
+to its output, with the other side at the ratio of the fixed gate figures.
+They are timed in mode func, and those that func holds constant (the phase
+net and its gates) in mode half. The run driver passes both to every
 rebudget. The judge writes the latencies as built, the rise
 arrival per clock without derate at every partition clock input, top
 register clock pin and chip output that carries a clock (``port:uc_clk_o``), and ``judge.py asbuilt`` puts them into a copy of

@@ -189,6 +189,11 @@ def judge(args):
     flight = None
     if args.flight:
         flight = json.loads(pathlib.Path(args.flight).read_text())
+        # Combinational top cells are timed for the flight times as built
+        cells = []
+        if args.floorplan:
+            top = json.loads(pathlib.Path(args.floorplan).read_text()).get("top_cells", {})
+            cells = sorted(name for name, cell in top.items() if not cell.get("sequential"))
         # Nets to and from chip ports are measured too, for the flight times as
         # built, but only nets between partition and cell pins count in the bar.
         pairs = []
@@ -197,14 +202,19 @@ def judge(args):
                 if ("/" in net["driver"] or net["driver"].startswith("port:")) and \
                         ("/" in sink or sink.startswith("port:")):
                     pairs += [net["driver"], sink]
+        # Nets and gates that func holds constant (the phase net) are timed in half
         for corner in sorted(config.corners):
             libs = config.liberty_files(corner) + [views / f"{master}.{corner}.lib" for master in masters]
-            jobs[f"flight.{corner}"] = {
-                "kind": "flight", "corner": corner, "mode": "func", "top": config.design, "derate": 0,
-                "libs": libs, "netlists": [top_netlist],
-                "spef_top": variant / "topviews" / f"{config.design}.{corner}.spef", "spef_blocks": [],
-                "sdcs": [top_sdc, modes_dir / "func.sdc"], "partitions": list(instances), "pairs": pairs,
-            }
+            for mode, name in (("func", f"flight.{corner}"), ("half", f"flight_half.{corner}")):
+                if mode not in config.modes:
+                    continue
+                jobs[name] = {
+                    "kind": "flight", "corner": corner, "mode": mode, "top": config.design, "derate": 0,
+                    "libs": libs, "netlists": [top_netlist],
+                    "spef_top": variant / "topviews" / f"{config.design}.{corner}.spef", "spef_blocks": [],
+                    "sdcs": [top_sdc, modes_dir / f"{mode}.sdc"], "partitions": list(instances), "pairs": pairs,
+                    "cells": cells,
+                }
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {name: pool.submit(run_session, job, work, name) for name, job in jobs.items()}
@@ -365,6 +375,10 @@ def asbuilt(args):
     return 0
 
 
+# Least over greatest delay of a top gate in the budget's fixed figures, slow and fast
+CELL_SIDE_RATIO = {"slow": 25.5 / 31.0, "fast": 12.5 / 13.2}
+
+
 def asbuilt_flight(args):
     """flight.json with every measured top delay in place of its estimate.
 
@@ -378,12 +392,35 @@ def asbuilt_flight(args):
     flight = json.loads(pathlib.Path(args.flight).read_text())
     folder = pathlib.Path(args.judge).parent
     measured = {}
+    cells = {}
     for corner in ("slow", "fast"):
         path = folder / f"flight.{corner}.json"
         if not path.exists():
             raise JudgeError(f"{path} is missing; judge the variant with --flight")
         data = json.loads(path.read_text())
-        measured[corner] = (data["side"], {(driver, sink): delay for driver, sink, delay in data["sinks"]})
+        delays = {(driver, sink): delay for driver, sink, delay in data["sinks"]}
+        gates = dict(data.get("cells", []))
+        other_mode = folder / f"flight_half.{corner}.json"
+        if other_mode.exists():
+            half = json.loads(other_mode.read_text())
+            for driver, sink, delay in half["sinks"]:
+                if delays.get((driver, sink)) is None:
+                    delays[(driver, sink)] = delay
+            for name, delay in half.get("cells", []):
+                if gates.get(name) is None:
+                    gates[name] = delay
+        measured[corner] = (data["side"], delays)
+        # A cell's other side takes the ratio of the budget's fixed gate figures
+        ratio = CELL_SIDE_RATIO[corner]
+        for name, delay in sorted(gates.items()):
+            if delay is None:
+                continue
+            other = delay * ratio if data["side"] == "max" else delay / ratio
+            entry = {"max": delay, "min": other} if data["side"] == "max" else {"max": other, "min": delay}
+            cells.setdefault(name, {})[corner] = entry
+    for name, corners in cells.items():
+        if set(corners) == {"slow", "fast"}:
+            flight.setdefault("cells", {})[name] = corners
     replaced = 0
     for net in flight["nets"].values():
         for sink, corners in net["sinks"].items():
@@ -400,7 +437,7 @@ def asbuilt_flight(args):
     out = pathlib.Path(args.flight_out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(json.dumps(flight, indent=1, sort_keys=True) + "\n")
-    print(f"asbuilt: {replaced} flight times from {folder}")
+    print(f"asbuilt: {replaced} flight times and {len(flight.get('cells', {}))} top cells from {folder}")
 
 
 # ----------------------------------------------------------------------------

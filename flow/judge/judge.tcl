@@ -111,6 +111,29 @@ if {$job(kind) eq "flight"} {
         puts -nonewline $out "    \[[json_string $driver], [json_string $sink], $delay\]"
         set first 0
     }
+    puts $out "\n  \],"
+
+    # each combinational top cell, from its latest (earliest) input to its output
+    puts $out "  \"cells\": \["
+    set first 1
+    foreach name $job(cells) {
+        set inputs [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == input"]
+        set outputs [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+        set delay null
+        if {[llength $inputs] && [llength $outputs] == 1} {
+            set start ""
+            foreach pin $inputs {
+                set time [worst_arrival $pin $side]
+                if {$time eq ""} continue
+                if {$start eq "" || ($side eq "max" ? $time > $start : $time < $start)} { set start $time }
+            }
+            set end [worst_arrival [lindex $outputs 0] $side]
+            if {$start ne "" && $end ne ""} { set delay [ps [expr {$end - $start}]] }
+        }
+        puts -nonewline $out [expr {$first ? "" : ",\n"}]
+        puts -nonewline $out "    \[[json_string $name], $delay\]"
+        set first 0
+    }
     puts $out "\n  \]"
     puts $out "\}"
     close $out

@@ -101,6 +101,13 @@ The func breaches but one are the hub's outputs to the chip pins, whose
 flights were estimated (above). The divider paths pass through top gates,
 whose delays the budget still takes from fixed figures, not as built.
 
+## Budget pass at full size
+
+The budget pass on A2 was timed again with the tool of commit `1e54887`,
+into build/dev_hold/timing, while the round-2 blocks were building: export
+24.3 s, demand of the core 15.7 s, estimate 10.0 s and budget 20.5 s. The
+rebudget of round 1 into round 2 took 0.2 min (its stage log).
+
 ## Not checked
 
 - Only seed 1 was built.

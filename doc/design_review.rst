@@ -231,8 +231,8 @@ the open items of the README.
      - Demand and harvest give each endpoint that misses hold with its own
        setup slack, and a share rises only by the pad beyond that slack.
      - tests/test_spec_endpoints.py (the core keeps 447.7 ps where the
-       whole-port rule left 415.3 against 430); on A2, no RSZ-0064 on padded
-       endpoints is still to be shown
+       whole-port rule left 415.3 against 430); no block log of A2 rounds 0
+       and 1 holds RSZ-0064 (runs/18)
    * - DR-20
      - The memory port's clock had no latency in the budget. A read path got
        about 105 ps that the chip does not have and failed the judge by

@@ -63,17 +63,21 @@ for one of its segments.
 
 Full-size runs are `make full`, outside CI: arrangement A2's block
 floorplan views and top floorplan, the budget pass, then the three baseline
-seeds beside the tool's rounds 0 and 1, each judged, and the bars of each
-round against the three baselines. A candidate period builds under its own
-folder (`python3 flow/run.py baseline --period P`), beside the others and on
-the same top floorplan. Every flow stage is keyed on the content of its
-inputs, so a stage is redone only when an input changed, and a stopped run
-picks up at the first stage that is not done. `build/` may be a link to a
-folder that survives a fresh checkout.
+seeds beside the tool's round 0, each judged, and then rebudgeted rounds
+until the stop rule ends them (round 3 at most), each judged, with the bars
+of each round against the three baselines. A rebudget takes the clock
+latencies and top delays of the judged chip (`judge.py asbuilt`) and stops
+on the baselines' per-endpoint spread (`judge.py spread`). One round is
+`python3 flow/run.py round --number K`. A candidate period builds under its
+own folder (`python3 flow/run.py baseline --period P`), beside the others
+and on the same top floorplan. Every flow stage is keyed on the content of
+its inputs, so a stage is redone only when an input changed, and a stopped
+run picks up at the first stage that is not done. `build/` may be a link to
+a folder that survives a fresh checkout.
 
 The parts of `make full` took the following wall times on this machine
-(15 cores, block flows three cores each, twelve block flows at a time).
-The rounds were not built on arrangement A2.
+(15 cores). The baselines ran twelve block flows at a time on three cores
+each, and a round three flows on four cores each.
 
 | part | wall time | run |
 |---|---|---|
@@ -84,32 +88,42 @@ The rounds were not built on arrangement A2.
 | top assembly, each seed | 12 min | runs/14 |
 | flat judge, each seed | 2 min | runs/14 |
 | from an empty build to three judged baselines | about 1 h 50 min | runs/14 |
+| one tool round: core, hub and slice flows side by side | 50 to 52, 39 to 43 and 11 to 12 min | runs/17, runs/18 |
+| one tool round: top assembly, judge, harvest and rebudget | 12, 2, 2 and 0.2 min | runs/17, runs/18 |
 
 ## Status
 
 The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 `flow/frozen/cluster_a2.sha256` at a core clock of 850 ps. It replaces
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
-runs are 05 to 10. The A2 figures come from the flows of commit
-`bc498ff`.
+runs are 05 to 10. The A2 baselines come from the flows of commit
+`bc498ff` (runs/14) and the tool's rounds from the commits named in their
+records (runs/17 to 19).
+
+### Bars
+
+The bars of the requirements are given in the following table for the
+tool's rounds on A2, judged flat at 850 ps in a fresh OpenSTA process (5%
+derate, both corners and modes), against the mean of the three baseline
+seeds. Each round is seed 1 only.
+
+ROUND_TABLE
 
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 244 passed, 0 failed | `make unit` |
+| unit and specification tests | UNIT_COUNT passed, 0 failed | `make unit` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
-| planted faults | 4 of 4 caught (one in the top SDC) | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `16c8db6` in 12.7 min on 15 cores (14.3 min on 6 for `bd69b93`): 244 unit tests, every bench and 4 of 4 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
-| reduced loop, judged against its budget | 1,140 crossing paths a mode met their shares and have judge slack of at least zero; no boundary setup or hold miss at 1200 ps | `make reduced` |
-| resets | one register a reset pin in every partition, cleared at once and released one loading edge later; a top reset net has one load per partition | specification 6.3, `make rtl` |
-| top clock plan | partition pin latency 344 to 391 ps (slow), derate on unshared clock 30 to 32 ps a core crossing, against 723 to 897 ps and 53 to 69 ps on arrangement A | runs/11 |
-| top global route | no overflow after repair on every A2 top; hold repair on global-route parasitics | runs/11, runs/14 |
-| memory and I/O port | timed against the forwarded uncore clock `uc_clk_o` in each mode, with the budget derived from assumed device figures | specification 6.9, runs/11 |
-| period rule | 850 ps: baseline boundary WNS 6.2% of the period (three-seed mean of the worse mode), inside 5 to 10% | runs/13, runs/14 |
+| planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
+| reduced loop in CI, from an empty build | CI_LINE | `.ci/run` in a fresh clone |
 | A2 baseline, three seeds, judged flat | boundary setup TNS -2,484.0 (spread 3,723.4) ps (func) and -192.9 (spread 362.0) ps (half), mean with spread | runs/14 |
-| baseline masters, placement, routing, equiv | PASS on core, l2slice and hub of seed 1 | runs/14 |
-| block utilization | slice 63%, hub 42% at global route (were 41% and 32%) | runs/12 |
+| masters of rounds 0 and 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/17, runs/18 |
+| budget pass at full size | export 24.3 s, demand 15.7 s a master (core), estimate 10.0 s, budget 20.5 s, rebudget 0.2 min | runs/18 |
+| floorplan clock latency | -28.5 to +30.0 ps of the judged seed-1 chip at the partition pins (were 30.9 to 114.5 ps high), from a layer RC and pin loads fitted on the reduced top | runs/16 |
+| hold split on the endpoints behind each input bit | the review's case leaves the core 447.7 ps, against 415.3 ps with the whole port (DR-19) | `tests/test_spec_endpoints.py` |
+| user guide | doc/user_guide.rst | |
+| resets, top clock plan, memory port, channels, period rule | as in runs/11 to 14 | runs/11 to 14 |
 | review of the revision | rows DR-19 to DR-32 in the design review, with their fixes or their open state | doc/design_review.rst |
 
 The A2 baseline is given in the following table (ps, 5% derate, slow corner
@@ -132,32 +146,9 @@ the memory read inputs into the hub, which the fixed split over-commits and
 which sit within a few tens of ps of zero, so 33 to 256 of them fail
 depending on the seed (runs/14).
 
-On arrangement A, the tool's round 1 had met the boundary setup bar (TNS
--10.2 and -11.1 ns against a baseline mean of -68.0 and -51.8 ns) and its
-round 2 had missed it in func, with hold, flight and slew bars missed
-(runs/09, runs/10). Those bars are measured again on A2 only once the tool's
-rounds are built on it.
-
 ### Open
 
-- The tool's rounds are not built on arrangement A2, so none of the tool's
-  bars (boundary hold, boundary setup against the A2 baseline,
-  over-commitment, flight estimate, other violations, area, convergence)
-  has a figure on A2 yet.
-- Review rows DR-19, DR-21, DR-25 to DR-28 and the rest of DR-29 are open.
-  A split of hold at both corners (DR-21) is on branch `hold-both-corners`
-  and not on main, because it asks the blocks for fast-corner hold delay that
-  the setup split does not charge.
-- Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
-  issue 7).
-- The A2 baseline's func TNS spread (3,723.4 ps) is not below half of its
-  mean (2,484.0 ps). Its cause, the memory read inputs into the hub, is in
-  runs/14.
-- `make full` has not been run as one command from an empty build on A2.
-  Its parts ran as `flow/run.py floorplan` and `baseline`, and a baseline
-  run stopped twice and picked up at the stage that had failed (runs/13,
-  runs/14). The wall times above are those parts'.
-- Arrangement B and the netlist drop are not started.
+OPEN_LIST
 
 ## Known issues
 
@@ -166,105 +157,118 @@ Every entry gives its reason.
 1. The global placer has no seed, and OR_SEED seeds only the detailed
    router, so the baseline seeds move every cell of the global placement
    by up to 1 um (flow/blocks/jitter.tcl). Seed 1 keeps the placer's result.
-2. The floorplan's clock latencies are above those of the routed chip. On
-   the A2 seed-1 baseline at 850 ps the late figures are 67.5 to 114.5 ps
-   high at the core pins and 30.9 to 49.8 ps at the uncore pins (slow
-   corner). The export and the floorplan time the clock wires with the
-   platform's layer RC, which gives 1.45 to 2.2 times the capacitance that
-   extraction finds on the same wires of this top, and the floorplan views
-   load each clock pin with 1.2 fF against 7 to 9 fF in the built views
-   (runs/15). A fitted layer RC and the real clock-pin loads brought the
-   core0 pin to within 4 ps in a trial, but neither is in the flow. Round 1
-   takes the latencies as built from the judged round-0 chip (`judge.py
-   asbuilt`, `rebudget --floorplan`).
-3. Block hold repair leaves misses where the same path misses setup
-   (RSZ-0064). On arrangement A the slice inserted 7 hold buffers for 564
-   violating endpoints in round 1, on its miss-buffer SRAM pins. The budget
-   splits setup and hold per port, not per endpoint (review row DR-19).
-4. The flight estimate counts the hold buffers that the budget plans on top
-   nets, but the top inserts its hold buffers where the blocks left hold
-   misses (review row DR-26). The estimator's constants are unfitted
-   defaults, and the flight bar (within 10% on 90% of crossing nets) was met
-   on 10 to 11% on arrangement A.
-5. Harvest writes one results folder for the whole arrangement, so two
+2. The floorplan's clock latencies lie within -28.5 to +30.0 ps of the
+   judged seed-1 baseline at the partition pins (runs/16), which is more
+   than their spread over the three seeds (2.2 to 18.0 ps). The top flow
+   still balances its clock root on the platform's layer RC. Rounds after
+   round 0 take the latencies as built.
+3. The A2 rounds were built on a round 0 budgeted with the export and hold
+   rules of commit `d09a00c` (runs/17). A round 0 of the current tool was
+   budgeted on A2 but not built. Each round was built on seed 1 only.
+4. No block log of the A2 baselines or of rounds 0 and 1 holds RSZ-0064, so
+   block hold repair padded every endpoint it was asked to (DR-19). The
+   harvest still finds 60 ports of the round-0 slice below their hold share
+   at the fast corner, where the slice's own final report shows no hold
+   miss, and none of them misses at the chip. The difference was not
+   traced.
+5. The flight bar is missed after three attempts (runs/16): best 13.3% at
+   slow and 14.7% at fast against 90%. The top's repair_design puts 3,000 to
+   3,500 buffers on partition nets whose pins are just over its 100 ps slew
+   limit, which the blocks' own output stages set, and its hold repair pads
+   nets. The estimate drives every partition net with the buffer cell.
+   Plain wires, a median 5.5 ps, come out 0.9 ps (about 20%) low. The
+   rebudget takes the flight times as built instead (DR-26).
+6. The DR-01 invariant check failed on round 1 (runs/18): 52 paths met their
+   shares and still miss at the chip, on the hub's outputs to the chip pins
+   and on the divider's phase paths, whose top nets and gates the budget had
+   estimated. The judge has measured both since commit `1e54887` and the
+   following one. INVARIANT_LATER
+7. The chip's memory and I/O inputs into the hub are listed over-committed
+   (`segment_over_share`, 96 paths in round 2): their room is set by the
+   assumed device figures of specification 6.9, and the hub's input logic
+   does not fit it. The reset paths from the top synchronizers into the
+   cores are listed `flight_over_period` in round 2, because top hold repair
+   pads the reset nets to 657 to 1,020 ps at slow.
+8. The cores' internal setup TNS rose from -37 to -75 ps each in the
+   baselines to -112 ps (round 0) and -204 ps (round 1), and the bar on
+   internal setup is missed. The cause was not traced.
+9. Harvest writes one results folder for the whole arrangement, so two
    rounds harvested at once overwrite each other.
-6. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
-   and the slice to 3,894 against 14,000. Neither was padded or cut, so
-   arrangement A2 holds about 140,500 cells with a different mix.
-7. The 65% utilization rule is not met by the hub (42%) or the slice (63%).
-   With pins on M3 as well as M5, the hub's pins need a 39 um edge, and its
-   wiring then sets the die: global route overflowed west of its SRAMs at
-   every square below 77.76 um. The slice's six SRAMs with their halos take
-   2,105 of its 2,994 um2 core (runs/12).
-8. Case analysis is applied only to the net of the case pin and to tie nets
-   when paths are traced, not through top gates, so the uc_phase path is
-   budgeted in func mode too (conservative).
-9. Common-path pessimism is not removed by the tool: the export writes no
-   clock-trunk figure (conservative). On A2 the core and uncore branches
-   share only the trunk to the root (64 ps at slow), so the derate on the
-   rest costs 30 to 32 ps a core crossing at the judge (runs/11).
-10. Rebuffering by van Ginneken's programme never triggers from the command
+10. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
+    and the slice to 3,894 against 14,000. Neither was padded or cut, so
+    arrangement A2 holds about 140,500 cells with a different mix.
+11. The 65% utilization rule is not met by the hub (42%) or the slice (63%).
+    With pins on M3 as well as M5, the hub's pins need a 39 um edge, and its
+    wiring then sets the die: global route overflowed west of its SRAMs at
+    every square below 77.76 um. The slice's six SRAMs with their halos take
+    2,105 of its 2,994 um2 core (runs/12).
+12. The budget follows a clock path back through a generated clock's source
+    but not through the divider register, so in mode half the divided clock
+    shares no path with the core clock and no pessimism is returned on it
+    (conservative).
+13. Rebuffering by van Ginneken's programme never triggers from the command
     line, because the required time that `estimate --round` passes is never
     below the current estimate.
-11. Demand counts the modelled set_driving_cell delay on inputs (about 6 ps),
-    which the budget may count a second time.
-12. The top flow repairs half-mode hold without the divided clock's paths,
+14. The top flow repairs half-mode hold without the divided clock's paths,
     because with both corners loaded OpenSTA takes a generated clock's
     latency from the slow corner at the fast one. The judge times each corner
     in its own session.
-13. Top repair may add buffers up to the top's own cell count, and a repair
+15. Top repair may add buffers up to the top's own cell count, and a repair
     that still reaches the limit leaves its misses to the judge. Block hold
     repair may use 60% of a block in buffers.
-14. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
+16. Antenna is not judged: ASAP7's LEFs carry no antenna values. IR drop is
     not checked.
-15. signoff's function checks do not run on the masters: the benches override
+17. signoff's function checks do not run on the masters: the benches override
     parameters and print no BENCH PASS line. signoff does not time the
     hierarchy flat either, so the judge calls sta directly.
-16. Each reset pin of a master lands on one register's asynchronous clear, so
+18. Each reset pin of a master lands on one register's asynchronous clear, so
     recovery and removal (DR-08) are checked on that register alone and the
     rest of the reset is synchronous. Its negative recovery time gives the
     port a demand below zero, which the split takes at a weight of 1 ps
     (specification 3.4).
-17. Both SPEF corners hold the same parasitics, because the platform has one
+19. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
-18. The reduced configuration runs at 1200 ps, not at the full chip's
+20. The reduced configuration runs at 1200 ps, not at the full chip's
     850 ps, and its block flows stop after global route, so that `make ci`
     fits in about twenty minutes. CI therefore neither detail-routes nor
     extracts the reduced blocks, and their parasitics are the global
-    router's estimate. At 850 ps with detailed route the loop took over an
-    hour from an empty build, 55 min of it the core's block flow on 2 cores
-    (runs/04).
-19. At 850 ps the reduced chip had half-mode setup misses from the divider
-    register through uc_phase_i (-342.3 ps) and fast hold misses from the
-    core reset synchronizer (-28.0 ps) (runs/04). They were not traced, and
-    the reduced chip now runs at 1200 ps, where it has neither.
-20. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
-    that have not been made in full.
-21. The top floorplan is a built file checked by its hash. Whether a
+    router's estimate. Its estimator files were fitted on its own routed
+    top, so its flight figures are not held out. At 850 ps with detailed
+    route the loop took over an hour from an empty build (runs/04).
+21. At 850 ps the reduced chip had half-mode setup misses from the divider
+    through uc_phase_i (-342.3 ps) (runs/04). On A2 the same paths failed
+    because round 0 padded uc_phase_i for a func path that case analysis
+    removes, and because the phase net to the cores takes 313 to 539 ps at
+    slow (runs/17, runs/18). The reduced chip at 850 ps was not built again.
+22. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
+    that have not been made in full, and DR-21 (hold split at both corners)
+    and the spread rule of DR-28 are open (doc/design_review.rst).
+23. The top floorplan is a built file checked by its hash. Whether a
     floorplan rebuilt on another machine gives the same DEF has not been
     tried; if it does not, `make full` stops at the manifest check.
-22. The invariant check accepts a budgeted path that the judge does not time
-    when a pin on it is held by case analysis (the uc_phase path in func,
-    issue 8), or when a block as built has no figure for one of its
-    segments (the reset-to-valid arcs through each partition's reset
-    register). Demand is measured on the netlist synthesized at floorplan,
-    and a block synthesized again at its budget may lose an arc. At 1200 ps
-    every harvested path met its shares, so the reduced run checks DR-01
-    with room to spare. Hold is not checked.
-23. The full-size hub's global route ends with overflow on some placement
+24. The invariant check accepts a budgeted path that the judge does not time
+    when a pin on it is held by case analysis, or when a block as built has
+    no figure for one of its segments (the reset-to-valid arcs through each
+    partition's reset register). Demand is measured on the netlist
+    synthesized at floorplan, and a block synthesized again at its budget
+    may lose an arc. Hold is not checked.
+25. The full-size hub's global route ends with overflow on some placement
     seeds (7 and 2 units for seeds 2 and 3 at 850 ps), so its flow lets
     global route finish with overflow for detailed route to clear
     (runs/13).
-24. The A2 baseline has 75 to 176 (mean 108.7) slew violations at the slow corner, at the
-    core clock pins (the top's clock forks drive them over long wires,
-    up to 408 ps against 320) and inside the hub. The top clock forks are
-    not repaired after the hand-built tree.
-25. The top builds its clock tree by hand (runs/11), because the tree
+26. The A2 baseline has 75 to 176 (mean 108.7) slew violations at the slow
+    corner, at the core clock pins (the top's clock forks drive them over
+    long wires, up to 408 ps against 320) and inside the hub. The top clock
+    forks are not repaired after the hand-built tree.
+27. The top builds its clock tree by hand (runs/11), because the tree
     builder skipped nets driven by clock buffers (CTS-0105) and split fork
     cells into single-sink clones. The routed core pins differ by up to
     37 ps between east and west, against 2 ps in the placement estimate.
-26. In mode half a chip reset stops the uncore clock, so a slice's and the
+28. In mode half a chip reset stops the uncore clock, so a slice's and the
     hub's internal registers hold their state until the first uncore edge
     after release. Their valids and readies are gated by the partition's
     reset register, which clears at once, so no partner or device acts on
     that state (specification 6.3).
+29. `make full` has not been run as one command from an empty build on A2,
+    and release 1.0 is not tagged. Its parts ran as `flow/run.py floorplan`,
+    `baseline`, `variant` and `round` (runs/13, 14, 17 to 19).

@@ -66,6 +66,9 @@ in both modes:
     u_sync_core_uc_q1/QN > u_slice1/core_rst_q$_DFF_PN0_/RESETN  removal  -9.9 ps (fast)
     u_sync_uncore_q1/QN > u_slice1/rst_q$_DFF_PN0_/RESETN        removal  -6.3 ps (fast)
 
+No block log of rounds 0 and 1, nor of the seed-1 baseline, holds RSZ-0064,
+so the blocks padded every endpoint that their SDCs asked for.
+
 ## Stop rule
 
 The round-1 budget reported convergence (coverable deficit 20.1 ps against

@@ -216,8 +216,10 @@ Every entry gives its reason.
    so a block that used slack it was given reads as over-committed once the
    as-built flights take that slack back (the hub's write data arrived at
    794.8 ps in round 1 and at 455.0 ps in the baseline, which asked for it).
-   The chip I/O inputs are held to the assumed device figures of
-   specification 6.9. Four reset paths from the top synchronizers into the
+   Taken on the synthesized demand with the round's plan instead, the same
+   budget lists 7 paths (a trial into build/dev_hold/r2try), but the rule
+   that the specification's tests hold was kept. The chip I/O inputs are
+   held to the assumed device figures of specification 6.9. Four reset paths from the top synchronizers into the
    cores are listed `flight_over_period`, because top hold repair pads the
    reset nets to 657 to 1,020 ps at slow.
 8. The cores' internal setup TNS rose from -37 to -75 ps each in the

@@ -413,7 +413,8 @@ own hold plan added. The round is then written in the order below.
 4. Hold is split again.
 
 The round is converged when no path has a coverable deficit above
-``--spread``, or when it is round 3. The run driver of a full-size run
+``--spread`` and no share was cut by more than ``--spread`` to fit a room
+that the figures as built shrank, or when it is round 3. The run driver of a full-size run
 passes as ``--spread`` the median per-endpoint setup spread of the judged
 baseline seeds (section 3.8), because a single boundary endpoint's slack
 moves by that much between seeds, and it passes ``--floorplan`` and
@@ -488,9 +489,13 @@ judged again. The ``trunk`` of the export is kept. With ``--flight``, each
 sink's late delay at the slow corner and early delay at the fast corner are
 taken from the judge folder's ``flight.slow.json`` and ``flight.fast.json``,
 the other side of each corner keeps the estimate's ratio to the measured
-side, and a sink the judge could not measure keeps its estimate. The judge
-still holds the flight bar of every round to the floorplan estimate, with
-round 0's planned hold cells where it has any.
+side, and a sink the judge could not measure keeps its estimate. Nets to
+and from chip ports count, as do the combinational top cells (written under
+``cells``), and whatever mode func holds constant is taken from the judge's
+mode-half files (``flight_half.CORNER.json``). The judge still holds the
+flight bar of every round to the floorplan estimate, over nets between
+partition and cell pins only, with round 0's planned hold cells where it
+has any.
 
 ``judge.py spread`` reads ``timing.MODE.slow.json`` in each judge folder and
 takes, for every boundary setup endpoint that all seeds share, the range of
@@ -762,15 +767,17 @@ given in section 4.3, so an endpoint with setup room costs nothing.
 A round written by rebudget also holds ``moves``, whose fields are given in
 the following table.
 
-=============  ==================================================================
-field          value
-=============  ==================================================================
-``largest``    largest change of any setup share in the round (ps)
-``deficit``    largest coverable deficit left on any path (ps)
-``spread``     ``--spread`` (ps)
-``guard``      ``--guard`` (ps)
-``converged``  true when ``deficit`` is at most ``spread``, or at round 3
-=============  ==================================================================
+==============  ==================================================================
+field           value
+==============  ==================================================================
+``largest``     largest change of any setup share in the round (ps)
+``deficit``     largest coverable deficit left on any path (ps)
+``spread``      ``--spread`` (ps)
+``guard``       ``--guard`` (ps)
+``correction``  largest cut of a share to fit a room that shrank (ps)
+``converged``   true when ``deficit`` and ``correction`` are at most
+                ``spread``, or at round 3
+==============  ==================================================================
 
 4.5 Reasons
 -----------

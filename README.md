@@ -107,20 +107,20 @@ tool's rounds on A2, judged flat at 850 ps in a fresh OpenSTA process (5%
 derate, both corners and modes), against the mean of the three baseline
 seeds. Each round is seed 1 only.
 
-| bar | target | round 0 | round 1 | verdict of the last round built |
-|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 2 | 4 | missed: removal checks into slice 1's reset registers, -9.9 ps worst |
-| boundary setup TNS, func, slow | at least 60% below -2,484.0 ps | -5,980.5 | -1,633.8 (-34%) | missed: -1,579.4 ps on the hub's outputs to the chip pins |
-| boundary setup TNS, half, slow | at least 60% below -192.9 ps | -7,036.2 | -98.5 (-49%) | missed: -74.2 ps on the divider's phase paths |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 2 listed | 105 listed | the chip's memory and I/O inputs into the hub, each with its reason (known issue 7) |
-| flight estimate within 10%, pin to pin | 90% at each corner | 10.6% / 11.0% | 13.0% / 13.2% | missed after three attempts (runs/16) |
-| internal setup TNS, slow | no worse than -450.8 ps | -449.9 | -817.3 | missed (known issue 8) |
-| internal hold TNS, slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met |
-| total and standard-cell area | at most +3% | +0.5% / +0.7% | -0.8% / -1.1% | met |
-| budget pass at full size | minutes | under 1.5 min | 0.2 min rebudget | met |
-| rebudget converges | the last round built is the best | | largest move 570.2 ps | round 2 building (runs/19) |
+| bar | target | round 0 | round 1 | round 2 | verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 2 | 4 | 2 | missed: removal checks into slice 1's reset registers, -9.9 ps worst |
+| boundary setup TNS, func, slow | at least 60% below -2,484.0 ps | -5,980.5 | -1,633.8 (-34%) | -7,028.0 | missed: best round 1, its -1,579.4 ps on the hub's outputs to the chip pins |
+| boundary setup TNS, half, slow | at least 60% below -192.9 ps | -7,036.2 | -98.5 (-49%) | -5,937.5 | missed: best round 1, its -74.2 ps on the divider's phase paths |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 2 listed | 105 listed | 90 listed | the chip's memory and I/O inputs into the hub, each with its reason (known issue 7) |
+| flight estimate within 10%, pin to pin | 90% at each corner | 10.6% / 11.0% | 13.0% / 13.2% | 15.1% / 16.2% | missed after three attempts (runs/16) |
+| internal setup TNS, slow | no worse than -450.8 ps | -449.9 | -817.3 | -184.7 | met in round 2, missed in round 1 (known issue 8) |
+| internal hold TNS, slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met | met |
+| total and standard-cell area | at most +3% | +0.5% / +0.7% | -0.8% / -1.1% | -1.2% / -1.7% | met |
+| budget pass at full size | minutes | under 1.5 min | 0.2 min rebudget | 0.2 min rebudget | met |
+| rebudget converges | the last round built is the best | | largest move 570.2 ps | correction 388.5 ps, not converged | missed: round 2 is worse than round 1 on setup, and round 3 was not built (runs/19) |
 
-The figures are in runs/17 (round 0) and runs/18 (round 1). Round 0 was
+The figures are in runs/17 (round 0), runs/18 (round 1) and runs/19 (round 2). Round 0 was
 budgeted with the export and hold rules of commit `d09a00c`, and round 1
 with the tool of commit `5e7d97a` on round 0's latencies and
 partition-to-partition flight times as built.
@@ -132,7 +132,7 @@ partition-to-partition flight times as built.
 | unit and specification tests | 416 passed, 0 failed | `make unit` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `1e54887` in 18.0 min on 15 cores beside a full-size round build (15.5 min for `e883dbf`): 397 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | whole `make ci` of commit `7d553ec` in 11.9 min on 15 cores beside a full-size round build (18.0 min for `1e54887`): 416 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | A2 baseline, three seeds, judged flat | boundary setup TNS -2,484.0 (spread 3,723.4) ps (func) and -192.9 (spread 362.0) ps (half), mean with spread | runs/14 |
 | masters of rounds 0 and 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/17, runs/18 |
 | budget pass at full size | export 24.3 s, demand 15.7 s a master (core), estimate 10.0 s, budget 20.5 s, rebudget 0.2 min | runs/18 |
@@ -165,9 +165,9 @@ depending on the seed (runs/14).
 ### Open
 
 - Every bar but area, the electrical ones and the budget's run time is
-  missed on the last round judged so far (see the table above and known
+  missed on the last round built (round 2) and on the best (round 1) (see the table above and known
   issues 5 to 8).
-- Round 2 is being built; its record will be runs/19.
+- Round 2 missed setup far worse than round 1, on the hub's paths into core 1 and to the chip pins, where the hub missed its own SDC by -114.7 ps (runs/19). Round 3, which the stop rule asks for, was not built.
 - DR-21 (hold split at both corners), the spread rule of DR-28, DR-04 and
   DR-05 are open (known issue 22).
 - `make full` has not been run from an empty build on A2, and release 1.0

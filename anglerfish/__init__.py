@@ -2,4 +2,4 @@
 # __init__.py : anglerfish partition budgeting package
 # ----------------------------------------------------------------------------
 
-__version__ = "0.1.0"
+__version__ = "1.0.0"

@@ -181,7 +181,10 @@ def cmd_rebudget(args, config):
         except (OSError, json.JSONDecodeError) as error:
             raise ModelError(f"rename map {pathlib.Path(args.renames).name}: {error}") from None
     natural = load_demand(work / "demand", floorplan.masters)
-    plan = Rebudgeter(config, floorplan, flight, timing, previous, args.guard, args.spread,
+    # A donor cut to within the rerun spread of what it achieved misses again
+    # once it is rebuilt, so the guard defaults to the spread
+    guard = max(5.0, args.spread) if args.guard is None else args.guard
+    plan = Rebudgeter(config, floorplan, flight, timing, previous, guard, args.spread,
                       load_renames(renames), hold_fixer(), natural)
     budget = plan.run(liberty_arcs(config))
     staging = Staging()
@@ -239,7 +242,8 @@ def parser():
     sub.add_argument("--flight", help="extracted flight times in place of flight.json")
     sub.add_argument("--floorplan", help="floorplan.json with extracted latencies")
     sub.add_argument("--renames", help="JSON map {master: {old port: new port}}")
-    sub.add_argument("--guard", type=float, default=5.0, help="ps a donor keeps above its achieved delay")
+    sub.add_argument("--guard", type=float,
+                     help="ps a donor keeps above its achieved delay; default, the spread and at least 5")
     sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
 
     sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")

@@ -390,7 +390,8 @@ option             required  default  value
                                       ``flight.json``
 ``--floorplan``    no                 ``floorplan.json`` with latencies as built
 ``--renames``      no                 JSON map ``{master: {old port: new port}}``
-``--guard``        no        5.0      ps that a donor keeps above its achieved delay
+``--guard``        no        spread   ps that a donor keeps above its achieved delay,
+                                      at least 5.0 by default
 ``--spread``       no        1.0      ps of rerun spread below which moves stop
 =================  ========  =======  ==============================================
 

@@ -12,11 +12,14 @@ RULE = "# " + "-" * 76
 # set, the register nearest the mean clock arrival becomes the reference pin.
 # Its late and early arrivals are returned as well, because OpenSTA adds the
 # late one to an input delay and to a path delay, and the delays below take
-# that back out.
+# that back out. With several corners loaded, the setup figures come from the
+# corner where the clock arrives latest and the hold figures from the one
+# where it arrives earliest. One corner's late arrival less another's early
+# one is no derate, and took about 45 ps of setup off every input.
 REFERENCE_PROC = r"""
 proc budget_reference {clock} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        return [list [list -clock $clock] 0.0 0.0]
+        return [list [list -clock $clock] 0.0 0.0 0.0 0.0]
     }
     set_propagated_clock [get_clocks $clock]
     sta::find_timing_cmd 1
@@ -25,22 +28,63 @@ proc budget_reference {clock} {
         set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
         if {[get_property $lib_cell is_memory]} { continue }
         set vertex [lindex [$pin vertices] 0]
-        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-        if {$late eq "NULL" || $early eq "NULL"} { continue }
-        lappend sinks [list [get_full_name $pin] [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]]]
+        set times [dict create]
+        foreach side {max min} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set corner [lindex [$path tag] 1]
+                set arrival [sta::time_sta_ui [$path arrival]]
+                set key [list $corner $side]
+                if {![dict exists $times $key]
+                    || ($side eq "max" && $arrival > [dict get $times $key])
+                    || ($side eq "min" && $arrival < [dict get $times $key])} {
+                    dict set times $key $arrival
+                }
+            }
+            $paths finish
+        }
+        lappend sinks [list [get_full_name $pin] $times]
     }
     if {![llength $sinks]} { error "budget_reference: clock $clock reaches no register" }
+
+    # setup corner: latest arrival; hold corner: earliest
+    set setup {}
+    set hold {}
+    dict for {key arrival} [lindex $sinks 0 1] {
+        lassign $key corner side
+        if {![dict exists [lindex $sinks 0 1] [list $corner max]]
+            || ![dict exists [lindex $sinks 0 1] [list $corner min]]} { continue }
+        if {$side eq "max" && ($setup eq {} || $arrival > [lindex $setup 1])} { set setup [list $corner $arrival] }
+        if {$side eq "min" && ($hold eq {} || $arrival < [lindex $hold 1])} { set hold [list $corner $arrival] }
+    }
+    if {$setup eq {} || $hold eq {}} { error "budget_reference: no clock arrival on [lindex $sinks 0 0]" }
+    set setup [lindex $setup 0]
+    set hold [lindex $hold 0]
+
     set total 0.0
-    foreach sink $sinks { set total [expr {$total + ([lindex $sink 1] + [lindex $sink 2]) / 2.0}] }
-    set mean [expr {$total / [llength $sinks]}]
+    set count 0
+    foreach sink $sinks {
+        set times [lindex $sink 1]
+        if {![dict exists $times [list $setup max]] || ![dict exists $times [list $setup min]]
+            || ![dict exists $times [list $hold max]] || ![dict exists $times [list $hold min]]} { continue }
+        set total [expr {$total + ([dict get $times [list $setup max]] + [dict get $times [list $setup min]]) / 2.0}]
+        incr count
+    }
+    if {!$count} { error "budget_reference: clock $clock reaches no register at every corner" }
+    set mean [expr {$total / $count}]
     set best {}
     foreach sink [lsort -index 0 $sinks] {
-        set off [expr {abs(([lindex $sink 1] + [lindex $sink 2]) / 2.0 - $mean)}]
-        if {$best eq {} || $off < [lindex $best 0]} { set best [list $off {*}$sink] }
+        lassign $sink name times
+        if {![dict exists $times [list $setup max]] || ![dict exists $times [list $setup min]]
+            || ![dict exists $times [list $hold max]] || ![dict exists $times [list $hold min]]} { continue }
+        set off [expr {abs(([dict get $times [list $setup max]] + [dict get $times [list $setup min]]) / 2.0 - $mean)}]
+        if {$best eq {} || $off < [lindex $best 0]} { set best [list $off $name $times] }
     }
-    lassign $best off name late early
-    return [list [list -clock $clock -reference_pin [get_pins $name]] $late $early]
+    lassign $best off name times
+    return [list [list -clock $clock -reference_pin [get_pins $name]] \
+                [dict get $times [list $setup max]] [dict get $times [list $setup min]] \
+                [dict get $times [list $hold max]] [dict get $times [list $hold min]]]
 }
 """.strip("\n")
 
@@ -130,8 +174,9 @@ def render(block):
             lines.append(f"set_load {number(load)} [get_ports {_port(port)}]")
         lines.append("")
 
-    lines += ["# Reference register", REFERENCE_PROC, f"lassign [budget_reference {clock}] reference late early",
-              "set skew [expr {$late - $early}]", ""]
+    lines += ["# Reference register", REFERENCE_PROC,
+              f"lassign [budget_reference {clock}] reference late early hold_late hold_early",
+              "set skew [expr {$late - $early}]", "set hold_skew [expr {$hold_late - $hold_early}]", ""]
 
     inputs = [port for port in sorted(values) if block.ports[port].direction == "input"]
     outputs = [port for port in sorted(values) if block.ports[port].direction == "output"]
@@ -143,7 +188,7 @@ def render(block):
             lines.append(f"set_input_delay {{*}}$reference -max [expr {{{number(row['max'])} - $skew}}] "
                          f"[get_ports {_port(port)}]")
         if "min" in row:
-            lines.append(f"set_input_delay {{*}}$reference -min [expr {{{number(row['min'])} + $skew}}] "
+            lines.append(f"set_input_delay {{*}}$reference -min [expr {{{number(row['min'])} + $hold_skew}}] "
                          f"[get_ports {_port(port)}]")
     if inputs:
         lines.append("")
@@ -167,7 +212,7 @@ def render(block):
             if "max" in row:
                 lines.append(f"set_max_delay [expr {{{number(row['max'])} + $early}}] {span}")
             if "min" in row:
-                lines.append(f"set_min_delay [expr {{{number(row['min'])} + $late}}] {span}")
+                lines.append(f"set_min_delay [expr {{{number(row['min'])} + $hold_late}}] {span}")
         lines.append("")
     missing = sorted(port for port in through_ports if port not in block.ports)
     if missing:

@@ -112,7 +112,8 @@ written against it. No virtual clock is used, and the offset between the
 real launch or capture clock and the master's clock is folded into the
 ``-max`` and ``-min`` values. Once the block's tree is built
 (``::clock_tree_built`` is 1), the delays take as reference pin the register
-whose clock arrival is nearest the mean. Through arcs are bounded on their
+whose clock arrival is nearest the mean, at the corner where the clock
+arrives latest. Through arcs are bounded on their
 own. Each file sets the 5% derate, the uncertainties, and ``set_load`` and
 ``set_driving_cell`` from the estimated top net and its driver. The written
 values follow from the shares as in the following table, where S is a setup
@@ -126,11 +127,16 @@ input or output  T - Us - 1.05 S            Uh - 0.95 H
 through arc      1.05 S + Us + Dmax         0.95 H - Uh + Dmin
 ===============  =========================  =========================
 
-After the tree is built, an input's ``-max`` is lowered and its ``-min``
-raised by the reference register's late less early clock arrival, and an arc
-bound adds the reference's early (max) or late (min) arrival, because OpenSTA
+After the tree is built, an input's ``-max`` is lowered by the reference
+register's late less early clock arrival at the corner where the clock
+arrives latest (the setup corner), and its ``-min`` is raised by the same
+difference at the corner where it arrives earliest (the hold corner). An arc's
+``set_max_delay`` adds the reference's early arrival at the setup corner and
+its ``set_min_delay`` the late arrival at the hold corner, because OpenSTA
 derates the reference arrival of an input delay but not the register it is
-checked against. A port with through arcs only gets S = (T - Us)/1.05 and
+checked against. With several corners loaded, one corner's late arrival less
+another's early one is no derate. Taken that way on the reduced slice it
+lowered every input's ``-max`` by 65.6 ps where the slow corner has 20.9 ps. A port with through arcs only gets S = (T - Us)/1.05 and
 H = Uh/0.95, so its port delays are 0. The written values allow for the
 uncertainty that the block's own timer applies, so each crossing path is
 charged one uncertainty.
@@ -353,7 +359,10 @@ the synthesized demand with round K+1's own plan added.
 * A segment's slack is its share less its achieved delay, and a segment
   with slack is a donor. A segment's miss is its achieved delay less its
   share, and a path's deficit is the sum of its segments' misses. Every
-  donor keeps the guard (5 ps by default) above its achieved delay.
+  donor keeps the guard above its achieved delay. Unless it is given
+  (``--guard``), the guard is the rerun spread and at least 5 ps, because a
+  block built again moves an endpoint by about the spread, and a donor left
+  closer than that to what it achieved once misses in the next round.
 * Where the slack above the guard of a path's donors together covers the
   path's deficit, they offer the whole deficit in one round. Otherwise each
   donor offers half of its slack above the guard, so moves shrink from round

@@ -65,15 +65,18 @@ The findings on the method are given in the following table.
      - medium
      - Port delays are written against the mean register clock arrival
        through a reference pin, read again after the tree is built.
-     - reduced slice: port slack at floorplan and after the tree agree within
-       the error of the insertion estimate
+     - ``dr_checks.py dr04`` on the reduced slice fails. 214 of 787 port bits
+       move by more than the 23.2 ps error of the insertion estimate, inputs
+       by up to 100.3 ps, because the skew taken back spans both corners and
+       the SRAM clock pins lie off the mean (runs/21)
    * - DR-05
      - One SDC for both corners checked a fast-corner -min at the slow
        corner and added about 62 ps of needless hold buffers.
      - medium
      - The reference pin gives each corner its own insertion delay.
-     - reduced core built at both corners: no hold buffer on an input whose
-       flat slow-corner hold slack is positive
+     - ``dr_checks.py dr05`` on the reduced core fails. ``rst_ni`` and
+       ``uc_rst_ni`` carry 61.5 and 66.7 ps of hold buffers that flat timing
+       needs at neither corner, planned by the round-0 budget (runs/21)
    * - DR-06
      - Four slices with clock pins at 285, 298, 312 and 325 ps gave the
        tightest input from one placement and the tightest output from

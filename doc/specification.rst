@@ -551,21 +551,25 @@ with rooms and needs to within 0.05 ps.
 The rules added with the endpoint hold split, the shared clock paths and the
 fitted estimator are checked by the files in the following table.
 
-=================================  ==========================================================
-file                               rules
-=================================  ==========================================================
-``tests/test_spec_endpoints.py``   section 3.5: endpoint lists, padding by own gap, cuts,
-                                   whole-bit padding of outputs and arcs, the capturing input
-                                   preferred, the take-back of ``slow_cost`` in section 3.7
-``tests/test_spec_donor.py``       section 3.7: pads placed before donors move
-``tests/test_spec_release.py``     section 3.7: pads of paths that no longer exist released
-``tests/test_spec_stop_rule.py``   section 3.7: ``judge.py spread`` and rounds until one is
-                                   converged, at most round 3
-``tests/test_spec_trunk.py``       sections 3.1 and 3.2: pessimism per pair of clock pins,
-                                   case constants through gates
-``tests/test_spec_layer_rc.py``    section 3.2: ``layer_rc``, ``clock_entry``, the fitted file
-                                   and the modelled clock pin load
-=================================  ==========================================================
+==========================================  ==========================================================
+file                                        rules
+==========================================  ==========================================================
+``tests/test_spec_endpoints.py``            section 3.5: endpoint lists, padding by own gap, cuts,
+                                            whole-bit padding of outputs and arcs, the capturing input
+                                            preferred, the take-back of ``slow_cost`` in section 3.7
+``tests/test_spec_donor.py``                section 3.7: pads placed before donors move
+``tests/test_spec_release.py``              section 3.7: pads of paths that no longer exist released
+``tests/test_spec_stop_rule.py``            section 3.7: ``judge.py spread`` and rounds until one is
+                                            converged, at most round 3
+``tests/test_spec_trunk.py``                sections 3.1 and 3.2: pessimism per pair of clock pins,
+                                            case constants through gates
+``tests/test_spec_layer_rc.py``             section 3.2: ``layer_rc``, ``clock_entry``, the fitted
+                                            file and the modelled clock pin load
+``tests/test_spec_reference_corners.py``    section 2.3: reference skew and arrivals per corner, with
+                                            one and with two corners loaded
+``tests/test_spec_guard.py``                section 3.7: the guard defaults to the spread and is at
+                                            least 5 ps
+==========================================  ==========================================================
 
 5. Reasons
 ==========

@@ -96,9 +96,11 @@ each, and a round three flows on four cores each.
 The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 `flow/frozen/cluster_a2.sha256` at a core clock of 850 ps. It replaces
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
-runs are 05 to 10. The A2 baselines come from the flows of commit
-`bc498ff` (runs/14) and the tool's rounds from the commits named in their
-records (runs/17 to 19).
+runs are 05 to 10. Since commit `6daf25a` the manifest also holds the block
+SDC writer, whose reference register now takes its clock skew at one corner
+(runs/21). Every block SDC changed with it, the baselines' too, so the A2
+baselines of runs/14 and the rounds of runs/17 to 19, which were built on
+the earlier writer, are rebuilt by `make full` (runs/20).
 
 ### Bars
 
@@ -273,12 +275,20 @@ Every entry gives its reason.
     because round 0 padded uc_phase_i for a func path that case analysis
     removes, and because the phase net to the cores takes 313 to 539 ps at
     slow (runs/17, runs/18). The reduced chip at 850 ps was not built again.
-22. The review rows DR-04 and DR-05 are covered by reduced-chip port checks
-    that have not been made in full, and DR-21 (hold split at both corners)
-    and the spread rule of DR-28 are open (doc/design_review.rst).
-23. The top floorplan is a built file checked by its hash. Whether a
-    floorplan rebuilt on another machine gives the same DEF has not been
-    tried; if it does not, `make full` stops at the manifest check.
+22. The review checks DR-04 and DR-05 were made in full on the reduced chip
+    (`flow/judge/dr_checks.py`, runs/21) and both fail. After the reference
+    fix, 195 of 787 slice port bits still move by more than the 23.2 ps
+    error of the insertion estimate once the tree is built, because the
+    SRAM clock pins and some late leaves sit up to 55 ps from the reference
+    register. Two core reset inputs carry 61.5 and 66.7 ps of hold buffers
+    that the chip needs at neither corner. The budget planned those pads
+    (112.7 and 123.1 ps), and the cause of its overestimate was not traced.
+    DR-21 (hold split at both corners) and the spread rule of DR-28 are open
+    (doc/design_review.rst).
+23. The top floorplan is a built file checked by its hash. Rebuilt from an
+    empty build for runs/20, it gave the manifest's DEF byte for byte. A
+    rebuild on a machine with other tool versions has not been tried; if it
+    differs, `make full` stops at the manifest check.
 24. The invariant check accepts a budgeted path that the judge does not time
     when a pin on it is held by case analysis, or when a block as built has
     no figure for one of its segments (the reset-to-valid arcs through each
@@ -305,3 +315,15 @@ Every entry gives its reason.
 29. `make full` has not been run as one command from an empty build on A2,
     and release 1.0 is not tagged. Its parts ran as `flow/run.py floorplan`,
     `baseline`, `variant` and `round` (runs/13, 14, 17 to 19).
+30. Until commit `6daf25a` a block SDC read in a session with both corners
+    loaded took the reference register's skew as the slow corner's late
+    arrival less the fast corner's early one (65.6 ps on the reduced slice,
+    against 20.9 ps at slow). Every block input then had about 45 ps of
+    false setup slack after the tree and too little hold at the fast corner
+    (runs/21). The figures of runs/05 to 19, baselines and rounds alike,
+    were built that way.
+31. A rebudget donor keeps the rerun spread above what it achieved (43.4 ps
+    on A2) unless `--guard` is given. Round 2 of runs/19, built with a 5 ps
+    guard, lost setup on the hub, which had donated down to 5 ps above one
+    build's figures. That this was the cause is inferred from the record,
+    because round 2's build was lost before it was traced.

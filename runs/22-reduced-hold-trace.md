@@ -205,7 +205,7 @@ table.
 
 `uncore_rst_core_n` was planned at 10.5 ps over 96.2 um and carries eight
 repeaters (`wire1028` to `wire1035`), 150.0 ps in the judge's flight report.
-The core's 61.5 ps of buffers on `rst_ni` and 66.7 ps on `uc_rst_ni` answer
+The core's 61.5 ps of buffers on `rst_ni` and 66.7 ps on `uc_rst_ni` (run 21) answer
 a need that exists only in the budget's frame, which never saw the
 repeaters.
 
@@ -222,6 +222,6 @@ repeaters.
 * The top's final stage reports -23.4 ps at `u_slice0/req_addr_i[21]` and
   routes no further repair, so the miss went to sign-off as the flow allows.
 * How write_timing_model treats the derate in the block views was not
-  checked. The split of the final top's optimism between the core's arc and
-  the slice's constraint rests on the two figures given above.
+  checked. The derate as the cause of the final top's optimism rests on the
+  underated sum given above.
 * The hold buffers of the slice were looked for only on the reported paths.

@@ -275,6 +275,14 @@ Every entry gives its reason.
     because round 0 padded uc_phase_i for a func path that case analysis
     removes, and because the phase net to the cores takes 313 to 539 ps at
     slow (runs/17, runs/18). The reduced chip at 850 ps was not built again.
+    Its 59 fast hold misses at 1200 ps, from the core's bus requests into
+    the write pins of the slice's miss-buffer SRAMs, were traced (runs/22):
+    the slice's SDC read with both corners showed it 54 ps of hold that it
+    did not have (known issue 30), so it padded none of the 36 ps that the
+    budget planned. The top's hold repair saw the core's clock 33 ps late on
+    a placement estimate of its own clock net, and the slice's timing view
+    reads 13 to 18 ps better than the flat chip, most likely because the
+    view carries no derate.
 22. The review checks DR-04 and DR-05 were made in full on the reduced chip
     (`flow/judge/dr_checks.py`, runs/21) and both fail. After the reference
     fix, 195 of 787 slice port bits still move by more than the 23.2 ps
@@ -327,3 +335,7 @@ Every entry gives its reason.
     guard, lost setup on the hub, which had donated down to 5 ps above one
     build's figures. That this was the cause is inferred from the record,
     because round 2's build was lost before it was traced.
+32. The top's repair_design buffers long top nets that the budget estimates
+    as plain wires. The reduced chip's reset net into core 0 got twelve
+    repeaters over 149 um and takes 211.5 ps, against 20.9 ps planned, so the
+    budget's 112.7 ps hold pad inside the core was not needed (runs/22).

@@ -66,17 +66,21 @@ The findings on the method are given in the following table.
      - Port delays are written against the mean register clock arrival
        through a reference pin, read again after the tree is built.
      - ``dr_checks.py dr04`` on the reduced slice fails. 214 of 787 port bits
-       move by more than the 23.2 ps error of the insertion estimate, inputs
-       by up to 100.3 ps, because the skew taken back spans both corners and
-       the SRAM clock pins lie off the mean (runs/21)
+       moved by more than the 23.2 ps error of the insertion estimate, inputs
+       by up to 100.3 ps, because the skew taken back spanned both corners
+       and the SRAM clock pins lie off the mean. With the skew taken per
+       corner (commit ``6daf25a``) 201 bits still move, by up to 54.8 ps,
+       for the second cause (runs/21)
    * - DR-05
      - One SDC for both corners checked a fast-corner -min at the slow
        corner and added about 62 ps of needless hold buffers.
      - medium
      - The reference pin gives each corner its own insertion delay.
      - ``dr_checks.py dr05`` on the reduced core fails. ``rst_ni`` and
-       ``uc_rst_ni`` carry 61.5 and 66.7 ps of hold buffers that flat timing
-       needs at neither corner, planned by the round-0 budget (runs/21)
+       ``uc_rst_ni`` carried 61.5 and 66.7 ps of hold buffers that flat
+       timing needs at neither corner, planned by the round-0 budget. With
+       the skew taken per corner only ``rst_ni`` fails, because the top
+       buffers its net far beyond the budget's plain wire (runs/21, runs/22)
    * - DR-06
      - Four slices with clock pins at 285, 298, 312 and 325 ps gave the
        tightest input from one placement and the tightest output from

@@ -135,6 +135,40 @@ check.
 * `uc_phase_i` passes the check but carries 103.1 ps of buffers at the fast
   corner against a need of 1.6 ps (the budget planned 144.8 ps there).
 * The flat judge of this build has 59 boundary hold violations at the fast
-  corner in func (WNS -40.7 ps). The optimistic input hold view that the
-  skew over both corners gives every block may be a cause. It was not
-  pursued, and the reference procedure was left as it is.
+  corner in func (WNS -40.7 ps). Run 22 traced them to the skew over both
+  corners, among other causes.
+
+## 5. After the reference fix
+
+Commit `6daf25a` takes the reference register's setup figures at the corner
+where the clock arrives latest and its hold figures at the earliest. The
+reduced configuration was built again from an empty build with commit
+`847870f` (`make reduced REDUCED_CORES=3`, 37 min beside a full-size run),
+and both checks were made on it with the same commands. Its invariant check
+passed. The flat judge before and after the fix is compared in the
+following table (ps).
+
+| figure | before (`be142f4`) | after (`847870f`) |
+|---|---|---|
+| boundary hold, func, fast: WNS / misses | -40.7 / 59 | +22.6 / 0 |
+| boundary hold, func, slow: WNS / misses | -19.8 / 33 | +90.3 / 0 |
+| boundary hold, half, fast: WNS / misses | -41.9 / 59 | +22.6 / 0 |
+| boundary hold, half, slow: WNS / misses | -39.2 / 46 | +90.1 / 0 |
+| boundary setup WNS, func / half, slow | +122.8 / +205.9 | +121.7 / +239.9 |
+| standard-cell area (um2) | 2,957.9 | 2,977.3 |
+| flight within 10%, slow / fast | 17.4% / 18.3% | 18.2% / 18.9% |
+| skew taken back by the slice SDC | 65.6 | 21.6 |
+
+DR-04 still fails, on 201 of 787 bits: inputs move by up to 54.8 ps and
+outputs by up to -52.5 ps, the SRAM clock pins and late leaves of the
+second cause above. The insertion estimate's error is 23.6 ps.
+
+DR-05 still fails, on one input. With its SDC read right, the core now pads
+`uc_rst_ni` and `uc_phase_i` where the chip needs it at the fast corner.
+`rst_ni` keeps 116.2 ps of buffers against +50.6 ps of slack without them,
+because the budget plans the reset net as a plain wire that the top buffers
+to about 211 ps (run 22).
+
+    u_core0/rst_ni       10 buffers  116.2 ps  slow w/o +203.3  fast w/o +50.6  needless
+    u_core0/uc_phase_i   15 buffers  183.5 ps  slow w/o  +68.4  fast w/o -42.6  needed
+    u_core0/uc_rst_ni    12 buffers  132.1 ps  slow w/o  +66.5  fast w/o -19.5  needed

@@ -1124,8 +1124,8 @@ boundary hold     boundary hold violations at both corners and in both
                   modes, zero apart from endpoints listed as unfixable with
                   their cause
 boundary setup    boundary TNS at the slow corner in each mode at least 60%
-                  below a negative baseline mean (no more negative than 0.40
-                  times it)
+                  below the baseline mean (no more negative than 0.40 times
+                  it), so a baseline mean of 0 asks for 0
 over-commitment   no crossing path over-committed in the final
                   ``budget.json`` apart from those listed with a reason
 flight time       at each corner, at least 90% of measured sinks within 10%

@@ -6,7 +6,6 @@
 import argparse
 import concurrent.futures
 import json
-import math
 import os
 import pathlib
 import re
@@ -300,9 +299,9 @@ def compare(args):
         ours = candidate["timing"][mode]["slow"]["setup"]["boundary"]["tns"]
         theirs = [base["timing"][mode]["slow"]["setup"]["boundary"]["tns"] for base in baselines]
         reference = sum(theirs) / len(theirs)
-        reduction = 1.0 - ours / reference if reference < 0 else math.nan
-        bars.append((f"boundary setup TNS {mode} (ps)", ours, f"<= {0.4 * reference:.1f} (baseline {reference:.1f})",
-                     reference < 0 and reduction >= 0.60))
+        # A baseline without loss leaves the candidate none to have
+        bars.append((f"boundary setup TNS {mode} (ps)", ours, f">= {0.4 * reference:.1f} (baseline {reference:.1f})",
+                     ours >= 0.4 * reference))
 
     # other violations against baseline spread
     for mode in sorted(candidate["timing"]):

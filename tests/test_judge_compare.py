@@ -8,6 +8,8 @@ import pathlib
 import subprocess
 import sys
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 JUDGE = ROOT / "flow" / "judge" / "judge.py"
 
@@ -86,3 +88,55 @@ def test_flight_estimate_below_ninety_percent_fails(tmp_path):
     status, bars = compare(tmp_path, result(setup_tns=-300.0, flight=0.85), baselines())
     assert status == 1
     assert not bars["flight within 10% at slow"]["met"]
+
+
+# Boundary setup TNS in one mode
+
+def in_mode(data, mode, tns):
+    changed = copy.deepcopy(data)
+    changed["timing"][mode]["slow"]["setup"]["boundary"]["tns"] = tns
+    return changed
+
+
+def setup_bars(tmp_path, mode, candidate_tns, baseline_tns):
+    candidate = in_mode(result(setup_tns=-300.0), mode, candidate_tns)
+    runs = [in_mode(result(setup_tns=-1000.0), mode, tns) for tns in baseline_tns]
+    status, bars = compare(tmp_path, candidate, runs)
+    other = "half" if mode == "func" else "func"
+    assert bars[f"boundary setup TNS {other} (ps)"]["met"]
+    return status, bars[f"boundary setup TNS {mode} (ps)"]
+
+
+@pytest.mark.parametrize("mode", ["func", "half"])
+def test_a_baseline_without_setup_loss_is_met_by_none(tmp_path, mode):
+    status, bar = setup_bars(tmp_path, mode, 0.0, [0.0, 0.0, 0.0])
+    assert bar["met"], bar
+    assert status == 0
+
+
+@pytest.mark.parametrize("mode", ["func", "half"])
+def test_a_baseline_without_setup_loss_allows_none(tmp_path, mode):
+    status, bar = setup_bars(tmp_path, mode, -0.1, [0.0, 0.0, 0.0])
+    assert not bar["met"], bar
+    assert status == 1
+
+
+@pytest.mark.parametrize("mode", ["func", "half"])
+def test_setup_tns_at_four_tenths_of_the_baseline_is_met(tmp_path, mode):
+    status, bar = setup_bars(tmp_path, mode, -400.0, [-1000.0, -1100.0, -900.0])
+    assert bar["met"], bar
+    assert status == 0
+
+
+@pytest.mark.parametrize("mode", ["func", "half"])
+def test_setup_tns_just_past_four_tenths_of_the_baseline_fails(tmp_path, mode):
+    status, bar = setup_bars(tmp_path, mode, -400.1, [-1000.0, -1100.0, -900.0])
+    assert not bar["met"], bar
+    assert status == 1
+
+
+@pytest.mark.parametrize("mode", ["func", "half"])
+def test_setup_tns_is_read_against_the_baseline_mean(tmp_path, mode):
+    status, bar = setup_bars(tmp_path, mode, -399.0, [-1500.0, -500.0])
+    assert bar["met"], bar
+    assert status == 0

@@ -190,15 +190,14 @@ Every entry gives its reason.
    than their spread over the three seeds (2.2 to 18.0 ps). The top flow
    still balances its clock root on the platform's layer RC. Rounds after
    round 0 take the latencies as built.
-3. The A2 rounds were built on a round 0 budgeted with the export and hold
-   rules of commit `d09a00c` (runs/17). A round 0 of the current tool was
-   budgeted on A2 but not built. Each round was built on seed 1 only.
-4. No block log of the A2 baselines or of rounds 0 and 1 holds RSZ-0064, so
-   block hold repair padded every endpoint it was asked to (DR-19). The
-   harvest still finds 60 ports of the round-0 slice below their hold share
-   at the fast corner, where the slice's own final report shows no hold
-   miss, and none of them misses at the chip. The difference was not
-   traced.
+3. Each round is built on seed 1 only. The rounds of runs/17 to 19 were
+   built on a round 0 budgeted with the export and hold rules of commit
+   `d09a00c` and on the earlier SDC writer, and are kept as records only.
+4. In runs/20, block hold repair reported RSZ-0064 in four logs: the slices
+   of baseline seeds 2 and 3 at global route (4 buffers, -5.1 ps left), the
+   round-0 core after the tree (11 buffers, -76.0 ps left on a reset
+   register, repaired at global route) and the round-1 slice after the tree
+   (392 buffers). Every block's final report shows no hold miss.
 5. The flight bar is missed after three attempts (runs/16): best 13.3% at
    slow and 14.7% at fast against 90%. The top's repair_design puts 3,000 to
    3,500 buffers on partition nets whose pins are just over its 100 ps slew
@@ -224,9 +223,12 @@ Every entry gives its reason.
    held to the assumed device figures of specification 6.9. Four reset paths from the top synchronizers into the
    cores are listed `flight_over_period`, because top hold repair pads the
    reset nets to 657 to 1,020 ps at slow.
-8. The cores' internal setup TNS rose from -37 to -75 ps each in the
-   baselines to -112 ps (round 0) and -204 ps (round 1), and the bar on
-   internal setup is missed. The cause was not traced.
+8. The cores' internal setup is worse in the tool's rounds than in the
+   baselines: each round-0 core of runs/20 reports -877.5 ps at slow against
+   -30.3 ps in baseline seed 1. Its worst path runs from the data cache's
+   tag SRAM to the store-data registers through a buffer with a fanout of
+   73, and carries no hold buffer. Why the rounds' cores close worse was
+   not traced.
 9. Harvest writes one results folder for the whole arrangement, so two
    rounds harvested at once overwrite each other.
 10. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,

@@ -589,7 +589,8 @@ loads                   drives the port in the flight estimate (top repeater,
                         output, the largest estimated net load over corners and
                         placements
 Reference register      procedure ``budget_reference`` and the variables
-                        ``reference``, ``late``, ``early`` and ``skew``
+                        ``reference``, ``late``, ``early``, ``hold_late``,
+                        ``hold_early``, ``skew`` and ``hold_skew``
 Inputs                  ``set_input_delay -max`` and ``-min`` per input bit
 Outputs                 ``set_output_delay -max`` and ``-min`` per output bit
 Through arcs            ``set_max_delay`` and ``set_min_delay`` between the two
@@ -603,7 +604,11 @@ clock is folded into the values. While ``::clock_tree_built`` is unset or 0,
 ``budget_reference`` returns the plain clock and zero arrivals. Once it is
 1, the procedure propagates the clock and names as reference pin the clock
 pin of the register (memories left out) whose mean of late and early
-arrival is nearest the mean of all registers. A block flow must therefore
+arrival is nearest the mean of all registers. With several corners loaded,
+``late`` and ``early`` are taken at the corner where the clock arrives
+latest (the setup corner) and ``hold_late`` and ``hold_early`` at the one
+where it arrives earliest (the hold corner), and the mean is taken at the
+setup corner. A block flow must therefore
 set ``::clock_tree_built 1`` before it sources the SDC after clock tree
 synthesis. The file already sets the derate, uncertainty, loads and driving
 cells that the budget assumes, so the block flow must not set them again.
@@ -618,13 +623,15 @@ printed to 0.1 ps, so a value recomputed from the shares of
 ===============  ====================================  =====================================
 item             ``-max``                              ``-min``
 ===============  ====================================  =====================================
-input            (T - Us - 1.05 S) - skew              (Uh - 0.95 H) + skew
+input            (T - Us - 1.05 S) - skew              (Uh - 0.95 H) + hold_skew
 output           T - Us - 1.05 S                       Uh - 0.95 H
-through arc      (1.05 S + Us + Dmax) + early          (0.95 H - Uh + Dmin) + late
+through arc      (1.05 S + Us + Dmax) + early          (0.95 H - Uh + Dmin) + hold_late
 ===============  ====================================  =====================================
 
-Here ``skew`` is the reference register's late less early arrival, and
-``early`` and ``late`` its arrivals. They are 0 before the tree is built. A
+Here ``skew`` is the reference register's late less early arrival at the
+setup corner and ``hold_skew`` the same at the hold corner, ``early`` its
+early arrival at the setup corner and ``hold_late`` its late arrival at the
+hold corner. They are 0 before the tree is built. A
 setup share is the most that the segment may take (underated, in block
 time), and a hold share the least that it must keep. A hold share may be
 negative, in which case the segment may be that much faster than zero. A
@@ -1045,21 +1052,22 @@ The slice's per-mode file begins as given below.
    set_timing_derate -early 0.95
    set_timing_derate -late 1.05
 
-The lines that concern the path are given below, the first five from
+The lines that concern the path are given below, the first six from
 ``l2slice.func.sdc`` and the last three from ``hub.func.sdc``, with the lines
 between them left out.
 
 .. code-block:: tcl
 
    set_load 2.5 [get_ports {mem_addr_o[20]}]
-   lassign [budget_reference clk] reference late early
+   lassign [budget_reference clk] reference late early hold_late hold_early
    set skew [expr {$late - $early}]
+   set hold_skew [expr {$hold_late - $hold_early}]
    set_output_delay {*}$reference -max 323.3 [get_ports {mem_addr_o[20]}]
    set_output_delay {*}$reference -min 9.5 [get_ports {mem_addr_o[20]}]
 
    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {mem_addr_i[20]}]
    set_input_delay {*}$reference -max [expr {1002.3 - $skew}] [get_ports {mem_addr_i[20]}]
-   set_input_delay {*}$reference -min [expr {23.9 + $skew}] [get_ports {mem_addr_i[20]}]
+   set_input_delay {*}$reference -min [expr {23.9 + $hold_skew}] [get_ports {mem_addr_i[20]}]
 
 The slice output's ``-max`` is 1200 - 20 - 1.05 x 815.9 = 323.3 and its
 ``-min`` 10 - 0.95 x 0.5 = 9.5. The hub input's ``-max`` is
@@ -1073,7 +1081,7 @@ through-only output are written as below.
 
    set_output_delay {*}$reference -max 0.0 [get_ports {fwd_addr_o[5]}]
    set_max_delay [expr {817.3 + $early}] -from [get_ports {req_addr_i[5]}] -to [get_ports {fwd_addr_o[5]}]
-   set_min_delay [expr {22.0 + $late}] -from [get_ports {req_addr_i[5]}] -to [get_ports {fwd_addr_o[5]}]
+   set_min_delay [expr {22.0 + $hold_late}] -from [get_ports {req_addr_i[5]}] -to [get_ports {fwd_addr_o[5]}]
 
 5.4 Built blocks, judge and harvest
 -----------------------------------

@@ -88,6 +88,7 @@ each, and a round three flows on four cores each.
 | top assembly, each seed | 12 min | runs/14 |
 | flat judge, each seed | 2 min | runs/14 |
 | from an empty build to three judged baselines | about 1 h 50 min | runs/14 |
+| from an empty build to three judged baselines and round 0, side by side, five cores a flow | about 2 h 30 min | runs/20 |
 | one tool round: core, hub and slice flows side by side | 50 to 52, 39 to 43 and 11 to 12 min | runs/17, runs/18 |
 | one tool round: top assembly, judge, harvest and rebudget | 12, 2, 2 and 0.2 min | runs/17, runs/18 |
 
@@ -105,75 +106,72 @@ the earlier writer, are rebuilt by `make full` (runs/20).
 ### Bars
 
 The bars of the requirements are given in the following table for the
-tool's rounds on A2, judged flat at 850 ps in a fresh OpenSTA process (5%
-derate, both corners and modes), against the mean of the three baseline
-seeds. Each round is seed 1 only.
+tool's rounds of `make full` on A2 (runs/20, commit `847870f`), judged flat
+at 850 ps in a fresh OpenSTA process (5% derate, both corners and modes),
+against the mean of its three baseline seeds. Each round is seed 1 only.
 
-| bar | target | round 0 | round 1 | round 2 | verdict |
-|---|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 2 | 4 | 2 | missed: removal checks into slice 1's reset registers, -9.9 ps worst |
-| boundary setup TNS, func, slow | at least 60% below -2,484.0 ps | -5,980.5 | -1,633.8 (-34%) | -7,028.0 | missed: best round 1, its -1,579.4 ps on the hub's outputs to the chip pins |
-| boundary setup TNS, half, slow | at least 60% below -192.9 ps | -7,036.2 | -98.5 (-49%) | -5,937.5 | missed: best round 1, its -74.2 ps on the divider's phase paths |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 2 listed | 105 listed | 90 listed | the chip's memory and I/O inputs into the hub, each with its reason (known issue 7) |
-| flight estimate within 10%, pin to pin | 90% at each corner | 10.6% / 11.0% | 13.0% / 13.2% | 15.1% / 16.2% | missed after three attempts (runs/16) |
-| internal setup TNS, slow | no worse than -450.8 ps | -449.9 | -817.3 | -184.7 | met in round 2, missed in round 1 (known issue 8) |
-| internal hold TNS, slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met | met |
-| total and standard-cell area | at most +3% | +0.5% / +0.7% | -0.8% / -1.1% | -1.2% / -1.7% | met |
-| budget pass at full size | minutes | under 1.5 min | 0.2 min rebudget | 0.2 min rebudget | met |
-| rebudget converges | the last round built is the best | | largest move 570.2 ps | correction 388.5 ps, not converged | missed: round 2 is worse than round 1 on setup, and round 3 was not built (runs/19) |
+| bar | target | round 0 | verdict |
+|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | met |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | missed: the hub's outputs to the chip pins, -3,071.6 ps |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 (-4%) | missed: the divider's phase paths into cores 2 and 3, -5,191.2 ps |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | met in round 0 |
+| flight estimate within 10%, pin to pin | 90% at each corner | 13.6% / 14.7% | missed after three attempts (runs/16) |
+| internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | missed: the cores' own paths (known issue 8) |
+| internal hold TNS, slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met |
+| total and standard-cell area | at most +3% | -1.4% / -2.0% | met |
+| budget pass at full size | minutes | 1.7 min | met |
+| rebudget converges | the last round built is the best | correction 525.5 ps into round 1 | open: rounds 2 and later not judged |
 
-The figures are in runs/17 (round 0), runs/18 (round 1) and runs/19 (round 2). Round 0 was
-budgeted with the export and hold rules of commit `d09a00c`, and round 1
-with the tool of commit `5e7d97a` on round 0's latencies and
-partition-to-partition flight times as built.
+The rounds of runs/17 to 19, built on the earlier SDC writer and judged
+against the baselines of runs/14, came to 2 to 4 boundary hold misses and
+a best boundary setup TNS of -1,633.8 ps (func) and -98.5 ps (half) in round
+1, with round 2 worse than round 1.
 
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 416 passed, 0 failed | `make unit` |
+| unit and specification tests | 456 passed, 0 failed | `make unit` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `7d553ec` in 11.9 min on 15 cores beside a full-size round build (18.0 min for `1e54887`): 416 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
-| A2 baseline, three seeds, judged flat | boundary setup TNS -2,484.0 (spread 3,723.4) ps (func) and -192.9 (spread 362.0) ps (half), mean with spread | runs/14 |
-| masters of rounds 0 and 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/17, runs/18 |
-| budget pass at full size | export 24.3 s, demand 15.7 s a master (core), estimate 10.0 s, budget 20.5 s, rebudget 0.2 min | runs/18 |
+| reduced loop in CI, from an empty build | whole `make ci` of commit `19253bc` in 27.7 min beside the full-size run of runs/20: 456 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
+| A2 boundary hold, round 0 | 0 misses at both corners in both modes | runs/20 |
+| masters of round 0, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/20 |
+| budget pass at full size | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.4 min, rebudget 0.2 min | runs/20 |
 | floorplan clock latency | -28.5 to +30.0 ps of the judged seed-1 chip at the partition pins (were 30.9 to 114.5 ps high), from a layer RC and pin loads fitted on the reduced top | runs/16 |
 | hold split on the endpoints behind each input bit | the review's case leaves the core 447.7 ps, against 415.3 ps with the whole port (DR-19) | `tests/test_spec_endpoints.py` |
+| review checks DR-04 and DR-05, made in full | both fail on the reduced chip, each with its cause (known issue 22) | runs/21 |
 | user guide | doc/user_guide.rst | |
-| resets, top clock plan, memory port, channels, period rule | as in runs/11 to 14 | runs/11 to 14 |
+| resets, top clock plan, memory port, channels, period rule | as in runs/11 to 14, the period rule again in runs/20 (9.1%) | runs/11 to 14, runs/20 |
 | review of the revision | rows DR-19 to DR-32 in the design review, with their fixes or their open state | doc/design_review.rst |
 
-The A2 baseline is given in the following table (ps, 5% derate, slow corner
-for setup, fast for hold unless named). Each figure is the mean of the
-three seeds, with the spread (largest less smallest) beside it.
+The A2 baseline of runs/20 is given in the following table (ps, 5% derate,
+slow corner for setup, fast for hold unless named). Each figure is the mean
+of the three seeds, with the spread (largest less smallest) beside it.
 
 | figure | mean | spread |
 |---|---|---|
-| boundary setup TNS, func / half | -2,484.0 / -192.9 | 3,723.4 / 362.0 |
-| boundary setup WNS, func / half | -51.1 / -21.3 | 34.2 / 50.1 |
-| boundary hold misses, fast, func / half | 12.3 / 39.0 | 23 / 69 |
-| boundary hold misses, slow, both modes | 0 | 0 |
-| internal setup TNS / internal hold TNS | -209.3 / 0 | 151.6 / 0 |
-| slew violations, slow | 108.7 | 101 |
-| standard-cell area / total cell area (um2) | 18,704.8 / 27,583.9 | 123.4 / 123.4 |
-| flight within 10%, slow / fast | 13.5% / 14.4% | 0.9% / 1.0% |
+| boundary setup TNS, func / half | -635.3 / -6,442.8 | 840.9 / 5,812.8 |
+| boundary hold violations, all four | 0.3 | 1 |
+| internal setup TNS, func | -187.4 | 214.7 |
+| standard-cell area / total cell area (um2) | 19,036.1 / 27,915.2 | 178.1 / 178.1 |
+| per-endpoint spread of func setup slack (median) | 40.7 | |
 
-The func TNS spread is larger than its mean. Most of the func TNS lies on
-the memory read inputs into the hub, which the fixed split over-commits and
-which sit within a few tens of ps of zero, so 33 to 256 of them fail
-depending on the seed (runs/14).
+Most of the half-mode TNS lies on the divider's phase paths into the cores
+(seed 1: 133 endpoints and -3,919.0 ps into core 3), and seed 3 has more of
+them than the others, so the half spread is about as large as the mean.
 
 ### Open
 
-- Every bar but area, the electrical ones and the budget's run time is
-  missed on the last round built (round 2) and on the best (round 1) (see the table above and known
-  issues 5 to 8).
-- Round 2 missed setup far worse than round 1, on the hub's paths into core 1 and to the chip pins, where the hub missed its own SDC by -114.7 ps (runs/19). Round 3, which the stop rule asks for, was not built.
-- DR-21 (hold split at both corners), the spread rule of DR-28, DR-04 and
-  DR-05 are open (known issue 22).
-- `make full` has not been run from an empty build on A2, and release 1.0
-  is not tagged (known issue 29).
+- Boundary setup in both modes, internal setup, the flight estimate and
+  convergence are missed on round 0 of runs/20 (see the table above and
+  known issues 5 to 8).
+- Rounds after round 0 of runs/20 are recorded in runs/20 as they are judged. `make full` has
+  not ended, and release 1.0 is not tagged (known issue 29).
+- DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
+  and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
   issue 11).
 - Arrangement B and the netlist drop are not started.
@@ -322,9 +320,10 @@ Every entry gives its reason.
     after release. Their valids and readies are gated by the partition's
     reset register, which clears at once, so no partner or device acts on
     that state (specification 6.3).
-29. `make full` has not been run as one command from an empty build on A2,
-    and release 1.0 is not tagged. Its parts ran as `flow/run.py floorplan`,
-    `baseline`, `variant` and `round` (runs/13, 14, 17 to 19).
+29. `make full` of commit `847870f` ran from an empty build through the
+    baselines, round 0 and its rebudget (runs/20). It had not reached the
+    end of its rounds when this record was made, so release 1.0 is not
+    tagged.
 30. Until commit `6daf25a` a block SDC read in a session with both corners
     loaded took the reference register's skew as the slow corner's late
     arrival less the fast corner's early one (65.6 ps on the reduced slice,

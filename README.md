@@ -88,7 +88,7 @@ each, and a round three flows on four cores each.
 | top assembly, each seed | 12 min | runs/14 |
 | flat judge, each seed | 2 min | runs/14 |
 | from an empty build to three judged baselines | about 1 h 50 min | runs/14 |
-| from an empty build to three judged baselines and round 0, side by side, five cores a flow | about 2 h 30 min | runs/20 |
+| from an empty build to three judged baselines and round 0, side by side, five cores a flow | about 2 h 20 min | runs/20 |
 | one tool round: core, hub and slice flows side by side | 50 to 52, 39 to 43 and 11 to 12 min | runs/17, runs/18 |
 | one tool round: top assembly, judge, harvest and rebudget | 12, 2, 2 and 0.2 min | runs/17, runs/18 |
 

@@ -111,8 +111,60 @@ in its own run and folder (build/cluster_a2/p850/round0/signoff).
 | l2slice | PASS, 4 of 4 | PASS, 4 of 4 | PASS, 6 of 6 |
 | hub | PASS, 4 of 4 | PASS, 4 of 4 | PASS, 6 of 6 |
 
-## 6. Not checked
+## 6. Round 1
 
-- The rounds after round 0 are recorded as they are judged, below.
+Round 1's blocks took 12.9 min (slice), 33.0 min (hub) and 51.7 min (core),
+the top 11.5 min and the judge 2.5 min. The bars against the three
+baselines are given in the following table (`judge.py compare`).
+
+| bar | round 0 | round 1 | target | round 1 verdict |
+|---|---|---|---|---|
+| boundary hold violations, all four | 0 | 2 | 0 | missed |
+| boundary setup TNS, func (ps) | -3,313.0 | -1,648.3 | -254.1 or better | missed (2.6 times the baseline mean) |
+| boundary setup TNS, half (ps) | -6,158.5 | -163.9 | -2,577.1 or better | met (97% below the mean) |
+| internal setup TNS, slow (ps) | -3,552.9 | -43.2 | -524.7 or better | met |
+| internal hold TNS, fast (ps) | 0 | -26.4 | 0 | missed |
+| slew violations, slow / fast | 30 / 118 | 125 / 132 | 259 / 269 | met |
+| standard-cell area (um2) | 18,656.6 | 18,533.6 | 19,607.2 | met (-2.6%) |
+| total area (um2) | 27,535.8 | 27,412.7 | 28,752.7 | met (-1.8%) |
+| flight within 10%, slow / fast | 13.6% / 14.7% | 13.9% / 15.7% | 90% | missed |
+
+The as-built flights of the hub's outputs to the chip pins and of the
+divider's paths through the top gates took most of round 0's loss back.
+What is left in func lies on the hub's outputs to the memory port and on
+slice 3's responses into the hub:
+
+    u_hub > chip outputs      func  49 endpoints  -1,432.7 ps  worst -65.8
+    u_slice3 > u_hub          func  35 endpoints    -212.7 ps  worst -17.7
+    u_div_reg > u_core3       half  20 endpoints    -163.9 ps  worst -15.3
+
+The hub met its own SDC better than in round 0 (slow TNS -1,478.9 ps
+against -2,742.1 ps in its final report), and the core closed to -113.1 ps
+(-877.5 ps in round 0). The two boundary hold misses are the same removal
+check in each mode, from the uncore reset synchronizer into slice 1's reset
+register (-3.6 ps at fast), which runs/18 and 19 also had. The 23 internal
+hold misses (-2.6 ps worst, -26.4 ps in all) were not traced. The slice's
+own final report shows no hold miss, and its flow reported RSZ-0064 after
+the tree with 392 hold buffers inserted.
+
+The rebudget into round 2 found a coverable deficit of 1.5 ps, within the
+40.7 ps spread, but cut shares by up to 282.6 ps to fit rooms that round 1's
+figures shrank, so round 2 is not converged. It lists 179 segments and 12
+through arcs over their share and 4 reset paths whose flight exceeds the
+period.
+
+    round2: largest move 282.6 ps, moving
+
+Each round-1 master passed `signoff run --only` placement (4 of 4),
+routing (4 of 4) and equiv (6 of 6), each in its own run
+(build/cluster_a2/p850/round1/signoff), as did the seed-1 baseline masters
+(baseline-s1/signoff). The placement picture of the round-1 top is
+20-round1-a2-placement.png.
+
+## 7. Not checked
+
+- Round 2 was building when this record was made, so the run has not ended,
+  the stop rule has not ended the rounds and no round is known to be the
+  last one built.
 - Each round is seed 1 only. The invariant check (DR-01) was not run on
-  round 0.
+  rounds 0 and 1.

@@ -109,19 +109,22 @@ The bars of the requirements are given in the following table for the
 tool's rounds of `make full` on A2 (runs/20, commit `847870f`), judged flat
 at 850 ps in a fresh OpenSTA process (5% derate, both corners and modes),
 against the mean of its three baseline seeds. Each round is seed 1 only.
+Round 2 was building when this table was written, so round 1 is the last
+round judged, not the last that the stop rule builds.
 
-| bar | target | round 0 | verdict |
-|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | met |
-| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | missed: the hub's outputs to the chip pins, -3,071.6 ps |
-| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 (-4%) | missed: the divider's phase paths into cores 2 and 3, -5,191.2 ps |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | met in round 0 |
-| flight estimate within 10%, pin to pin | 90% at each corner | 13.6% / 14.7% | missed after three attempts (runs/16) |
-| internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | missed: the cores' own paths (known issue 8) |
-| internal hold TNS, slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met |
-| total and standard-cell area | at most +3% | -1.4% / -2.0% | met |
-| budget pass at full size | minutes | 1.7 min | met |
-| rebudget converges | the last round built is the best | correction 525.5 ps into round 1 | open: rounds 2 and later not judged |
+| bar | target | round 0 | round 1 | verdict on round 1 |
+|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 2 | missed: one removal check into slice 1's reset register in each mode, -3.6 ps |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -1,648.3 | missed: the hub's outputs to the memory port, -1,432.7 ps |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -163.9 (97% below) | met |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 200 listed | missed: mostly the hub's memory-port outputs, whose as-built flights shrank their room (known issue 7) |
+| flight estimate within 10%, pin to pin | 90% at each corner | 13.6% / 14.7% | 13.9% / 15.7% | missed after three attempts (runs/16) |
+| internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | -43.2 | met |
+| internal hold TNS, fast | no worse than 0 | 0 | -26.4 | missed: 23 endpoints, -2.6 ps worst, not traced |
+| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met |
+| total and standard-cell area | at most +3% | -1.4% / -2.0% | -1.8% / -2.6% | met |
+| budget pass at full size | minutes | 1.7 min | rebudget 0.2 min | met |
+| rebudget converges | the last round built is the best | correction 525.5 ps into round 1 | correction 282.6 ps into round 2 | open: moves shrink, round 2 not yet judged |
 
 The rounds of runs/17 to 19, built on the earlier SDC writer and judged
 against the baselines of runs/14, came to 2 to 4 boundary hold misses and
@@ -138,7 +141,8 @@ a best boundary setup TNS of -1,633.8 ps (func) and -98.5 ps (half) in round
 | reduced loop in CI, from an empty build | whole `make ci` of commit `19253bc` in 27.7 min beside the full-size run of runs/20: 456 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
 | A2 boundary hold, round 0 | 0 misses at both corners in both modes | runs/20 |
-| masters of round 0, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/20 |
+| masters of rounds 0 and 1 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/20 |
+| A2 boundary setup TNS in half, round 1 | -163.9 ps against a baseline mean of -6,442.8 ps (97% lower) | runs/20 |
 | budget pass at full size | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.4 min, rebudget 0.2 min | runs/20 |
 | floorplan clock latency | -28.5 to +30.0 ps of the judged seed-1 chip at the partition pins (were 30.9 to 114.5 ps high), from a layer RC and pin loads fitted on the reduced top | runs/16 |
 | hold split on the endpoints behind each input bit | the review's case leaves the core 447.7 ps, against 415.3 ps with the whole port (DR-19) | `tests/test_spec_endpoints.py` |
@@ -165,10 +169,11 @@ them than the others, so the half spread is about as large as the mean.
 
 ### Open
 
-- Boundary setup in both modes, internal setup, the flight estimate and
-  convergence are missed on round 0 of runs/20 (see the table above and
-  known issues 5 to 8).
-- Rounds after round 0 of runs/20 are recorded in runs/20 as they are judged. `make full` has
+- Boundary hold (two removal checks), func setup, internal hold, the
+  over-commitment list, the flight estimate and convergence are missed on
+  round 1 of runs/20, the last judged (see the table above and known
+  issues 5 to 8).
+- Round 2 of runs/20 was building when this was written. `make full` has
   not ended, and release 1.0 is not tagged (known issue 29).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
@@ -321,9 +326,9 @@ Every entry gives its reason.
     reset register, which clears at once, so no partner or device acts on
     that state (specification 6.3).
 29. `make full` of commit `847870f` ran from an empty build through the
-    baselines, round 0 and its rebudget (runs/20). It had not reached the
-    end of its rounds when this record was made, so release 1.0 is not
-    tagged.
+    baselines, rounds 0 and 1 and the rebudget into round 2 (runs/20). It
+    had not reached the end of its rounds when this record was made, so
+    release 1.0 is not tagged.
 30. Until commit `6daf25a` a block SDC read in a session with both corners
     loaded took the reference register's skew as the slow corner's late
     arrival less the fast corner's early one (65.6 ps on the reduced slice,

@@ -117,7 +117,7 @@ round judged, not the last that the stop rule builds.
 | boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 2 | missed: one removal check into slice 1's reset register in each mode, -3.6 ps |
 | boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -1,648.3 | missed: the hub's outputs to the memory port, -1,432.7 ps |
 | boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -163.9 (97% below) | met |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 200 listed | missed: mostly the hub's memory-port outputs, whose as-built flights shrank their room (known issue 7) |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 203 listed | missed: mostly the hub's memory-port outputs, whose as-built flights shrank their room (known issue 7) |
 | flight estimate within 10%, pin to pin | 90% at each corner | 13.6% / 14.7% | 13.9% / 15.7% | missed after three attempts (runs/16) |
 | internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | -43.2 | met |
 | internal hold TNS, fast | no worse than 0 | 0 | -26.4 | missed: 23 endpoints, -2.6 ps worst, not traced |
@@ -213,9 +213,13 @@ Every entry gives its reason.
    and on the divider's phase paths, whose top nets and gates the budget had
    estimated. The judge has measured both since commit `1e54887` and the
    following one.
-7. Round 2's budget lists 85 paths as `segment_over_share`: 41 hub outputs
-   to the chip's memory port, 10 core requests into the hub, 10 chip I/O
-   inputs into the hub and about 20 valid and ready bits. A rebudget takes
+7. Round 1's budget of runs/20 lists 200 segments and 3 through arcs over
+   their share, among them 65 hub outputs to the chip's memory port (achieved
+   646 to 703 ps in round 0 against shares of 600 to 614 ps), 36 of the
+   cores' `req_ready_i` and the hub's interrupt outputs. Round 2's budget of
+   runs/19 listed 85 paths: 41 hub outputs to the chip's memory port, 10 core
+   requests into the hub, 10 chip I/O inputs into the hub and about 20 valid
+   and ready bits. A rebudget takes
    a segment's least delay from what the block achieved in the last round,
    so a block that used slack it was given reads as over-committed once the
    as-built flights take that slack back (the hub's write data arrived at

@@ -268,7 +268,10 @@ the open items of the README.
      - The whole miss moves in one round where the donor's slack above its
        guard band covers it, and rounds stop on the remaining deficit that a
        donor could cover.
-     - tests/test_spec_rebudget.py
+     - tests/test_spec_rebudget.py. A donor keeps the rerun spread as its
+       guard unless another is given (tests/test_spec_guard.py). On A2 the
+       largest cut fell from 525.5 ps into round 1 to 282.6 ps into round 2
+       (runs/20)
    * - DR-23
      - A release did not fit five hours. One baseline build took about 95
        minutes, so three seeds in series and three rounds passed eight hours.

@@ -114,7 +114,7 @@ round judged, not the last that the stop rule builds.
 
 | bar | target | round 0 | round 1 | verdict on round 1 |
 |---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 2 | missed: one removal check into slice 1's reset register in each mode, -3.6 ps |
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 2 | missed: one removal check into slice 1's reset register in each mode, -3.6 ps (known issue 33) |
 | boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -1,648.3 | missed: the hub's outputs to the memory port, -1,432.7 ps |
 | boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -163.9 (97% below) | met |
 | over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 203 listed | missed: mostly the hub's memory-port outputs, whose as-built flights shrank their room (known issue 7) |
@@ -349,3 +349,11 @@ Every entry gives its reason.
     as plain wires. The reduced chip's reset net into core 0 got twelve
     repeaters over 149 um and takes 211.5 ps, against 20.9 ps planned, so the
     budget's 112.7 ps hold pad inside the core was not needed (runs/22).
+33. The two boundary hold misses of round 1 (runs/20) are one removal check,
+    from the uncore reset synchronizer into slice 1's reset register, -3.6 ps
+    at fast in each mode. In the flat chip its capture clock passes slice
+    1's own tree (129 ps) after the top's south fork, and the data passes
+    four top repeaters and five of the slice's hold buffers (54 ps). The top
+    flow's hold repair, with a 10 ps margin, added nothing there. That the
+    slice's timing view, which carries no derate, read it better at the top
+    (runs/22) is likely but was not checked on this path.

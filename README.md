@@ -208,7 +208,10 @@ Every entry gives its reason.
    nets. The estimate drives every partition net with the buffer cell.
    Plain wires, a median 5.5 ps, come out 0.9 ps (about 20%) low. The
    rebudget takes the flight times as built instead (DR-26).
-6. The DR-01 invariant check failed on round 1 (runs/18): 52 paths met their
+6. The DR-01 invariant check fails on round 1 of runs/20: 9 paths in func
+   and 1 in half met their shares and still miss at the chip, on the hub's
+   memory-port address outputs (-47.2 ps worst) and on the divider's phase
+   path into core 3 (-15.3 ps). It also failed on round 1 of runs/18: 52 paths met their
    shares and still miss at the chip, on the hub's outputs to the chip pins
    and on the divider's phase paths, whose top nets and gates the budget had
    estimated. The judge has measured both since commit `1e54887` and the

@@ -161,10 +161,23 @@ routing (4 of 4) and equiv (6 of 6), each in its own run
 (baseline-s1/signoff). The placement picture of the round-1 top is
 20-round1-a2-placement.png.
 
+The invariant check of review row DR-01 (`flow/judge/invariants.py`
+measure and check, into /var/cache/release/inv-r1, 18 min) timed all 3,577
+and 3,581 budgeted paths of round 1 in the judge's sessions. It fails: 9
+paths in func and 1 in half met their shares in the harvest and still have
+negative slack at the chip, the worst on the hub's memory-port address
+outputs and on the divider's phase path into core 3.
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3459    -65.8       9
+    half.slow      3581   3581   3430    -15.3       1
+      breach    -47.2  u_hub/mem_req_addr_o[2] > port:mem_req_addr_o\[2\]
+      breach    -15.3  u_div_reg/QN > ... > _4_/Y > u_core3/uc_phase_i
+
 ## 7. Not checked
 
 - Round 2 was building when this record was made, so the run has not ended,
   the stop rule has not ended the rounds and no round is known to be the
   last one built.
 - Each round is seed 1 only. The invariant check (DR-01) was not run on
-  rounds 0 and 1.
+  round 0.

@@ -101,35 +101,45 @@ runs are 05 to 10. Since commit `6daf25a` the manifest also holds the block
 SDC writer, whose reference register now takes its clock skew at one corner
 (runs/21). Every block SDC changed with it, the baselines' too, so the A2
 baselines of runs/14 and the rounds of runs/17 to 19, which were built on
-the earlier writer, are rebuilt by `make full` (runs/20).
+the earlier writer, were rebuilt by `make full` (runs/20). That run went
+from an empty build through the three baselines and rounds 0 to 3, where
+the stop rule ended it, and release 1.0 is the commit that records it.
 
 ### Bars
 
 The bars of the requirements are given in the following table for the
-tool's rounds of `make full` on A2 (runs/20, commit `847870f`), judged flat
-at 850 ps in a fresh OpenSTA process (5% derate, both corners and modes),
-against the mean of its three baseline seeds. Each round is seed 1 only.
-Round 2 was building when this table was written, so round 1 is the last
-round judged, not the last that the stop rule builds.
+tool's four rounds of `make full` on A2 (runs/20), judged flat at 850 ps in
+a fresh OpenSTA process (5% derate, both corners and modes), against the
+mean of its three baseline seeds. The run started on commit `847870f` and
+ended on commit `698f119`, whose code differs only in the judge's bar
+comparison (runs/20, section 7). Round 1 was built twice, and the table
+gives its second build, on which rounds 2 and 3 were budgeted. Each round
+is seed 1 only. The stop rule ended the rounds at round 3, the last that it
+allows, so round 3 is the round judged.
 
-| bar | target | round 0 | round 1 | verdict on round 1 |
-|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 2 | missed: one removal check into slice 1's reset register in each mode, -3.6 ps (known issue 33) |
-| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -1,648.3 | missed: the hub's outputs to the memory port, -1,432.7 ps |
-| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -163.9 (97% below) | met |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 203 listed | missed: mostly the hub's memory-port outputs, whose as-built flights shrank their room (known issue 7) |
-| flight estimate within 10%, pin to pin | 90% at each corner | 13.6% / 14.7% | 13.9% / 15.7% | missed after three attempts (runs/16) |
-| internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | -43.2 | met |
-| internal hold TNS, fast | no worse than 0 | 0 | -26.4 | missed: 23 endpoints, -2.6 ps worst, not traced |
-| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met |
-| total and standard-cell area | at most +3% | -1.4% / -2.0% | -1.8% / -2.6% | met |
-| budget pass at full size | minutes | 1.7 min | rebudget 0.2 min | met |
-| rebudget converges | the last round built is the best | correction 525.5 ps into round 1 | correction 282.6 ps into round 2 | open: moves shrink, round 2 not yet judged |
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 2 | 0, met |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -162.5 | -214.2 | -2,505.6, missed: the hub's outputs to the memory port (60 endpoints, -116.4 ps worst) |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -6,738.4 | -3,775.5 | 0, met |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 109 | 46 | 58 listed in round 3's budget, missed (known issue 7) |
+| flight estimate within 10%, pin to pin, slow / fast | 90% at each corner | 13.6% / 14.7% | 13.1% / 14.4% | 14.0% / 16.4% | 13.6% / 14.8%, missed after three attempts (runs/16) |
+| internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | 0 | -63.1 | -421.0, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met | met (slew 21 / 29 against 259 / 269) |
+| total and standard-cell area | at most +3% | -1.4% / -2.0% | -1.8% / -2.6% | -1.6% / -2.3% | -1.7% / -2.6%, met |
+| budget pass at full size | minutes | 1.7 min | rebudget 0.1 min | rebudget 0.1 min | rebudget 0.2 min, met |
+| rebudget converges | moves shrink, the last round built is the best | correction 525.6 ps into round 1 | 311.7 ps into round 2 | 214.7 ps into round 3 | missed: moves shrink, but round 3 is not the best round (known issue 34) |
 
-The rounds of runs/17 to 19, built on the earlier SDC writer and judged
-against the baselines of runs/14, came to 2 to 4 boundary hold misses and
-a best boundary setup TNS of -1,633.8 ps (func) and -98.5 ps (half) in round
-1, with round 2 worse than round 1.
+Round 2 met the func bar and missed the half bar, and round 3 met the half
+bar and missed the func bar, so no round met both. The first build of round
+1 came to 2 boundary hold misses, -1,648.3 ps in func and -163.9 ps in half.
+Its second build was budgeted with the first build's harvest in place of
+round 0's, because harvest keeps one results folder for every round (known
+issue 9, runs/20 section 7). The rounds of runs/17 to 19, built on the
+earlier SDC writer and judged against the baselines of runs/14, came to 2
+to 4 boundary hold misses and a best boundary setup TNS of -1,633.8 ps
+(func) and -98.5 ps (half) in round 1, with round 2 worse than round 1.
 
 ### Met
 
@@ -140,9 +150,11 @@ a best boundary setup TNS of -1,633.8 ps (func) and -98.5 ps (half) in round
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
 | reduced loop in CI, from an empty build | whole `make ci` of commit `19253bc` in 27.7 min beside the full-size run of runs/20: 456 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
-| A2 boundary hold, round 0 | 0 misses at both corners in both modes | runs/20 |
-| masters of rounds 0 and 1 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/20 |
-| A2 boundary setup TNS in half, round 1 | -163.9 ps against a baseline mean of -6,442.8 ps (97% lower) | runs/20 |
+| A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
+| masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
+| A2 boundary setup TNS in half, round 3 | 0 against a baseline mean of -6,442.8 ps | runs/20 |
+| A2 boundary setup TNS in func, round 2 | -214.2 ps against a baseline mean of -635.3 ps (66% lower) | runs/20 |
+| A2 internal setup and hold, area, slew, round 3 | -421.0 ps internal setup (limit -524.7), no internal hold miss, -2.6% standard-cell area, 21 / 29 slew misses | runs/20 |
 | budget pass at full size | export 0.5 min, demand 0.3 to 0.6 min a master, estimate 0.2 min, budget 0.4 min, rebudget 0.2 min | runs/20 |
 | floorplan clock latency | -28.5 to +30.0 ps of the judged seed-1 chip at the partition pins (were 30.9 to 114.5 ps high), from a layer RC and pin loads fitted on the reduced top | runs/16 |
 | hold split on the endpoints behind each input bit | the review's case leaves the core 447.7 ps, against 415.3 ps with the whole port (DR-19) | `tests/test_spec_endpoints.py` |
@@ -169,12 +181,11 @@ them than the others, so the half spread is about as large as the mean.
 
 ### Open
 
-- Boundary hold (two removal checks), func setup, internal hold, the
-  over-commitment list, the flight estimate and convergence are missed on
-  round 1 of runs/20, the last judged (see the table above and known
-  issues 5 to 8).
-- Round 2 of runs/20 was building when this was written. `make full` has
-  not ended, and release 1.0 is not tagged (known issue 29).
+- On round 3 of runs/20, the last round built, func setup (-2,505.6 ps on
+  the hub's memory-port outputs), the over-commitment list (58 paths), the
+  flight estimate and convergence are missed (see the table above and
+  known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
+  2 and 3 (known issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -196,11 +207,16 @@ Every entry gives its reason.
 3. Each round is built on seed 1 only. The rounds of runs/17 to 19 were
    built on a round 0 budgeted with the export and hold rules of commit
    `d09a00c` and on the earlier SDC writer, and are kept as records only.
-4. In runs/20, block hold repair reported RSZ-0064 in four logs: the slices
-   of baseline seeds 2 and 3 at global route (4 buffers, -5.1 ps left), the
+4. In runs/20, block hold repair reported RSZ-0064 in the slices of
+   baseline seeds 2 and 3 at global route (4 buffers, -5.1 ps left), in the
    round-0 core after the tree (11 buffers, -76.0 ps left on a reset
-   register, repaired at global route) and the round-1 slice after the tree
-   (392 buffers). Every block's final report shows no hold miss.
+   register, repaired at global route), in the first build of the round-1
+   slice after the tree (392 buffers) and in every later round's core after
+   the tree and at global route. The cores' own final reports then show
+   -12.6 and -7.6 ps of fast hold in the two builds of round 1 and -4.9 ps
+   in round 2, on port paths (`u_bus.line_o` behind the response inputs)
+   whose hold requirement comes from the budget. The flat chip has no
+   boundary hold miss there.
 5. The flight bar is missed after three attempts (runs/16): best 13.3% at
    slow and 14.7% at fast against 90%. The top's repair_design puts 3,000 to
    3,500 buffers on partition nets whose pins are just over its 100 ps slew
@@ -208,39 +224,46 @@ Every entry gives its reason.
    nets. The estimate drives every partition net with the buffer cell.
    Plain wires, a median 5.5 ps, come out 0.9 ps (about 20%) low. The
    rebudget takes the flight times as built instead (DR-26).
-6. The DR-01 invariant check fails on round 1 of runs/20: 9 paths in func
-   and 1 in half met their shares and still miss at the chip, on the hub's
-   memory-port address outputs (-47.2 ps worst) and on the divider's phase
-   path into core 3 (-15.3 ps). It also failed on round 1 of runs/18: 52 paths met their
-   shares and still miss at the chip, on the hub's outputs to the chip pins
-   and on the divider's phase paths, whose top nets and gates the budget had
-   estimated. The judge has measured both since commit `1e54887` and the
-   following one.
-7. Round 1's budget of runs/20 lists 200 segments and 3 through arcs over
-   their share, among them 65 hub outputs to the chip's memory port (achieved
-   646 to 703 ps in round 0 against shares of 600 to 614 ps), 36 of the
-   cores' `req_ready_i` and the hub's interrupt outputs. Round 2's budget of
-   runs/19 listed 85 paths: 41 hub outputs to the chip's memory port, 10 core
-   requests into the hub, 10 chip I/O inputs into the hub and about 20 valid
-   and ready bits. A rebudget takes
-   a segment's least delay from what the block achieved in the last round,
-   so a block that used slack it was given reads as over-committed once the
-   as-built flights take that slack back (the hub's write data arrived at
-   794.8 ps in round 1 and at 455.0 ps in the baseline, which asked for it).
-   Taken on the synthesized demand with the round's plan instead, the same
-   budget lists 7 paths (a trial into build/dev_hold/r2try), but the rule
-   that the specification's tests hold was kept. The chip I/O inputs are
-   held to the assumed device figures of specification 6.9. Four reset paths from the top synchronizers into the
+6. The DR-01 invariant check fails on rounds 1 (first build), 2 and 3 of
+   runs/20. In round 3, 25 paths in func met their shares and still miss at
+   the chip, all hub outputs to the memory port (-33.5 ps worst). In round
+   2, 10 paths in func and 1 in half did, on the same outputs (-21.6 ps
+   worst) and on the divider's phase path into core 3 (-57.4 ps). The top
+   net on such an output changed from 28.9 ps to 75.4 ps between rounds 0
+   and 1 when the top flow put a BUFx12f on it, and the hub's clock
+   insertion moves by tens of ps from one build to the next, so a share
+   that gives the path its whole room leaves no slack for either. It also
+   failed on round 1 of runs/18 (52 paths).
+7. Round 3's budget of runs/20, the final one, lists 50 segments over their
+   share and 8 paths whose flight exceeds the period (round 1: 109 in its
+   second budget and 203 in its first, round 2: 46). The entries count
+   paths at each mode, and about half are the hub's outputs to the chip's
+   memory and I/O ports, the rest valid, write and address bits between the
+   hub and the slices, the cores' interrupt and reset inputs and the phase
+   input of two cores.
+   A rebudget takes a segment's least delay from what the block achieved in
+   the last round, so a block that used slack it was given reads as
+   over-committed once the as-built flights take that slack back (the hub's
+   write data arrived at 794.8 ps in round 1 of runs/19 and at 455.0 ps in
+   the baseline, which asked for it). Taken on the synthesized demand with
+   the round's plan instead, a trial budget of runs/19 listed 7 paths (into
+   build/dev_hold/r2try), but the rule that the specification's tests hold
+   was kept. The chip I/O inputs are held to the assumed device figures of
+   specification 6.9. The reset paths from the top synchronizers into the
    cores are listed `flight_over_period`, because top hold repair pads the
-   reset nets to 657 to 1,020 ps at slow.
-8. The cores' internal setup is worse in the tool's rounds than in the
-   baselines: each round-0 core of runs/20 reports -877.5 ps at slow against
-   -30.3 ps in baseline seed 1. Its worst path runs from the data cache's
-   tag SRAM to the store-data registers through a buffer with a fanout of
-   73, and carries no hold buffer. Why the rounds' cores close worse was
-   not traced.
-9. Harvest writes one results folder for the whole arrangement, so two
-   rounds harvested at once overwrite each other.
+   reset nets to 657 to 1,020 ps at slow (round 1 of runs/20).
+8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
+   each core's own report against -30.3 ps in baseline seed 1, on a path
+   from the data cache's tag SRAM to the store-data registers through a
+   buffer with a fanout of 73. Rounds 1 to 3 came to 0 to -421.0 ps at the
+   chip, within the limit, and the round 0 with a setup reserve (runs/23)
+   to -73.7 ps. Why round 0 of runs/20 closed worse was not traced.
+9. Harvest writes every round into one results folder (`tool/results`),
+   and its stages are taken as done when their output files exist. When
+   `make full` of runs/20 was started again after round 1, the rebudget into
+   round 1 ran again on round 1's harvest in place of round 0's, and round 1
+   was built a second time on that budget (runs/20, section 7). Two rounds
+   harvested at once also overwrite each other.
 10. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
     and the slice to 3,894 against 14,000. Neither was padded or cut, so
     arrangement A2 holds about 140,500 cells with a different mix.
@@ -332,10 +355,12 @@ Every entry gives its reason.
     after release. Their valids and readies are gated by the partition's
     reset register, which clears at once, so no partner or device acts on
     that state (specification 6.3).
-29. `make full` of commit `847870f` ran from an empty build through the
-    baselines, rounds 0 and 1 and the rebudget into round 2 (runs/20). It
-    had not reached the end of its rounds when this record was made, so
-    release 1.0 is not tagged.
+29. `make full` of runs/20 ran from an empty build through the baselines
+   and rounds 0 to 3. It was started on commit `847870f` and, after the end
+   of a session, again on commit `698f119`, whose code differs only in the
+   judge's bar comparison. The judge stages and, through known issue 9, the
+   rebudget into round 1 therefore ran again, and rounds 1 to 3 were built
+   on the later start. No single uninterrupted start ran the whole job.
 30. Until commit `6daf25a` a block SDC read in a session with both corners
     loaded took the reference register's skew as the slow corner's late
     arrival less the fast corner's early one (65.6 ps on the reduced slice,
@@ -352,11 +377,20 @@ Every entry gives its reason.
     as plain wires. The reduced chip's reset net into core 0 got twelve
     repeaters over 149 um and takes 211.5 ps, against 20.9 ps planned, so the
     budget's 112.7 ps hold pad inside the core was not needed (runs/22).
-33. The two boundary hold misses of round 1 (runs/20) are one removal check,
-    from the uncore reset synchronizer into slice 1's reset register, -3.6 ps
-    at fast in each mode. In the flat chip its capture clock passes slice
-    1's own tree (129 ps) after the top's south fork, and the data passes
-    four top repeaters and five of the slice's hold buffers (54 ps). The top
+33. The two boundary hold misses of round 2 (runs/20), like those of the
+    first build of round 1, are one removal check, from the uncore reset
+    synchronizer into slice 1's reset register, -4.8 ps (-3.6 ps in round 1)
+    at fast in each mode. In the flat chip its capture clock passes slice 1's
+    own tree (129 ps) after the top's south fork, and the data passes four
+    top repeaters and five of the slice's hold buffers (54 ps). The top
     flow's hold repair, with a 10 ps margin, added nothing there. That the
     slice's timing view, which carries no derate, read it better at the top
-    (runs/22) is likely but was not checked on this path.
+    (runs/22) is likely but was not checked on this path. Rounds 0 and 3
+    have no such miss.
+34. The rebudget's moves shrink from round to round (cuts of 525.6, 311.7
+    and 214.7 ps into rounds 1, 2 and 3 of runs/20), but the last round built
+    is not the best. Round 2 met func setup (-214.2 ps) and missed half
+    (-3,775.5 ps), and round 3 met half (0) and lost func again (-2,505.6 ps)
+    on the hub's memory-port outputs, whose top net delays and hub clock
+    insertion moved again (runs/20, section 9). The stop rule ended the run at
+    round 3, the last that it allows, with a coverable deficit of 3.7 ps.

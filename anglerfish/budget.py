@@ -176,11 +176,15 @@ def block_of(floorplan, segment):
 # ----------------------------------------------------------------------------
 
 class Budgeter:
-    def __init__(self, config, floorplan, flight, timing, hold_fix=None, round_number=0):
+    def __init__(self, config, floorplan, flight, timing, hold_fix=None, round_number=0, synthesized=None):
         self.config = config
         self.floorplan = floorplan
         self.flight = flight
         self.timing = timing
+        # The synthesized demand on which each path's setup reserve is kept;
+        # the timing given stands in where it is the demand itself
+        self.synthesized = timing if synthesized is None else synthesized
+        self.reserve = float(config.setup_reserve)
         self.hold_fix = hold_fix
         self.round = round_number
         self.late = 1.0 + config.derate
@@ -294,6 +298,14 @@ class Budgeter:
             return self.padded_max(master, key, corner, mode, extra)
         return value + (extra if corner == "fast" else extra * self.ratio)
 
+    def base_demand(self, segment, corner, mode):
+        """Synthesized setup demand of a block segment, without any planned hold delay."""
+        master = self.floorplan.master_of(split_pin(segment[1])[0])
+        record = self.synthesized.get((master, corner, mode))
+        if record is None:
+            record = self.timing[(master, corner, mode)]
+        return segment_delay(record, segment, "max")
+
     def padded_max(self, master, port, corner, mode, extra):
         """Greatest delay behind an input bit once its endpoints are padded by extra at the fast corner.
 
@@ -371,9 +383,17 @@ class Budgeter:
         required = (edges["hold"] + self.late * capture_late - crpr + self.config.hold_uncertainty
                     - capture["external_min"])
         hold_need = (required - launch["external_min"]) / self.early - launch_early - fixed_min
+        # The reserve is kept on the synthesized demand, so that it moves
+        # between rounds only as the room does. A path whose demand does not
+        # fit keeps none.
+        reserve = 0.0
+        if path.budgeted() and self.reserve > 0.0:
+            least = sum(self.base_demand(segment, corner, mode) for segment in path.budgeted())
+            reserve = min(self.reserve, max(0.0, setup_room - least))
         return {"launch": launch, "capture": capture, "edges": edges, "crpr": crpr,
                 "fixed_max": fixed_max, "fixed_min": fixed_min, "clock_room": clock_room,
-                "setup_room": setup_room, "hold_need": hold_need}
+                "setup_room": setup_room, "setup_reserve": reserve, "split_room": setup_room - reserve,
+                "hold_need": hold_need}
 
     def frames(self):
         self.frame_of = {}
@@ -396,7 +416,7 @@ class Budgeter:
                     budgeted = path.budgeted()
                     if not budgeted:
                         continue
-                    rooms[path.ident] = self.frame_of[(path.ident, mode, corner)]["setup_room"]
+                    rooms[path.ident] = self.frame_of[(path.ident, mode, corner)]["split_room"]
                     members[path.ident] = budgeted
                     for segment in budgeted:
                         demand[segment] = self.demand(segment, corner, mode, "max")
@@ -406,8 +426,9 @@ class Budgeter:
                 self.setup_fixer[(mode, corner)] = fixer
 
     def residual(self, path, mode, corner):
+        """Room left after the reserve and the shares."""
         shares = self.setup[(mode, corner)]
-        return self.frame_of[(path.ident, mode, corner)]["setup_room"] - sum(shares[segment] for segment in path.budgeted())
+        return self.frame_of[(path.ident, mode, corner)]["split_room"] - sum(shares[segment] for segment in path.budgeted())
 
     # ------------------------------------------------------------------
     # Hold split and its conflict with setup
@@ -449,7 +470,7 @@ class Budgeter:
             for path in self.active[mode]:
                 if ("net", hop) in path.segments:
                     frame = self.frame_of[(path.ident, mode, "slow")]
-                    value = frame["setup_room"] - sum(self.demand(s, "slow", mode, "max") for s in path.budgeted())
+                    value = frame["split_room"] - sum(self.demand(s, "slow", mode, "max") for s in path.budgeted())
                     spare = value if spare is None else min(spare, value)
         return spare
 
@@ -719,15 +740,17 @@ def check_invariants(plan, budgets, unmet):
                     continue
                 frame = plan.frame_of[(path.ident, mode, corner)]
                 total = sum(shares[segment] for segment in path.budgeted())
-                if total > frame["setup_room"] + TOLERANCE:
-                    problems.append(f"{path.ident} setup {mode} {corner}: shares {total:.1f} over room {frame['setup_room']:.1f}")
+                if total > frame["split_room"] + TOLERANCE:
+                    problems.append(f"{path.ident} setup {mode} {corner}: shares {total:.1f} over room "
+                                    f"{frame['setup_room']:.1f} less reserve {frame['setup_reserve']:.1f}")
                 if corner == "slow":
                     written = 0.0
                     for segment in path.budgeted():
                         inst, master, key = block_of(plan.floorplan, segment)
                         written += budgets[(master, key)][mode]["setup"]["share"]
-                    if written > frame["setup_room"] + TOLERANCE:
-                        problems.append(f"{path.ident} written setup {mode}: {written:.1f} over room {frame['setup_room']:.1f}")
+                    if written > frame["split_room"] + TOLERANCE:
+                        problems.append(f"{path.ident} written setup {mode}: {written:.1f} over room "
+                                        f"{frame['setup_room']:.1f} less reserve {frame['setup_reserve']:.1f}")
                 for side in ("early", "late"):
                     for end, name in ((path.launch, "launch"), (path.capture, "capture")):
                         if frame[name]["pin"] and frame[name][side] != plan.floorplan.clock_pin_latency(end.clock_pin, mode, corner)[side]:
@@ -772,7 +795,7 @@ def assemble(plan):
                                       "insertion": frame[end]["insertion"]} for end in ("launch", "capture")},
                     "crpr": frame["crpr"],
                     "fixed": {"max": frame["fixed_max"], "min": frame["fixed_min"]},
-                    "setup": {"room": frame["setup_room"],
+                    "setup": {"room": frame["setup_room"], "reserve": frame["setup_reserve"],
                               "shares": {segment_key(s): plan.setup[(mode, corner)][s] for s in path.budgeted()}},
                 }
                 if path.budgeted():
@@ -797,6 +820,7 @@ def assemble(plan):
         "design": plan.floorplan.design,
         "derate": Exact(plan.config.derate),
         "uncertainty": {"setup": plan.config.setup_uncertainty, "hold": plan.config.hold_uncertainty},
+        "setup_reserve": plan.reserve,
         "slow_fast_ratio": Exact(getattr(plan, "ratio", 0.0)),
         "paths": paths,
         "ports": ports,

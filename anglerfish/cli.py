@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import sys
 import tempfile
@@ -153,11 +154,23 @@ def required_flight(budget_path, flight_path):
     return required
 
 
+def take_reserve(args, config):
+    """--reserve in place of the configuration's setup_reserve."""
+    if args.reserve is None:
+        return
+    if not math.isfinite(args.reserve) or args.reserve < 0.0:
+        raise UsageError(f"--reserve takes ps of at least zero, not {args.reserve:g}")
+    config.setup_reserve = args.reserve
+
+
 def cmd_budget(args, config):
     from anglerfish.budget import Budgeter, liberty_arcs
     work = pathlib.Path(args.work)
+    take_reserve(args, config)
     floorplan, timing, flight = read_inputs(args, config, results=args.results)
-    plan = Budgeter(config, floorplan, flight, timing, hold_fixer(), args.round)
+    # Block results stand in for the demand, but the reserve stays on the synthesized one
+    synthesized = load_demand(work / "demand", floorplan.masters) if args.results else None
+    plan = Budgeter(config, floorplan, flight, timing, hold_fixer(), args.round, synthesized)
     budget = plan.run(liberty_arcs(config))
     staging = Staging()
     stage_round(staging, round_folder(work, args.round), plan, budget)
@@ -168,6 +181,7 @@ def cmd_rebudget(args, config):
     from anglerfish.budget import liberty_arcs
     from anglerfish.rebudget import Rebudgeter, load_renames
     work = pathlib.Path(args.work)
+    take_reserve(args, config)
     previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
     if int(previous.get("round", -1)) != args.round:
         raise ModelError(f"round{args.round}/budget.json holds round {previous.get('round')}")
@@ -236,6 +250,8 @@ def parser():
     sub = command("budget", cmd_budget, "split the floorplan budget into round<k>/")
     sub.add_argument("--round", type=int, default=0)
     sub.add_argument("--results", action="store_true", help="use block results where they exist")
+    sub.add_argument("--reserve", type=float, metavar="PS",
+                     help="setup room each path keeps back; default, the configuration's setup_reserve")
 
     sub = command("rebudget", cmd_rebudget, "move time after a round of block results")
     sub.add_argument("--round", type=int, required=True, help="round to start from")
@@ -245,6 +261,8 @@ def parser():
     sub.add_argument("--guard", type=float,
                      help="ps a donor keeps above its achieved delay; default, the spread and at least 5")
     sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
+    sub.add_argument("--reserve", type=float, metavar="PS",
+                     help="setup room each path keeps back; default, the configuration's setup_reserve")
 
     sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")
     sub.add_argument("--master", required=True)

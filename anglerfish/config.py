@@ -2,6 +2,7 @@
 # config.py : arrangement configuration and kit file lists
 # ----------------------------------------------------------------------------
 
+import math
 import os
 import pathlib
 import tomllib
@@ -59,6 +60,8 @@ class Config:
     layer_rc: pathlib.Path = None
     pin_loads: pathlib.Path = None
     clock_entry: ClockEntry = None
+    # Setup room that each path keeps back as slack against the rebuilt figures (ps)
+    setup_reserve: float = 0.0
 
     @property
     def platform(self):
@@ -143,6 +146,12 @@ def load(path):
                 or not all(isinstance(value, str) and value for value in entry.values()):
             raise ConfigError(f"{path}: clock_entry takes exactly layer and root_cell, both names")
         config.clock_entry = ClockEntry(entry["layer"], entry["root_cell"])
+    if "setup_reserve" in data:
+        value = data["setup_reserve"]
+        if isinstance(value, bool) or not isinstance(value, (int, float)) \
+                or not math.isfinite(value) or value < 0.0:
+            raise ConfigError(f"{path}: setup_reserve must be a number of ps, at least zero")
+        config.setup_reserve = float(value)
     for name, entry in sorted(need("corners").items()):
         config.corners[name] = Corner(name, entry["liberty"])
     for name, entry in sorted(need("modes").items()):

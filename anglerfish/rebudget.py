@@ -172,7 +172,8 @@ class Rebudgeter(Budgeter):
         round_number = int(previous.get("round", 0)) + 1
         if round_number > MAX_ROUND:
             raise BudgetError(f"round {round_number} is past the limit of {MAX_ROUND} rounds")
-        super().__init__(config, floorplan, flight, timing, hold_fix, round_number)
+        # The reserve is kept on the synthesized demand, as round 0 kept it
+        super().__init__(config, floorplan, flight, timing, hold_fix, round_number, synthesized=natural)
         self.previous = previous
         self.guard = guard
         self.spread = spread
@@ -281,7 +282,7 @@ class Rebudgeter(Budgeter):
                     budgeted = path.budgeted()
                     if not budgeted:
                         continue
-                    rooms[path.ident] = self.frame_of[(path.ident, mode, corner)]["setup_room"]
+                    rooms[path.ident] = self.frame_of[(path.ident, mode, corner)]["split_room"]
                     members[path.ident] = budgeted
                     for segment in budgeted:
                         achieved[segment] = self.demand(segment, corner, mode, "max")

@@ -57,6 +57,7 @@ candidate period given on its command line overrides it.
    clock_entry = { layer = "M5", root_cell = "BUFx12_ASAP7_75t_L" }  # optional
    derate      = 0.05
    uncertainty = { setup = 20.0, hold = 10.0 }
+   setup_reserve = 40.0                      # optional, ps each path keeps back, 0 by default
 
    [corners.slow]
    liberty = "SS"                            # ASAP7 Liberty corner tag
@@ -235,6 +236,12 @@ locations.
 crossing path with its segments and shares at each corner and mode, every
 master port bit's binding budget with the path and instance that bind it, and
 the list of unmet budgets, each with one reason from section 6 and its figures.
+A path's ``setup`` record at a corner and mode holds its whole ``room``, the
+``reserve`` that it keeps back, its ``shares`` and, on a path with budgeted
+segments, its ``slack``: the room less the reserve less the sum of the
+shares, so that the shares of a path that fits sum to at most the room less
+the reserve, never to the room. ``setup_reserve`` at the top gives the R in
+ps that the round was budgeted with.
 Each entry of ``hold_fixes`` gives the path, mode and segment that takes a
 hold shortfall, the shortfall at the fast corner (``extra``) and its setup cost at the slow
 corner (``slow_cost``): the drop in the least setup spare of a block segment,

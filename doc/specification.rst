@@ -266,6 +266,15 @@ segments (driver, through arcs, receiver) is
 and the sum of their setup shares must not exceed it. Every term carries the
 judge's derate, so a path whose segments meet their shares passes the judge.
 
+Each path keeps back a reserve = min(R, max(0, room - D)) as slack in each
+mode and at each corner, where D is the sum of its segments' synthesized
+demands without any planned hold delay, so a path whose demands do not fit
+its room keeps none. R is ``setup_reserve`` of the configuration (0 ps when
+absent) or ``--reserve``, so that a flight, insertion delay or rebuilt block
+that moves by up to R between rounds lands in the reserve rather than in a
+miss at the chip. The split, the fit check and everything below that speaks
+of a path's room work on the room less the reserve.
+
 The room is split by a weighted zero-slack algorithm. A segment's demand is
 its least achievable delay (the ``max`` figure of the port or arc), and its
 weight is the same demand, which must be positive, or the step fails. The
@@ -348,7 +357,10 @@ error.
 
 Rebudget reads round K and writes round K+1, and refuses to go past round 3.
 For each mode and corner it compares each segment's achieved delay with its
-share and moves time by these rules.
+share and moves time by these rules. Each path keeps its reserve (section
+3.4) on the synthesized demand, not on the achieved delays, so the reserve
+moves between rounds only as the room does, and every rule below works on
+the room less the reserve.
 
 A segment's achieved delay is the harvested one less the setup cost of the
 hold delay that round K planned inside the block for that port (the sum of
@@ -374,8 +386,8 @@ the synthesized demand with round K+1's own plan added.
 * A path failed in the last round if it was listed as unmet or any of its
   segments' achieved delay exceeds its share. On a failed path, segments
   that missed grow only by what the path's own donors give. On other paths
-  they take the path's unused room first, and the donors' offer is made for
-  the rest.
+  they take the path's unused room (beyond its reserve) first, and the
+  donors' offer is made for the rest.
 * A segment that missed grows by the least that any of its paths grants, and
   only if all of them grant. Donors give only what the growth takes, in
   proportion to their slack above the guard, and a donor on several paths
@@ -396,7 +408,8 @@ new rooms but before any donor moves, and the moves are then made with the
 padded demand as the achieved delay. A segment therefore never donates the
 setup room that its own pad needs.
 
-The fit invariant is asserted on every path before any file is written.
+The fit invariant, shares within the room less the reserve, is asserted on
+every path before any file is written.
 
 A round is converged when no path has a coverable deficit above the rerun
 spread (1.0 ps by default) and no share was cut by more than the spread to fit

@@ -164,40 +164,44 @@ command and option that read each, its producer and its format.
 Paths in the configuration are relative to the file. Its keys are given in
 the following table.
 
-================  ========  ========================================  ====================================
-key               required  reduced value                             use
-================  ========  ========================================  ====================================
-``design``        yes       ``"cluster_r"``                           top module, copied into every output
-``period``        no        ``1200.0``                                core clock (ps), read only by
-                                                                      ``flow/run.py``, which passes it as
-                                                                      ``CLK_CORE_PERIOD``
-``top_sdc``       yes       ``"../constraints/cluster.sdc"``          top SDC
-``buffering``     yes       ``"../flow/top/buffering.tcl"``           top buffering settings
-``layer_rc``      no        ``"../flow/estimator/layer_rc.tcl"``      fitted top layer RC, sourced after
-                                                                      the platform's ``setRC.tcl``
-``pin_loads``     no        ``"../flow/estimator/pin_loads.txt"``     fitted load of a partition data
-                                                                      input, per master and corner
-``clock_entry``   no        ``{layer = "M5",``                        layer and root cell of the masters'
-                            ``root_cell = "BUFx12_ASAP7_75t_L"}``     clock trees, from which export
-                                                                      models each clock pin's load
-``derate``        yes       ``0.05``                                  timing derate (early 0.95, late
-                                                                      1.05)
-``uncertainty``   yes       ``{setup = 20.0, hold = 10.0}``           clock uncertainty (ps)
-``vt``            no        ``["LVT", "RVT", "SLVT"]``                kit Vt flavours, all three by
-                                                                      default
-``macros``        no        six ``fakeram7_*`` names                  SRAM Liberty and LEF names
-``corners.NAME``  yes       ``liberty = "SS"`` (slow),                Liberty tag of each corner, for
-                            ``liberty = "FF"`` (fast)                 exactly ``slow`` and ``fast``
-``modes.NAME``    yes       ``case = { half_sel = 0 }``               case analysis of each mode, and
-                            (func), ``1`` (half)                      ``func`` must be one of them
-``masters.NAME``  yes       ``clock_port = "clk"`` for                clock port of each master, ``clk``
-                            ``core``, ``l2slice``, ``hub``            by default
-================  ========  ========================================  ====================================
+==================  ========  ========================================  ====================================
+key                 required  reduced value                             use
+==================  ========  ========================================  ====================================
+``design``          yes       ``"cluster_r"``                           top module, copied into every output
+``period``          no        ``1200.0``                                core clock (ps), read only by
+                                                                        ``flow/run.py``, which passes it as
+                                                                        ``CLK_CORE_PERIOD``
+``top_sdc``         yes       ``"../constraints/cluster.sdc"``          top SDC
+``buffering``       yes       ``"../flow/top/buffering.tcl"``           top buffering settings
+``layer_rc``        no        ``"../flow/estimator/layer_rc.tcl"``      fitted top layer RC, sourced after
+                                                                        the platform's ``setRC.tcl``
+``pin_loads``       no        ``"../flow/estimator/pin_loads.txt"``     fitted load of a partition data
+                                                                        input, per master and corner
+``clock_entry``     no        ``{layer = "M5",``                        layer and root cell of the masters'
+                              ``root_cell = "BUFx12_ASAP7_75t_L"}``     clock trees, from which export
+                                                                        models each clock pin's load
+``derate``          yes       ``0.05``                                  timing derate (early 0.95, late
+                                                                        1.05)
+``uncertainty``     yes       ``{setup = 20.0, hold = 10.0}``           clock uncertainty (ps)
+``setup_reserve``   no        ``40.0``                                  setup room (ps) that each path keeps
+                                                                        back as slack, 0 when absent
+``vt``              no        ``["LVT", "RVT", "SLVT"]``                kit Vt flavours, all three by
+                                                                        default
+``macros``          no        six ``fakeram7_*`` names                  SRAM Liberty and LEF names
+``corners.NAME``    yes       ``liberty = "SS"`` (slow),                Liberty tag of each corner, for
+                              ``liberty = "FF"`` (fast)                 exactly ``slow`` and ``fast``
+``modes.NAME``      yes       ``case = { half_sel = 0 }``               case analysis of each mode, and
+                              (func), ``1`` (half)                      ``func`` must be one of them
+``masters.NAME``    yes       ``clock_port = "clk"`` for                clock port of each master, ``clk``
+                              ``core``, ``l2slice``, ``hub``            by default
+==================  ========  ========================================  ====================================
 
-The keys ``layer_rc``, ``pin_loads`` and ``clock_entry`` are given in both
-committed configurations. Without ``layer_rc`` the platform's layer RC is
-used alone, and without ``pin_loads`` a partition input is loaded as the
-input of the top buffer cell. Without ``clock_entry`` export keeps the clock
+The keys ``layer_rc``, ``pin_loads``, ``clock_entry`` and ``setup_reserve``
+are given in both committed configurations. ``setup_reserve`` is 40.0 ps in
+both, the per-endpoint rerun spread of the A2 baselines (40.7 ps, runs/20).
+Without ``layer_rc`` the platform's layer RC is used alone, and without
+``pin_loads`` a partition input is loaded as the input of the top buffer
+cell. Without ``clock_entry`` export keeps the clock
 pin capacitance of the floorplan views and writes no ``clock_load``. With
 it, a master's clock pin is loaded with the wire on the entry layer from the
 pin to the master's centre (Manhattan distance, at the layer's fitted
@@ -366,13 +370,19 @@ round must be budgeted again after a new estimate.
 Budget splits the floorplan's budget and writes ``roundK/``. The options are
 given in the following table.
 
-===============  ========  =======  ================================================
-option           required  default  value
-===============  ========  =======  ================================================
-``--round K``    no        0        round to write
-``--results``    no        off      use ``results/`` in place of the demand for
-                                    every master that has a results folder
-===============  ========  =======  ================================================
+=================  ========  =======  ================================================
+option             required  default  value
+=================  ========  =======  ================================================
+``--round K``      no        0        round to write
+``--results``      no        off      use ``results/`` in place of the demand for
+                                      every master that has a results folder
+``--reserve PS``   no        config   setup room that each path keeps back as slack,
+                                      in place of ``setup_reserve``
+=================  ========  =======  ================================================
+
+Each path keeps back the least of the reserve and its room less the
+synthesized demand of its segments, and the shares are split on the rest, so
+a path whose blocks meet their shares keeps that much slack at the chip.
 
 3.5 rebudget
 ------------
@@ -393,6 +403,8 @@ option             required  default  value
 ``--guard``        no        spread   ps that a donor keeps above its achieved delay,
                                       at least 5.0 by default
 ``--spread``       no        1.0      ps of rerun spread below which moves stop
+``--reserve PS``   no        config   setup room that each path keeps back, in place
+                                      of ``setup_reserve``
 =================  ========  =======  ==============================================
 
 A segment's achieved delay is the harvested one less the setup cost of the
@@ -668,6 +680,8 @@ key                  value
 ``design``           top module
 ``derate``           configuration derate (0.05, the SDCs carry 0.95 and 1.05)
 ``uncertainty``      ``setup`` and ``hold`` uncertainty (ps)
+``setup_reserve``    setup room that each path keeps back at most (ps), from the
+                     configuration or ``--reserve``
 ``slow_fast_ratio``  slow-to-fast delay ratio of the hold cell in the kit, used to
                      cost hold delay at the slow corner
 ``paths``            every crossing path, by name (the pins joined with ``" > "``)
@@ -718,8 +732,12 @@ field                      value (ps)
                            not budgeted
 ``setup.room``             time for the budgeted segments (*anglerfish-tb
                            specification*, section 3.4)
-``setup.shares``           setup share of each budgeted segment
-``setup.slack``            room less the sum of the shares
+``setup.reserve``          part of the room that the path keeps back as slack, the
+                           least of ``setup_reserve`` and the room less the
+                           segments' synthesized demand, and 0 where that is negative
+``setup.shares``           setup share of each budgeted segment, which sum to at most
+                           the room less the reserve
+``setup.slack``            room less the reserve and the sum of the shares
 ``hold.need``              fast corner only, the sum that the hold shares must reach
 ``hold.shares``            fast corner only, hold share of each budgeted segment
 =========================  =============================================================
@@ -1002,7 +1020,7 @@ five tied ports (``hart_id_i[1:0]`` of the core and ``slice_id_i[2:0]`` of
 the slice). ``unmet`` and ``assumed`` are empty. ``hold_fixes`` plans 461
 hold delays, all inside the blocks (268 on outputs, 185 on inputs and 8 on
 through arcs), at a ``slow_fast_ratio`` of 1.8. That commit wrote the ratio
-and the derate to 0.1.
+and the derate to 0.1, and kept no setup reserve (section 3.4).
 
 The path followed here runs from the slice's memory channel to the hub.
 Its slow-corner entry in ``func`` is given below, condensed from the JSON.

@@ -181,8 +181,8 @@ class Budgeter:
         self.floorplan = floorplan
         self.flight = flight
         self.timing = timing
-        # The synthesized demand on which each path's setup reserve is kept;
-        # the timing given stands in where it is the demand itself
+        # Each path's setup reserve is kept on the synthesized demand. Without
+        # one, the timing given is taken as that demand.
         self.synthesized = timing if synthesized is None else synthesized
         self.reserve = float(config.setup_reserve)
         self.hold_fix = hold_fix

@@ -54,15 +54,16 @@ def round_folder(work, number):
 # Inputs
 # ----------------------------------------------------------------------------
 
-def read_inputs(args, config, flight_path=None, floorplan_path=None, results=False):
+def read_inputs(args, config, flight_path=None, floorplan_path=None, results=False, results_dir=None):
     work = pathlib.Path(args.work)
+    results_dir = pathlib.Path(results_dir) if results_dir else work / "results"
     floorplan = load_floorplan(floorplan_path or work / "floorplan.json")
     if sorted(floorplan.masters) != sorted(config.masters):
         raise ModelError(f"masters of the configuration {sorted(config.masters)} differ from the floorplan's "
                          f"{sorted(floorplan.masters)}")
     timing = load_demand(work / "demand", floorplan.masters)
-    if results and (work / "results").is_dir():
-        timing.update(load_results(work / "results", floorplan.masters, ("fast", "slow"), config.modes))
+    if results and results_dir.is_dir():
+        timing.update(load_results(results_dir, floorplan.masters, ("fast", "slow"), config.modes))
     flight = load_flight(flight_path or work / "flight.json")
     return floorplan, timing, flight
 
@@ -112,7 +113,7 @@ def cmd_harvest(args, config):
     measure = lazy("measure")
     if args.master not in config.masters:
         raise UsageError(f"unknown master {args.master!r}; the configuration has {sorted(config.masters)}")
-    out = pathlib.Path(args.work) / "results"
+    out = pathlib.Path(args.out) if args.out else pathlib.Path(args.work) / "results"
     measure.harvest(config, args.master, pathlib.Path(args.odb), pairs(args.spef, "spef"), pairs(args.sdc, "sdc"), out)
 
 
@@ -185,9 +186,11 @@ def cmd_rebudget(args, config):
     previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
     if int(previous.get("round", -1)) != args.round:
         raise ModelError(f"round{args.round}/budget.json holds round {previous.get('round')}")
-    if not (work / "results").is_dir():
-        raise ModelError("rebudget needs block results under results/")
-    floorplan, timing, flight = read_inputs(args, config, args.flight, args.floorplan, results=True)
+    results = pathlib.Path(args.results) if args.results else work / "results"
+    if not results.is_dir():
+        raise ModelError(f"rebudget needs block results under {results.name}/")
+    floorplan, timing, flight = read_inputs(args, config, args.flight, args.floorplan, results=True,
+                                            results_dir=results)
     renames = None
     if args.renames:
         try:
@@ -263,12 +266,14 @@ def parser():
     sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
     sub.add_argument("--reserve", type=float, metavar="PS",
                      help="setup room each path keeps back; default, the configuration's setup_reserve")
+    sub.add_argument("--results", help="harvested round to rebudget on; default, results/ in the work folder")
 
     sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")
     sub.add_argument("--master", required=True)
     sub.add_argument("--odb", required=True)
     sub.add_argument("--spef", action="append", required=True, metavar="CORNER=PATH")
     sub.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH")
+    sub.add_argument("--out", help="results folder; default, results/ in the work folder")
 
     command("baseline", cmd_baseline, "write the fixed-split SDCs into baseline/sdc")
     return top

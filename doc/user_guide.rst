@@ -405,6 +405,8 @@ option             required  default  value
 ``--spread``       no        1.0      ps of rerun spread below which moves stop
 ``--reserve PS``   no        config   setup room that each path keeps back, in place
                                       of ``setup_reserve``
+``--results``      no        work     harvested round, ``results/`` of the work
+                                      folder by default
 =================  ========  =======  ==============================================
 
 A segment's achieved delay is the harvested one less the setup cost of the
@@ -449,10 +451,15 @@ option             required  value
 ``--spef``         yes       ``CORNER=PATH``, given for ``slow`` and ``fast``
 ``--sdc``          yes       ``MODE=PATH``, the round's ``MASTER.MODE.sdc``,
                              given once for every mode
+``--out``          no        results folder, ``results/`` of the work folder
+                             by default
 =================  ========  ===================================================
 
-The work folder has one ``results/`` folder, so a harvest of another round
-replaces it. Every master of one round is harvested before its rebudget.
+Without ``--out`` a harvest of another round replaces ``results/``. The run
+driver gives each round a folder of its own (``results-roundK/``) and passes
+it to the rebudget with ``--results``, so a restarted run never rebudgets a
+round on a later round's harvest. Every master of one round is harvested
+before its rebudget.
 Each result lists the endpoints behind every input bit that ends on
 registers (section 4.6).
 
@@ -537,7 +544,8 @@ below.
        sdc/MASTER.MODE.sdc        one per master and mode, read by harvest
        sdc/MASTER.sdc             one per master, read by the block flow
      round1/ to round3/           rebudget --round 0 to 2, same files
-     results/MASTER/CORNER.MODE.json   harvest, latest round only
+     results/MASTER/CORNER.MODE.json   harvest without --out, latest round only
+     results-roundK/MASTER/...    harvest --out, one folder a round (run driver)
      baseline/sdc/                baseline, same SDC files as a round
      asbuilt-roundK/floorplan.json    judge.py asbuilt, full-size runs only
      asbuilt-roundK/flight.json       judge.py asbuilt --flight, likewise

@@ -204,24 +204,30 @@ class Run:
                                        "--flight", self.tool / "flight.json", "--flight-out", flight],
                    [judged.parent, self.tool / "floorplan.json", self.tool / "flight.json", ROOT / "flow/judge"],
                    [asbuilt, flight])
+        results = self.results(name)
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
                                         "--round", str(number), "--floorplan", asbuilt, "--flight", flight,
-                                        "--spread", f"{spread:.1f}"],
-                   [self.tool / "results", self.tool / name, asbuilt, flight, ROOT / "anglerfish", ESTIMATOR,
+                                        "--spread", f"{spread:.1f}", "--results", results],
+                   [results, self.tool / name, asbuilt, flight, ROOT / "anglerfish", ESTIMATOR,
                     self.config],
                    [self.tool / f"round{number + 1}" / "budget.json"])
+
+    def results(self, name):
+        # Each round is harvested into a folder of its own. With one shared
+        # folder, a restarted run rebudgeted a round on the next round's harvest.
+        return self.tool / f"results-{name}"
 
     def harvest(self, name):
         folder = self.build / name
         for master in MASTERS:
             views = folder / "views"
             command = ["anglerfish", "harvest", "--config", self.config, "--work", self.tool, "--master", master,
-                       "--odb", views / f"{master}.odb"]
+                       "--odb", views / f"{master}.odb", "--out", self.results(name)]
             command += sum([["--spef", f"{corner}={views / f'{master}.{corner}.spef'}"] for corner in CORNERS], [])
             command += sum([["--sdc", f"{mode}={folder / 'sdc' / f'{master}.{mode}.sdc'}"] for mode in MODES], [])
             self.stage(f"{name}.harvest.{master}", command,
                        [views / f"{master}.odb", folder / "sdc", ROOT / "anglerfish", self.config],
-                       [self.tool / "results" / master / f"{corner}.{mode}.json"
+                       [self.results(name) / master / f"{corner}.{mode}.json"
                         for corner in CORNERS for mode in MODES])
 
 
@@ -274,25 +280,26 @@ def reduced(run):
     calls = [lambda: run.stage("round0.paths", invariants + ["measure", "--period", f"{run.period:g}"] + common,
                                [budget, judged, ROOT / "flow/judge"],
                                [paths / f"paths.{mode}.{corner}.tsv" for mode in MODES for corner in CORNERS])]
+    results = run.results("round0")
     for master in MASTERS:
         command = ["anglerfish", "harvest", "--config", run.config, "--work", run.tool, "--master", master,
-                   "--odb", views / f"{master}.odb"]
+                   "--odb", views / f"{master}.odb", "--out", results]
         command += sum([["--spef", f"{corner}={views / f'{master}.{corner}.spef'}"] for corner in CORNERS], [])
         command += sum([["--sdc", f"{mode}={folder / 'sdc' / f'{master}.{mode}.sdc'}"] for mode in MODES], [])
-        outputs = [run.tool / "results" / master / f"{corner}.{mode}.json" for corner in CORNERS for mode in MODES]
+        outputs = [results / master / f"{corner}.{mode}.json" for corner in CORNERS for mode in MODES]
         calls.append(lambda master=master, command=command, outputs=outputs: run.stage(
             f"round0.harvest.{master}", command,
             [views / f"{master}.odb", folder / "sdc", ROOT / "anglerfish", run.config], outputs))
     run.parallel(calls)
 
     run.stage("rebudget.round0", ["anglerfish", "rebudget", "--config", run.config, "--work", run.tool,
-                                  "--round", "0"],
-              [run.tool / "results", run.tool / "round0", ROOT / "anglerfish", run.config],
+                                  "--round", "0", "--results", results],
+              [results, run.tool / "round0", ROOT / "anglerfish", run.config],
               [run.tool / "round1" / "budget.json"])
 
     check = folder / "judge" / "invariants.json"
-    run.stage("round0.invariants", invariants + ["check", "--results", run.tool / "results", "--out", check] + common,
-              [budget, run.tool / "results", judged, paths, ROOT / "flow/judge"], [check])
+    run.stage("round0.invariants", invariants + ["check", "--results", results, "--out", check] + common,
+              [budget, results, judged, paths, ROOT / "flow/judge"], [check])
 
 
 def main():

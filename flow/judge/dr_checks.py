@@ -168,7 +168,8 @@ def dr04(args):
         if not path.exists():
             raise CheckError(f"missing {path}")
     demand = load_json(tool / "demand" / f"{master}.json", "demand")
-    result = load_json(tool / "results" / master / f"{args.corner}.func.json", "harvest result")
+    results = pathlib.Path(args.results).resolve() if args.results else tool / "results"
+    result = load_json(results / master / f"{args.corner}.func.json", "harvest result")
     try:
         estimate = float(demand["corners"][args.corner]["modes"]["func"]["insertion"]["mean"])
         measured = float(result["insertion"]["mean"])
@@ -353,6 +354,7 @@ def main(argv=None):
     ports.add_argument("--config", required=True)
     ports.add_argument("--variant-dir", required=True)
     ports.add_argument("--work", required=True, help="the tool's work folder, with demand/ and results/")
+    ports.add_argument("--results", help="harvested round; default, results/ in the work folder")
     ports.add_argument("--master", default="l2slice")
     ports.add_argument("--stage", default="5_1_grt")
     ports.add_argument("--corner", default="slow")

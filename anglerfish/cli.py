@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import sys
 import tempfile
@@ -53,15 +54,16 @@ def round_folder(work, number):
 # Inputs
 # ----------------------------------------------------------------------------
 
-def read_inputs(args, config, flight_path=None, floorplan_path=None, results=False):
+def read_inputs(args, config, flight_path=None, floorplan_path=None, results=False, results_dir=None):
     work = pathlib.Path(args.work)
+    results_dir = pathlib.Path(results_dir) if results_dir else work / "results"
     floorplan = load_floorplan(floorplan_path or work / "floorplan.json")
     if sorted(floorplan.masters) != sorted(config.masters):
         raise ModelError(f"masters of the configuration {sorted(config.masters)} differ from the floorplan's "
                          f"{sorted(floorplan.masters)}")
     timing = load_demand(work / "demand", floorplan.masters)
-    if results and (work / "results").is_dir():
-        timing.update(load_results(work / "results", floorplan.masters, ("fast", "slow"), config.modes))
+    if results and results_dir.is_dir():
+        timing.update(load_results(results_dir, floorplan.masters, ("fast", "slow"), config.modes))
     flight = load_flight(flight_path or work / "flight.json")
     return floorplan, timing, flight
 
@@ -111,7 +113,7 @@ def cmd_harvest(args, config):
     measure = lazy("measure")
     if args.master not in config.masters:
         raise UsageError(f"unknown master {args.master!r}; the configuration has {sorted(config.masters)}")
-    out = pathlib.Path(args.work) / "results"
+    out = pathlib.Path(args.out) if args.out else pathlib.Path(args.work) / "results"
     measure.harvest(config, args.master, pathlib.Path(args.odb), pairs(args.spef, "spef"), pairs(args.sdc, "sdc"), out)
 
 
@@ -153,11 +155,23 @@ def required_flight(budget_path, flight_path):
     return required
 
 
+def take_reserve(args, config):
+    """--reserve in place of the configuration's setup_reserve."""
+    if args.reserve is None:
+        return
+    if not math.isfinite(args.reserve) or args.reserve < 0.0:
+        raise UsageError(f"--reserve takes ps of at least zero, not {args.reserve:g}")
+    config.setup_reserve = args.reserve
+
+
 def cmd_budget(args, config):
     from anglerfish.budget import Budgeter, liberty_arcs
     work = pathlib.Path(args.work)
+    take_reserve(args, config)
     floorplan, timing, flight = read_inputs(args, config, results=args.results)
-    plan = Budgeter(config, floorplan, flight, timing, hold_fixer(), args.round)
+    # Block results stand in for the demand, but the reserve stays on the synthesized one
+    synthesized = load_demand(work / "demand", floorplan.masters) if args.results else None
+    plan = Budgeter(config, floorplan, flight, timing, hold_fixer(), args.round, synthesized)
     budget = plan.run(liberty_arcs(config))
     staging = Staging()
     stage_round(staging, round_folder(work, args.round), plan, budget)
@@ -168,12 +182,15 @@ def cmd_rebudget(args, config):
     from anglerfish.budget import liberty_arcs
     from anglerfish.rebudget import Rebudgeter, load_renames
     work = pathlib.Path(args.work)
+    take_reserve(args, config)
     previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
     if int(previous.get("round", -1)) != args.round:
         raise ModelError(f"round{args.round}/budget.json holds round {previous.get('round')}")
-    if not (work / "results").is_dir():
-        raise ModelError("rebudget needs block results under results/")
-    floorplan, timing, flight = read_inputs(args, config, args.flight, args.floorplan, results=True)
+    results = pathlib.Path(args.results) if args.results else work / "results"
+    if not results.is_dir():
+        raise ModelError(f"rebudget needs block results under {results.name}/")
+    floorplan, timing, flight = read_inputs(args, config, args.flight, args.floorplan, results=True,
+                                            results_dir=results)
     renames = None
     if args.renames:
         try:
@@ -236,6 +253,8 @@ def parser():
     sub = command("budget", cmd_budget, "split the floorplan budget into round<k>/")
     sub.add_argument("--round", type=int, default=0)
     sub.add_argument("--results", action="store_true", help="use block results where they exist")
+    sub.add_argument("--reserve", type=float, metavar="PS",
+                     help="setup room each path keeps back; default, the configuration's setup_reserve")
 
     sub = command("rebudget", cmd_rebudget, "move time after a round of block results")
     sub.add_argument("--round", type=int, required=True, help="round to start from")
@@ -245,12 +264,16 @@ def parser():
     sub.add_argument("--guard", type=float,
                      help="ps a donor keeps above its achieved delay; default, the spread and at least 5")
     sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
+    sub.add_argument("--reserve", type=float, metavar="PS",
+                     help="setup room each path keeps back; default, the configuration's setup_reserve")
+    sub.add_argument("--results", help="harvested round to rebudget on; default, results/ in the work folder")
 
     sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")
     sub.add_argument("--master", required=True)
     sub.add_argument("--odb", required=True)
     sub.add_argument("--spef", action="append", required=True, metavar="CORNER=PATH")
     sub.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH")
+    sub.add_argument("--out", help="results folder; default, results/ in the work folder")
 
     command("baseline", cmd_baseline, "write the fixed-split SDCs into baseline/sdc")
     return top

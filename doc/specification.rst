@@ -582,6 +582,9 @@ file                                        rules
                                             one and with two corners loaded
 ``tests/test_spec_guard.py``                section 3.7: the guard defaults to the spread and is at
                                             least 5 ps
+``tests/test_spec_reserve.py``              sections 3.4 and 3.7: the setup reserve per mode and
+                                            corner, kept on the synthesized demand
+``tests/test_spec_results_folder.py``       section 3.7: each round rebudgeted on its own harvest
 ==========================================  ==========================================================
 
 5. Reasons

@@ -103,7 +103,14 @@ SDC writer, whose reference register now takes its clock skew at one corner
 baselines of runs/14 and the rounds of runs/17 to 19, which were built on
 the earlier writer, were rebuilt by `make full` (runs/20). That run went
 from an empty build through the three baselines and rounds 0 to 3, where
-the stop rule ended it, and release 1.0 is the commit that records it.
+the stop rule ended it, and release 1.0 (tag `v1.0`, commit `01964a4`) is
+the commit that records it.
+
+Since release 1.0 each path keeps back a setup reserve of 40 ps from its
+room before the split (specification 3.4), and each round is harvested into
+a folder of its own (known issue 9). With the reserve, round 1 on A2 met the
+hold bar and both setup bars at once, which no round of runs/20 did
+(runs/23). Its later rounds were building when this was written.
 
 ### Bars
 
@@ -141,11 +148,30 @@ earlier SDC writer and judged against the baselines of runs/14, came to 2
 to 4 boundary hold misses and a best boundary setup TNS of -1,633.8 ps
 (func) and -98.5 ps (half) in round 1, with round 2 worse than round 1.
 
+The rounds with the setup reserve of 40 ps (runs/23, commit `2cba9c7`,
+same floorplan and baselines) are given in the following table. Rounds 2
+and 3 were not judged when this was written, so round 1 is the last judged,
+not the last that the stop rule builds.
+
+| bar | target | round 0 | round 1 |
+|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0, met |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0, met |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 (80% below), met |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 listed, missed |
+| flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8%, missed |
+| internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0, met |
+| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met (98 / 67 slew) |
+| total and standard-cell area | at most +3% | -1.0% / -1.4% | -1.4% / -2.1%, met |
+| rebudget converges | moves shrink, the last round built is the best | correction 510.5 ps into round 1 | 296.5 ps into round 2, open |
+
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 456 passed, 0 failed | `make unit` |
+| unit and specification tests | 487 passed, 0 failed | `make unit` |
+| A2 with the setup reserve, round 1 | 0 boundary hold misses, 0 func and -1,315.2 ps half boundary setup TNS, -5.2 ps internal setup, -2.1% standard-cell area | runs/23 |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
 | reduced loop in CI, from an empty build | whole `make ci` of commit `19253bc` in 27.7 min beside the full-size run of runs/20: 456 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
@@ -186,6 +212,9 @@ them than the others, so the half spread is about as large as the mean.
   flight estimate and convergence are missed (see the table above and
   known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
   2 and 3 (known issue 6).
+- Rounds 2 and 3 with the setup reserve (runs/23) are not judged, and the
+  reserve has not been through a whole `make full` with its own DR-01
+  check and sign-off.
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -258,12 +287,15 @@ Every entry gives its reason.
    buffer with a fanout of 73. Rounds 1 to 3 came to 0 to -421.0 ps at the
    chip, within the limit, and the round 0 with a setup reserve (runs/23)
    to -73.7 ps. Why round 0 of runs/20 closed worse was not traced.
-9. Harvest writes every round into one results folder (`tool/results`),
-   and its stages are taken as done when their output files exist. When
-   `make full` of runs/20 was started again after round 1, the rebudget into
-   round 1 ran again on round 1's harvest in place of round 0's, and round 1
-   was built a second time on that budget (runs/20, section 7). Two rounds
-   harvested at once also overwrite each other.
+9. Until commit `a021ebd`, harvest wrote every round into one results
+   folder (`tool/results`), and its stages were taken as done when their
+   output files existed. When `make full` of runs/20 was started again after
+   round 1, the rebudget into round 1 ran again on round 1's harvest in
+   place of round 0's, and round 1 was built a second time on that budget
+   (runs/20, section 7). The run driver now harvests each round into
+   `tool/results-roundK` and passes it to the rebudget with `--results`
+   (tests/test_spec_results_folder.py). Without `--out`, `anglerfish
+   harvest` still writes `results/`, which the next harvest replaces.
 10. The core synthesizes to 28,717 cells in ORFS against the plan's 18,000,
     and the slice to 3,894 against 14,000. Neither was padded or cut, so
     arrangement A2 holds about 140,500 cells with a different mix.
@@ -394,3 +426,8 @@ Every entry gives its reason.
     on the hub's memory-port outputs, whose top net delays and hub clock
     insertion moved again (runs/20, section 9). The stop rule ended the run at
     round 3, the last that it allows, with a coverable deficit of 3.7 ps.
+35. Planted fault M005 of tests/mutants/table.tsv was moved onto the line of
+    the budget's top-net spare that the setup reserve rewrote (room less the
+    reserve in place of the room), because the harness fails a row whose
+    line is gone. It is the one row changed rather than added, and it is
+    still caught.

@@ -1,0 +1,113 @@
+# Run 23: rounds 0 and 1 on arrangement A2 with a setup reserve of 40 ps
+
+In runs/20, paths whose blocks met their shares still missed at the chip
+(review row DR-01, 10 paths, -47.2 ps worst), because the split gave each
+path its whole room and the chip as built moved by tens of ps. On the hub's
+output `mem_req_addr_o[2]`, the top net's delay rose from 28.9 ps in round 0
+to 75.4 ps in round 1, when the top flow put a BUFx12f on it. The hub's
+clock insertion also moved by 7 ps and the forwarded clock's by 16 ps. On the
+hub's memory-port outputs the tool's shares were 600 to 683 ps, the whole
+room, against about 290 ps in the fixed split. The three baselines end with
++180 ps or more on all 70 of those pins, and the tool's rounds end with up
+to -138 ps.
+
+Since commit `7615cad`, each path keeps
+back a reserve of min(R, room less the synthesized demand of its segments),
+and the split and the rebudget work on the rest (specification 3.4 and
+3.7). R is the configuration's `setup_reserve`, 40 ps on both arrangements,
+about the rerun spread of the A2 baselines (40.7 ps). The baseline SDCs are
+unchanged byte for byte.
+
+## 1. Run
+
+`make full` was run from commit `2cba9c7` on a copy of the build folder of
+runs/20. A private mount namespace bound the copy over the paths of
+runs/20, because the stage keys hold each command line with its absolute
+paths, so the floorplan and the three judged baselines were reused by their
+keys. Export, demand, estimate and budget ran again, and round 0
+was built afresh at the lowest priority beside rounds 2 and 3 of runs/20.
+Its slice, hub and core took 14.1, 34.9 and 50.4 min, the top 16.3 min and
+the judge 4.9 min. Every one of the 3,577 func and 3,581 half paths of the
+round-0 budget keeps the full 40 ps at both corners, and no path is
+unmet. It plans 629 hold fixes, against 538 without the reserve, because
+the capturing inputs have less setup spare left and more pads go to the
+driving outputs.
+
+## 2. Round 0
+
+The bars of round 0 against the three baselines of runs/20 are given in the
+following table, beside round 0 of runs/20, which was built without a
+reserve (`judge.py compare`, 5% derate, seed 1).
+
+| bar | round 0, no reserve | round 0, reserve 40 ps | target |
+|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 | 0 |
+| boundary setup TNS, func (ps) | -3,313.0 | -1,476.0 | -254.1 or better |
+| boundary setup TNS, half (ps) | -6,158.5 | -1,047.8 (met, 84% below the mean) | -2,577.1 or better |
+| internal setup TNS, slow (ps) | -3,552.9 | -73.7 | -524.7 or better |
+| internal hold TNS, fast (ps) | 0 | 0 | 0 |
+| slew violations, slow / fast | 30 / 118 | 141 / 138 | 259 / 269 |
+| standard-cell area (um2) | 18,656.6 | 18,767.2 (-1.4%) | 19,607.2 |
+| total area (um2) | 27,535.8 | 27,646.3 (-1.0%) | 28,752.7 |
+| flight within 10%, slow / fast | 13.6% / 14.7% | 14.1% / 16.5% | 90% |
+
+The func loss is still on the hub's outputs to the chip pins, whose round-0
+flights are the floorplan estimate, and the reserve covers less than the
+estimate's error there. The half loss is on the divider's phase paths into
+core 2.
+
+    u_hub > chip outputs      func   42 endpoints  -1,431.3 ps  worst -85.8
+    u_slice2 > u_hub          func   10 endpoints     -44.7 ps  worst -13.5
+    u_div_reg > u_core2       half   95 endpoints  -1,047.8 ps  worst -30.8
+
+The blocks' own final reports show slow setup of -9.4 ps (core), -62.0 ps
+(hub) and -56.6 ps (slice), and no fast hold miss. Core hold repair reported
+RSZ-0064 once, after the tree. The placement picture of the top is
+23-round0-a2-placement.png.
+
+## 3. Round 1
+
+The rebudget into round 1 took round 0's latencies and flights as built,
+found no coverable deficit and cut shares by up to 510.5 ps (525.5 ps
+without the reserve), and lists 212 paths over their share. Round 1's
+slice, hub and core took 15.2, 34.4 and 59.8 min at the lowest priority,
+the top 11.9 min and the judge 2.1 min. Its bars are given in the following
+table beside the two builds of round 1 of runs/20, which had no reserve.
+
+| bar | runs/20 round 1, first build | runs/20 round 1, second build | round 1, reserve 40 ps | target |
+|---|---|---|---|---|
+| boundary hold violations, all four | 2 | 0 | 0 (met) | 0 |
+| boundary setup TNS, func (ps) | -1,648.3 | -162.5 | 0 (met) | -254.1 or better |
+| boundary setup TNS, half (ps) | -163.9 | -6,738.4 | -1,315.2 (met, 80% below the mean) | -2,577.1 or better |
+| internal setup TNS, slow (ps) | -43.2 | 0 | -5.2 (met) | -524.7 or better |
+| internal hold TNS, fast (ps) | -26.4 | 0 | 0 (met) | 0 |
+| slew violations, slow / fast | 125 / 132 | 148 / 124 | 98 / 67 (met) | 259 / 269 |
+| standard-cell area (um2) | 18,533.6 | 18,544.5 | 18,639.3 (-2.1%, met) | 19,607.2 |
+| total area (um2) | 27,412.7 | 27,423.7 | 27,518.5 (-1.4%, met) | 28,752.7 |
+| flight within 10%, slow / fast | 13.9% / 15.7% | 13.1% / 14.4% | 12.9% / 13.8% | 90% |
+
+Round 1 with the reserve is the first round of any run that meets the
+hold bar and both setup bars at once. Every func path to the memory port
+passes. The half loss is on the divider's phase paths into cores 3 and 2:
+
+    u_div_reg > u_core3       half  108 endpoints  -1,289.3 ps  worst -23.9
+    u_div_reg > u_core2       half   11 endpoints     -25.9 ps  worst  -4.3
+
+The internal setup loss is 4 endpoints (-1.3 ps worst). The core's own
+final report shows -11.9 ps of fast hold on port paths, after RSZ-0064 in
+its hold repair after the tree and at global route, and the flat chip has
+no hold miss. The rebudget into round 2 found a coverable deficit of 2.5 ps
+and cut shares by up to 296.5 ps, so round 2 is built (not converged), with
+175 paths listed over their share. The placement picture of the round-1
+top is 23-round1-a2-placement.png.
+
+## 4. Not checked
+
+- Rounds 2 and 3 with the reserve were not judged when this record was
+  made, so the stop rule has not ended this run. Sign-off of these masters
+  was not run.
+- Each round is one build on seed 1, so the comparison holds one build of
+  each budget and does not measure how far a rebuild moves the bars.
+- The run used commit `2cba9c7`, before each round got its own harvest
+  folder (commit `a021ebd`). It was not restarted, so its rounds were
+  budgeted on their own harvests.

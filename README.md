@@ -174,7 +174,7 @@ not the last that the stop rule builds.
 | A2 with the setup reserve, round 1 | 0 boundary hold misses, 0 func and -1,315.2 ps half boundary setup TNS, -5.2 ps internal setup, -2.1% standard-cell area | runs/23 |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `19253bc` in 27.7 min beside the full-size run of runs/20: 456 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | whole `make ci` of commit `1721465` in 17.1 min beside the full-size run of runs/23: 487 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
@@ -213,8 +213,9 @@ them than the others, so the half spread is about as large as the mean.
   known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
   2 and 3 (known issue 6).
 - Rounds 2 and 3 with the setup reserve (runs/23) are not judged, and the
-  reserve has not been through a whole `make full` with its own DR-01
-  check and sign-off.
+  reserve has not been through a whole `make full` with sign-off. Its
+  round 1 still fails the DR-01 check on 2 half-mode phase paths (known
+  issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -262,7 +263,9 @@ Every entry gives its reason.
    and 1 when the top flow put a BUFx12f on it, and the hub's clock
    insertion moves by tens of ps from one build to the next, so a share
    that gives the path its whole room leaves no slack for either. It also
-   failed on round 1 of runs/18 (52 paths).
+   failed on round 1 of runs/18 (52 paths). With the setup reserve, round 1
+   of runs/23 has no func breach, and 2 in half, the divider's phase paths
+   into cores 3 and 2 (-23.9 and -4.3 ps).
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count

@@ -93,6 +93,16 @@ passes. The half loss is on the divider's phase paths into cores 3 and 2:
     u_div_reg > u_core3       half  108 endpoints  -1,289.3 ps  worst -23.9
     u_div_reg > u_core2       half   11 endpoints     -25.9 ps  worst  -4.3
 
+The invariant check of review row DR-01 (`flow/judge/invariants.py run`,
+on a copy of round 1's harvest, 17 min) timed all 3,577 and 3,581 budgeted
+paths. It finds no func path that met its shares and misses at the chip,
+against 9 to 25 in the rounds of runs/20, and fails on 2 half-mode paths,
+the divider's phase paths into cores 3 and 2.
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3480     12.6       0
+    half.slow      3581   3581   3429    -23.9       2
+
 The internal setup loss is 4 endpoints (-1.3 ps worst). The core's own
 final report shows -11.9 ps of fast hold on port paths, after RSZ-0064 in
 its hold repair after the tree and at global route, and the flat chip has

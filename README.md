@@ -109,8 +109,9 @@ the commit that records it.
 Since release 1.0 each path keeps back a setup reserve of 40 ps from its
 room before the split (specification 3.4), and each round is harvested into
 a folder of its own (known issue 9). With the reserve, round 1 on A2 met the
-hold bar and both setup bars at once, which no round of runs/20 did
-(runs/23). Its later rounds were building when this was written.
+hold bar and both setup bars at once, which no round of runs/20 did, and
+round 2 lost half setup again on the divider's phase paths (runs/23). Its
+round 3 was building when this was written.
 
 ### Bars
 
@@ -149,22 +150,27 @@ to 4 boundary hold misses and a best boundary setup TNS of -1,633.8 ps
 (func) and -98.5 ps (half) in round 1, with round 2 worse than round 1.
 
 The rounds with the setup reserve of 40 ps (runs/23, commit `2cba9c7`,
-same floorplan and baselines) are given in the following table. Rounds 2
-and 3 were not judged when this was written, so round 1 is the last judged,
-not the last that the stop rule builds.
+same floorplan and baselines) are given in the following table. Round 3
+was building when this was written, so round 2 is the last judged, not the
+last that the stop rule builds.
 
-| bar | target | round 0 | round 1 |
-|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0, met |
-| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0, met |
-| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 (80% below), met |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 listed, missed |
-| flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8%, missed |
-| internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2, met |
-| internal hold TNS, fast | no worse than 0 | 0 | 0, met |
-| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met (98 / 67 slew) |
-| total and standard-cell area | at most +3% | -1.0% / -1.4% | -1.4% / -2.1%, met |
-| rebudget converges | moves shrink, the last round built is the best | correction 510.5 ps into round 1 | 296.5 ps into round 2, open |
+| bar | target | round 0 | round 1 | round 2 |
+|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 3 (core 0's `u_bus.line_o`, -2.2 ps) |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0 | -12.8 |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 | -5,364.4 (divider phase paths) |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 | 175 |
+| flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8% | 14.0% / 15.6% |
+| internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2 | -503.9 |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 |
+| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met (22 / 27 slew) |
+| total and standard-cell area | at most +3% | -1.0% / -1.4% | -1.4% / -2.1% | -2.0% / -2.9% |
+| rebudget converges | moves shrink, the last round built is the best | correction 510.5 ps into round 1 | 296.5 ps into round 2 | 180.0 ps into round 3 |
+
+Round 1 met the hold, setup, internal, electrical and area bars, and missed
+the flight estimate and the over-commitment list. Round 2 kept func
+setup and lost half setup again on the divider's phase paths, as rounds 1
+to 3 of runs/20 did (known issue 21).
 
 ### Met
 
@@ -212,8 +218,8 @@ them than the others, so the half spread is about as large as the mean.
   flight estimate and convergence are missed (see the table above and
   known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
   2 and 3 (known issue 6).
-- Rounds 2 and 3 with the setup reserve (runs/23) are not judged, and the
-  reserve has not been through a whole `make full` with sign-off. Its
+- Round 3 with the setup reserve (runs/23) is not judged, and the reserve
+  has not been through a whole `make full` with sign-off. Its
   round 1 still fails the DR-01 check on 2 half-mode phase paths (known
   issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
@@ -352,7 +358,12 @@ Every entry gives its reason.
     budget planned. The top's hold repair saw the core's clock 33 ps late on
     a placement estimate of its own clock net, and the slice's timing view
     reads 13 to 18 ps better than the flat chip, most likely because the
-    view carries no derate.
+    view carries no derate. On A2, most half-mode loss of runs/20 and runs/23
+    lies on the divider's phase paths into cores 2 and 3, and it moves
+    between rounds by thousands of ps (-163.9 to -6,738.4 ps). The phase net
+    crosses the die through ten top repeaters, and the cores' clocks arrive
+    about 470 ps after the divider's, so each core pads its phase input for
+    hold (runs/20, section 7).
 22. The review checks DR-04 and DR-05 were made in full on the reduced chip
     (`flow/judge/dr_checks.py`, runs/21) and both fail. After the reference
     fix, 195 of 787 slice port bits still move by more than the 23.2 ps

@@ -1,4 +1,4 @@
-# Run 23: rounds 0 and 1 on arrangement A2 with a setup reserve of 40 ps
+# Run 23: rounds 0 to 2 on arrangement A2 with a setup reserve of 40 ps
 
 In runs/20, paths whose blocks met their shares still missed at the chip
 (review row DR-01, 10 paths, -47.2 ps worst), because the split gave each
@@ -111,11 +111,46 @@ and cut shares by up to 296.5 ps, so round 2 is built (not converged), with
 175 paths listed over their share. The placement picture of the round-1
 top is 23-round1-a2-placement.png.
 
-## 4. Not checked
+## 4. Round 2
 
-- Rounds 2 and 3 with the reserve were not judged when this record was
-  made, so the stop rule has not ended this run. Sign-off of these masters
-  was not run.
+Round 2's slice, hub and core took 14.1, 35.5 and 46.5 min, the top 11.5
+min and the judge 2.4 min. Its bars against the three baselines are given
+in the following table.
+
+| bar | round 2 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 3 | 0 | missed |
+| boundary setup TNS, func (ps) | -12.8 | -254.1 or better | met |
+| boundary setup TNS, half (ps) | -5,364.4 | -2,577.1 or better | missed (17% below the mean) |
+| internal setup TNS, slow (ps) | -503.9 | -524.7 or better | met |
+| internal hold TNS, fast (ps) | 0 | 0 | met |
+| slew violations, slow / fast | 22 / 27 | 259 / 269 | met |
+| standard-cell area (um2) | 18,490.5 | 19,607.2 | met (-2.9%) |
+| total area (um2) | 27,369.6 | 28,752.7 | met (-2.0%) |
+| flight within 10%, slow / fast | 14.0% / 15.6% | 90% | missed |
+
+Func setup stays met (2 hub outputs to the memory port, -9.7 ps worst). The
+half loss is the divider's phase paths again, now into cores 2 and 3, as
+in rounds 1 to 3 of runs/20:
+
+    u_hub > chip outputs      func    2 endpoints     -12.8 ps  worst  -9.7
+    u_div_reg > u_core2       half  132 endpoints  -3,050.0 ps  worst -37.2
+    u_div_reg > u_core3       half  125 endpoints  -2,314.4 ps  worst -31.5
+
+The three hold misses are in mode half at fast, on core 0's `u_bus.line_o`
+registers behind its response inputs (-2.2 ps worst), where the core's own
+hold repair stopped with RSZ-0064. The core's final report shows -2.4 ps of
+fast hold. The internal setup loss lies in the cores (72 endpoints, -13.4
+ps worst). The rebudget into round 3 found a coverable deficit of 6.4 ps
+and cut shares by up to 180.0 ps, and round 3, the last that the stop rule
+allows, was building when this record was made. The placement picture of
+the round-2 top is 23-round2-a2-placement.png.
+
+## 5. Not checked
+
+- Round 3 with the reserve was not judged when this record was made, so
+  the stop rule has not ended this run. Sign-off of these masters and the
+  DR-01 check of round 2 were not run.
 - Each round is one build on seed 1, so the comparison holds one build of
   each budget and does not measure how far a rebuild moves the bars.
 - The run used commit `2cba9c7`, before each round got its own harvest

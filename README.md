@@ -251,8 +251,9 @@ Every entry gives its reason.
    the tree and at global route. The cores' own final reports then show
    -12.6 and -7.6 ps of fast hold in the two builds of round 1 and -4.9 ps
    in round 2, on port paths (`u_bus.line_o` behind the response inputs)
-   whose hold requirement comes from the budget. The flat chip has no
-   boundary hold miss there.
+   whose hold requirement comes from the budget. The flat chip of runs/20
+   has no boundary hold miss there. Round 2 of runs/23 has 3 there, in mode
+   half at fast (-2.2 ps worst on core 0).
 5. The flight bar is missed after three attempts (runs/16): best 13.3% at
    slow and 14.7% at fast against 90%. The top's repair_design puts 3,000 to
    3,500 buffers on partition nets whose pins are just over its 100 ps slew

@@ -110,8 +110,8 @@ Since release 1.0 each path keeps back a setup reserve of 40 ps from its
 room before the split (specification 3.4), and each round is harvested into
 a folder of its own (known issue 9). With the reserve, round 1 on A2 met the
 hold bar and both setup bars at once, which no round of runs/20 did, and
-round 2 lost half setup again on the divider's phase paths (runs/23). Its
-round 3 was building when this was written.
+round 3, the last, met both setup bars again and missed hold (2, the
+removal check of known issue 33) and slew inside the slices (runs/23).
 
 ### Bars
 
@@ -133,7 +133,7 @@ allows, so round 3 is the round judged.
 | over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 109 | 46 | 58 listed in round 3's budget, missed (known issue 7) |
 | flight estimate within 10%, pin to pin, slow / fast | 90% at each corner | 13.6% / 14.7% | 13.1% / 14.4% | 14.0% / 16.4% | 13.6% / 14.8%, missed after three attempts (runs/16) |
 | internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | 0 | -63.1 | -421.0, met |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0 | 0, met |
 | slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met | met (slew 21 / 29 against 259 / 269) |
 | total and standard-cell area | at most +3% | -1.4% / -2.0% | -1.8% / -2.6% | -1.6% / -2.3% | -1.7% / -2.6%, met |
 | budget pass at full size | minutes | 1.7 min | rebudget 0.1 min | rebudget 0.1 min | rebudget 0.2 min, met |
@@ -150,22 +150,21 @@ to 4 boundary hold misses and a best boundary setup TNS of -1,633.8 ps
 (func) and -98.5 ps (half) in round 1, with round 2 worse than round 1.
 
 The rounds with the setup reserve of 40 ps (runs/23, commit `2cba9c7`,
-same floorplan and baselines) are given in the following table. Round 3
-was building when this was written, so round 2 is the last judged, not the
-last that the stop rule builds.
+same floorplan and baselines) are given in the following table. The stop
+rule ended the run at round 3.
 
-| bar | target | round 0 | round 1 | round 2 |
-|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 3 (core 0's `u_bus.line_o`, -2.2 ps) |
-| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0 | -12.8 |
-| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 | -5,364.4 (divider phase paths) |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 | 175 |
-| flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8% | 14.0% / 15.6% |
-| internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2 | -503.9 |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 |
-| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met (22 / 27 slew) |
-| total and standard-cell area | at most +3% | -1.0% / -1.4% | -1.4% / -2.1% | -2.0% / -2.9% |
-| rebudget converges | moves shrink, the last round built is the best | correction 510.5 ps into round 1 | 296.5 ps into round 2 | 180.0 ps into round 3 |
+| bar | target | round 0 | round 1 | round 2 | round 3 |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 3 (core 0's `u_bus.line_o`, -2.2 ps) | 2 (removal into slice 1's reset, -12.5 ps) |
+| boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0 | -12.8 | 0 |
+| boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 | -5,364.4 (divider phase paths) | -196.1 |
+| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 | 175 | 134 |
+| flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8% | 14.0% / 15.6% | 12.4% / 13.3% |
+| internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2 | -503.9 | 0 |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0 |
+| slew, capacitance, fanout | no worse than the baseline beyond its spread | met | met | met (22 / 27 slew) | missed (375 / 424 slew, inside the slices) |
+| total and standard-cell area | at most +3% | -1.0% / -1.4% | -1.4% / -2.1% | -2.0% / -2.9% | -1.3% / -1.9% |
+| rebudget converges | moves shrink, the last round built is the best | correction 510.5 ps into round 1 | 296.5 ps into round 2 | 180.0 ps into round 3 | last round, met on setup and area, not on hold and slew |
 
 Round 1 met the hold, setup, internal, electrical and area bars, and missed
 the flight estimate and the over-commitment list. Round 2 kept func
@@ -218,8 +217,9 @@ them than the others, so the half spread is about as large as the mean.
   flight estimate and convergence are missed (see the table above and
   known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
   2 and 3 (known issue 6).
-- Round 3 with the setup reserve (runs/23) is not judged, and the reserve
-  has not been through a whole `make full` with sign-off. Its
+- The setup reserve's `make full` (runs/23) ended at round 3 with 2
+  boundary hold misses and slew misses inside the slices, and its masters
+  had no sign-off run. Its
   round 1 still fails the DR-01 check on 2 half-mode phase paths (known
   issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,

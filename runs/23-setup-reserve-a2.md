@@ -1,4 +1,4 @@
-# Run 23: rounds 0 to 2 on arrangement A2 with a setup reserve of 40 ps
+# Run 23: make full on arrangement A2 with a setup reserve of 40 ps
 
 In runs/20, paths whose blocks met their shares still missed at the chip
 (review row DR-01, 10 paths, -47.2 ps worst), because the split gave each
@@ -142,15 +142,39 @@ registers behind its response inputs (-2.2 ps worst), where the core's own
 hold repair stopped with RSZ-0064. The core's final report shows -2.4 ps of
 fast hold. The internal setup loss lies in the cores (72 endpoints, -13.4
 ps worst). The rebudget into round 3 found a coverable deficit of 6.4 ps
-and cut shares by up to 180.0 ps, and round 3, the last that the stop rule
-allows, was building when this record was made. The placement picture of
+and cut shares by up to 180.0 ps. The placement picture of
 the round-2 top is 23-round2-a2-placement.png.
 
-## 5. Not checked
+## 5. Round 3
 
-- Round 3 with the reserve was not judged when this record was made, so
-  the stop rule has not ended this run. Sign-off of these masters and the
-  DR-01 check of round 2 were not run.
+Round 3 is the last round that the stop rule allows, and `make full` ended
+after it. Its bars against the three baselines are given in the following
+table.
+
+| bar | round 3 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 2 | 0 | missed |
+| boundary setup TNS, func (ps) | 0 | -254.1 or better | met |
+| boundary setup TNS, half (ps) | -196.1 | -2,577.1 or better | met (97% below the mean) |
+| internal setup TNS, slow (ps) | 0 | -524.7 or better | met |
+| internal hold TNS, fast (ps) | 0 | 0 | met |
+| slew violations, slow / fast | 375 / 424 | 259 / 269 | missed |
+| standard-cell area (um2) | 18,668.5 | 19,607.2 | met (-1.9%) |
+| total area (um2) | 27,547.6 | 28,752.7 | met (-1.3%) |
+| flight within 10%, slow / fast | 12.4% / 13.3% | 90% | missed |
+
+The two hold misses are the removal check into slice 1's reset register,
+-12.5 ps at fast in each mode (README known issue 33). The slew misses lie
+inside the four copies of the slice, on pins such as `_3804_/A` at 396.4 ps
+against the 320 ps limit, and were not traced. The half loss is 31
+endpoints of the divider's phase paths into cores 3 and 2 (-41.0 ps
+worst). The final budget lists 134 paths over their share. The placement
+picture of the round-3 top is 23-round3-a2-placement.png.
+
+## 6. Not checked
+
+- Sign-off of these masters and the DR-01 check of rounds 2 and 3 were not
+  run.
 - Each round is one build on seed 1, so the comparison holds one build of
   each budget and does not measure how far a rebuild moves the bars.
 - The run used commit `2cba9c7`, before each round got its own harvest

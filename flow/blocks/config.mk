@@ -65,6 +65,10 @@ export PRE_CTS_TCL        = $(BLOCKS_DIR)/pre_cts.tcl
 export POST_CTS_TCL       = $(BLOCKS_DIR)/post_cts.tcl
 
 # Repair
+# Global route underestimates the routed RC of long nets in the channels,
+# so fanout is limited from the floorplan on (pre_floorplan.tcl).
+export BLOCK_MAX_FANOUT   = 24
+export PRE_FLOORPLAN_TCL  = $(BLOCKS_DIR)/pre_floorplan.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100

@@ -54,7 +54,11 @@ export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
 
 export TOP_BUFFERING      = $(TOP_FLOW)/buffering.tcl
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN  = 10
+# The top times each partition through its timing view. On the removal check
+# into a slice's reset register the view read 17.7 ps better than the flat
+# chip, and routing took another 6 ps off what repair left, so top hold
+# repair keeps 30 ps.
+export HOLD_SLACK_MARGIN  = 30
 export SETUP_SLACK_MARGIN = 0
 export MAX_ROUTING_LAYER  = M7
 export SKIP_REPORT_METRICS = 1

@@ -113,6 +113,15 @@ hold bar and both setup bars at once, which no round of runs/20 did, and
 round 3, the last, met both setup bars again and missed hold (2, the
 removal check of known issue 33) and slew inside the slices (runs/23).
 
+Both misses of that round were traced (runs/24). The slew misses come from
+one net in the slice master, whose extracted slew was 1.6 times the global
+route estimate. The hold misses are one removal check, which the top read
+17.7 ps better through the slice's timing view than the flat chip. Since
+commit `1dc38f6` the block flows limit fanout to 24 and top hold repair
+keeps 30 ps. Each fix removed its miss on a rebuild of round 3's slice or
+top. Both change the flows that the baselines use too, so `make full` was
+started again from an empty build.
+
 ### Bars
 
 The bars of the requirements are given in the following table for the
@@ -183,6 +192,7 @@ to 3 of runs/20 did (known issue 21).
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
+| masters of round 3 with the setup reserve, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/24 |
 | A2 boundary setup TNS in half, round 3 | 0 against a baseline mean of -6,442.8 ps | runs/20 |
 | A2 boundary setup TNS in func, round 2 | -214.2 ps against a baseline mean of -635.3 ps (66% lower) | runs/20 |
 | A2 internal setup and hold, area, slew, round 3 | -421.0 ps internal setup (limit -524.7), no internal hold miss, -2.6% standard-cell area, 21 / 29 slew misses | runs/20 |
@@ -218,9 +228,10 @@ them than the others, so the half spread is about as large as the mean.
   known issues 5 to 7 and 34). The DR-01 invariant check fails on rounds
   2 and 3 (known issue 6).
 - The setup reserve's `make full` (runs/23) ended at round 3 with 2
-  boundary hold misses and slew misses inside the slices, and its masters
-  had no sign-off run. Its
-  round 1 still fails the DR-01 check on 2 half-mode phase paths (known
+  boundary hold misses and slew misses inside the slices. Both were traced
+  and fixed in the flows (runs/24, known issues 33 and 36), and `make full`
+  runs again from an empty build on commit `1dc38f6`. Rounds 1 and 3 of
+  runs/23 fail the DR-01 check on 2 half-mode phase paths each (known
   issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
@@ -270,9 +281,10 @@ Every entry gives its reason.
    and 1 when the top flow put a BUFx12f on it, and the hub's clock
    insertion moves by tens of ps from one build to the next, so a share
    that gives the path its whole room leaves no slack for either. It also
-   failed on round 1 of runs/18 (52 paths). With the setup reserve, round 1
-   of runs/23 has no func breach, and 2 in half, the divider's phase paths
-   into cores 3 and 2 (-23.9 and -4.3 ps).
+   failed on round 1 of runs/18 (52 paths). With the setup reserve, rounds 1
+   and 3 of runs/23 have no func breach, and 2 in half each, the divider's
+   phase paths into cores 3 and 2 (-23.9 ps worst in round 1, -41.0 ps in
+   round 3, runs/24).
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count
@@ -433,7 +445,14 @@ Every entry gives its reason.
     flow's hold repair, with a 10 ps margin, added nothing there. That the
     slice's timing view, which carries no derate, read it better at the top
     (runs/22) is likely but was not checked on this path. Rounds 0 and 3
-    have no such miss.
+    have no such miss. Round 3 of runs/23 has it again (-12.5 ps). There the
+    top's final report gave the slice's reset pin +5.2 ps through the view,
+    so the view read the check 17.7 ps better than the flat chip. Rebuilt
+    with a top hold margin of 25 ps, that top judged the register at +1.6 ps
+    (runs/24), and the top flow keeps 30 ps since commit `1dc38f6`. A slice
+    rebuilt with the fanout limit showed the same check at -15.3 ps in its
+    own report, where block hold repair stopped with RSZ-0064 without moving
+    it; why was not traced.
 34. The rebudget's moves shrink from round to round (cuts of 525.6, 311.7
     and 214.7 ps into rounds 1, 2 and 3 of runs/20), but the last round built
     is not the best. Round 2 met func setup (-214.2 ps) and missed half
@@ -446,3 +465,12 @@ Every entry gives its reason.
     reserve in place of the room), because the harness fails a row whose
     line is gone. It is the one row changed rather than added, and it is
     still caught.
+36. The slew misses of round 3 of runs/23 (375 at slow) are 66 pins in each
+    slice, all on one net: a BUFx24 driving 112 sinks through the channels
+    between the slice's SRAMs. Global route estimated 243 ps of slew at the
+    far sinks and extraction gave 396 ps against the 320 ps limit, so
+    global route repair fixed nothing, and no repair runs after detailed
+    route. Since commit `1dc38f6` every block flow limits fanout to 24 from
+    the floorplan on. The round-3 slice rebuilt with that limit had no slew
+    miss, and a 30% slew margin instead left 47 (runs/24). The baselines and
+    rounds of runs/20 and runs/23 were built without the limit.

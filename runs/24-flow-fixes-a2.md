@@ -1,0 +1,110 @@
+# Run 24: round 3 of runs/23 traced, two flow fixes, and make full again
+
+Round 3 of runs/23 (the setup reserve of 40 ps, commit `2cba9c7`) met both
+setup bars and missed two others. It had 2 boundary hold misses, both the
+removal check into slice 1's reset register, -12.5 ps at fast in each mode.
+It also had 375 / 424 slew misses against a limit of 259 / 269, inside the
+four copies of the slice. This record traces both misses, tries a fix for
+each on a copy of round 3's build, and starts `make full` again with both
+fixes.
+
+## 1. Sign-off and invariant check of runs/23
+
+`signoff run --only` placement, routing and equiv ran on the three round-3
+masters of runs/23, each check with its own --out. All nine pass (placement
+4 of 4 items, routing 4 of 4, equiv 6 of 6 on core, l2slice and hub).
+
+The invariant check of review row DR-01 (`flow/judge/invariants.py run`)
+ran on round 3, with the round harvested by hand into a folder of its own.
+It timed all 3,577 func and 3,581 half paths. It finds no func path that met
+its shares and misses at the chip, and fails on 2 half paths. Both are the
+divider's phase paths into cores 2 and 3. The core's input segment achieved
+327.6 ps against a share of about 349 ps, and the chip misses by 36.7 and
+41.0 ps.
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3471      0.8       0
+    half.slow      3581   3581   3441    -41.0       2
+
+## 2. Slew inside the slice
+
+The slew misses are the same 66 pins in each slice, and the slice's own
+routed database gives the same 66 (`report_check_types -max_slew` on
+6_final with its SPEF). One net causes them. An AND3x1 drives a BUFx24,
+which drives 112 sinks (NOR2 and AO21 inputs). In this master the logic sits
+in the channels between the SRAMs, so the net is long.
+
+| figure | global route estimate | extracted |
+|---|---|---|
+| slew at `_3804_/A` (far sink), slow | 243.0 ps | 396.4 ps |
+| slew at the BUFx24 output, slow | 68.5 ps | 28.2 ps |
+| wire capacitance of the net | 21.4 fF | 19.9 fF |
+
+The estimate was made by running global route again on 5_1_grt.odb with the
+platform's layer RC (`estimate_parasitics -global_routing`). Global route
+repair (`repair_design`) therefore saw no violation: it fixed 0 nets. No
+repair runs after detailed route. The wire capacitance agrees, so the
+difference is in the resistance that extraction gives the routed tree.
+
+The slice of round 3 was built again from the same SDC, twice, each in a
+folder of its own:
+
+| trial | slew misses, slow | slow setup WNS / TNS | fast hold WNS | standard-cell area |
+|---|---|---|---|---|
+| round 3 as built | 66 | -64.7 / -1,090.7 ps | 0 | 529.9 um2 |
+| `SLEW_MARGIN = 30` | 47 (worst 380.8 ps) | -64.6 / -1,431.1 ps | 0 | 532.4 um2 |
+| `set_max_fanout 24` | 0 | -3.1 / -9.7 ps | -15.3 ps | 534.5 um2 |
+
+A 30% margin is too small for a net that extraction gives 1.6 times the
+estimated slew. The fanout limit splits the net and also removes most of
+the slice's setup loss, which lay on the same net. The fanout-limited slice
+ends with one block-level removal miss on its own reset input (-15.3 ps at
+fast), where hold repair stopped with RSZ-0064 and did not move the
+endpoint in any of its iterations after global route.
+
+The block flows now limit fanout to 24 from the floorplan on
+(`flow/blocks/pre_floorplan.tcl`, `BLOCK_MAX_FANOUT` in
+`flow/blocks/config.mk`), for every master and every build, the baselines
+too.
+
+## 3. Removal into slice 1's reset
+
+The two hold misses are one check. The uncore reset synchronizer
+`u_sync_uncore_q1` is clocked from the top's local fork (174.4 ps at fast,
+derated). Slice 1's reset register is clocked through the south fork and
+the slice's own tree (344.5 ps). The data passes five top repeaters and
+the slice's two hold buffers and its input buffer, and arrives at 340.3 ps.
+
+The top times the slice through its timing view. Its final report gives
+`u_slice1/rst_ni` +5.2 ps of hold slack, and the flat judge gives -12.5 ps
+at the register, so the view reads the check 17.7 ps better than the flat
+chip does. The top's hold repair keeps 10 ps, so it added nothing there.
+
+The top of round 3 was built again with the round's own block views and a
+top hold margin of 25 ps, and judged flat.
+
+| figure | round 3 as built (10 ps) | top margin 25 ps |
+|---|---|---|
+| boundary hold violations, all four | 2 (-12.5 ps) | 0 (worst +1.6 ps, the same register) |
+| top hold buffers at global route | 294 + 6 | 501 + 6 |
+| boundary setup TNS, func / half | 0 / -196.1 ps | 0 / -92.9 ps |
+| total area | 27,547.6 um2 | 27,560.4 um2 (+0.05%) |
+| flight within 10%, slow / fast | 12.4% / 13.3% | 10.8% / 12.0% |
+
+With the 25 ps margin the top's view gave the pin +19.1 ps and the flat
+chip +1.6 ps. The top flow now keeps 30 ps (`flow/top/common.mk`).
+
+## 4. make full
+
+Both fixes change the block and top flows, which the baselines use too, so
+the manifest of cluster_a2 was written again (its floorplan DEF hash is
+unchanged) and `make full` was started from an empty build on commit
+`1dc38f6`.
+
+## 5. Not checked
+
+- The two trials each changed one thing on one build of round 3. They show
+  the cause of each miss, not how often a fresh build avoids it.
+- The flight figures of the trial top were not compared further.
+- Why block hold repair does not move the slice's reset removal check
+  (RSZ-0064) was not traced.

@@ -139,7 +139,7 @@ allows, so round 3 is the round judged.
 | boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 2 | 0, met |
 | boundary setup TNS, func, slow | at least 60% below -635.3 ps | -3,313.0 | -162.5 | -214.2 | -2,505.6, missed: the hub's outputs to the memory port (60 endpoints, -116.4 ps worst) |
 | boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -6,158.5 | -6,738.4 | -3,775.5 | 0, met |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 109 | 46 | 58 listed in round 3's budget, missed (known issue 7) |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 54 (109) | 26 (46) | 27 (58) listed in round 3's budget, missed (known issue 7) |
 | flight estimate within 10%, pin to pin, slow / fast | 90% at each corner | 13.6% / 14.7% | 13.1% / 14.4% | 14.0% / 16.4% | 13.6% / 14.8%, missed after three attempts (runs/16) |
 | internal setup TNS, slow | no worse than -524.7 ps | -3,552.9 | 0 | -63.1 | -421.0, met |
 | internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0 | 0, met |
@@ -167,7 +167,7 @@ rule ended the run at round 3.
 | boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 3 (core 0's `u_bus.line_o`, -2.2 ps) | 2 (removal into slice 1's reset, -12.5 ps) |
 | boundary setup TNS, func, slow | at least 60% below -635.3 ps | -1,476.0 | 0 | -12.8 | 0 |
 | boundary setup TNS, half, slow | at least 60% below -6,442.8 ps | -1,047.8 | -1,315.2 | -5,364.4 (divider phase paths) | -196.1 |
-| over-committed crossing paths in budget.json | 0 apart from listed ones | 0 | 212 | 175 | 134 |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 104 (212) | 81 (175) | 67 (134) |
 | flight estimate within 10%, slow / fast | 90% at each corner | 14.1% / 16.5% | 12.9% / 13.8% | 14.0% / 15.6% | 12.4% / 13.3% |
 | internal setup TNS, slow | no worse than -524.7 ps | -73.7 | -5.2 | -503.9 | 0 |
 | internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0 |
@@ -288,7 +288,9 @@ Every entry gives its reason.
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count
-   paths at each mode, and about half are the hub's outputs to the chip's
+   each path at each mode and corner, and each master's port once more, so
+   the 58 entries of round 3 are 27 paths; the bars table gives both
+   figures. About half are the hub's outputs to the chip's
    memory and I/O ports, the rest valid, write and address bits between the
    hub and the slices, the cores' interrupt and reset inputs and the phase
    input of two cores.

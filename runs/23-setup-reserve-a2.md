@@ -69,7 +69,7 @@ RSZ-0064 once, after the tree. The placement picture of the top is
 
 The rebudget into round 1 took round 0's latencies and flights as built,
 found no coverable deficit and cut shares by up to 510.5 ps (525.5 ps
-without the reserve), and lists 212 paths over their share. Round 1's
+without the reserve), and lists 104 paths over their share (212 entries). Round 1's
 slice, hub and core took 15.2, 34.4 and 59.8 min at the lowest priority,
 the top 11.9 min and the judge 2.1 min. Its bars are given in the following
 table beside the two builds of round 1 of runs/20, which had no reserve.
@@ -108,7 +108,7 @@ final report shows -11.9 ps of fast hold on port paths, after RSZ-0064 in
 its hold repair after the tree and at global route, and the flat chip has
 no hold miss. The rebudget into round 2 found a coverable deficit of 2.5 ps
 and cut shares by up to 296.5 ps, so round 2 is built (not converged), with
-175 paths listed over their share. The placement picture of the round-1
+81 paths listed over their share (175 entries). The placement picture of the round-1
 top is 23-round1-a2-placement.png.
 
 ## 4. Round 2
@@ -168,7 +168,7 @@ The two hold misses are the removal check into slice 1's reset register,
 inside the four copies of the slice, on pins such as `_3804_/A` at 396.4 ps
 against the 320 ps limit, and were not traced. The half loss is 31
 endpoints of the divider's phase paths into cores 3 and 2 (-41.0 ps
-worst). The final budget lists 134 paths over their share. The placement
+worst). The final budget lists 67 paths over their share (134 entries). The placement
 picture of the round-3 top is 23-round3-a2-placement.png.
 
 ## 6. Not checked

@@ -271,7 +271,12 @@ Every entry gives its reason.
    limit, which the blocks' own output stages set, and its hold repair pads
    nets. The estimate drives every partition net with the buffer cell.
    Plain wires, a median 5.5 ps, come out 0.9 ps (about 20%) low. The
-   rebudget takes the flight times as built instead (DR-26).
+   rebudget takes the flight times as built instead (DR-26). Two builds of
+   the chip agree no better: baseline seed 1's extracted flights lie within
+   10% of seed 2's on 54.1% of the sinks and of seed 3's on 49.3%, and round
+   2's within 10% of round 3's on 46.7% (slow, runs/24). The median flight
+   is 7.7 ps. A 90% bar at 10% is therefore below the rerun spread of this
+   flow, whatever the estimate.
 6. The DR-01 invariant check fails on rounds 1 (first build), 2 and 3 of
    runs/20. In round 3, 25 paths in func met their shares and still miss at
    the chip, all hub outputs to the memory port (-33.5 ps worst). In round

@@ -94,14 +94,39 @@ top hold margin of 25 ps, and judged flat.
 With the 25 ps margin the top's view gave the pin +19.1 ps and the flat
 chip +1.6 ps. The top flow now keeps 30 ps (`flow/top/common.mk`).
 
-## 4. make full
+## 4. How far a rebuild moves the flight times
+
+The flight bar asks that the estimate lie within 10% of the extracted delay,
+pin to pin, on 90% of the crossing sinks. The same comparison was made
+between two builds of the chip, on the baselines and rounds of runs/23:
+`judge.py asbuilt --flight` wrote the extracted flight times of one build
+in the estimate's format, and the judge's comparison (`flight_figures`) set
+them against another build's. The median extracted flight is 7.7 ps at
+slow, so 10% is about 0.8 ps.
+
+| estimate | judged against | within 10%, slow / fast | within 10% or 2 ps | within 10% or 5 ps |
+|---|---|---|---|---|
+| floorplan estimate | round 3 | 12.4% / 13.3% | 42.4% / 44.7% | 59.0% / 59.6% |
+| baseline seed 1 as built | baseline seed 2 | 54.1% / 54.9% | 76.7% / 77.2% | 81.9% / 82.7% |
+| baseline seed 1 as built | baseline seed 3 | 49.3% / 49.6% | 72.9% / 73.4% | 80.3% / 81.4% |
+| round 2 as built | round 3 | 46.7% / 47.5% | 71.3% / 72.9% | 77.5% / 78.5% |
+| round 0 as built | round 1 | 42.3% / 42.1% | 70.8% / 71.5% | 78.6% / 78.8% |
+
+Two builds from the same SDCs and another placement seed agree within 10%
+on about half of the sinks. So no estimate made before the top is built
+can reach 90% on this flow, because the top's own repair moves most
+flights by more than 10% from one build to the next. The estimate is
+still far below that floor: within 10% on 12 to 13% of the sinks against
+49 to 55%.
+
+## 5. make full
 
 Both fixes change the block and top flows, which the baselines use too, so
 the manifest of cluster_a2 was written again (its floorplan DEF hash is
 unchanged) and `make full` was started from an empty build on commit
 `1dc38f6`.
 
-## 5. Not checked
+## 6. Not checked
 
 - The two trials each changed one thing on one build of round 3. They show
   the cause of each miss, not how often a fresh build avoids it.

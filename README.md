@@ -276,7 +276,11 @@ Every entry gives its reason.
    10% of seed 2's on 54.1% of the sinks and of seed 3's on 49.3%, and round
    2's within 10% of round 3's on 46.7% (slow, runs/24). The median flight
    is 7.7 ps. A 90% bar at 10% is therefore below the rerun spread of this
-   flow, whatever the estimate.
+   flow, whatever the estimate. The estimate's largest error is on nets of
+   50 to 150 um (1,546 of 3,256 sinks, median 7.1 ps estimated against
+   88.2 ps extracted), where the top puts slew repeaters behind the
+   partitions' BUFx2 output stages and the estimate, driving with a BUFx4,
+   puts none (runs/24).
 6. The DR-01 invariant check fails on rounds 1 (first build), 2 and 3 of
    runs/20. In round 3, 25 paths in func met their shares and still miss at
    the chip, all hub outputs to the memory port (-33.5 ps worst). In round

@@ -119,6 +119,19 @@ flights by more than 10% from one build to the next. The estimate is
 still far below that floor: within 10% on 12 to 13% of the sinks against
 49 to 55%.
 
+Most of the estimate's error is on nets of 50 to 150 um, 1,546 of the
+3,256 sinks of round 3: the estimate gives a median of 7.1 ps and
+extraction 88.2 ps at slow. On `core_req_addr[0]` (core 0 to slice 0,
+60 um) the top's placement repair put two BUFx4 repeaters, 48.5 and 43.9 ps
+at slow, and the sink reads 102.8 ps against an estimate of 5.3 ps. The
+top's placement repair found 1,225 slew violations and inserted 2,978
+buffers. The partitions' outputs are BUFx2 stages: the core's view gives
+71 ps of rise slew at 11.5 fF and 137 ps at 23 fF, against the top's
+100 ps limit. The estimate drives each partition net with a BUFx4
+(`driver_cell` defaults to the buffer cell), so it places no repeater on
+these nets. Nets under 50 um (1,666 sinks) read a median of 3.4 ps against
+5.0 ps extracted.
+
 ## 5. make full
 
 Both fixes change the block and top flows, which the baselines use too, so

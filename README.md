@@ -230,9 +230,9 @@ them than the others, so the half spread is about as large as the mean.
 - The setup reserve's `make full` (runs/23) ended at round 3 with 2
   boundary hold misses and slew misses inside the slices. Both were traced
   and fixed in the flows (runs/24, known issues 33 and 36), and `make full`
-  runs again from an empty build on commit `1dc38f6`. Rounds 1 and 3 of
-  runs/23 fail the DR-01 check on 2 half-mode phase paths each (known
-  issue 6).
+  runs again from an empty build on commit `1dc38f6`. Rounds 1 to 3 of
+  runs/23 fail the DR-01 check on 2 half-mode phase paths each and on no
+  func path (known issue 6).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -291,9 +291,9 @@ Every entry gives its reason.
    insertion moves by tens of ps from one build to the next, so a share
    that gives the path its whole room leaves no slack for either. It also
    failed on round 1 of runs/18 (52 paths). With the setup reserve, rounds 1
-   and 3 of runs/23 have no func breach, and 2 in half each, the divider's
-   phase paths into cores 3 and 2 (-23.9 ps worst in round 1, -41.0 ps in
-   round 3, runs/24).
+   to 3 of runs/23 have no func breach, and 2 in half each, the divider's
+   phase paths into cores 3 and 2 (-23.9 ps worst in round 1, -37.2 ps in
+   round 2, -41.0 ps in round 3; rounds 2 and 3 in runs/24).
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count

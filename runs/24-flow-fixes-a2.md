@@ -26,6 +26,14 @@ divider's phase paths into cores 2 and 3. The core's input segment achieved
     func.slow      3577   3577   3471      0.8       0
     half.slow      3581   3581   3441    -41.0       2
 
+Round 2 was checked the same way on its harvest, which the run had left in
+the shared results folder before round 3 was built. It also finds no func
+breach and 2 half breaches on the same phase paths (-37.2 and -31.5 ps).
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3479     -9.7       0
+    half.slow      3581   3581   3462    -37.2       2
+
 ## 2. Slew inside the slice
 
 The slew misses are the same 66 pins in each slice, and the slice's own

@@ -140,12 +140,76 @@ buffers. The partitions' outputs are BUFx2 stages: the core's view gives
 these nets. Nets under 50 um (1,666 sinks) read a median of 3.4 ps against
 5.0 ps extracted.
 
-## 5. make full
+## 5. make full: baselines and round 0
 
 Both fixes change the block and top flows, which the baselines use too, so
 the manifest of cluster_a2 was written again (its floorplan DEF hash is
 unchanged) and `make full` was started from an empty build on commit
-`1dc38f6`.
+`1dc38f6`, in a clone with a build folder and a Python environment of its
+own. The floorplan came out with the manifest's DEF, and the round-0 budget
+came out byte for byte as in runs/23, so round 0 differs from runs/23's only
+in the flows.
+
+| part | wall time |
+|---|---|
+| block floorplan views, three side by side | 1.6 to 3.8 min |
+| top floorplan | 1.6 min |
+| export, demand, estimate, budget | 0.5, 0.2 to 0.6, 0.2, 0.5 min |
+| three baselines and round 0 side by side: slice, hub, core | 31 to 34, 73 to 90, 115 to 126 min |
+| top assembly and flat judge, each | 11.6 to 17.1 and 2.2 to 2.7 min |
+| harvest and rebudget of round 0 | 0.5 to 2.1 and 0.2 min |
+
+The new baselines are given in the following table (5% derate, slow
+corner for setup, fast for hold).
+
+| figure | seed 1 | seed 2 | seed 3 | mean | runs/20 mean |
+|---|---|---|---|---|---|
+| boundary setup TNS, func (ps) | -40.8 | -6.3 | -761.9 | -269.7 | -635.3 |
+| boundary setup TNS, half (ps) | -61.0 | -8.7 | -2,807.7 | -959.1 | -6,442.8 |
+| boundary hold violations, all four | 0 | 0 | 0 | 0 | 0.3 |
+| internal setup TNS, func (ps) | -83.3 | -89.6 | -1,040.9 | -404.6 | -187.4 |
+| standard-cell area (um2) | 19,104.0 | 19,107.6 | 18,919.1 | 19,043.6 | 19,036.1 |
+| slew violations, slow / fast | 54 / 10 | 43 / 6 | 42 / 18 | | 75 to 176 at slow |
+
+The per-endpoint spread of func setup slack over the three seeds, which the
+rebudget takes as its stop threshold, is 52.1 ps (40.7 ps in runs/20). The
+bars are stricter than in runs/20: func setup TNS must reach -107.9 ps and
+half -383.7 ps.
+
+Round 0's bars against these baselines are given in the following table
+(`judge.py compare`).
+
+| bar | round 0 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 | met |
+| boundary setup TNS, func (ps) | -4,791.6 | -107.9 or better | missed |
+| boundary setup TNS, half (ps) | -9,135.6 | -383.7 or better | missed |
+| internal setup TNS, slow (ps) | 0 | -1,998.5 or better | met |
+| internal hold TNS (ps) | 0 | 0 | met |
+| slew violations, slow / fast | 23 / 1 | 66 / 30 | met |
+| standard-cell area (um2) | 18,619.4 | 19,614.9 | met (-2.2%) |
+| total area (um2) | 27,498.6 | 28,760.4 | met (-1.5%) |
+| flight within 10%, slow / fast | 14.2% / 16.5% | 90% | missed |
+
+The func loss is on 135 endpoints of core 0 behind the hub's response
+outputs, which pass slice 0 on the way (-54.6 ps worst on
+`u_core0/u_bus.line_o[37]`). The half loss is on the same paths and on the
+divider's phase paths into core 3:
+
+    u_hub > u_core0           func  135 endpoints  -4,716.5 ps  worst -54.6
+    u_hub > u_core0           half  137 endpoints  -6,551.3 ps  worst -68.0
+    u_div_reg > u_core3       half  127 endpoints  -1,571.1 ps  worst -28.4
+
+The same path had +133.3 ps of slack in round 0 of runs/23. Here the top put
+two BUFx4 repeaters on the hub's output net to slice 0 (47.1 and 58.6 ps at
+slow), where runs/23 had none. Core 0's side, from its input to the
+register, takes 339 ps against 236 ps in runs/23: the enable net that fanned
+out to 51 sinks through one BUFx6f now passes three buffer levels (119 ps
+against 72 ps), and one of the core's hold buffers sits on it. The core's
+own report shows -6.0 ps of slow setup, so the core met its share, and the
+path's loss lies in the top's repeaters and the arrival that the budget
+assumed for them. The rebudget into round 1 takes these as built, with a
+largest cut of 494.5 ps and no coverable deficit.
 
 ## 6. Not checked
 

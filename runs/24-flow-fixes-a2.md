@@ -211,7 +211,39 @@ path's loss lies in the top's repeaters and the arrival that the budget
 assumed for them. The rebudget into round 1 takes these as built, with a
 largest cut of 494.5 ps and no coverable deficit.
 
-## 6. Not checked
+## 6. Round 1
+
+Round 1's slice, hub and core took 11.8, 34.9 and 59.5 min, the top 15.1 min
+and the judge about 2 min. Its bars against the baselines of section 5 are
+given in the following table.
+
+| bar | round 1 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 | met |
+| boundary setup TNS, func (ps) | -419.7 | -107.9 or better | missed |
+| boundary setup TNS, half (ps) | -1,938.9 | -383.7 or better | missed |
+| internal setup TNS, slow (ps) | 0 | -1,998.5 or better | met |
+| internal hold TNS (ps) | 0 | 0 | met |
+| slew violations, slow / fast | 47 / 3 | 66 / 30 | met |
+| standard-cell area (um2) | 18,512.9 | 19,614.9 | met (-2.8%) |
+| total area (um2) | 27,392.0 | 28,760.4 | met (-1.9%) |
+| flight within 10%, slow / fast | 14.7% / 16.6% | 90% | missed |
+| over-committed paths in the round-1 budget | 155 (329 entries) | listed with reasons | listed |
+
+Every path from the hub into core 0 now passes. The func loss is the hub's
+outputs to the memory port, and the half loss the divider's phase paths
+into core 3:
+
+    u_hub > chip outputs      func   13 endpoints    -413.4 ps  worst -63.7
+    u_div_reg > u_core3       half  124 endpoints  -1,932.6 ps  worst -36.7
+
+The core's own final report shows -7.9 ps of fast hold on port paths, and
+the flat chip has no hold miss. The rebudget into round 2 found no
+coverable deficit and cut shares by up to 319.3 ps, so round 2 is built,
+with 129 paths over their share (247 entries). The placement picture of
+the round-1 top is 24-round1-a2-placement.png.
+
+## 7. Not checked
 
 - The two trials each changed one thing on one build of round 3. They show
   the cause of each miss, not how often a fresh build avoids it.

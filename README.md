@@ -120,7 +120,9 @@ route estimate. The hold misses are one removal check, which the top read
 commit `1dc38f6` the block flows limit fanout to 24 and top hold repair
 keeps 30 ps. Each fix removed its miss on a rebuild of round 3's slice or
 top. Both change the flows that the baselines use too, so `make full` was
-started again from an empty build.
+started again from an empty build (runs/24). Its baselines came out much
+better in setup, and its rounds 0 and 1 meet the hold, internal, electrical
+and area bars and miss both setup bars against them.
 
 ### Bars
 
@@ -180,6 +182,30 @@ the flight estimate and the over-commitment list. Round 2 kept func
 setup and lost half setup again on the divider's phase paths, as rounds 1
 to 3 of runs/20 did (known issue 21).
 
+With the fanout limit and the top hold margin of commit `1dc38f6`, `make
+full` ran again from an empty build, baselines included (runs/24). The
+new baselines are much better in setup (means of -269.7 ps in func and
+-959.1 ps in half, against -635.3 and -6,442.8 ps in runs/20), so the setup
+bars ask for more than before. The rounds judged so far are given in the
+following table.
+
+| bar | target | round 0 | round 1 |
+|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 |
+| boundary setup TNS, func, slow | at least 60% below -269.7 ps | -4,791.6 (hub responses into core 0) | -419.7 (hub memory-port outputs) |
+| boundary setup TNS, half, slow | at least 60% below -959.1 ps | -9,135.6 | -1,938.9 (divider phase paths into core 3) |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 155 (329) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 14.2% / 16.5% | 14.7% / 16.6% |
+| internal setup TNS, slow | no worse than -1,998.5 ps | 0 | 0 |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 |
+| slew, capacitance, fanout | no more than 66 / 30 slew at slow / fast | 23 / 1 | 47 / 3 |
+| total and standard-cell area | at most +3% | -1.5% / -2.2% | -1.9% / -2.8% |
+| rebudget converges | moves shrink, the last round built is the best | correction 494.5 ps into round 1 | 319.3 ps into round 2 |
+
+Both rounds meet the hold, internal, electrical and area bars, and miss
+both setup bars against the new baselines. Rounds 2 and 3 of runs/24 were
+still being built when this table was written.
+
 ### Met
 
 | item | figure | run |
@@ -203,6 +229,13 @@ to 3 of runs/20 did (known issue 21).
 | user guide | doc/user_guide.rst | |
 | resets, top clock plan, memory port, channels, period rule | as in runs/11 to 14, the period rule again in runs/20 (9.1%) | runs/11 to 14, runs/20 |
 | review of the revision | rows DR-19 to DR-32 in the design review, with their fixes or their open state | doc/design_review.rst |
+
+The A2 baseline of runs/24, built with the fanout limit and the top hold
+margin, has means of -269.7 ps (func) and -959.1 ps (half) boundary setup
+TNS, no boundary hold miss, -404.6 ps of internal setup TNS in func and
+19,043.6 um2 of standard cells, with seed 3 far behind seeds 1 and 2
+(runs/24, section 5). The per-endpoint spread of func setup slack is 52.1
+ps.
 
 The A2 baseline of runs/20 is given in the following table (ps, 5% derate,
 slow corner for setup, fast for hold unless named). Each figure is the mean

@@ -238,7 +238,15 @@ into core 3:
     u_div_reg > u_core3       half  124 endpoints  -1,932.6 ps  worst -36.7
 
 The core's own final report shows -7.9 ps of fast hold on port paths, and
-the flat chip has no hold miss. The rebudget into round 2 found no
+the flat chip has no hold miss. The invariant check of review row DR-01
+(`flow/judge/invariants.py run` on round 1's own harvest folder, 35 min
+beside round 2's builds) fails on 5 func paths, hub outputs to the memory
+port (-8.7 ps worst), and on the 2 phase paths in half (-36.7 ps).
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3460    -63.7       5
+    half.slow      3581   3581   3438    -36.7       2
+ The rebudget into round 2 found no
 coverable deficit and cut shares by up to 319.3 ps, so round 2 is built,
 with 129 paths over their share (247 entries). The placement picture of
 the round-1 top is 24-round1-a2-placement.png.

@@ -219,6 +219,7 @@ still being built when this table was written.
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
 | masters of round 3 with the setup reserve, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/24 |
+| A2 with the flow fixes, rounds 0 and 1 | 0 boundary hold misses, no internal setup or hold loss, 23 / 1 and 47 / 3 slew misses against 66 / 30, -2.2% and -2.8% standard-cell area | runs/24 |
 | A2 boundary setup TNS in half, round 3 | 0 against a baseline mean of -6,442.8 ps | runs/20 |
 | A2 boundary setup TNS in func, round 2 | -214.2 ps against a baseline mean of -635.3 ps (66% lower) | runs/20 |
 | A2 internal setup and hold, area, slew, round 3 | -421.0 ps internal setup (limit -524.7), no internal hold miss, -2.6% standard-cell area, 21 / 29 slew misses | runs/20 |
@@ -266,6 +267,13 @@ them than the others, so the half spread is about as large as the mean.
   runs again from an empty build on commit `1dc38f6`. Rounds 1 to 3 of
   runs/23 fail the DR-01 check on 2 half-mode phase paths each and on no
   func path (known issue 6).
+- On runs/24, whose baselines were rebuilt with the flow fixes, rounds 0
+  and 1 miss both setup bars (round 1: -419.7 ps func on 13 hub
+  memory-port outputs, -1,938.9 ps half on the divider's phase paths into
+  core 3, against targets of -107.9 and -383.7 ps). The fixed split of
+  that run reaches -40.8 and -6.3 ps func on seeds 1 and 2.
+- The flight bar lies below the rerun spread of the flow: two baseline
+  seeds agree within 10% on 49 to 55% of the sinks (known issue 5).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known

@@ -251,7 +251,36 @@ coverable deficit and cut shares by up to 319.3 ps, so round 2 is built,
 with 129 paths over their share (247 entries). The placement picture of
 the round-1 top is 24-round1-a2-placement.png.
 
-## 7. Not checked
+## 7. Round 2
+
+Round 2's slice, hub and core took 14.5, 43.1 and 61.3 min, the top 12.2 min
+and the judge 2.4 min. Its bars against the baselines of section 5 are given
+in the following table.
+
+| bar | round 2 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 2 (-3.3 ps worst) | 0 | missed |
+| boundary setup TNS, func (ps) | 0 | -107.9 or better | met |
+| boundary setup TNS, half (ps) | -29.4 | -383.7 or better | met (97% below the mean) |
+| internal setup TNS, slow (ps) | 0 | -1,998.5 or better | met |
+| internal hold TNS (ps) | 0 | 0 | met |
+| slew violations, slow / fast | 38 / 4 | 66 / 30 | met |
+| standard-cell area (um2) | 18,497.6 | 19,614.9 | met (-2.9%) |
+| total area (um2) | 27,376.7 | 28,760.4 | met (-2.0%) |
+| flight within 10%, slow / fast | 14.4% / 16.0% | 90% | missed |
+| over-committed paths in the round-2 budget | 129 (247 entries) | listed with reasons | listed |
+
+Both setup bars are met. The half loss is 10 endpoints of the divider's
+phase paths into core 3 (-5.0 ps worst). The two hold misses are in mode
+half at fast, from slice 0's response registers into core 0's
+`u_bus.line_o[55]` and `[49]` (-3.3 and -0.5 ps), the endpoints of known
+issue 4. Core 0's own final report shows +4.6 ps of fast hold there, and
+-13.8 ps of fast setup and -17.8 ps of slow setup elsewhere. The rebudget
+into round 3 found no coverable deficit and cut shares by up to 209.1 ps.
+Round 3 is the last that the stop rule allows. The placement picture of
+the round-2 top is 24-round2-a2-placement.png.
+
+## 8. Not checked
 
 - The two trials each changed one thing on one build of round 3. They show
   the cause of each miss, not how often a fresh build avoids it.

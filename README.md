@@ -340,7 +340,8 @@ Every entry gives its reason.
    phase paths into cores 3 and 2 (-23.9 ps worst in round 1, -37.2 ps in
    round 2, -41.0 ps in round 3; rounds 2 and 3 in runs/24). Round 1 of
    runs/24, with the flow fixes, fails on 5 func paths (hub outputs to the
-   memory port, -8.7 ps worst) and the same 2 phase paths.
+   memory port, -8.7 ps worst) and the same 2 phase paths, and round 2 on
+   one phase path only (-5.0 ps).
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count

@@ -277,8 +277,15 @@ half at fast, from slice 0's response registers into core 0's
 issue 4. Core 0's own final report shows +4.6 ps of fast hold there, and
 -13.8 ps of fast setup and -17.8 ps of slow setup elsewhere. The rebudget
 into round 3 found no coverable deficit and cut shares by up to 209.1 ps.
-Round 3 is the last that the stop rule allows. The placement picture of
-the round-2 top is 24-round2-a2-placement.png.
+Round 3 is the last that the stop rule allows. The DR-01 check on round
+2's harvest finds no func breach and one in half, the phase path into core
+3 (-5.0 ps).
+
+    frame         paths  timed    met    worst  breach
+    func.slow      3577   3577   3516     26.7       0
+    half.slow      3581   3581   3534     -5.0       1
+
+The placement picture of the round-2 top is 24-round2-a2-placement.png.
 
 ## 8. Not checked
 

@@ -207,7 +207,11 @@ Rounds 0 and 1 meet the hold, internal, electrical and area bars, and miss
 both setup bars against the new baselines. Round 2 meets both setup bars
 and every other bar but the flight estimate and boundary hold, where 2
 endpoints miss by 3.3 and 0.5 ps. Round 3, the last that the stop rule
-allows, was still being built when this table was written.
+allows, meets every bar but the flight estimate: 0 boundary hold misses,
+0 ps func and -4.2 ps half boundary setup TNS, no internal loss, 40 / 3 slew
+misses and -2.0% standard-cell area, and its masters pass sign-off
+placement, routing and equiv (runs/24, section 8). The over-commitment
+count of its final budget was not made.
 
 ### Met
 
@@ -270,7 +274,8 @@ them than the others, so the half spread is about as large as the mean.
   runs again from an empty build on commit `1dc38f6`. Rounds 1 to 3 of
   runs/23 fail the DR-01 check on 2 half-mode phase paths each and on no
   func path (known issue 6).
-- On runs/24, whose baselines were rebuilt with the flow fixes, round 2
+- On runs/24, round 3 (the last) meets every bar but the flight estimate;
+  its DR-01 check and over-commitment count were not made. Round 2
   meets both setup bars (0 func, -29.4 ps half) and misses hold on 2
   endpoints (-3.3 ps), and rounds 0 and 1 miss both setup bars (round 1: -419.7 ps func on 13 hub
   memory-port outputs, -1,938.9 ps half on the divider's phase paths into

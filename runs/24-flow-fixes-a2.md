@@ -287,7 +287,31 @@ Round 3 is the last that the stop rule allows. The DR-01 check on round
 
 The placement picture of the round-2 top is 24-round2-a2-placement.png.
 
-## 8. Not checked
+## 8. Round 3
+
+Round 3 is the last round that the stop rule allows, and `make full` ended
+after it (slice 11.8, hub 32.2, core 52.5 min). Its bars against the
+baselines of section 5 (`judge.py compare`):
+
+| bar | round 3 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 | met |
+| boundary setup TNS, func (ps) | 0 | -107.9 or better | met |
+| boundary setup TNS, half (ps) | -4.2 | -383.7 or better | met |
+| internal setup and hold TNS (ps) | 0 / 0 | -1,998.5 / 0 | met |
+| slew violations, slow / fast | 40 / 3 | 66 / 30 | met |
+| standard-cell / total area (um2) | 18,654.7 / 27,533.8 | 19,614.9 / 28,760.4 | met (-2.0% / -1.4%) |
+| flight within 10%, slow / fast | 13.9% / 15.2% | 90% | missed |
+
+The half loss is 6 endpoints of the divider's phase paths into core 2
+(-2.4 ps worst). Core 0's own final report shows -122.5 ps of slow setup
+inside the core, which the flat chip does not show as internal loss; this
+was not traced. `signoff run --only` placement, routing and equiv pass on
+all three round-3 masters, each check in its own run. The DR-01 check of
+round 3 and the over-commitment count of its budget were not made.
+The placement picture is 24-round3-a2-placement.png.
+
+## 9. Not checked
 
 - The two trials each changed one thing on one build of round 3. They show
   the cause of each miss, not how often a fresh build avoids it.

@@ -122,10 +122,16 @@ keeps 30 ps. Each fix removed its miss on a rebuild of round 3's slice or
 top. Both change the flows that the baselines use too, so `make full` was
 started again from an empty build (runs/24). Its baselines came out much
 better in setup. Its rounds 0 and 1 meet the hold, internal, electrical
-and area bars and miss both setup bars against them, and round 2 meets both
-setup bars and misses hold by 2 endpoints (-3.3 ps).
+and area bars and miss both setup bars against them, round 2 meets both
+setup bars and misses hold by 2 endpoints (-3.3 ps), and round 3, the last
+that the stop rule allows, meets every bar but the flight estimate. Release
+1.1 (tag `v1.1`) is the commit that records runs/24 in full; its code is
+that of `1dc38f6`.
 
 ### Bars
+
+The current figures are those of runs/24, the third table below. The two
+tables before it are kept for the runs that led to it.
 
 The bars of the requirements are given in the following table for the
 tool's four rounds of `make full` on A2 (runs/20), judged flat at 850 ps in
@@ -187,21 +193,22 @@ With the fanout limit and the top hold margin of commit `1dc38f6`, `make
 full` ran again from an empty build, baselines included (runs/24). The
 new baselines are much better in setup (means of -269.7 ps in func and
 -959.1 ps in half, against -635.3 and -6,442.8 ps in runs/20), so the setup
-bars ask for more than before. The rounds judged so far are given in the
-following table.
+bars ask for more than before. The run started on commit `1dc38f6` in a
+clean clone with an empty build and ended at round 3, where the stop rule
+ended it. Its rounds are given in the following table.
 
-| bar | target | round 0 | round 1 | round 2 |
-|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 2 (slice 0 into core 0's `u_bus.line_o`, -3.3 ps) |
-| boundary setup TNS, func, slow | at least 60% below -269.7 ps | -4,791.6 (hub responses into core 0) | -419.7 (hub memory-port outputs) | 0 |
-| boundary setup TNS, half, slow | at least 60% below -959.1 ps | -9,135.6 | -1,938.9 (divider phase paths into core 3) | -29.4 |
-| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 155 (329) | 129 (247) |
-| flight estimate within 10%, slow / fast | 90% at each corner | 14.2% / 16.5% | 14.7% / 16.6% | 14.4% / 16.0% |
-| internal setup TNS, slow | no worse than -1,998.5 ps | 0 | 0 | 0 |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 |
-| slew, capacitance, fanout | no more than 66 / 30 slew at slow / fast | 23 / 1 | 47 / 3 | 38 / 4 |
-| total and standard-cell area | at most +3% | -1.5% / -2.2% | -1.9% / -2.8% | -2.0% / -2.9% |
-| rebudget converges | moves shrink, the last round built is the best | correction 494.5 ps into round 1 | 319.3 ps into round 2 | 209.1 ps into round 3 |
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 2 (slice 0 into core 0's `u_bus.line_o`, -3.3 ps) | 0, met |
+| boundary setup TNS, func, slow | at least 60% below -269.7 ps | -4,791.6 (hub responses into core 0) | -419.7 (hub memory-port outputs) | 0 | 0, met |
+| boundary setup TNS, half, slow | at least 60% below -959.1 ps | -9,135.6 | -1,938.9 (divider phase paths into core 3) | -29.4 | -4.2, met |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 155 (329) | 129 (247) | 52 (117), listed in round 3's budget with reasons; all but one meet on the chip (known issue 7) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 14.2% / 16.5% | 14.7% / 16.6% | 14.4% / 16.0% | 13.9% / 15.2%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -1,998.5 ps | 0 | 0 | 0 | 0, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no more than 66 / 30 slew at slow / fast | 23 / 1 | 47 / 3 | 38 / 4 | 40 / 3, met |
+| total and standard-cell area | at most +3% | -1.5% / -2.2% | -1.9% / -2.8% | -2.0% / -2.9% | -1.4% / -2.0%, met |
+| rebudget converges | moves shrink, the last round built is the best | correction 494.5 ps into round 1 | 319.3 ps into round 2 | 209.1 ps into round 3 | met: moves shrink, and round 3, the last, is the best |
 
 Rounds 0 and 1 meet the hold, internal, electrical and area bars, and miss
 both setup bars against the new baselines. Round 2 meets both setup bars
@@ -210,8 +217,10 @@ endpoints miss by 3.3 and 0.5 ps. Round 3, the last that the stop rule
 allows, meets every bar but the flight estimate: 0 boundary hold misses,
 0 ps func and -4.2 ps half boundary setup TNS, no internal loss, 40 / 3 slew
 misses and -2.0% standard-cell area, and its masters pass sign-off
-placement, routing and equiv (runs/24, section 8). The over-commitment
-count of its final budget was not made.
+placement, routing and equiv (runs/24, section 8). Its final budget lists
+52 paths over their share, each with its reason; the chip meets all of
+them but one divider phase path (-2.4 ps in half), and the DR-01 check
+fails on that path alone (runs/24, section 9).
 
 ### Met
 
@@ -226,6 +235,7 @@ count of its final budget was not made.
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
 | masters of round 3 with the setup reserve, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/24 |
+| A2 with the flow fixes, round 3, the last that the stop rule allows | 0 boundary hold misses, 0 func and -4.2 ps half boundary setup TNS (targets -107.9 and -383.7 ps), no internal setup or hold loss, 40 / 3 slew misses against 66 / 30, -2.0% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/24 |
 | A2 with the flow fixes, rounds 0 and 1 | 0 boundary hold misses, no internal setup or hold loss, 23 / 1 and 47 / 3 slew misses against 66 / 30, -2.2% and -2.8% standard-cell area | runs/24 |
 | A2 boundary setup TNS in half, round 3 | 0 against a baseline mean of -6,442.8 ps | runs/20 |
 | A2 boundary setup TNS in func, round 2 | -214.2 ps against a baseline mean of -635.3 ps (66% lower) | runs/20 |
@@ -263,6 +273,15 @@ them than the others, so the half spread is about as large as the mean.
 
 ### Open
 
+- On runs/24, round 3 (the last) meets every bar but the flight estimate.
+  Its final budget lists 52 paths over their share (known issue 7), and
+  its DR-01 check fails on one divider phase path (-2.4 ps, known issue
+  6). Round 2 meets both setup bars (0 func, -29.4 ps half) and misses
+  hold on 2 endpoints (-3.3 ps), and rounds 0 and 1 miss both setup bars
+  (round 1: -419.7 ps func on 13 hub memory-port outputs, -1,938.9 ps half
+  on the divider's phase paths into core 3, against targets of -107.9 and
+  -383.7 ps). The fixed split of that run reaches -40.8 and -6.3 ps func on
+  seeds 1 and 2, and -761.9 ps on seed 3.
 - On round 3 of runs/20, the last round built, func setup (-2,505.6 ps on
   the hub's memory-port outputs), the over-commitment list (58 paths), the
   flight estimate and convergence are missed (see the table above and
@@ -271,16 +290,9 @@ them than the others, so the half spread is about as large as the mean.
 - The setup reserve's `make full` (runs/23) ended at round 3 with 2
   boundary hold misses and slew misses inside the slices. Both were traced
   and fixed in the flows (runs/24, known issues 33 and 36), and `make full`
-  runs again from an empty build on commit `1dc38f6`. Rounds 1 to 3 of
-  runs/23 fail the DR-01 check on 2 half-mode phase paths each and on no
-  func path (known issue 6).
-- On runs/24, round 3 (the last) meets every bar but the flight estimate;
-  its DR-01 check and over-commitment count were not made. Round 2
-  meets both setup bars (0 func, -29.4 ps half) and misses hold on 2
-  endpoints (-3.3 ps), and rounds 0 and 1 miss both setup bars (round 1: -419.7 ps func on 13 hub
-  memory-port outputs, -1,938.9 ps half on the divider's phase paths into
-  core 3, against targets of -107.9 and -383.7 ps). The fixed split of
-  that run reaches -40.8 and -6.3 ps func on seeds 1 and 2.
+  ran again from an empty build on commit `1dc38f6` (runs/24). Rounds 1
+  to 3 of runs/23 fail the DR-01 check on 2 half-mode phase paths each and
+  on no func path (known issue 6).
 - The flight bar lies below the rerun spread of the flow: two baseline
   seeds agree within 10% on 49 to 55% of the sinks (known issue 5).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
@@ -345,8 +357,9 @@ Every entry gives its reason.
    phase paths into cores 3 and 2 (-23.9 ps worst in round 1, -37.2 ps in
    round 2, -41.0 ps in round 3; rounds 2 and 3 in runs/24). Round 1 of
    runs/24, with the flow fixes, fails on 5 func paths (hub outputs to the
-   memory port, -8.7 ps worst) and the same 2 phase paths, and round 2 on
-   one phase path only (-5.0 ps).
+   memory port, -8.7 ps worst) and the same 2 phase paths, round 2 on
+   one phase path only (-5.0 ps), and round 3 on one phase path into core
+   2 (-2.4 ps), with no func breach (runs/24, section 9).
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count
@@ -367,6 +380,17 @@ Every entry gives its reason.
    specification 6.9. The reset paths from the top synchronizers into the
    cores are listed `flight_over_period`, because top hold repair pads the
    reset nets to 657 to 1,020 ps at slow (round 1 of runs/20).
+   Round 3's budget of runs/24, the final one, lists 52 paths (117
+   entries): 13 from the hub into the slices, 10 core requests that come
+   back through a slice into the core's `req_ready_i`, 6 from the hub into
+   the cores, 5 at the hub's chip ports, 5 from the slices into the hub, 4
+   through arcs from the cores into the hub, 4 reset paths, 3 from the
+   slices into the cores and 2 divider phase paths (rounds 1 and 2: 155
+   and 129 paths). The judged round-3 chip meets all of them but the phase
+   path into core 2 (-2.4 ps in half); the least func slack of the others
+   at slow is +57.3 ps. The negative reset shares also show in the core's
+   own final report (-122.5 ps of recovery slack on `rst_ni`), where the
+   flat chip meets by +57.3 ps or more (runs/24, section 9).
 8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
    each core's own report against -30.3 ps in baseline seed 1, on a path
    from the data cache's tag SRAM to the store-data registers through a

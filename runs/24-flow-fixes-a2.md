@@ -308,10 +308,60 @@ The half loss is 6 endpoints of the divider's phase paths into core 2
 inside the core, which the flat chip does not show as internal loss; this
 was not traced. `signoff run --only` placement, routing and equiv pass on
 all three round-3 masters, each check in its own run. The DR-01 check of
-round 3 and the over-commitment count of its budget were not made.
+round 3 and the over-commitment count of its budget are in section 9.
 The placement picture is 24-round3-a2-placement.png.
 
-## 9. Not checked
+## 9. Round 3 checked
+
+The DR-01 check of round 3 was run after the make, on round 3 harvested
+into its own folder by hand (`anglerfish harvest` for each master with
+round 3's views and SDCs, then `flow/judge/invariants.py run`). It finds
+no func breach and one in half, the divider's phase path into core 2
+(-2.4 ps):
+
+    frame         paths  timed    met    worst  breach
+    func.fast      3577   3577   3577    219.2       0
+    func.slow      3577   3577   3511     47.8       0
+    half.fast      3581   3581   3581    352.5       0
+    half.slow      3581   3581   3500     -2.4       1
+
+Round 3's budget, the final one, lists 52 paths (117 entries) over their
+share: 44 with a segment over its share, 8 with a through arc over its
+share and 4 reset paths whose flight exceeds the period (some paths carry
+two reasons). By the partitions they join:
+
+| paths | class |
+|---|---|
+| 13 | hub into slices (write, address and valid bits) |
+| 10 | core request out, through the slice, back into the core's `req_ready_i` |
+| 6 | hub into cores |
+| 5 | chip I/O and memory ports of the hub |
+| 5 | slices into the hub |
+| 4 | cores into the hub, through arcs |
+| 4 | reset paths from the top synchronizers into the cores |
+| 3 | slices into the cores |
+| 2 | the divider's phase paths into cores |
+
+The judged chip times 50 of them in func (the phase paths are held by case
+analysis there) and all 52 in half. At slow in func the least setup slack
+of the 50 is +57.3 ps; in half one path misses, the phase path above
+(-2.4 ps). So the over-committed paths are listed, and all but that one
+meet on the chip.
+
+Core 0's own final report shows -122.5 ps of slow setup (section 8). It is
+the recovery check of the core's reset register from `rst_ni`, read with
+the master's input budget, which is the least over the four cores: core
+3's reset path has a share of -122.1 ps. The budget took 1,160.4 ps at slow
+for that path's clock-to-output and flight from round 2's top as built,
+where top hold repair had padded the reset net (the `flight_over_period`
+entries above); round 2's budget had taken 1,043.7 ps. In round 3's flat
+chip the recovery checks from the reset synchronizers into the four cores
+meet by +57.3 to +378.4 ps at slow in func (core 3: +69.7 and +107.7 ps).
+The synchronizers launch on a clock about 260 ps earlier than the cores'
+(core 0: 268.2 against 528.5 ps at the registers). Only the block's own report shows this loss. Whether the core's repair
+spent cells on it was not looked at.
+
+## 10. Not checked
 
 - The two trials each changed one thing on one build of round 3. They show
   the cause of each miss, not how often a fresh build avoids it.

@@ -135,23 +135,44 @@ def cmd_estimate(args, config):
 
 
 def required_flight(budget_path, flight_path):
-    """Slow-corner delay each net sink may take: its estimate plus the least spare of its paths."""
+    """Slow-corner delay each net sink may take: its estimate plus the least spare of its paths.
+
+    A path's spare is its setup slack less its shortfall: the least delay of
+    its first segment over share beyond that share, or its flight beyond the
+    room of the period, as the budget lists them. A path over its share thus
+    asks its nets for less than their estimate, and those nets are
+    rebuffered where that helps.
+    """
     budget = load_json(budget_path, "anglerfish-budget-1")
     flight = load_flight(flight_path)
+    short = {}
+    for item in budget.get("unmet", []):
+        if item.get("corner") != "slow" or item.get("check") == "hold" or "check" not in item:
+            continue
+        figures = item["figures"]
+        if "least" in figures:
+            amount = figures["least"] - figures["share"]
+        elif "flight" in figures:
+            amount = figures["flight"] - figures["room"]
+        else:
+            continue
+        key = (item["path"], item["mode"])
+        short[key] = max(amount, short.get(key, 0.0))
     spare = {}
-    for entry in budget["paths"].values():
-        for mode in entry["modes"].values():
-            frame = mode.get("slow")
+    for ident, entry in budget["paths"].items():
+        for mode, frames in entry["modes"].items():
+            frame = frames.get("slow")
             if not frame or "slack" not in frame["setup"]:
                 continue
+            value = frame["setup"]["slack"] - short.get((ident, mode), 0.0)
             for name in entry["segments"]:
                 if name.startswith("net:"):
                     hop = name[len("net:"):]
-                    spare[hop] = min(frame["setup"]["slack"], spare.get(hop, frame["setup"]["slack"]))
+                    spare[hop] = min(value, spare.get(hop, value))
     required = {}
     for hop, value in sorted(spare.items()):
         net, _, sink = hop.partition(">")
-        required.setdefault(net, {})[sink] = flight.delay(net, sink, "slow")[0] + max(0.0, value)
+        required.setdefault(net, {})[sink] = flight.delay(net, sink, "slow")[0] + value
     return required
 
 

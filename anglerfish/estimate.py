@@ -36,6 +36,9 @@ FIT_POINTS      = 8        # loads sampled for the linear stage model
 LN9 = math.log(9.0)
 EDGES = ("rise", "fall")
 ORIENTATIONS = ("R0", "MX", "MY", "R180")
+# Required times are read against delays in flight.json's 0.1 ps step, and a
+# net is not rebuffered for a miss within half of it.
+REQUIRED_TOLERANCE = 0.05
 
 BUFFERING_REQUIRED = {"buffer_cell": str, "hold_cell": str, "max_wire_length": float,
                       "max_slew": float, "max_cap": float, "signal_layer_h": str,
@@ -965,7 +968,8 @@ def estimate(config, floorplan, required=None):
                 if unknown:
                     raise EstimateError(f"required time for {', '.join(unknown)}, which are not sinks")
                 states = model.timing("slow", placement)[0]
-                if worst_slack(states, wanted) < 0:
+                kept = {sink: tenth(summary(state)[0]) for sink, state in states.items()}
+                if min(time - kept[sink] for sink, time in wanted.items()) < -REQUIRED_TOLERANCE:
                     # Sinks without a required time may not get slower than the plain repair leaves them.
                     for sink, state in states.items():
                         wanted.setdefault(sink, summary(state)[0])

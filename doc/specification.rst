@@ -229,21 +229,26 @@ end's clock and listed under ``assumed``.
 3.3 Flight-time estimator
 -------------------------
 
-A top net's planned route is the global router's guides on the floorplan
-(top nets only, partitions as blockages), turned into a rectilinear tree
-through the oriented pin positions. Repeaters are placed by the top flow's
-electrical repair rule, with the buffer cell, wire length, slew and
-capacitance limits read from the buffering settings that the top flow also
-sources. Walking from the sinks up, a repeater goes at the last site (every
-10 um) below a point where the stage above would break a limit. A net whose
-paths have negative setup slack in a round is rebuffered by van Ginneken's
-programme over the same sites, and the result is kept only if it improves the
-worst slack. Stage delays and slews come from the NLDM tables at each corner,
-and wire delays are Elmore delays on the kit's layer and via RC, with the
-layers of the configuration's fitted file (``layer_rc``) in place of the
+A top net's planned route is the global router's guides on the floorplan (top
+nets only, partitions as blockages), turned into a rectilinear tree through
+the oriented pin positions. Repeaters are placed by the top flow's electrical
+repair rule, with the buffer cell, wire length, slew and capacitance limits
+read from the buffering settings that the top flow also sources. Walking from
+the sinks up, a repeater goes at the last site (every 10 um) below a point
+where the stage above would break a limit. A net whose paths have negative
+setup slack in a round is rebuffered by van Ginneken's programme over the same
+sites, and the result is kept only if it improves the worst slack. A path's
+slack here is its setup slack in the round's budget less its shortfall: for a
+path listed over its share, the least delay of the listed segment beyond its
+share, and for a path listed with its flight over the period, that flight
+beyond the room. Every net of the path is asked for the whole of it. A slack
+above -0.05 ps, half the step in which ``flight.json`` keeps delays, does not
+count as negative. Stage delays and slews come from the NLDM tables at each
+corner, and wire delays are Elmore delays on the kit's layer and via RC, with
+the layers of the configuration's fitted file (``layer_rc``) in place of the
 kit's. A partition input loads its net with its master's fitted input
-capacitance (``pin_loads``), and every other sink with its cell's own. Hold cells
-that the budget plans at a sink (section 3.5) are added to its delay.
+capacitance (``pin_loads``), and every other sink with its cell's own. Hold
+cells that the budget plans at a sink (section 3.5) are added to its delay.
 Estimates are underated. The estimator's constants are fitted on the reduced
 configuration only, and the estimator never reads a routed top of an
 arrangement on which it is judged.

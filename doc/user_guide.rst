@@ -360,9 +360,14 @@ option         required  value
 =============  ========  ========================================================
 
 Under ``--round`` a sink's required time is its estimate plus the least
-slow-corner setup slack of its paths, taken as zero where it is negative.
-It is never below the estimate, so no net is rebuffered at present. A
-round must be budgeted again after a new estimate.
+slow-corner spare of its paths. A path's spare is its setup slack in
+``roundK/budget.json`` less its shortfall from the ``unmet`` list there:
+for ``segment_over_share`` and ``through_over_share`` the least delay
+beyond the share, for ``flight_over_period`` the flight beyond the room.
+A net whose sinks need more than 0.05 ps below their estimate is
+rebuffered by van Ginneken's programme, and the new placement is kept only
+if it improves the net's worst slack. A round must be budgeted again after
+a new estimate.
 
 3.4 budget
 ----------

@@ -226,7 +226,7 @@ fails on that path alone (runs/24, section 9).
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 487 passed, 0 failed | `make unit` |
+| unit and specification tests | 499 passed, 0 failed | `make unit` |
 | A2 with the setup reserve, round 1 | 0 boundary hold misses, 0 func and -1,315.2 ps half boundary setup TNS, -5.2 ps internal setup, -2.1% standard-cell area | runs/23 |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
@@ -418,9 +418,16 @@ Every entry gives its reason.
     but not through the divider register, so in mode half the divided clock
     shares no path with the core clock and no pessimism is returned on it
     (conservative).
-13. Rebuffering by van Ginneken's programme never triggers from the command
-    line, because the required time that `estimate --round` passes is never
-    below the current estimate.
+13. Rebuffering by van Ginneken's programme under `estimate --round` was
+    asked only for the 0.1 ps rounding of `flight.json`, because the
+    budget's path slack is never negative and a path's shortfall sits in
+    its `unmet` entry. Since then a path's spare is its slack less that
+    shortfall. On runs/24's budgets of rounds 1 to 3 it asks 90, 93 and 16
+    nets for less and gives 3, 1 and 0 of them a new placement (the hub's
+    interrupt nets, up to 4.1 ps faster). On the reset net `core_rst_n`,
+    which round 3's top rebuffered in its setup repair, it keeps the repair
+    rule's placement (runs/25). A rebuffered estimate has not been
+    budgeted or built, and `make full` estimates without `--round`.
 14. The top flow repairs half-mode hold without the divided clock's paths,
     because with both corners loaded OpenSTA takes a generated clock's
     latency from the slow corner at the fast one. The judge times each corner

@@ -15,7 +15,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 FROZEN = {
     "cluster_a2": {
         "folders": ["rtl", "flow/blocks", "flow/top", "constraints"],
-        "files": ["configs/cluster_a2.toml", "anglerfish/baseline.py", "anglerfish/sdc.py", "flow/stage.py"],
+        "files": ["configs/cluster_a2.toml", "anglerfish/baseline.py", "anglerfish/sdc.py", "flow/stage.py",
+                  "flow/estimator/layer_rc.tcl"],
         "skip": ["flow/top/cluster_r", "rtl/top/cluster_r.sv"],
     },
 }

@@ -165,7 +165,8 @@ class Run:
         design = self.arrangement
         self.stage(f"{name}.top", [PYTHON, ROOT / "flow/top/run_top.py", self.arrangement,
                                    "--variant", self.variant_path(name), "--period", f"{self.period:g}"],
-                   [views, self.root / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints"],
+                   [views, self.root / "floorplan" / "floorplan.odb", ROOT / "flow/top", ROOT / "constraints",
+                    ESTIMATOR / "layer_rc.tcl"],
                    [top / f"{design}.v", top / f"{design}.slow.spef", top / f"{design}.fast.spef"])
 
         # The flight bar holds the floorplan estimate. Round 0's own flight.json

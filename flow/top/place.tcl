@@ -12,6 +12,12 @@ read_def $::env(TOP_FLOORPLAN)/floorplan.def
 read_flow_constraints
 set_wire_estimates
 
+# Estimates on the layer RC that the flight estimate uses, fitted to the
+# extracted reduced top. The platform's M4 capacitance is 2.3 times the
+# fitted one and made repair buffer block outputs that extraction leaves
+# under the slew limit.
+source $::env(TOP_LAYER_RC)
+
 # ============================================================================
 # Electrical repair with the estimator's settings
 # ============================================================================

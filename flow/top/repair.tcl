@@ -9,6 +9,7 @@ read_views
 read_db $::env(TOP_RESULTS)/3_place.odb
 read_flow_constraints
 set_wire_estimates
+source $::env(TOP_LAYER_RC)
 source $::env(TOP_BUFFERING)
 set_wire_rc -signal -layers [list $signal_layer_h $signal_layer_v]
 set_max_transition  $max_slew [current_design]

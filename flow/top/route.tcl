@@ -9,6 +9,7 @@ read_views
 read_db $::env(TOP_RESULTS)/4_repair.odb
 read_flow_constraints
 set_wire_estimates
+source $::env(TOP_LAYER_RC)
 
 # Global route
 source $::env(FASTROUTE_TCL)

@@ -102,6 +102,10 @@ def main():
         env["CLK_CORE_PERIOD"] = args.period
     os.environ.update(env)
 
+    # Fitted top layer RC, which only the stages after the floorplan read
+    layer_rc = REPO / "flow/estimator/layer_rc.tcl"
+    os.environ["TOP_LAYER_RC"] = str(layer_rc)
+
     rtl = sorted(p for p in (REPO / "rtl").rglob("*.sv"))
     plan = {
         "synth": (["make", "-s", "-C", os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -113,14 +117,14 @@ def main():
                       + [FLOW_TOP / name for name in ("floorplan.tcl", "pins.tcl", "pdn.tcl", "balance.tcl", "channels.tcl")] + sdc + scripts,
                       [floorplan / "floorplan.odb", floorplan / "floorplan.guide", floorplan / "floorplan.def"]),
         "place": (make_command(config, work, views, FLOW_TOP / "place.tcl", "3_place"),
-                  [floorplan / "floorplan.def", FLOW_TOP / "place.tcl"] + sdc + scripts
+                  [floorplan / "floorplan.def", FLOW_TOP / "place.tcl", layer_rc] + sdc + scripts
                   + (views_of(views) if "place" in stages else []),
                   [results / "3_place.odb"]),
         "repair": (make_command(config, work, views, FLOW_TOP / "repair.tcl", "4_repair"),
-                   [results / "3_place.odb", FLOW_TOP / "repair.tcl"] + sdc + scripts,
+                   [results / "3_place.odb", FLOW_TOP / "repair.tcl", layer_rc] + sdc + scripts,
                    [results / "4_repair.odb"]),
         "route": (make_command(config, work, views, FLOW_TOP / "route.tcl", "5_route"),
-                  [results / "4_repair.odb", FLOW_TOP / "route.tcl"] + sdc + scripts,
+                  [results / "4_repair.odb", FLOW_TOP / "route.tcl", layer_rc] + sdc + scripts,
                   [results / "5_2_route.odb"]),
         "final": (make_command(config, work, views, FLOW_TOP / "final.tcl", "6_final"),
                   [results / "5_2_route.odb", FLOW_TOP / "final.tcl"] + sdc + scripts,

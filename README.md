@@ -128,6 +128,14 @@ that the stop rule allows, meets every bar but the flight estimate. Release
 1.1 (tag `v1.1`) is the commit that records runs/24 in full; its code is
 that of `1dc38f6`.
 
+Since release 1.1 the top flow's place, repair and route stages estimate
+parasitics on the layer RC that the flight estimate uses, fitted to
+extraction, in place of the platform's (commit `eae1db8`). Round 3's top
+of runs/24 built again that way placed 618 repeaters instead of 2,506, met
+every bar that the original met, and raised the flight figure from 13.9% to
+17.0% at slow (runs/26). `make full` has not yet been run on it, so the
+bars below are those of release 1.1.
+
 ### Bars
 
 The current figures are those of runs/24, the third table below. The two
@@ -294,7 +302,9 @@ them than the others, so the half spread is about as large as the mean.
   to 3 of runs/23 fail the DR-01 check on 2 half-mode phase paths each and
   on no func path (known issue 6).
 - The flight bar lies below the rerun spread of the flow: two baseline
-  seeds agree within 10% on 49 to 55% of the sinks (known issue 5).
+  seeds agree within 10% on 49 to 55% of the sinks (known issue 5). Its
+  best figure is 17.0% / 18.7%, from one top built with the fitted layer RC
+  (runs/26), which `make full` has not yet run.
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -342,7 +352,13 @@ Every entry gives its reason.
    50 to 150 um (1,546 of 3,256 sinks, median 7.1 ps estimated against
    88.2 ps extracted), where the top puts slew repeaters behind the
    partitions' BUFx2 output stages and the estimate, driving with a BUFx4,
-   puts none (runs/24).
+   puts none (runs/24). A fourth attempt found the cause of those
+   repeaters in the top flow: it repaired on the platform's layer RC, whose
+   M4 capacitance is 2.3 times the fitted one. On the fitted RC, round 3's
+   top had 17.0% / 18.7% within 10% (runs/26), and the estimate still reads
+   about 1.35 times low on short plain wires, which was not traced. An
+   output slew limit of 80 ps in the block SDCs changed nothing, because
+   the block outputs already meet it at the loads that the SDCs set.
 6. The DR-01 invariant check fails on rounds 1 (first build), 2 and 3 of
    runs/20. In round 3, 25 paths in func met their shares and still miss at
    the chip, all hub outputs to the memory port (-33.5 ps worst). In round

@@ -133,8 +133,13 @@ parasitics on the layer RC that the flight estimate uses, fitted to
 extraction, in place of the platform's (commit `eae1db8`). Round 3's top
 of runs/24 built again that way placed 618 repeaters instead of 2,506, met
 every bar that the original met, and raised the flight figure from 13.9% to
-17.0% at slow (runs/26). `make full` has not yet been run on it, so the
-bars below are those of release 1.1.
+17.0% at slow (runs/26). `make full` on it (runs/27) has judged its
+baselines and round 0 so far, so the bars below are still those of release
+1.1. Its baselines lose almost no half-mode setup (a mean of -4.4 ps,
+against -959.1 ps in runs/24), which sets the half target at -1.7 ps, and
+they miss hold on 18 to 54 slice-to-core and reset endpoints at fast. Its
+round 0 meets hold and misses both setup bars (-1,423.3 ps func, -2,638.9
+ps half), with 16.6% / 18.4% of the flights within 10%.
 
 ### Bars
 

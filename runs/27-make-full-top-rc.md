@@ -29,8 +29,9 @@ Two things changed with the top's RC model.
 - The baselines now miss hold. These are slice-to-core `u_bus.line_o`
   paths at fast (the endpoints of known issue 4), 16 to 50 of them in half,
   and one or two reset removal checks. The worst is -16.7 ps. The top's
-  repair reads these paths through the partitions' timing views, and
-  the repeaters that used to slow these nets are gone.
+  repair reads these paths through the partitions' timing views. Fewer
+  top repeaters and hold buffers sit on these nets now, and which of them
+  covered these paths before was not traced.
 
 The setup targets become -110.0 ps (func) and -1.7 ps (half). The
 per-endpoint spread of func setup slack, the rebudget's stop threshold, is

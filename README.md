@@ -306,6 +306,9 @@ them than the others, so the half spread is about as large as the mean.
   ran again from an empty build on commit `1dc38f6` (runs/24). Rounds 1
   to 3 of runs/23 fail the DR-01 check on 2 half-mode phase paths each and
   on no func path (known issue 6).
+- `make full` on the top with the fitted layer RC (runs/27) has judged its
+  baselines and round 0; rounds 1 to 3 are not recorded. Its baselines miss
+  hold (known issue 37).
 - The flight bar lies below the rerun spread of the flow: two baseline
   seeds agree within 10% on 49 to 55% of the sinks (known issue 5). Its
   best figure is 17.0% / 18.7%, from one top built with the fitted layer RC
@@ -590,3 +593,12 @@ Every entry gives its reason.
     the floorplan on. The round-3 slice rebuilt with that limit had no slew
     miss, and a 30% slew margin instead left 47 (runs/24). The baselines and
     rounds of runs/20 and runs/23 were built without the limit.
+37. Since commit `eae1db8` the top's place, repair and route stages work on
+    the fitted layer RC (runs/26). The baselines of runs/27, built that way,
+    miss hold at fast on 18 to 54 endpoints, most of them slice-to-core
+    `u_bus.line_o` paths in half (-16.7 ps worst), where the baselines of
+    runs/24 had none. Their tops carry far fewer hold buffers (37 against
+    780 on seed 1). The tool's round 0 has no hold miss. Why the top's hold
+    repair leaves these paths was not traced. The fitted file itself was
+    fitted on a reduced top repaired on the platform RC and was not fitted
+    again.

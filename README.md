@@ -243,7 +243,7 @@ fails on that path alone (runs/24, section 9).
 | A2 with the setup reserve, round 1 | 0 boundary hold misses, 0 func and -1,315.2 ps half boundary setup TNS, -5.2 ps internal setup, -2.1% standard-cell area | runs/23 |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | whole `make ci` of commit `1721465` in 17.1 min beside the full-size run of runs/23: 487 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `f4e2b67` in about 25 min beside the full-size run of runs/27: 499 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |

@@ -134,12 +134,15 @@ extraction, in place of the platform's (commit `eae1db8`). Round 3's top
 of runs/24 built again that way placed 618 repeaters instead of 2,506, met
 every bar that the original met, and raised the flight figure from 13.9% to
 17.0% at slow (runs/26). `make full` on it (runs/27) has judged its
-baselines and round 0 so far, so the bars below are still those of release
+baselines and rounds 0 and 1 so far, so the bars below are still those of release
 1.1. Its baselines lose almost no half-mode setup (a mean of -4.4 ps,
 against -959.1 ps in runs/24), which sets the half target at -1.7 ps, and
 they miss hold on 18 to 54 slice-to-core and reset endpoints at fast. Its
 round 0 meets hold and misses both setup bars (-1,423.3 ps func, -2,638.9
-ps half), with 16.6% / 18.4% of the flights within 10%.
+ps half), with 16.6% / 18.4% of the flights within 10%. Its round 1 meets
+hold and both setup bars (0 ps in func and in half), the internal,
+electrical and area bars (-3.1% standard-cell area), and misses the flight
+estimate (16.5% / 19.0%).
 
 ### Bars
 
@@ -307,7 +310,7 @@ them than the others, so the half spread is about as large as the mean.
   to 3 of runs/23 fail the DR-01 check on 2 half-mode phase paths each and
   on no func path (known issue 6).
 - `make full` on the top with the fitted layer RC (runs/27) has judged its
-  baselines and round 0; rounds 1 to 3 are not recorded. Its baselines miss
+  baselines and rounds 0 and 1; rounds 2 and 3 are not recorded. Its baselines miss
   hold (known issue 37).
 - The flight bar lies below the rerun spread of the flow: two baseline
   seeds agree within 10% on 49 to 55% of the sinks (known issue 5). Its

@@ -3,7 +3,7 @@
 `make full` was started on commit `eae1db8` in a clean clone with an empty
 build. It is the first full run with the top flow's place, repair and route
 on the fitted layer RC (runs/26). This record gives the baselines and round
-0. Round 1 was still building when it was written.
+0 and 1. Rounds 2 and 3 were still to build when it was written.
 
 ## 1. Baselines
 
@@ -56,9 +56,26 @@ rebudget into round 1 found no coverable deficit and moved shares by up to
 455.2 ps. The repeater map of baseline seed 1 (left) and round 0 (right)
 is 27-baseline1-round0-a2-placement.png.
 
-## 3. Not checked
+## 3. Round 1
 
-- Rounds 1 to 3 had not finished when this record was written.
+| bar | round 1 | target | verdict |
+|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 | met |
+| boundary setup TNS, func (ps) | 0 | -110.0 or better | met |
+| boundary setup TNS, half (ps) | 0 | -1.7 or better | met |
+| internal setup TNS, slow (ps) | -1,490.6 (216 endpoints inside the cores) | -2,003.2 or better | met |
+| slew violations, slow / fast | 46 / 2 | 65 / 30 | met |
+| standard-cell / total area (um2) | 18,246.0 / 27,125.1 | 19,397.7 / 28,543.2 | met (-3.1% / -2.1%) |
+| flight within 10%, slow / fast | 16.5% / 19.0% | 90% | missed |
+| over-committed paths in the round-1 budget | 162 (318 entries) | listed with reasons | listed |
+
+Round 1 meets both setup bars and hold, against baselines whose half
+target is -1.7 ps. The cores' own reports show -23.8 ps of slow setup and
+-5.3 ps of fast hold. The DR-01 check of round 1 was not run.
+
+## 4. Not checked
+
+- Rounds 2 and 3 had not finished when this record was written; the stop rule decides after each.
 - The hold misses of the baselines were not traced beyond their
   endpoints.
 - Sign-off was not run on any master of this run.

@@ -158,7 +158,8 @@ class Run:
             (lambda master=master: self.stage(
                 f"{name}.{master}", self.block_make(master, self.variant_path(name), "flow", seed),
                 [ROOT / "rtl", ROOT / "flow/blocks", sdc],
-                [views / f"{master}.v", views / f"{master}.slow.spef", views / f"{master}.fast.spef"]))
+                [views / f"{master}.v", views / f"{master}.slow.spef", views / f"{master}.fast.spef",
+                 views / f"{master}.slow.min.lib", views / f"{master}.fast.min.lib"]))
             for master in MASTERS])
 
         top = folder / "topviews"

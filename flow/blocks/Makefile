@@ -45,6 +45,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGES := synth floorplan place cts grt route finish
 
+# Early-arc copies of the two views, which the top reads with -min
+PYTHON ?= python3
+MIN_VIEWS = for corner in slow fast; do $(PYTHON) $(BLOCKS)/min_view.py --lib $(VIEWS)/$(MASTER).$$corner.lib \
+  --arrivals $(VIEWS)/$(MASTER).$$corner.arrivals --out $(VIEWS)/$(MASTER).$$corner.min.lib || exit 1; done
+
 .PHONY: flow views grt-views summary size check-inputs snapshot floorplan-views $(STAGES)
 
 # The reduced loop may stop after global route (STOP_AFTER=grt), with parasitics
@@ -85,21 +90,23 @@ views: check-inputs
 	  CORNERS=slow VIEW_CORNER=slow VIEW_STAGE=6_final VIEW_LEF=1 VIEWS_DIR=$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(BLOCKS)/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast VIEW_CORNER=fast VIEW_STAGE=6_final VIEW_LEF=0 VIEWS_DIR=$(VIEWS)
+	@$(MIN_VIEWS)
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(MASTER).v
 	cp $(RESULTS)/6_final.odb $(VIEWS)/$(MASTER).odb
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(MASTER).gds
-	@for view in lef slow.lib fast.lib slow.spef fast.spef v odb gds; do \
+	@for view in lef slow.lib fast.lib slow.min.lib fast.min.lib slow.spef fast.spef v odb gds; do \
 	  test -s $(VIEWS)/$(MASTER).$$view || { echo "error: $(MASTER).$$view missing"; exit 1; }; done
 	@echo "views of $(MASTER) in $(VIEWS)"
 
 grt-views: check-inputs
 	@test -f $(RESULTS)/5_1_grt.odb || { echo "error: $(MASTER) has no 5_1_grt.odb"; exit 1; }
-	rm -f $(foreach view,lef slow.lib fast.lib slow.spef fast.spef v odb,$(VIEWS)/$(MASTER).$(view))
+	rm -f $(foreach view,lef slow.lib fast.lib slow.min.lib fast.min.lib slow.spef fast.spef v odb,$(VIEWS)/$(MASTER).$(view))
 	$(ORFS) run RUN_SCRIPT=$(BLOCKS)/grt_views.tcl RUN_LOG_NAME_STEM=grt_views_slow \
 	  CORNERS=slow VIEW_CORNER=slow VIEW_LEF=1 VIEWS_DIR=$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(BLOCKS)/grt_views.tcl RUN_LOG_NAME_STEM=grt_views_fast \
 	  CORNERS=fast VIEW_CORNER=fast VIEW_LEF=0 VIEWS_DIR=$(VIEWS)
-	@for view in lef slow.lib fast.lib slow.spef fast.spef v odb; do \
+	@$(MIN_VIEWS)
+	@for view in lef slow.lib fast.lib slow.min.lib fast.min.lib slow.spef fast.spef v odb; do \
 	  test -s $(VIEWS)/$(MASTER).$$view || { echo "error: $(MASTER).$$view missing"; exit 1; }; done
 	@echo "views of $(MASTER) from global route in $(VIEWS)"
 

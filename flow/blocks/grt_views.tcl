@@ -51,6 +51,8 @@ set_clock_latency -source 0 [all_clocks]
 
 # Views
 write_timing_model -library_name ${master}_$corner -cell_name $master $views/$master.$corner.lib
+source [file join [file dirname [info script]] arrivals.tcl]
+write_arrivals $views/$master.$corner.arrivals
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/$master.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$master.v

@@ -64,6 +64,8 @@ if {$stage eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${master}_$corner -cell_name $master $views/$master.$corner.lib
+source [file join [file dirname [info script]] arrivals.tcl]
+write_arrivals $views/$master.$corner.arrivals
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/$master.lef
 }

@@ -20,10 +20,16 @@ VARIANT_STAGES = ["place", "repair", "route", "final"]
 MASTERS = ["core", "l2slice", "hub"]
 
 
-def views_of(folder):
+def min_views_of(folder):
+    return [folder / f"{master}.{corner}.min.lib" for master in MASTERS for corner in ("slow", "fast")]
+
+
+def views_of(folder, early=False):
     files = []
     for master in MASTERS:
         files += [folder / f"{master}.lef", folder / f"{master}.slow.lib", folder / f"{master}.fast.lib"]
+    if early:
+        files += min_views_of(folder)
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         raise stage.StageError("missing views: " + ", ".join(missing))
@@ -100,6 +106,11 @@ def main():
     }
     if args.period:
         env["CLK_CORE_PERIOD"] = args.period
+
+    # Early-arc views for hold after the floorplan, which predates them
+    for corner in ("slow", "fast"):
+        env[f"{corner.upper()}_MIN_LIB_FILES"] = " ".join(
+            str(views / f"{master}.{corner}.min.lib") for master in MASTERS) if args.variant else ""
     os.environ.update(env)
 
     # Fitted top layer RC, which only the stages after the floorplan read
@@ -118,7 +129,7 @@ def main():
                       [floorplan / "floorplan.odb", floorplan / "floorplan.guide", floorplan / "floorplan.def"]),
         "place": (make_command(config, work, views, FLOW_TOP / "place.tcl", "3_place"),
                   [floorplan / "floorplan.def", FLOW_TOP / "place.tcl", layer_rc] + sdc + scripts
-                  + (views_of(views) if "place" in stages else []),
+                  + (views_of(views, early=True) if "place" in stages else []),
                   [results / "3_place.odb"]),
         "repair": (make_command(config, work, views, FLOW_TOP / "repair.tcl", "4_repair"),
                    [results / "3_place.odb", FLOW_TOP / "repair.tcl", layer_rc] + sdc + scripts,

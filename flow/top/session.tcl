@@ -10,6 +10,11 @@ proc read_views {} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
   foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+  # write_timing_model gives a partition's outputs their latest delays only,
+  # so hold is timed on the early-arc copies of the views (min_view.py).
+  foreach lib $::env(SLOW_MIN_LIB_FILES) { read_liberty -corner slow -min $lib }
+  foreach lib $::env(FAST_MIN_LIB_FILES) { read_liberty -corner fast -min $lib }
 }
 
 # Top SDC with the mux clocks present or held back for the tree builder

@@ -7,11 +7,15 @@
 # the top times hold with. Run after write_timing_model, since the derate
 # and input delays are changed here.
 proc write_arrivals {file} {
+  set clock [lindex [all_clocks] 0]
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set out [open $file w]
 
-  # Register to output
+  # Every output an endpoint, even one that the budget leaves free
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+
+  # Registers and memories to output
   set registers [all_registers -clock_pins]
   foreach bound {min max} {
     foreach edge {rise fall} {
@@ -24,7 +28,7 @@ proc write_arrivals {file} {
   }
 
   # Input to output, from a zero input delay
-  set_input_delay 0 -clock [lindex [all_clocks] 0] [all_inputs -no_clocks]
+  set_input_delay 0 -clock $clock [all_inputs -no_clocks]
   foreach input [all_inputs -no_clocks] {
     foreach bound {min max} {
       foreach edge {rise fall} {

@@ -601,7 +601,16 @@ Every entry gives its reason.
     miss hold at fast on 18 to 54 endpoints, most of them slice-to-core
     `u_bus.line_o` paths in half (-16.7 ps worst), where the baselines of
     runs/24 had none. Their tops carry far fewer hold buffers (37 against
-    780 on seed 1). The tool's round 0 has no hold miss. Why the top's hold
-    repair leaves these paths was not traced. The fitted file itself was
-    fitted on a reduced top repaired on the platform RC and was not fitted
-    again.
+    780 on seed 1). The tool's rounds have no hold miss. On seed 1 the top
+    read the worst func path 61 ps better than flat timing (runs/28). OpenSTA's
+    `write_timing_model` keeps only the latest clock-to-output delay (48 ps
+    late on that path), and the cores' clock branches run 365 um on M2 with
+    up to 394 ps of slew at the core's clock pin, which the view's scalar hold
+    checks do not see (about 20 ps). In half the top repairs no hold on
+    clk_div2. Since commit `509466c` the top times hold on early-arc copies
+    of the views. On seed 1's blocks that top came to 2 and 31 misses
+    instead of 4 and 50, all into core 2, and lost three points of the
+    flight figure. `make full` has not run with it. The clock branches stay
+    on M2, because moving them changes the frozen floorplan. The fitted file
+    itself was fitted on a reduced top repaired on the platform RC and was
+    not fitted again.

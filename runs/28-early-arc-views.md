@@ -75,5 +75,8 @@ buffered net is then measured with its hold cell.
 - The top's hold margin (30 ps) was not revisited. With the early views
   the top and flat timing differed by 10.5 ps on the worst path, so a
   smaller margin may serve.
-- A fresh build of the floorplan with the new code gave the same DEF
-  (sha256 `542e2674...`), and the manifest was written again.
+- A fresh build of the floorplan at commit `e7e31ef` gave the same DEF
+  (sha256 `542e2674...`), and the manifest was written again. Commit
+  `2cb0bee` changed only how the arrivals are found (every output gets an
+  endpoint, which the reduced slice needed), and the floorplan was not
+  built again for it. Seed 1's slice arrivals came out the same with it.

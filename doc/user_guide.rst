@@ -572,7 +572,9 @@ folder or file    content
 ``sdc/``          copy of the round's SDCs, which the block flows read
 ``blocks/``       ORFS work folder of each master
 ``views/``        ``MASTER.v``, ``MASTER.odb``, ``MASTER.lef``,
-                  ``MASTER.CORNER.lib`` and ``MASTER.CORNER.spef``
+                  ``MASTER.CORNER.lib``, its early-arc copy
+                  ``MASTER.CORNER.min.lib`` (from the output arrivals in
+                  ``MASTER.CORNER.arrivals``) and ``MASTER.CORNER.spef``
 ``top/``          top flow work folder
 ``topviews/``     assembled top netlist, database and SPEF per corner
 ``judge/``        ``judge.json``, ``judge.txt``, the timing results

@@ -133,21 +133,29 @@ parasitics on the layer RC that the flight estimate uses, fitted to
 extraction, in place of the platform's (commit `eae1db8`). Round 3's top
 of runs/24 built again that way placed 618 repeaters instead of 2,506, met
 every bar that the original met, and raised the flight figure from 13.9% to
-17.0% at slow (runs/26). `make full` on it (runs/27) has judged its
-baselines and rounds 0 and 1 so far, so the bars below are still those of release
-1.1. Its baselines lose almost no half-mode setup (a mean of -4.4 ps,
-against -959.1 ps in runs/24), which sets the half target at -1.7 ps, and
-they miss hold on 18 to 54 slice-to-core and reset endpoints at fast. Its
-round 0 meets hold and misses both setup bars (-1,423.3 ps func, -2,638.9
-ps half), with 16.6% / 18.4% of the flights within 10%. Its round 1 meets
-hold and both setup bars (0 ps in func and in half), the internal,
-electrical and area bars (-3.1% standard-cell area), and misses the flight
-estimate (16.5% / 19.0%).
+17.0% at slow (runs/26). `make full` on commit `eae1db8` then ran from an
+empty build in a clean clone through the three baselines and rounds 0 to 3,
+where the stop rule ended it (runs/27). Its baselines lose almost no
+half-mode setup (a mean of -4.4 ps, against -959.1 ps in runs/24), which
+sets the half target at -1.7 ps, and they miss hold on 18 to 54
+slice-to-core and reset endpoints at fast (known issue 37). Rounds 1 to 3
+meet every bar but the flight estimate, and round 3, the round judged,
+has no boundary hold miss, no boundary setup loss in either mode, -1,297.2
+ps of internal setup inside the core (limit -2,003.2 ps), 22 / 2 slew
+misses, -2.6% standard-cell area and 17.0% / 18.3% of the flights within
+10%. Its masters pass sign-off placement, routing and equiv, and the DR-01
+check passes on rounds 2 and 3.
+
+Known issue 37 was traced on baseline seed 1 (runs/28). Since commit
+`509466c` the top times hold on early-arc copies of the partitions' views,
+because `write_timing_model` keeps only the latest clock-to-output delay.
+That change has not been run at full size, so every figure above comes
+from the code of `eae1db8`.
 
 ### Bars
 
-The current figures are those of runs/24, the third table below. The two
-tables before it are kept for the runs that led to it.
+The current figures are those of runs/27, the fourth table below. The
+three tables before it are kept for the runs that led to it.
 
 The bars of the requirements are given in the following table for the
 tool's four rounds of `make full` on A2 (runs/20), judged flat at 850 ps in
@@ -238,19 +246,45 @@ placement, routing and equiv (runs/24, section 8). Its final budget lists
 them but one divider phase path (-2.4 ps in half), and the DR-01 check
 fails on that path alone (runs/24, section 9).
 
+With the top on the fitted layer RC, `make full` ran again from an empty
+build on commit `eae1db8` (runs/27). Its baselines have means of -275.1 ps
+(func) and -4.4 ps (half) boundary setup TNS, -405.8 ps of internal setup
+TNS and 18,832.7 um2 of standard cells. Its rounds are given in the
+following table.
+
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 0 | 0 (worst +4.7 ps), met |
+| boundary setup TNS, func, slow | at least 60% below -275.1 ps | -1,423.3 (hub outputs to the chip ports) | 0 | 0 | 0, met |
+| boundary setup TNS, half, slow | at least 60% below -4.4 ps | -2,638.9 (hub responses into cores 3 and 0) | 0 | 0 | 0, met |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 162 (318) | 102 (204) | 64 (142), listed in round 3's budget with reasons (known issue 7) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 16.6% / 18.4% | 16.5% / 19.0% | 16.4% / 18.4% | 17.0% / 18.3%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -2,003.2 ps | 0 | -1,490.6 | 0 | -1,297.2 (inside the core), met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 3 | 46 / 2 | 18 / 2 | 22 / 2, met |
+| total and standard-cell area | at most +3% | -1.3% / -1.9% | -2.1% / -3.1% | -1.6% / -2.3% | -1.7% / -2.6%, met |
+| rebudget converges | moves shrink, the last round built is the best | correction 455.2 ps into round 1 | 192.4 ps into round 2 | 88.3 ps into round 3, converged | met: moves shrink, and round 3 meets every bar that round 2 meets |
+
+Rounds 1 to 3 meet every bar but the flight estimate. Round 2 has no
+internal setup loss where round 3 has -1,297.2 ps, within its limit, and
+round 3 has the smaller area. Round 3's masters pass sign-off placement,
+routing and equiv (runs/27, section 4).
+
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 499 passed, 0 failed | `make unit` |
+| unit and specification tests | 516 passed, 0 failed | `make unit` |
 | A2 with the setup reserve, round 1 | 0 boundary hold misses, 0 func and -1,315.2 ps half boundary setup TNS, -5.2 ps internal setup, -2.1% standard-cell area | runs/23 |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `f4e2b67` in about 25 min beside the full-size run of runs/27: 499 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `2cb0bee` beside the end of runs/27: 516 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | reduced chip, boundary hold | 0 misses at both corners in both modes, against 59 / 33 / 59 / 46 before the reference skew was taken per corner | runs/21 |
 | A2 boundary hold, rounds 0, 1 and 3 | 0 misses at both corners in both modes (round 2: 2, known issue 33) | runs/20 |
 | masters of rounds 0 to 3 and of baseline seed 1, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run (round 1 in its first build) | runs/20 |
 | masters of round 3 with the setup reserve, placement, routing, equiv | PASS on core, l2slice and hub, each check in its own run | runs/24 |
+| A2 with the top on the fitted layer RC, round 3, the last that the stop rule builds | 0 boundary hold misses, 0 func and 0 half boundary setup TNS (targets -110.0 and -1.7 ps), -1,297.2 ps internal setup (limit -2,003.2), no internal hold miss, 22 / 2 slew misses against 65 / 30, -2.6% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/27 |
+| A2 with the top on the fitted layer RC, rounds 1 and 2 | every bar but the flight estimate; round 2 with no internal setup loss and a DR-01 PASS | runs/27 |
 | A2 with the flow fixes, round 3, the last that the stop rule allows | 0 boundary hold misses, 0 func and -4.2 ps half boundary setup TNS (targets -107.9 and -383.7 ps), no internal setup or hold loss, 40 / 3 slew misses against 66 / 30, -2.0% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/24 |
 | A2 with the flow fixes, rounds 0 and 1 | 0 boundary hold misses, no internal setup or hold loss, 23 / 1 and 47 / 3 slew misses against 66 / 30, -2.2% and -2.8% standard-cell area | runs/24 |
 | A2 boundary setup TNS in half, round 3 | 0 against a baseline mean of -6,442.8 ps | runs/20 |
@@ -289,6 +323,11 @@ them than the others, so the half spread is about as large as the mean.
 
 ### Open
 
+- On runs/27, round 3 (the round judged) meets every bar but the flight
+  estimate (17.0% / 18.3%). Its final budget lists 64 paths over their
+  share (known issue 7). Its baselines miss hold (known issue 37), and the
+  top change made for that (early-arc views, runs/28) has not run at full
+  size.
 - On runs/24, round 3 (the last) meets every bar but the flight estimate.
   Its final budget lists 52 paths over their share (known issue 7), and
   its DR-01 check fails on one divider phase path (-2.4 ps, known issue
@@ -309,13 +348,10 @@ them than the others, so the half spread is about as large as the mean.
   ran again from an empty build on commit `1dc38f6` (runs/24). Rounds 1
   to 3 of runs/23 fail the DR-01 check on 2 half-mode phase paths each and
   on no func path (known issue 6).
-- `make full` on the top with the fitted layer RC (runs/27) has judged its
-  baselines and rounds 0 and 1; rounds 2 and 3 are not recorded. Its baselines miss
-  hold (known issue 37).
 - The flight bar lies below the rerun spread of the flow: two baseline
-  seeds agree within 10% on 49 to 55% of the sinks (known issue 5). Its
-  best figure is 17.0% / 18.7%, from one top built with the fitted layer RC
-  (runs/26), which `make full` has not yet run.
+  seeds agree within 10% on 49 to 59% of the sinks (known issue 5). Its
+  best figures are 17.0% / 18.7% from one top built with the fitted layer RC
+  (runs/26) and 17.0% / 18.3% from round 3 of runs/27.
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -369,7 +405,13 @@ Every entry gives its reason.
    top had 17.0% / 18.7% within 10% (runs/26), and the estimate still reads
    about 1.35 times low on short plain wires, which was not traced. An
    output slew limit of 80 ps in the block SDCs changed nothing, because
-   the block outputs already meet it at the loads that the SDCs set.
+   the block outputs already meet it at the loads that the SDCs set. The
+   `make full` on the fitted RC (runs/27) came to 16.4% to 17.0% at slow in
+   every round, and its baseline seeds agree within 10% on 58.6% and 55.9%
+   of the sinks. On round 2 of that run the extracted flight of a plain
+   wire lies between 0.88 and 2.67 times its estimate for 80% of the 20 to
+   50 um sinks (median 1.33), so no single scale would bring most sinks
+   within 10%.
 6. The DR-01 invariant check fails on rounds 1 (first build), 2 and 3 of
    runs/20. In round 3, 25 paths in func met their shares and still miss at
    the chip, all hub outputs to the memory port (-33.5 ps worst). In round
@@ -386,7 +428,8 @@ Every entry gives its reason.
    runs/24, with the flow fixes, fails on 5 func paths (hub outputs to the
    memory port, -8.7 ps worst) and the same 2 phase paths, round 2 on
    one phase path only (-5.0 ps), and round 3 on one phase path into core
-   2 (-2.4 ps), with no func breach (runs/24, section 9).
+   2 (-2.4 ps), with no func breach (runs/24, section 9). On runs/27,
+   with the top on the fitted layer RC, the check passes on rounds 2 and 3.
 7. Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count
@@ -418,6 +461,10 @@ Every entry gives its reason.
    at slow is +57.3 ps. The negative reset shares also show in the core's
    own final report (-122.5 ps of recovery slack on `rst_ni`), where the
    flat chip meets by +57.3 ps or more (runs/24, section 9).
+   Round 3's budget of runs/27 lists 64 paths (142 entries, rounds 1 and 2:
+   162 and 102 paths). Most entries (66) are the `req_addr` paths from
+   cores 0 to 2 into their slices, in both modes. The judged chip has no
+   boundary setup or hold miss, so it meets all of them.
 8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
    each core's own report against -30.3 ps in baseline seed 1, on a path
    from the data cache's tag SRAM to the store-data registers through a

@@ -2,8 +2,8 @@
 
 `make full` was started on commit `eae1db8` in a clean clone with an empty
 build. It is the first full run with the top flow's place, repair and route
-on the fitted layer RC (runs/26). This record gives the baselines and round
-0 and 1. Rounds 2 and 3 were still to build when it was written.
+on the fitted layer RC (runs/26). It ran over two sessions, resuming by
+content hash, from the baselines to round 3, where the stop rule ended it.
 
 ## 1. Baselines
 
@@ -73,9 +73,61 @@ Round 1 meets both setup bars and hold, against baselines whose half
 target is -1.7 ps. The cores' own reports show -23.8 ps of slow setup and
 -5.3 ps of fast hold. The DR-01 check of round 1 was not run.
 
-## 4. Not checked
+## 4. Rounds 2 and 3
 
-- Rounds 2 and 3 had not finished when this record was written; the stop rule decides after each.
+The rebudget moved shares by 455.2 ps into round 1, 192.4 ps into round 2
+and 88.3 ps into round 3, and it called round 3 converged, so round 3 is
+the round judged.
+
+| bar | round 2 | round 3 | target | verdict, round 3 |
+|---|---|---|---|---|
+| boundary hold violations, all four | 0 | 0 (worst +4.7 ps) | 0 | met |
+| boundary setup TNS, func (ps) | 0 | 0 | -110.0 or better | met |
+| boundary setup TNS, half (ps) | 0 | 0 | -1.7 or better | met |
+| internal setup TNS, slow (ps) | 0 | -1,297.2 (287 endpoints) | -2,003.2 or better | met |
+| internal hold TNS, fast (ps) | 0 | 0 | 0 | met |
+| slew violations, slow / fast | 18 / 2 | 22 / 2 | 65 / 30 | met |
+| standard-cell / total area (um2) | 18,400.9 / 27,280.0 (-2.3% / -1.6%) | 18,348.6 / 27,227.7 (-2.6% / -1.7%) | 19,397.7 / 28,543.2 | met |
+| flight within 10%, slow / fast | 16.4% / 18.4% | 17.0% / 18.3% | 90% | missed |
+| over-committed paths in the round's budget | 102 (204 entries) | 64 (142 entries) | listed with reasons | listed |
+
+Round 3's internal loss lies in the core, whose own report gives -21.7 ps
+of slow setup and -1.4 ps of fast hold. The top placed 672 and 460
+repeaters in its two repairs and 19 hold buffers. The over-committed
+entries of round 3 are 130 `segment_over_share` and 12
+`through_over_share`. Most of them (66 entries) are core-to-slice
+`req_addr` paths of cores 0 to 2, in both modes. The repeater map of rounds 2 (left) and 3 (right)
+is 27-round2-round3-a2-placement.png.
+
+The DR-01 check passes on rounds 2 and 3: every path of each budget was
+timed on the chip, at both corners in both modes, with no breach. Round
+3's summary:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3577   3577   3577    243.7       0       0      0      0
+    func.slow      3577   3577   3485     16.4       0       0      0      0
+    half.fast      3581   3581   3581    351.1       0       0      0      0
+    half.slow      3581   3581   3468     61.9       0       0      0      0
+    invariants: PASS
+
+Sign-off placement, routing and equiv pass on round 3's three masters,
+each check in a run of its own (`signoff run --only`):
+
+    core-equiv       PASS  equiv        6 of 6 items passed, 24 s
+    core-placement   PASS  placement    4 of 4 items passed, 7 s
+    core-routing     PASS  routing      4 of 4 items passed, 121 s
+    l2slice-equiv    PASS  equiv        6 of 6 items passed, 12 s
+    l2slice-placement PASS placement    4 of 4 items passed, 2 s
+    l2slice-routing  PASS  routing      4 of 4 items passed, 9 s
+    hub-equiv        PASS  equiv        6 of 6 items passed, 14 s
+    hub-placement    PASS  placement    4 of 4 items passed, 4 s
+    hub-routing      PASS  routing      4 of 4 items passed, 69 s
+
+The other sign-off checks were not run, and signoff does not time the
+hierarchy flat, which the judge does.
+
+## 5. Not checked
+
 - The hold misses of the baselines were not traced beyond their
   endpoints.
-- Sign-off was not run on any master of this run.
+- Sign-off was not run on the baselines or on rounds 0 to 2.

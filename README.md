@@ -327,7 +327,8 @@ them than the others, so the half spread is about as large as the mean.
   estimate (17.0% / 18.3%). Its final budget lists 64 paths over their
   share (known issue 7). Its baselines miss hold (known issue 37), and the
   top change made for that (early-arc views, runs/28) has not run at full
-  size.
+  size. `make full` on commit `7693980`, which has it, was started from an
+  empty build in a clean clone (runs/29) and is not yet recorded.
 - On runs/24, round 3 (the last) meets every bar but the flight estimate.
   Its final budget lists 52 paths over their share (known issue 7), and
   its DR-01 check fails on one divider phase path (-2.4 ps, known issue

@@ -78,5 +78,6 @@ buffered net is then measured with its hold cell.
 - A fresh build of the floorplan at commit `e7e31ef` gave the same DEF
   (sha256 `542e2674...`), and the manifest was written again. Commit
   `2cb0bee` changed only how the arrivals are found (every output gets an
-  endpoint, which the reduced slice needed), and the floorplan was not
-  built again for it. Seed 1's slice arrivals came out the same with it.
+  endpoint, which the reduced slice needed). Seed 1's slice arrivals came
+  out the same with it, and the `make full` of commit `7693980` (runs/29)
+  built the floorplan again and got the same DEF.

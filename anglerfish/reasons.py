@@ -13,6 +13,9 @@ REASONS = {
     "no_history": "a port with no earlier result after a netlist drop",
 }
 
+# Reasons that name one segment over its share rather than the path as a whole
+PER_SEGMENT = ("segment_over_share", "through_over_share")
+
 
 def unmet(reason, figures, **where):
     if reason not in REASONS:

@@ -250,24 +250,27 @@ class Rebudgeter(Budgeter):
         return max(segment_delay(natural, segment, "min") + planned, value - taken)
 
     def failed_paths(self, mode, corner):
-        failed = {entry["path"] for entry in self.previous.get("unmet", []) if entry.get("path")}
-        for entry_id, entry in self.previous.get("paths", {}).items():
-            frame = entry.get("modes", {}).get(mode, {}).get(corner)
-            if not frame:
+        """Paths that missed setup as built, or that the last budget listed for a reason of the path's own.
+
+        A segment over its share on a path whose achieved delays fit the room
+        has not failed the path. Counting it as failed kept the path's unused
+        room from the segment, which then stayed over its share round after
+        round, listed and so counted as failed again.
+        """
+        failed = {entry["path"] for entry in self.previous.get("unmet", [])
+                  if entry.get("path") and entry["reason"] not in reasons.PER_SEGMENT}
+        for path in self.active[mode]:
+            budgeted = path.budgeted()
+            if not budgeted:
                 continue
-            for key, share in frame["setup"]["shares"].items():
-                segment = self.key_to_segment.get(key)
-                if segment is not None and self.demand(segment, corner, mode, "max") > share:
-                    failed.add(entry_id)
+            room = self.frame_of[(path.ident, mode, corner)]["setup_room"]
+            if sum(self.demand(segment, corner, mode, "max") for segment in budgeted) > room:
+                failed.add(path.ident)
         return failed
 
     def split_setup(self, moving=True):
         """Last round's shares fitted to the new rooms, and with moving, the donors' moves on top."""
         mapping = match_history(self, self.previous, self.renames)
-        self.key_to_segment = {}
-        for path in self.paths:
-            for segment in path.budgeted():
-                self.key_to_segment[segment_key(segment)] = segment
         self.setup = {}
         self.setup_fixer = {}
         self.moves = 0.0

@@ -388,11 +388,18 @@ the synthesized demand with round K+1's own plan added.
   that misses by 50 ps on a path whose core has 60 ps of slack and a 10 ps
   guard grows by 50 ps in one round, and the core keeps 10 ps. With 40 ps of
   core slack the slice grows by 15 ps.
-* A path failed in the last round if it was listed as unmet or any of its
-  segments' achieved delay exceeds its share. On a failed path, segments
-  that missed grow only by what the path's own donors give. On other paths
-  they take the path's unused room (beyond its reserve) first, and the
-  donors' offer is made for the rest.
+* A path failed in the last round if its segments' achieved delays together
+  exceed its room, so that it misses setup on the figures as built, or if it
+  was listed as unmet for a reason other than a segment or through arc over
+  its share (``flight_over_period``, ``latency_mismatch``,
+  ``hold_unabsorbed``). A segment over its share on a path whose achieved
+  delays fit the room has not failed the path: giving it that room is what
+  the moves are for. On a failed path, segments that missed grow only by
+  what the path's own donors give. On other paths they take the path's
+  unused room (beyond its reserve) first, and the donors' offer is made for
+  the rest. For example, a slice that misses by 20 ps on a path whose
+  extracted flight came out 30 ps shorter, with the core at its share,
+  grows by 20 ps out of the unused room, and the core keeps its share.
 * A segment that missed grows by the least that any of its paths grants, and
   only if all of them grant. Donors give only what the growth takes, in
   proportion to their slack above the guard, and a donor on several paths
@@ -527,8 +534,11 @@ with rooms and needs to within 0.05 ps.
 4.3 tests/test_spec_rebudget.py
 -------------------------------
 
-* On a failed path no segment grows by more than the others shrink, so the
-  sum of its shares never grows from one round to the next.
+* On a failed path (section 3.7: its achieved delays exceed its room, or it
+  was listed for a reason of its own) no segment grows by more than the
+  others shrink, so the sum of its shares never grows from one round to the
+  next. A segment that missed on a path whose achieved delays fit takes the
+  path's unused room.
 * With a 10 ps guard, a slice that misses by 50 ps on a path whose core has
   60 ps of slack at a corner grows by 50 ps in one round there, the core
   shrinks by 50 ps and keeps 10 ps, and the path leaves no coverable deficit.

@@ -20,7 +20,9 @@ def move(rooms, members, shares, achieved, failed, guard):
     A donor offers its slack above guard. Where a path's donors can cover its
     whole deficit they give exactly that, and otherwise each gives half of its
     offer. On a path that failed, the receivers get only what the path's own
-    donors give; on any other path they take its unused room first. A
+    donors give; on any other path they take its unused room first, and where
+    the room as built shrank below the shares but the achieved delays fit,
+    they get their whole miss, which absorb then takes from the donors. A
     receiver grows by the least that any of its paths grants, and donors give
     only what their receivers take.
     """
@@ -39,11 +41,17 @@ def move(rooms, members, shares, achieved, failed, guard):
         needy = [segment for segment in segments if slack[segment] < 0]
         if not needy:
             continue
-        leftover[path] = 0.0 if path in failed else max(0.0, rooms[path] - sum(shares[s] for s in segments))
+        unused = rooms[path] - sum(shares[s] for s in segments)
+        leftover[path] = 0.0 if path in failed else max(0.0, unused)
         need = sum(-slack[segment] for segment in needy)
         short = max(0.0, need - leftover[path])
         total = sum(offer[segment] for segment in segments)
         available = leftover[path] + (short if total >= short else total / 2)
+        if path not in failed and unused < 0.0 and sum(achieved[s] for s in segments) <= rooms[path]:
+            # The room as built shrank below the shares, so absorb takes the
+            # donors below their guard anyway. The path's achieved delays fit,
+            # so it grants the whole miss and absorb takes it with the overrun.
+            available = need
         for segment in needy:
             grants.setdefault(segment, []).append(min(-slack[segment], available * (-slack[segment]) / need))
     growth = {segment: min(values) for segment, values in grants.items() if len(values) == len(paths_of[segment])}

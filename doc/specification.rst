@@ -400,6 +400,14 @@ the synthesized demand with round K+1's own plan added.
   the rest. For example, a slice that misses by 20 ps on a path whose
   extracted flight came out 30 ps shorter, with the core at its share,
   grows by 20 ps out of the unused room, and the core keeps its share.
+* Where the room as built has shrunk below the sum of a path's shares, the
+  overrun is taken from the donors down to their achieved delays (below),
+  so their guard does not hold on that path. If the path has not failed and
+  its achieved delays fit its room less its reserve, it therefore grants
+  its missed segments their whole miss, and that growth is taken with the
+  overrun. For example, a hub input that misses by 1.2 ps on a path whose
+  room shrank by 26 ps, with 31 ps of donor slack and none of it above the
+  guard, grows by 1.2 ps, and the core and slice give 27.4 ps between them.
 * A segment that missed grows by the least that any of its paths grants, and
   only if all of them grant. Donors give only what the growth takes, in
   proportion to their slack above the guard, and a donor on several paths

@@ -22,7 +22,7 @@ def move(rooms, members, shares, achieved, failed, guard):
     offer. On a path that failed, the receivers get only what the path's own
     donors give; on any other path they take its unused room first, and where
     the room as built shrank below the shares but the achieved delays fit,
-    they get their whole miss, which absorb then takes from the donors. A
+    they get up to the overrun, which absorb then takes from the donors. A
     receiver grows by the least that any of its paths grants, and donors give
     only what their receivers take.
     """
@@ -48,10 +48,10 @@ def move(rooms, members, shares, achieved, failed, guard):
         total = sum(offer[segment] for segment in segments)
         available = leftover[path] + (short if total >= short else total / 2)
         if path not in failed and unused < 0.0 and sum(achieved[s] for s in segments) <= rooms[path]:
-            # The room as built shrank below the shares, so absorb takes the
-            # donors below their guard anyway. The path's achieved delays fit,
-            # so it grants the whole miss and absorb takes it with the overrun.
-            available = need
+            # The room as built shrank below the shares, and absorb takes the
+            # overrun from the donors without their guard. The path's achieved
+            # delays fit, so it grants its misses up to the overrun as well.
+            available = max(available, min(need, -unused))
         for segment in needy:
             grants.setdefault(segment, []).append(min(-slack[segment], available * (-slack[segment]) / need))
     growth = {segment: min(values) for segment, values in grants.items() if len(values) == len(paths_of[segment])}

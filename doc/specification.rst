@@ -404,10 +404,11 @@ the synthesized demand with round K+1's own plan added.
   overrun is taken from the donors down to their achieved delays (below),
   so their guard does not hold on that path. If the path has not failed and
   its achieved delays fit its room less its reserve, it therefore grants
-  its missed segments their whole miss, and that growth is taken with the
-  overrun. For example, a hub input that misses by 1.2 ps on a path whose
-  room shrank by 26 ps, with 31 ps of donor slack and none of it above the
-  guard, grows by 1.2 ps, and the core and slice give 27.4 ps between them.
+  its missed segments up to the overrun beyond what its donors offer, and
+  that growth is taken with the overrun. For example, a hub input that
+  misses by 1.2 ps on a path whose room shrank 26.2 ps below its shares,
+  with 30.8 ps of donor slack and none of it above the guard, grows by
+  1.2 ps, and the core and slice give 27.4 ps between them.
 * A segment that missed grows by the least that any of its paths grants, and
   only if all of them grant. Donors give only what the growth takes, in
   proportion to their slack above the guard, and a donor on several paths

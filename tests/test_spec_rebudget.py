@@ -85,25 +85,179 @@ def test_overrun_case(tmp_path):
 # A failed path is never loosened
 # ----------------------------------------------------------------------------
 
+def assert_not_loosened(before, after):
+    grown = {key: after[key] - before[key] for key in before}
+    for key, change in grown.items():
+        shrunk = sum(-value for other, value in grown.items() if other != key and value < 0.0)
+        assert change <= shrunk + ROUNDING, (key, grown)
+    assert sum(after.values()) <= sum(before.values()) + ROUNDING, grown
+    return grown
+
+
 def test_failed_path_is_never_loosened(tmp_path):
     case = one_path(800.0, 300.0, 250.0, 120.0)
     config = case.write(tmp_path)
     assert run("budget", "--config", config, "--work", tmp_path) == 0
     before = slow_shares(budget_of(tmp_path))
 
-    # the slice misses by 20 ps, the core has 60 ps to spare, and the extracted flight is 30 ps shorter
+    # The slice misses by 20 ps and the core has 60 ps to spare, but the extracted flight is
+    # 60 ps longer, so the achieved delays overrun the room as built by 20 ps.
     receiver = before["in:u_slice0/req_i"] + 20.0
     driver = before["out:u_core0/req_o"] - 60.0
     case.results(tmp_path, {("core", "req_o"): {"slow": (driver, 40.0), "fast": (driver / 2, 20.0)},
                             ("l2slice", "req_i"): {"slow": (receiver, 5.0), "fast": (receiver / 2, 2.0)}})
+    assert driver + receiver > room(800.0, 200.0, 200.0, 180.0) + 10.0
+    flight = extracted(case, tmp_path, 180.0)
+    assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0, "--flight", flight) == 0
+    grown = assert_not_loosened(before, slow_shares(budget_of(tmp_path, 1)))
+    assert grown["in:u_slice0/req_i"] > 0.0
+
+
+def test_listed_path_is_never_loosened(tmp_path):
+    # The estimated flight alone overruns the period, so round 0 lists the path as
+    # flight_over_period and gives both ends negative shares.
+    case = one_path(800.0, 300.0, 250.0, 760.0)
+    config = case.write(tmp_path)
+    assert run("budget", "--config", config, "--work", tmp_path) == 0
+    budget = budget_of(tmp_path)
+    assert "flight_over_period" in {entry["reason"] for entry in budget["unmet"] if entry.get("path") == PATH}
+    before = slow_shares(budget)
+
+    # The extracted flight leaves room for both blocks as synthesized, but the listing alone
+    # makes the path failed, and neither end has slack to give.
+    case.results(tmp_path, {})
+    assert 300.0 + 250.0 < room(800.0, 200.0, 200.0, 100.0)
+    flight = extracted(case, tmp_path, 100.0)
+    assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0, "--flight", flight) == 0
+    grown = assert_not_loosened(before, slow_shares(budget_of(tmp_path, 1)))
+    assert max(grown.values()) <= ROUNDING, grown
+
+
+# ----------------------------------------------------------------------------
+# A miss on a path that fits takes its unused room
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("core_slack, slice_miss, growth", [
+    (0.0, 20.0, 20.0),
+    (40.0, 50.0, 50.0),
+], ids=["core_at_share", "core_gives_rest"])
+def test_miss_takes_unused_room(tmp_path, core_slack, slice_miss, growth):
+    case = one_path(800.0, 300.0, 250.0, 120.0)
+    config = case.write(tmp_path)
+    assert run("budget", "--config", config, "--work", tmp_path) == 0
+    before = slow_shares(budget_of(tmp_path))
+
+    # harvest
+    receiver = before["in:u_slice0/req_i"] + slice_miss
+    driver = before["out:u_core0/req_o"] - core_slack
+    case.results(tmp_path, {("core", "req_o"): {"slow": (driver, 40.0), "fast": (driver / 2, 20.0)},
+                            ("l2slice", "req_i"): {"slow": (receiver, 5.0), "fast": (receiver / 2, 2.0)}})
+
+    # extracted flight 30 ps shorter
+    built = room(800.0, 200.0, 200.0, 90.0)
+    assert driver + receiver <= built
     flight = extracted(case, tmp_path, 90.0)
+    assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0, "--flight", flight,
+               "--guard", 10.0) == 0
+    after = slow_shares(budget_of(tmp_path, 1))
+
+    # The 30 ps of unused room goes first and the core's offer covers the rest, so a core
+    # at its share keeps it.
+    assert after["in:u_slice0/req_i"] - before["in:u_slice0/req_i"] == pytest.approx(growth, abs=ROUNDING)
+    assert before["out:u_core0/req_o"] - after["out:u_core0/req_o"] == pytest.approx(
+        max(0.0, slice_miss - 30.0), abs=ROUNDING)
+    assert sum(after.values()) <= built + ROUNDING
+
+
+def test_listed_over_share_takes_unused_room(tmp_path):
+    # A 400 ps estimate over-commits the path, and round 0 lists both ends over their share.
+    case = one_path(800.0, 300.0, 250.0, 400.0)
+    config = case.write(tmp_path)
+    assert run("budget", "--config", config, "--work", tmp_path) == 0
+    budget = budget_of(tmp_path)
+    reasons = {entry["reason"] for entry in budget["unmet"] if entry.get("path") == PATH}
+    assert reasons == {"segment_over_share"}
+    before = slow_shares(budget)
+
+    # Harvested at demand under a 100 ps extracted flight, the path fits, so the listing does
+    # not fail it and both ends grow to what they achieved.
+    case.results(tmp_path, {})
+    assert 300.0 + 250.0 <= room(800.0, 200.0, 200.0, 100.0)
+    flight = extracted(case, tmp_path, 100.0)
     assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0, "--flight", flight) == 0
     after = slow_shares(budget_of(tmp_path, 1))
-    grown = after["in:u_slice0/req_i"] - before["in:u_slice0/req_i"]
-    shrunk = before["out:u_core0/req_o"] - after["out:u_core0/req_o"]
-    assert grown > 0.0
-    assert grown <= shrunk + 0.1
-    assert sum(after.values()) <= sum(before.values()) + 0.1
+    assert after == pytest.approx({"out:u_core0/req_o": 300.0, "in:u_slice0/req_i": 250.0}, abs=ROUNDING)
+    assert before["out:u_core0/req_o"] < 300.0 and before["in:u_slice0/req_i"] < 250.0
+
+
+# ----------------------------------------------------------------------------
+# A room that shrank below the shares
+# ----------------------------------------------------------------------------
+
+HUB_PATH   = "u_core0/req_o > u_slice0/req_i > u_slice0/fwd_o > u_hub/fwd_i"
+HUB_DRIVER = "out:u_core0/req_o"
+HUB_ARC    = "through:u_slice0/req_i>fwd_o"
+HUB_INPUT  = "in:u_hub/fwd_i"
+
+
+def hub_path():
+    """core0 drives the hub through the slice's req_i to fwd_o arc; T = 800 ps."""
+    case = Case({"func": {CLOCK: 800.0}})
+    case.master("core", {"slow": 100.0, "fast": 60.0},
+                {"clk": clock_port(), "req_o": port("output", "register", (150.0, 40.0), (75.0, 20.0))})
+    case.master("l2slice", {"slow": 100.0, "fast": 60.0},
+                {"clk": clock_port(), "req_i": port("input", "through"), "fwd_o": port("output", "through")},
+                through={("req_i", "fwd_o"): {"slow": (70.0, 25.0), "fast": (35.0, 12.0)}})
+    case.master("hub", {"slow": 100.0, "fast": 60.0},
+                {"clk": clock_port(), "fwd_i": port("input", "register", (85.0, 10.0), (42.0, 5.0))})
+    for name, master in (("u_core0", "core"), ("u_slice0", "l2slice"), ("u_hub", "hub")):
+        case.instance(name, master, CLOCK, (100.0, 100.0), (60.0, 60.0))
+    case.net("req", "u_core0/req_o", ["u_slice0/req_i"], (60.0, 48.0), (30.0, 24.0))
+    case.net("fwd", "u_slice0/fwd_o", ["u_hub/fwd_i"], (70.0, 56.0), (35.0, 28.0))
+    return case
+
+
+def harvest_arc(work, master, start, end, slow_max):
+    """Set a through arc's harvested slow max delay, which the case builder keeps at demand."""
+    path = work / "results" / master / "slow.func.json"
+    record = json.loads(path.read_text())
+    for arc in record["through"]:
+        if (arc["from"], arc["to"]) == (start, end):
+            arc["max"] = slow_max
+    write_json(path, record)
+
+
+def test_shrunk_room_grants_the_overrun(tmp_path):
+    case = hub_path()
+    config = case.write(tmp_path)
+    assert run("budget", "--config", config, "--work", tmp_path) == 0
+    before = slow_shares(budget_of(tmp_path), HUB_PATH)
+
+    # hub misses by 1.2 ps, core and slice hold 14.0 and 16.8 ps under a 20 ps guard
+    core = before[HUB_DRIVER] - 14.0
+    arc = before[HUB_ARC] - 16.8
+    hub = before[HUB_INPUT] + 1.2
+    case.results(tmp_path, {("core", "req_o"): {"slow": (core, 40.0), "fast": (75.0, 20.0)},
+                            ("hub", "fwd_i"): {"slow": (hub, 10.0), "fast": (42.0, 5.0)}})
+    harvest_arc(tmp_path, "l2slice", "req_i", "fwd_o", arc)
+
+    # extracted fwd flight 26.2 ps longer
+    data = case.flight_file({("fwd", "u_hub/fwd_i"): {"slow": (96.2, 77.0), "fast": (48.1, 38.5)}})
+    write_json(tmp_path / "extracted.json", data)
+    built = room(800.0, 200.0, 200.0, 60.0 + 96.2)
+    assert sum(before.values()) - built == pytest.approx(26.2, abs=ROUNDING)
+    assert core + arc + hub <= built
+    assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0,
+               "--flight", tmp_path / "extracted.json", "--guard", 20.0) == 0
+    after = slow_shares(budget_of(tmp_path, 1), HUB_PATH)
+
+    # the overrun and the growth are taken in proportion to slack
+    assert after[HUB_INPUT] - before[HUB_INPUT] == pytest.approx(1.2, abs=ROUNDING)
+    given = {key: before[key] - after[key] for key in (HUB_DRIVER, HUB_ARC)}
+    assert sum(given.values()) == pytest.approx(27.4, abs=ROUNDING)
+    assert given[HUB_DRIVER] == pytest.approx(27.4 * 14.0 / 30.8, abs=ROUNDING)
+    assert given[HUB_ARC] == pytest.approx(27.4 * 16.8 / 30.8, abs=ROUNDING)
+    assert sum(after.values()) <= built + ROUNDING
 
 
 # ----------------------------------------------------------------------------

@@ -161,31 +161,44 @@ def fan_out():
 
 # Blocks are harvested per master, so each scenario gives every master port's
 # slow-corner delay as a change from the round-0 share of one of its
-# instances (positive is a miss), and a shorter extracted flight on some
-# sinks, which leaves room unused on the paths through them.
+# instances (positive is a miss), the change of the extracted flight on some
+# sinks (positive is longer), the paths that fail on those figures, and the
+# growth expected of some segments.
+PATH_A = "u_core0/req_o > u_slice0/req_i"
+PATH_B = "u_core0/req_o > u_slice1/snoop_i"
+PATH_C = "u_core1/req_o > u_slice1/req_i"
+
 SCENARIOS = {
-    "snoop_misses": ({("core", "req_o"): ("out:u_core0/req_o", -60.0),
-                      ("l2slice", "req_i"): ("in:u_slice0/req_i", 0.0),
-                      ("l2slice", "snoop_i"): ("in:u_slice1/snoop_i", 20.0)},
-                     {("req0", "u_slice1/snoop_i"): 50.0}),
+    "longer_flight": ({("core", "req_o"): ("out:u_core0/req_o", 0.0),
+                       ("l2slice", "req_i"): ("in:u_slice0/req_i", 20.0),
+                       ("l2slice", "snoop_i"): ("in:u_slice1/snoop_i", 20.0)},
+                      {("req0", "u_slice0/req_i"): 40.0, ("req0", "u_slice1/snoop_i"): -30.0},
+                      {PATH_A, PATH_C},
+                      {"in:u_slice1/req_i": 0.0, "in:u_slice1/snoop_i": 20.0}),
+    "short_donor": ({("core", "req_o"): ("out:u_core0/req_o", -10.0),
+                     ("l2slice", "req_i"): ("in:u_slice0/req_i", 40.0),
+                     ("l2slice", "snoop_i"): ("in:u_slice1/snoop_i", -20.0)},
+                    {},
+                    {PATH_A, PATH_C},
+                    {"in:u_slice0/req_i": 2.5, "in:u_slice1/req_i": 2.5}),
     "driver_misses": ({("core", "req_o"): ("out:u_core0/req_o", 30.0),
-                       ("l2slice", "req_i"): ("in:u_slice0/req_i", -50.0),
+                       ("l2slice", "req_i"): ("in:u_slice0/req_i", -40.0),
                        ("l2slice", "snoop_i"): ("in:u_slice1/snoop_i", -4.0)},
-                      {("req0", "u_slice0/req_i"): 40.0, ("req0", "u_slice1/snoop_i"): 40.0}),
-    "inputs_miss": ({("core", "req_o"): ("out:u_core1/req_o", -80.0),
-                     ("l2slice", "req_i"): ("in:u_slice1/req_i", 25.0),
-                     ("l2slice", "snoop_i"): ("in:u_slice1/snoop_i", 10.0)},
-                    {("req1", "u_slice1/req_i"): 30.0}),
+                      {("req0", "u_slice0/req_i"): -40.0, ("req0", "u_slice1/snoop_i"): 40.0},
+                      {PATH_B},
+                      {"out:u_core0/req_o": 0.0, "out:u_core1/req_o": 30.0}),
 }
 
 MASTER_PORT = {"u_core0/req_o": ("core", "req_o"), "u_core1/req_o": ("core", "req_o"),
                "u_slice0/req_i": ("l2slice", "req_i"), "u_slice1/req_i": ("l2slice", "req_i"),
                "u_slice1/snoop_i": ("l2slice", "snoop_i")}
+SYNTHESIZED = {("core", "req_o"): 300.0, ("l2slice", "req_i"): 250.0, ("l2slice", "snoop_i"): 200.0}
+OWN_REASONS = {"flight_over_period", "latency_mismatch", "hold_unabsorbed"}
 
 
 @pytest.mark.parametrize("scenario", sorted(SCENARIOS))
 def test_failed_path_never_grows(tmp_path, scenario):
-    changes, shorter = SCENARIOS[scenario]
+    changes, longer, failing, growth = SCENARIOS[scenario]
     case = fan_out()
     config = case.write(tmp_path)
     assert run("budget", "--config", config, "--work", tmp_path) == 0
@@ -196,33 +209,46 @@ def test_failed_path_never_grows(tmp_path, scenario):
 
     # harvest
     delay = {key: before[segment] + change for key, (segment, change) in changes.items()}
+    assert all(delay[key] > value for key, value in SYNTHESIZED.items())
     case.results(tmp_path, {key: {"slow": (value, 5.0), "fast": (value / 2, 2.0)} for key, value in delay.items()})
     achieved = {segment: delay[MASTER_PORT[segment.partition(":")[2]]] for segment in before}
 
     # extracted flight
     overrides = {}
-    for (net, sink), cut in shorter.items():
-        slow_max = case.flight[net][sink]["slow"][0] - cut
+    for (net, sink), change in longer.items():
+        slow_max = case.flight[net][sink]["slow"][0] + change
         overrides[(net, sink)] = {"slow": (slow_max, slow_max * 0.8), "fast": (slow_max / 2, slow_max * 0.4)}
     write_json(tmp_path / "extracted.json", case.flight_file(overrides))
     assert run("rebudget", "--config", config, "--work", tmp_path, "--round", 0,
                "--flight", tmp_path / "extracted.json") == 0
     new = budget_of(tmp_path, 1)
 
-    # every failed path
-    listed = {entry["path"] for entry in old["unmet"] if entry.get("path")}
-    checked = 0
-    for ident, entry in sorted(old["paths"].items()):
+    # failed on the figures as built
+    listed = {entry["path"] for entry in old["unmet"] if entry.get("path") and entry["reason"] in OWN_REASONS}
+    failed = set()
+    for ident, entry in old["paths"].items():
+        net, sink = entry["segments"][1].partition(":")[2].split(">")
+        built = room(800.0, case.flight[net][sink]["slow"][0] + longer.get((net, sink), 0.0))
         shares = entry["modes"]["func"]["slow"]["setup"]["shares"]
-        if ident not in listed and all(achieved[key] <= value for key, value in shares.items()):
-            continue
-        checked += 1
+        if ident in listed or sum(achieved[key] for key in shares) > built + ROUNDING:
+            failed.add(ident)
+    assert failed == failing
+
+    # never loosened
+    for ident in sorted(failed):
+        shares = old["paths"][ident]["modes"]["func"]["slow"]["setup"]["shares"]
         grown = {key: slow_shares(new, ident)[key] - shares[key] for key in shares}
         assert sum(grown.values()) <= ROUNDING, (ident, grown)
         for key, change in grown.items():
             shrunk = sum(-value for other, value in grown.items() if other != key and value < 0)
             assert change <= shrunk + ROUNDING, (ident, key, grown)
-    assert checked
+
+    # A segment grows only when every path through it grants, so core0 in driver_misses,
+    # which fits on u_slice0 but fails on the snoop path, stays where it was.
+    after = {}
+    for entry in new["paths"].values():
+        after.update(entry["modes"]["func"]["slow"]["setup"]["shares"])
+    assert {key: after[key] - before[key] for key in growth} == pytest.approx(growth, abs=ROUNDING)
 
 
 # ----------------------------------------------------------------------------

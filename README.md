@@ -114,7 +114,8 @@ Round 3, the last that the stop rule allows and the round judged, meets
 the same bars: no boundary hold miss (worst +15.0 ps), no boundary setup
 loss, -8.2 ps of internal setup, 19 / 2 slew misses, -2.3% standard-cell
 area and 15.9% / 17.2% of the flights within 10%. Its masters pass
-sign-off placement, routing and equiv. Its DR-01 check was not run.
+sign-off placement, routing and equiv, and its DR-01 check passes on a
+harvest made by hand, since the loop does not harvest its last round.
 
 Earlier full runs:
 
@@ -147,7 +148,7 @@ standard cells. Each round is seed 1 only.
 | total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.9% / -2.7% | -1.7% / -2.5% | -1.6% / -2.3%, met |
 | budget pass at full size | minutes | 0.4 min | rebudget 0.1 min | rebudget 0.2 min | |
 | rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 188.8 ps into round 2 | 106.2 ps into round 3, ended by the three-round cap | moves shrink, and round 3 meets every bar that rounds 1 and 2 meet |
-| DR-01 invariant check | PASS | not run | PASS | PASS | not run |
+| DR-01 invariant check | PASS | not run | PASS | PASS | PASS |
 
 The earlier runs' tables are in their records (runs/20, runs/23 and
 runs/24). The table of runs/27 is kept below, because its round 3 is the
@@ -204,7 +205,7 @@ section 2, and runs/24, section 5).
 ### Open
 
 - On runs/29, round 3 (the round judged) meets every bar but the flight
-  estimate. Its DR-01 check was not run.
+  estimate.
 - The flight bar is missed after three attempts (known issue 5). Its best
   figures are 17.0% / 18.7% from one top built with the fitted layer RC
   (runs/26) and 17.0% / 18.3% from round 3 of runs/27. In runs/29 it is

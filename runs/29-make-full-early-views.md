@@ -193,6 +193,18 @@ Round 2 keeps the phase buffer and passes with nothing replaced:
     half.slow      3581   3581   3496     54.4       0       0      0      0
     invariants: PASS
 
+Round 3 was checked after the record's first version. The loop ends after
+round 3, so `run.py` never harvests it. Its three masters were harvested by
+hand with the same `anglerfish harvest` command that `run.py` gives a round
+(`results-round3`), and the check of `3af9f03` then passes:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3577   3577   3577    249.1       0       0      0      0
+    func.slow      3577   3577   3516     16.5       0       0      0      0
+    half.fast      3581   3581   3581    369.9       0       0      0      0
+    half.slow      3581   3581   3506     12.4       0       0      0      0
+    invariants: PASS
+
 ## 7. Wall time
 
 | part | wall time |
@@ -211,8 +223,7 @@ about 2 h 5 min, and each later round about 70 min.
 
 ## 8. Not checked
 
-- The DR-01 check was not run on round 3, which was judged just before
-  this record was written. The DR-01 check was not run on round 0, and
+- The DR-01 check was not run on round 0, and
   sign-off was not run on the baselines or on rounds 0 and 1.
 - The remaining baseline hold misses were not traced beyond their
   endpoints and the clock slew at the cores' clock pins (known issue 37).

@@ -429,7 +429,11 @@ own hold plan added. The round is then written in the order below.
    (section 4.4).
 3. Time is moved from donors to the segments that missed, with the padded
    demand as the achieved delay, so a segment never donates the setup room
-   that its own pad needs.
+   that its own pad needs. A segment that missed takes its paths' unused
+   room first. On a path whose achieved delays exceed its room as built, or
+   that round K listed as ``flight_over_period``, ``latency_mismatch`` or
+   ``hold_unabsorbed``, it grows only by what the other segments give, so
+   the sum of that path's shares never grows.
 4. Hold is split again.
 
 The round is converged when no path has a coverable deficit above

@@ -100,22 +100,29 @@ The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
 runs are 05 to 10.
 
-The current figures come from `make full` on commit `a71e2e1` (runs/29),
-run from an empty build in a clean clone. Its code is that of `7693980`, in
-which the top times hold on early-arc copies of the partitions' views
-(runs/28), and its DR-01 check is that of `3af9f03`. Rounds 1 to 3 meet
-every bar but the flight estimate. Round 2 has no boundary hold miss, no
-boundary setup loss in either mode and no internal loss, 32 / 2 slew
-misses, -2.5% standard-cell area and 15.7% / 17.4% of the flights within
-10%. The DR-01 check passes on rounds 1 and 2, and round 2's masters pass
-sign-off placement, routing and equiv. The run's baselines still miss
-hold on 10 and 58 endpoints in func and half at fast (known issue 37).
-Round 3, the last that the stop rule allows and the round judged, meets
-the same bars: no boundary hold miss (worst +15.0 ps), no boundary setup
-loss, -8.2 ps of internal setup, 19 / 2 slew misses, -2.3% standard-cell
-area and 15.9% / 17.2% of the flights within 10%. Its masters pass
-sign-off placement, routing and equiv, and its DR-01 check passes on a
-harvest made by hand, since the loop does not harvest its last round.
+The current code's figures come from `make full` on commit `32e6a8b`
+(runs/30). A rebudget there counts a path as failed only when its achieved
+delays exceed its room as built, or when it was listed for a reason of its
+own, so a segment over its share takes its paths' unused room (specification
+3.7). The run kept the floorplan, the three judged baselines and round 0 of
+runs/29 and built rounds 1 to 3 again. The final budget lists 16
+over-committed paths, against 52 in runs/29. Round 2 meets every bar but the
+flight estimate. Round 3, the last that the stop rule allows and the round
+judged, has no boundary hold miss (worst +19.0 ps), no half-mode setup loss,
+-4.4 ps of internal setup, 32 / 1 slew misses and -2.9% standard-cell area,
+but misses the func setup bar with -132.9 ps against -114.6 ps (known issue
+38) and the flight estimate (16.0% / 17.7%). Its masters pass sign-off
+placement, routing and equiv, and its DR-01 check passes: every path that
+failed at the judge has a segment over its share.
+
+The run before, `make full` on commit `a71e2e1` (runs/29, the code of
+`7693980`), met every bar but the flight estimate on rounds 1 to 3. Its
+round 3 has no boundary hold miss (worst +15.0 ps), no boundary setup
+loss, -8.2 ps of internal setup, 19 / 2 slew misses and -2.3%
+standard-cell area, its masters pass sign-off placement, routing and
+equiv, and its DR-01 check passes on a harvest made by hand, since the
+loop does not harvest its last round. The baselines of both runs miss hold
+on 10 and 58 endpoints in func and half at fast (known issue 37).
 
 Earlier full runs:
 
@@ -125,15 +132,35 @@ Earlier full runs:
 | runs/23 | `2cba9c7` | setup reserve of 40 ps; round 1 met hold and both setup bars, round 3 missed hold and slew |
 | runs/24 | `1dc38f6` | fanout limit and top hold margin; round 3 met every bar but the flight estimate; release 1.1 (tag `v1.1`) |
 | runs/27 | `eae1db8` | top on the fitted layer RC (runs/26); rounds 1 to 3 met every bar but the flight estimate, with baselines that miss hold (known issue 37) |
+| runs/29 | `a71e2e1` | top hold on early-arc views (runs/28); rounds 1 to 3 met every bar but the flight estimate |
 
 ### Bars
 
 The bars of the requirements are given in the following table for the
-rounds of runs/29, judged flat at 850 ps in a fresh OpenSTA process (5%
-derate, both corners and modes) against the mean of its three baseline
-seeds. Its baselines have means of -286.5 ps (func) and -5.3 ps (half)
-boundary setup TNS, -405.8 ps of internal setup TNS and 18,855.0 um2 of
-standard cells. Each round is seed 1 only.
+rounds of runs/30, judged flat at 850 ps in a fresh OpenSTA process (5%
+derate, both corners and modes) against the mean of the three baseline
+seeds of runs/29, which it shares. They have means of -286.5 ps (func) and
+-5.3 ps (half) boundary setup TNS, -405.8 ps of internal setup TNS and
+18,855.0 um2 of standard cells. Round 0 is that of runs/29. Each round is
+seed 1 only.
+
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 0 (worst +18.3 ps) | 0 (worst +19.0 ps), met |
+| boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | 0 | 0 | -132.9 on 19 endpoints, missed (known issue 38) |
+| boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | -91.8 (the `sb_irq[2]` top net) | 0 | 0, met |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 161 (285) | 24 (55) | 16 (31), listed in round 3's budget with reasons (known issue 7) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 15.2% / 16.0% | 15.2% / 16.4% | 16.0% / 17.7%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -2,003.1 ps | 0 | 0 | 0 | -4.4, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 28 / 1 | 48 / 1 | 32 / 1, met |
+| total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.8% / -2.7% | -1.3% / -1.9% | -1.9% / -2.9%, met |
+| budget pass at full size | minutes | 0.4 min | rebudget 0.2 min | rebudget 0.1 min | |
+| rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 155.5 ps into round 2 | 115.1 ps into round 3, ended by the three-round cap | moves shrink, but round 2 is better than round 3 (missed) |
+| DR-01 invariant check | PASS | not run | not run | not run | PASS |
+
+The same bars for runs/29, on the rebudget rules before `f3925af`, are
+given below.
 
 | bar | target | round 0 | round 1 | round 2 | round 3 |
 |---|---|---|---|---|---|
@@ -150,42 +177,19 @@ standard cells. Each round is seed 1 only.
 | rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 188.8 ps into round 2 | 106.2 ps into round 3, ended by the three-round cap | moves shrink, and round 3 meets every bar that rounds 1 and 2 meet |
 | DR-01 invariant check | PASS | not run | PASS | PASS | PASS |
 
-The earlier runs' tables are in their records (runs/20, runs/23 and
-runs/24). The table of runs/27 is kept below, because its round 3 is the
-last judged round of a full run.
-
-With the top on the fitted layer RC, `make full` ran again from an empty
-build on commit `eae1db8` (runs/27). Its baselines have means of -275.1 ps
-(func) and -4.4 ps (half) boundary setup TNS, -405.8 ps of internal setup
-TNS and 18,832.7 um2 of standard cells. Its rounds are given in the
-following table.
-
-| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
-|---|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 0 | 0 (worst +4.7 ps), met |
-| boundary setup TNS, func, slow | at least 60% below -275.1 ps | -1,423.3 (hub outputs to the chip ports) | 0 | 0 | 0, met |
-| boundary setup TNS, half, slow | at least 60% below -4.4 ps | -2,638.9 (hub responses into cores 3 and 0) | 0 | 0 | 0, met |
-| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 162 (318) | 102 (204) | 64 (142), listed in round 3's budget with reasons (known issue 7) |
-| flight estimate within 10%, slow / fast | 90% at each corner | 16.6% / 18.4% | 16.5% / 19.0% | 16.4% / 18.4% | 17.0% / 18.3%, missed (known issue 5) |
-| internal setup TNS, slow | no worse than -2,003.2 ps | 0 | -1,490.6 | 0 | -1,297.2 (inside the core), met |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
-| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 3 | 46 / 2 | 18 / 2 | 22 / 2, met |
-| total and standard-cell area | at most +3% | -1.3% / -1.9% | -2.1% / -3.1% | -1.6% / -2.3% | -1.7% / -2.6%, met |
-| rebudget converges | moves shrink, the last round built is the best | correction 455.2 ps into round 1 | 192.4 ps into round 2 | 88.3 ps into round 3, converged | met: moves shrink, and round 3 meets every bar that round 2 meets |
-
-Rounds 1 to 3 meet every bar but the flight estimate. Round 2 has no
-internal setup loss where round 3 has -1,297.2 ps, within its limit, and
-round 3 has the smaller area. Round 3's masters pass sign-off placement,
-routing and equiv (runs/27, section 4).
+The earlier runs' tables are in their records (runs/20, runs/23, runs/24
+and runs/27).
 
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 523 passed, 0 failed | `make unit` on `3af9f03` |
+| unit and specification tests | 528 passed, 0 failed | `make unit` in `.ci/run` of `2e376e2` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `a1ae70e` in 19 min: 523 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `2e376e2` in 21 min: 528 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
+| over-committed paths in the final budget | 16 (31 entries), against 52 (109) on the rules before | runs/30 |
 | A2 with early-arc views, round 3, the last that the stop rule builds | 0 boundary hold misses (worst +15.0 ps), 0 ps func and half boundary setup TNS, -8.2 ps internal setup (limit -2,003.1), no internal hold miss, 19 / 2 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/29 |
 | A2 with early-arc views, rounds 1 and 2 | every bar but the flight estimate; round 2 with 0 boundary hold misses (worst +12.3 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), no internal setup or hold loss, 32 / 2 slew misses against 65 / 30 and -2.5% standard-cell area; DR-01 PASS on both; sign-off placement, routing and equiv PASS on round 2's masters | runs/29 |
 | A2 with the top on the fitted layer RC, round 3, the last that the stop rule builds | 0 boundary hold misses, 0 func and 0 half boundary setup TNS (targets -110.0 and -1.7 ps), -1,297.2 ps internal setup (limit -2,003.2), no internal hold miss, 22 / 2 slew misses against 65 / 30, -2.6% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; DR-01 PASS on rounds 2 and 3 | runs/27 |
@@ -204,8 +208,11 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- On runs/29, round 3 (the round judged) meets every bar but the flight
-  estimate.
+- On runs/30, the run of the current code, round 3 (the round judged)
+  misses the func boundary setup bar with -132.9 ps against -114.6 ps, on
+  16 hub registers and three memory-port outputs, the worst behind the
+  hub's `in_rsp_valid_i[2]` (known issue 38). Round 2 met it, and so did round 3 of runs/29 on the rules
+  before.
 - The flight bar is missed after three attempts (known issue 5). Its best
   figures are 17.0% / 18.7% from one top built with the fitted layer RC
   (runs/26) and 17.0% / 18.3% from round 3 of runs/27. In runs/29 it is
@@ -215,10 +222,10 @@ section 2, and runs/24, section 5).
 - The baselines of runs/29 miss hold on 10 / 58 endpoints (func / half,
   three seeds, -16.6 ps worst) on the top flow with early-arc views. The
   clock branches to the cores stay on M2 (known issue 37).
-- Over-committed paths: the final budgets list 52 (runs/29, round 3) and
-  64 (runs/27, round 3) paths, each with its reason, where the
-  requirements ask for a listed few. The chips judged meet all of them
-  (known issue 7).
+- Over-committed paths: the final budget of runs/30 lists 16 paths (52 in
+  runs/29), each with its reason, where the requirements ask for a listed
+  few. One of them, the hub's `in_rsp_valid_i[2]`, is behind the worst
+  miss of its round 3 (known issues 7 and 38).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -346,6 +353,18 @@ Every entry gives its reason.
    6 run from the hub into the cores and slices, 3 are hub outputs to the
    memory port, and 3 others are a chip input into the hub, a core address
    into the hub and a slice response into a core.
+   Most of these were not short of room. A segment over its share made
+   every path through it failed, and a failed path kept its unused room
+   from the segment, so the hub's `fwd_valid_i[0]` stayed 9.8 ps under its
+   least delay on paths with 73 ps unused. Since commit `32e6a8b` such a
+   segment takes the room (runs/30, section 1). Round 3's budget of runs/30
+   lists 16 paths (31 entries, rounds 1 and 2: 161 and 24 paths), each a
+   single port bit 0.5 to 51.6 ps under its least delay: hub inputs from
+   the chip's response port and from the slices, the phase inputs of cores
+   2 and 3, hub outputs to the slices and the memory port, a slice through
+   arc and two slice write-strobe inputs. On the one traced
+   (`in_rsp_valid_i[2]`, known issue 38) the donor's slack lies below the
+   45.4 ps guard (known issue 31).
 8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
    each core's own report against -30.3 ps in baseline seed 1, on a path
    from the data cache's tag SRAM to the store-data registers through a
@@ -547,3 +566,15 @@ Every entry gives its reason.
     branches stay on M2, because moving them changes the frozen floorplan. The fitted file
     itself was fitted on a reduced top repaired on the platform RC and was
     not fitted again.
+38. Round 3 of runs/30, the round judged, misses the func boundary setup
+    bar (-132.9 ps on 19 endpoints against -114.6 ps). Sixteen of the
+    endpoints are the hub's `fwd_rsp_data_q` registers (-15.9 ps worst),
+    and three are memory-port outputs. Only the worst was traced, to slice
+    2's `in_rsp_valid_o` into the hub's `in_rsp_valid_i[2]`. The budget gave the hub 460.2 ps on `in_rsp_valid_i[2]` with
+    the 40 ps reserve kept, and listed it as over-committed. The hub reached
+    466.3, 470.8 and 496.2 ps on that input in rounds 1 to 3, while the
+    slice on the same path held 31.7 ps of slack, below the guard, and gave
+    none. Read by the rules before `f3925af` (not run), the path would have
+    been failed and would have got no more, so the miss is not put down to the rule
+    change. With one seed a round the hub's rerun spread and the rules
+    were not separated (runs/30, sections 3 and 7).

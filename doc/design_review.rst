@@ -42,7 +42,8 @@ The findings on the method are given in the following table.
        least zero). On A2 the check failed on rounds 1 to 3 of runs/20 (9 to
        25 func paths), and with the setup reserve of specification 3.4 it
        finds no func breach and 2 half-mode ones on round 1 (runs/23). It
-       passes on rounds 2 and 3 of runs/27, on rounds 1 to 3 of runs/29 and on round 3 of runs/30
+       passes on rounds 2 and 3 of runs/27, on rounds 1 to 3 of runs/29 and
+       on round 3 of runs/30
    * - DR-02
      - A proportional split on signed demand gave the driver 1,615 ps and the
        receiver -715 ps of a 705 ps slack, because the receiver's demand was

@@ -199,9 +199,18 @@ def cmd_budget(args, config):
     staging.commit()
 
 
+def load_seed(folder, masters, modes):
+    """The harvest of one baseline seed, which must time every master at both corners."""
+    folder = pathlib.Path(folder)
+    for master in sorted(masters):
+        if not (folder / master).is_dir():
+            raise ModelError(f"baseline harvest {folder.name}/ has no results of {master}")
+    return load_results(folder, masters, ("fast", "slow"), modes)
+
+
 def cmd_rebudget(args, config):
     from anglerfish.budget import liberty_arcs
-    from anglerfish.rebudget import Rebudgeter, load_renames
+    from anglerfish.rebudget import GUARD_FLOOR, Rebudgeter, load_renames
     work = pathlib.Path(args.work)
     take_reserve(args, config)
     previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
@@ -220,10 +229,16 @@ def cmd_rebudget(args, config):
             raise ModelError(f"rename map {pathlib.Path(args.renames).name}: {error}") from None
     natural = load_demand(work / "demand", floorplan.masters)
     # A donor cut to within the rerun spread of what it achieved misses again
-    # once it is rebuilt, so the guard defaults to the spread
-    guard = max(5.0, args.spread) if args.guard is None else args.guard
+    # once it is rebuilt, so the guard defaults to the spread, or with baseline
+    # seeds to each segment's own spread across them
+    guard = max(GUARD_FLOOR, args.spread) if args.guard is None else args.guard
+    seeds = [load_seed(folder, floorplan.masters, config.modes) for folder in args.baseline_results or []]
+    if len(seeds) == 1:
+        raise ModelError("--baseline-results needs the harvests of at least two seeds")
+    if seeds and args.guard is not None:
+        raise ModelError("--guard and --baseline-results exclude each other")
     plan = Rebudgeter(config, floorplan, flight, timing, previous, guard, args.spread,
-                      load_renames(renames), hold_fixer(), natural)
+                      load_renames(renames), hold_fixer(), natural, seeds)
     budget = plan.run(liberty_arcs(config))
     staging = Staging()
     stage_round(staging, round_folder(work, plan.round), plan, budget)
@@ -285,6 +300,8 @@ def parser():
     sub.add_argument("--guard", type=float,
                      help="ps a donor keeps above its achieved delay; default, the spread and at least 5")
     sub.add_argument("--spread", type=float, default=1.0, help="ps of rerun spread below which moves stop")
+    sub.add_argument("--baseline-results", action="append", metavar="DIR",
+                     help="harvest of one baseline seed, given for two or more; each donor keeps its own spread")
     sub.add_argument("--reserve", type=float, metavar="PS",
                      help="setup room each path keeps back; default, the configuration's setup_reserve")
     sub.add_argument("--results", help="harvested round to rebudget on; default, results/ in the work folder")

@@ -6,8 +6,12 @@ from anglerfish import reasons
 from anglerfish.budget import (BudgetError, Budgeter, assemble, block_of, segment_delay, segment_key,
                                zero_slack_split)
 from anglerfish.model import ModelError
+from anglerfish.paths import split_pin
 
 MAX_ROUND = 3
+
+# Least guard that a donor keeps, in ps
+GUARD_FLOOR = 5.0
 
 
 # ----------------------------------------------------------------------------
@@ -27,7 +31,8 @@ def move(rooms, members, shares, achieved, failed, guard):
     only what their receivers take.
     """
     slack = {segment: shares[segment] - achieved[segment] for segment in shares}
-    offer = {segment: max(0.0, value - guard) for segment, value in slack.items()}
+    guard = guard_map(guard, shares)
+    offer = {segment: max(0.0, value - guard[segment]) for segment, value in slack.items()}
     paths_of = {}
     for path in sorted(members):
         for segment in members[path]:
@@ -77,13 +82,21 @@ def move(rooms, members, shares, achieved, failed, guard):
     return new
 
 
+def guard_map(guard, segments):
+    """Each segment's guard, from one figure for all or from a map by segment."""
+    if isinstance(guard, dict):
+        return guard
+    return {segment: guard for segment in segments}
+
+
 def coverable(members, shares, achieved, guard):
     """Largest deficit left on any path that donors could still cover.
 
     Each miss counts only up to the least donor slack above guard on any of
     its segment's paths, because a segment grows only when all of them grant.
     """
-    offer = {path: sum(max(0.0, shares[s] - achieved[s] - guard) for s in members[path]) for path in members}
+    guard = guard_map(guard, shares)
+    offer = {path: sum(max(0.0, shares[s] - achieved[s] - guard[s]) for s in members[path]) for path in members}
     reach = {}
     for path in sorted(members):
         for segment in members[path]:
@@ -176,7 +189,7 @@ def old_shares(previous, mode, corner):
 
 class Rebudgeter(Budgeter):
     def __init__(self, config, floorplan, flight, timing, previous, guard=5.0, spread=1.0, renames=None,
-                 hold_fix=None, natural=None):
+                 hold_fix=None, natural=None, seeds=None):
         round_number = int(previous.get("round", 0)) + 1
         if round_number > MAX_ROUND:
             raise BudgetError(f"round {round_number} is past the limit of {MAX_ROUND} rounds")
@@ -185,6 +198,8 @@ class Rebudgeter(Budgeter):
         self.previous = previous
         self.guard = guard
         self.spread = spread
+        # Harvests of the baseline seeds, which built each master on one SDC
+        self.seeds = seeds or []
         self.renames = renames or {}
         # The hold delay that the last round planned inside each block, summed per
         # master and port as the budget sums it. A routed block's delay holds it.
@@ -257,6 +272,22 @@ class Rebudgeter(Budgeter):
         planned = value - segment_delay(self.timing[(master, corner, mode)], segment, "min")
         return max(segment_delay(natural, segment, "min") + planned, value - taken)
 
+    def guard_of(self, segment, corner, mode):
+        """The slack that a donor keeps above its achieved delay.
+
+        With baseline seeds it is the segment's own rerun spread, the range of
+        its delay across the seeds, and at least GUARD_FLOOR. A segment that
+        some seed did not time keeps the one guard.
+        """
+        if not self.seeds:
+            return self.guard
+        master = self.floorplan.master_of(split_pin(segment[1])[0])
+        try:
+            values = [segment_delay(seed[(master, corner, mode)], segment, "max") for seed in self.seeds]
+        except (BudgetError, ModelError):
+            return self.guard
+        return max(GUARD_FLOOR, max(values) - min(values))
+
     def failed_paths(self, mode, corner):
         """Paths that missed setup as built, or that the last budget listed for a reason of the path's own.
 
@@ -308,15 +339,16 @@ class Rebudgeter(Budgeter):
                     weight = {segment: self.weight(segment, corner, mode, value) for segment, value in achieved.items()}
                     known, _, _ = zero_slack_split(rooms, members, achieved, weight, fixed=known)
                 moved = known
+                guard = {segment: self.guard_of(segment, corner, mode) for segment in achieved}
                 if moving:
                     failed = self.failed_paths(mode, corner) & set(members)
-                    moved = move(rooms, members, known, achieved, failed, self.guard)
+                    moved = move(rooms, members, known, achieved, failed, guard)
                 fitted = absorb(rooms, members, moved, achieved)
                 if moving:
                     self.correction = max([self.correction] + [abs(fitted[s] - moved[s]) for s in fitted])
                 moved = fitted
                 self.moves = max([self.moves] + [abs(moved[s] - known[s]) for s in moved])
-                self.deficit = max(self.deficit, coverable(members, moved, achieved, self.guard))
+                self.deficit = max(self.deficit, coverable(members, moved, achieved, guard))
                 self.setup[(mode, corner)] = moved
                 self.setup_fixer[(mode, corner)] = self.fixers(moved, members, rooms)
         for segment in sorted(fresh):
@@ -348,7 +380,7 @@ class Rebudgeter(Budgeter):
         self.split_hold()
         budget = assemble(self)
         budget["moves"] = {"largest": self.moves, "deficit": self.deficit, "spread": self.spread,
-                           "guard": self.guard, "correction": self.correction,
+                           "guard": self.guard, "seeds": len(self.seeds), "correction": self.correction,
                            "converged": (self.deficit <= self.spread and self.correction <= self.spread)
                            or self.round >= MAX_ROUND}
         return budget

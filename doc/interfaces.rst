@@ -254,7 +254,11 @@ key              value
 ``largest``      largest change of any setup share in the round (ps)
 ``deficit``      largest coverable deficit left on any path (ps)
 ``spread``       rerun spread that the deficit is compared with (ps)
-``guard``        slack that every donor keeps above its achieved delay (ps)
+``guard``        slack that every donor keeps above its achieved delay (ps), or
+                 with baseline seeds, that a segment which a seed did not time
+                 keeps
+``seeds``        number of baseline harvests that gave each segment its own
+                 guard (0 for none)
 ``correction``   largest cut of a share to fit a room that shrank (ps)
 ``converged``    true when ``deficit`` and ``correction`` are within ``spread``,
                  or the round is 3

@@ -380,6 +380,15 @@ the synthesized demand with round K+1's own plan added.
   (``--guard``), the guard is the rerun spread and at least 5 ps, because a
   block built again moves an endpoint by about the spread, and a donor left
   closer than that to what it achieved once misses in the next round.
+  With the harvests of two or more baseline seeds (``--baseline-results``),
+  which built every master on one SDC, each segment keeps its own spread
+  instead: the range of its delay across the seeds at that mode and corner,
+  at least 5 ps. The chip's spread is that of whole paths, and one block
+  port moves less: on A2 a slice output moves by a median of 14.6 ps and a
+  core port by 4.2 ps, against 45.4 ps for a boundary endpoint. A segment
+  that a seed does not time keeps the one guard. For example, the slice's
+  ``in_rsp_valid_o`` with 31.7 ps of slack and a range of 7.9 ps across the
+  seeds offers 23.8 ps, where the one guard of 45.4 ps left it none.
 * Where the slack above the guard of a path's donors together covers the
   path's deficit, they offer the whole deficit in one round. Otherwise each
   donor offers half of its slack above the guard, so moves shrink from round
@@ -445,7 +454,10 @@ taken on the new shares against round K's achieved delays. Each miss counts
 only up to the least slack above the guard that the donors of any one path
 through its segment hold, because the segment grows only when all its paths
 grant. The sum is limited to the slack above the guard of the path's own
-donors. The last round built is the one judged.
+donors. The last round built is the one judged. The full run harvests the
+judged baseline seeds and passes their harvests to every rebudget, and after
+the last round it harvests that round too and runs the invariant check of
+DR-01 on it.
 
 With ``--flight`` and ``--floorplan``, extracted top delays and latencies
 replace the estimates. ``judge.py asbuilt --flight`` writes the flight times

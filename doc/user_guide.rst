@@ -397,22 +397,26 @@ writes round K+1. It prints one line, for example
 ``round1: largest move 18.0 ps, converged`` (or ``moving``). The options are
 given in the following table.
 
-=================  ========  =======  ==============================================
-option             required  default  value
-=================  ========  =======  ==============================================
-``--round K``      yes                round to start from
-``--flight``       no                 flight times as built, in place of
-                                      ``flight.json``
-``--floorplan``    no                 ``floorplan.json`` with latencies as built
-``--renames``      no                 JSON map ``{master: {old port: new port}}``
-``--guard``        no        spread   ps that a donor keeps above its achieved delay,
-                                      at least 5.0 by default
-``--spread``       no        1.0      ps of rerun spread below which moves stop
-``--reserve PS``   no        config   setup room that each path keeps back, in place
-                                      of ``setup_reserve``
-``--results``      no        work     harvested round, ``results/`` of the work
-                                      folder by default
-=================  ========  =======  ==============================================
+========================  ========  =======  ==============================================
+option                    required  default  value
+========================  ========  =======  ==============================================
+``--round K``             yes                round to start from
+``--flight``              no                 flight times as built, in place of
+                                             ``flight.json``
+``--floorplan``           no                 ``floorplan.json`` with latencies as built
+``--renames``             no                 JSON map ``{master: {old port: new port}}``
+``--guard``               no        spread   ps that a donor keeps above its achieved delay,
+                                             at least 5.0 by default
+``--baseline-results``    no                 harvest of one baseline seed (a folder), given
+                                             two or more times; each segment then keeps its own
+                                             range across the seeds (at least 5.0) as its
+                                             guard, and ``--guard`` may not be given
+``--spread``              no        1.0      ps of rerun spread below which moves stop
+``--reserve PS``          no        config   setup room that each path keeps back, in place
+                                             of ``setup_reserve``
+``--results``             no        work     harvested round, ``results/`` of the work
+                                             folder by default
+========================  ========  =======  ==============================================
 
 A segment's achieved delay is the harvested one less the setup cost of the
 hold delay that round K planned in the block for that port. The cost is the
@@ -818,7 +822,8 @@ field           value
 ``largest``     largest change of any setup share in the round (ps)
 ``deficit``     largest coverable deficit left on any path (ps)
 ``spread``      ``--spread`` (ps)
-``guard``       ``--guard`` (ps)
+``guard``       ``--guard`` (ps), or the spread and at least 5.0 without it
+``seeds``       number of ``--baseline-results`` given
 ``correction``  largest cut of a share to fit a room that shrank (ps)
 ``converged``   true when ``deficit`` and ``correction`` are at most
                 ``spread``, or at round 3

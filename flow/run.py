@@ -54,6 +54,8 @@ class Run:
         self.tool = self.build / "tool"
         self.stamps = self.build / "stamps"
         self.logs = self.build / "logs"
+        # Baseline variants whose harvests give each donor its own guard
+        self.seeds = []
         self.tool.mkdir(parents=True, exist_ok=True)
         # Every tool that reads the top SDC takes the period from here
         os.environ["CLK_CORE_PERIOD"] = f"{self.period:g}"
@@ -196,7 +198,12 @@ class Run:
         return float(done.stdout.strip())
 
     def next_round(self, name, number, spread):
-        """Harvest a judged round and budget the next one on its latencies as built."""
+        """Harvest a judged round and budget the next one on its latencies as built.
+
+        With the baseline seeds harvested (self.seeds), each donor keeps its
+        own rerun spread as its guard.
+        """
+        seeds = self.seeds
         self.harvest(name)
         asbuilt = self.tool / f"asbuilt-{name}" / "floorplan.json"
         flight = asbuilt.with_name("flight.json")
@@ -209,9 +216,10 @@ class Run:
         results = self.results(name)
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
                                         "--round", str(number), "--floorplan", asbuilt, "--flight", flight,
-                                        "--spread", f"{spread:.1f}", "--results", results],
+                                        "--spread", f"{spread:.1f}", "--results", results]
+                   + sum([["--baseline-results", self.results(seed)] for seed in seeds], []),
                    [results, self.tool / name, asbuilt, flight, ROOT / "anglerfish", ESTIMATOR,
-                    self.config],
+                    self.config] + [self.results(seed) for seed in seeds],
                    [self.tool / f"round{number + 1}" / "budget.json"])
 
     def results(self, name):
@@ -252,6 +260,19 @@ def rounds(run, round0, spread):
         if converged(run.tool / name / "budget.json"):
             break
     return judged
+
+
+def last_round_check(run, name, judged):
+    """Harvest of the round that the stop rule ended on, and the invariant check of its budget."""
+    run.harvest(name)
+    results = run.results(name)
+    budget = run.tool / name / "budget.json"
+    folder = run.build / name / "judge" / "invariants"
+    check = folder / "invariants.json"
+    run.stage(f"{name}.invariants", [PYTHON, ROOT / "flow/judge/invariants.py", "run", "--budget", budget,
+                                     "--results", results, "--judge", judged, "--work", folder,
+                                     "--period", f"{run.period:g}", "--out", check],
+              [budget, results, judged, ROOT / "flow/judge"], [check])
 
 
 # ----------------------------------------------------------------------------
@@ -349,6 +370,7 @@ def main():
             if args.number is None or not 0 <= args.number <= LAST_ROUND:
                 raise stage.StageError(f"--number must be 0 to {LAST_ROUND}")
             if args.number > 0:
+                run.seeds = [f"baseline-s{seed}" for seed in seeds]
                 run.next_round(f"round{args.number - 1}", args.number - 1, run.spread(seeds))
             name = f"round{args.number}"
             run.variant(name, run.tool / name / "sdc", args.seed)
@@ -368,6 +390,10 @@ def main():
             for index, seed in enumerate(seeds)]
         calls.append(lambda: outcome.__setitem__("round0", run.variant("round0", run.tool / "round0" / "sdc")))
         run.parallel(calls)
+        # Each baseline seed built every master on the same SDC, so their
+        # harvests give each segment's own rerun spread
+        run.seeds = [f"baseline-s{seed}" for seed in seeds]
+        run.parallel([(lambda name=name: run.harvest(name)) for name in run.seeds])
         outcome["rounds"] = rounds(run, outcome["round0"], run.spread(seeds))
         for number, candidate in enumerate(outcome["rounds"]):
             name = f"round{number}"
@@ -377,6 +403,8 @@ def main():
                 command += ["--baseline", path]
             run.stage(f"{name}.bars", command, outcome["baselines"] + [candidate],
                       [run.build / name / "judge" / "bars.json"])
+        last = len(outcome["rounds"]) - 1
+        last_round_check(run, f"round{last}", outcome["rounds"][last])
         return 0
     except (stage.StageError, freeze.FreezeError) as error:
         print(f"run: {error}", file=sys.stderr)

@@ -203,8 +203,10 @@ def load_seed(folder, masters, modes):
     """The harvest of one baseline seed, which must time every master at both corners."""
     folder = pathlib.Path(folder)
     for master in sorted(masters):
-        if not (folder / master).is_dir():
-            raise ModelError(f"baseline harvest {folder.name}/ has no results of {master}")
+        for corner in ("fast", "slow"):
+            for mode in sorted(modes):
+                if not (folder / master / f"{corner}.{mode}.json").is_file():
+                    raise ModelError(f"baseline harvest {folder} has no {master}/{corner}.{mode}.json")
     return load_results(folder, masters, ("fast", "slow"), modes)
 
 

@@ -384,11 +384,15 @@ the synthesized demand with round K+1's own plan added.
   which built every master on one SDC, each segment keeps its own spread
   instead: the range of its delay across the seeds at that mode and corner,
   at least 5 ps. The chip's spread is that of whole paths, and one block
-  port moves less: on A2 a slice output moves by a median of 14.6 ps and a
-  core port by 4.2 ps, against 45.4 ps for a boundary endpoint. A segment
-  that a seed does not time keeps the one guard. For example, the slice's
-  ``in_rsp_valid_o`` with 31.7 ps of slack and a range of 7.9 ps across the
-  seeds offers 23.8 ps, where the one guard of 45.4 ps left it none.
+  port moves less. On the A2 seeds of runs/29 (slow, func) the median range
+  of a port is 14.6 ps on the slice, 11.6 ps on the hub and 4.2 ps on the
+  core, against 45.4 ps for a boundary endpoint. A segment
+  whose port is missing from a seed's harvest keeps the one guard, and a
+  seed without a master's file at some corner and mode is an error. For
+  example, the slice's ``in_rsp_valid_o`` with 31.7 ps of slack and a range
+  of 7.9 ps across the seeds has 23.8 ps above its guard, so it covers the
+  hub's 10.6 ps miss in one round, where the one guard of 45.4 ps left it
+  nothing to give.
 * Where the slack above the guard of a path's donors together covers the
   path's deficit, they offer the whole deficit in one round. Otherwise each
   donor offers half of its slack above the guard, so moves shrink from round
@@ -618,6 +622,8 @@ file                                        rules
                                             one and with two corners loaded
 ``tests/test_spec_guard.py``                section 3.7: the guard defaults to the spread and is at
                                             least 5 ps
+``tests/test_spec_seed_guard.py``           section 3.7: each segment's guard from its range across
+                                            baseline seeds, the floor and the errors
 ``tests/test_spec_reserve.py``              sections 3.4 and 3.7: the setup reserve per mode and
                                             corner, kept on the synthesized demand
 ``tests/test_spec_results_folder.py``       section 3.7: each round rebudgeted on its own harvest

@@ -822,7 +822,8 @@ field           value
 ``largest``     largest change of any setup share in the round (ps)
 ``deficit``     largest coverable deficit left on any path (ps)
 ``spread``      ``--spread`` (ps)
-``guard``       ``--guard`` (ps), or the spread and at least 5.0 without it
+``guard``       ``--guard`` (ps), or the spread and at least 5.0 without it,
+                which with seeds only segments that a seed does not time keep
 ``seeds``       number of ``--baseline-results`` given
 ``correction``  largest cut of a share to fit a room that shrank (ps)
 ``converged``   true when ``deficit`` and ``correction`` are at most

@@ -321,7 +321,9 @@ the open items of the README.
      - medium
      - The threshold is the per-endpoint spread of the three baseline seeds.
      - ``judge.py spread`` gives 43.4 ps on the A2 seeds (runs/14), which
-       ``make full`` passes to every rebudget
+       ``make full`` passes to every rebudget. A donor's guard is its own
+       port's range across the seeds since ``0b3cf8d``
+       (tests/test_spec_seed_guard.py, runs/31)
    * - DR-28
      - Hold pads that only move one way lock in pads placed for seed noise.
        705 endpoints of arrangement A missed hold in some seed and 182 in

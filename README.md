@@ -100,29 +100,28 @@ The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
 runs are 05 to 10.
 
-The current code's figures come from `make full` on commit `32e6a8b`
-(runs/30). A rebudget there counts a path as failed only when its achieved
-delays exceed its room as built, or when it was listed for a reason of its
-own, so a segment over its share takes its paths' unused room (specification
-3.7). The run kept the floorplan, the three judged baselines and round 0 of
-runs/29 and built rounds 1 to 3 again. The final budget lists 16
-over-committed paths, against 52 in runs/29. Round 2 meets every bar but the
-flight estimate. Round 3, the last that the stop rule allows and the round
-judged, has no boundary hold miss (worst +19.0 ps), no half-mode setup loss,
--4.4 ps of internal setup, 32 / 1 slew misses and -2.9% standard-cell area,
-but misses the func setup bar with -132.9 ps against -114.6 ps (known issue
-38) and the flight estimate (16.0% / 17.7%). Its masters pass sign-off
-placement, routing and equiv, and its DR-01 check passes: every path that
-failed at the judge has a segment over its share.
+The current code's figures come from `make full` on commit `0b3cf8d`
+(runs/31). There each donor keeps its own rerun spread across the three
+baseline seeds as its guard, in place of the chip's per-endpoint spread of
+45.4 ps (specification 3.7). The run kept the floorplan, the three judged
+baselines and round 0 of runs/29 and built rounds 1 to 3 again. Round 3,
+the last that the stop rule allows and the round judged, has no boundary
+hold miss (worst +14.1 ps), no half-mode setup loss, no internal setup
+loss, 28 / 1 slew misses and -2.2% standard-cell area. It misses the func
+setup bar with -382.3 ps on 20 hub outputs to the memory port (known issue
+38), internal hold with -26.4 ps on one SRAM pin of each slice (known issue
+4) and the flight estimate (17.9% / 18.7%). Its masters pass sign-off
+placement, routing and equiv, and its DR-01 check, which `make full` now
+runs on the last round, passes. No round of runs/31 meets every bar but the
+flight estimate: round 1 misses half setup (-4.6 ps against -2.1 ps) and
+round 2 has 29 boundary hold misses.
 
-The run before, `make full` on commit `a71e2e1` (runs/29, the code of
-`7693980`), met every bar but the flight estimate on rounds 1 to 3. Its
-round 3 has no boundary hold miss (worst +15.0 ps), no boundary setup
-loss, -8.2 ps of internal setup, 19 / 2 slew misses and -2.3%
-standard-cell area, its masters pass sign-off placement, routing and
-equiv, and its DR-01 check passes on a harvest made by hand, since the
-loop does not harvest its last round. The baselines of both runs miss hold
-on 10 and 58 endpoints in func and half at fast (known issue 37).
+The run before, `make full` on commit `32e6a8b` (runs/30), met every bar
+but the flight estimate on round 2 and missed func setup on round 3
+(-132.9 ps), behind the hub's `in_rsp_valid_i[2]`, which runs/31 meets.
+runs/29 (commit `a71e2e1`, the code of `7693980`) met every bar but the
+flight estimate on rounds 1 to 3. The baselines of these runs miss hold on
+10 and 58 endpoints in func and half at fast (known issue 37).
 
 Earlier full runs:
 
@@ -133,16 +132,35 @@ Earlier full runs:
 | runs/24 | `1dc38f6` | fanout limit and top hold margin; round 3 met every bar but the flight estimate; release 1.1 (tag `v1.1`) |
 | runs/27 | `eae1db8` | top on the fitted layer RC (runs/26); rounds 1 to 3 met every bar but the flight estimate, with baselines that miss hold (known issue 37) |
 | runs/29 | `a71e2e1` | top hold on early-arc views (runs/28); rounds 1 to 3 met every bar but the flight estimate |
+| runs/30 | `32e6a8b` | failed paths only where the room as built is exceeded; round 2 met every bar but the flight estimate, round 3 missed func setup |
 
 ### Bars
 
 The bars of the requirements are given in the following table for the
-rounds of runs/30, judged flat at 850 ps in a fresh OpenSTA process (5%
+rounds of runs/31, judged flat at 850 ps in a fresh OpenSTA process (5%
 derate, both corners and modes) against the mean of the three baseline
 seeds of runs/29, which it shares. They have means of -286.5 ps (func) and
 -5.3 ps (half) boundary setup TNS, -405.8 ps of internal setup TNS and
 18,855.0 um2 of standard cells. Round 0 is that of runs/29. Each round is
 seed 1 only.
+
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 (worst +4.0 ps) | 29 (worst -17.7 ps, slice 0 into core 0) | 0 (worst +14.1 ps), met |
+| boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | -3.8 | 0 | -382.3 on 20 hub outputs to the memory port, missed (known issue 38) |
+| boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | -4.6 (not traced) | 0 | 0, met |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 159 (280) | 40 (88) | 18 (36), listed in round 3's budget with reasons (known issue 7) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 17.6% / 19.7% | 13.9% / 15.1% | 17.9% / 18.7%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -2,003.1 ps | 0 | 0 | 0 | 0, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | -26.4 (slice SRAM pin `data_lo/wd_in[23]`), missed (known issue 4) |
+| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 40 / 1 | 22 / 4 | 28 / 1, met |
+| total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.6% / -2.3% | -2.1% / -3.0% | -1.5% / -2.2%, met |
+| budget pass at full size | minutes | 0.5 min | rebudget 0.2 min | rebudget 0.2 min | rebudget 0.2 min |
+| rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 113.9 ps into round 2 | 126.0 ps into round 3, ended by the three-round cap | missed: the correction does not shrink (known issue 34) |
+| DR-01 invariant check | PASS | not run | not run | not run | PASS, run by `make full` |
+
+The same bars for runs/30, with every donor guarded by the chip's spread,
+are given below.
 
 | bar | target | round 0 | round 1 | round 2 | round 3, verdict |
 |---|---|---|---|---|---|
@@ -159,37 +177,20 @@ seed 1 only.
 | rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 155.5 ps into round 2 | 115.1 ps into round 3, ended by the three-round cap | moves shrink, but round 2 is better than round 3 (missed) |
 | DR-01 invariant check | PASS | not run | not run | not run | PASS |
 
-The same bars for runs/29, on the rebudget rules before `f3925af`, are
-given below.
-
-| bar | target | round 0 | round 1 | round 2 | round 3 |
-|---|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 0 (worst +12.3 ps) | 0 (worst +15.0 ps), met |
-| boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | 0 | 0 | 0, met |
-| boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | 0 | 0 | 0, met |
-| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 167 (330) | 121 (253) | 52 (109), listed in round 3's budget with reasons (known issue 7) |
-| flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 17.0% / 17.8% | 15.7% / 17.4% | 15.9% / 17.2%, missed (known issue 5) |
-| internal setup TNS, slow | no worse than -2,003.1 ps | 0 | 0 | 0 | -8.2 (inside the core), met |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
-| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 26 / 1 | 32 / 2 | 19 / 2, met |
-| total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.9% / -2.7% | -1.7% / -2.5% | -1.6% / -2.3%, met |
-| budget pass at full size | minutes | 0.4 min | rebudget 0.1 min | rebudget 0.2 min | |
-| rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 188.8 ps into round 2 | 106.2 ps into round 3, ended by the three-round cap | moves shrink, and round 3 meets every bar that rounds 1 and 2 meet |
-| DR-01 invariant check | PASS | not run | PASS | PASS | PASS |
-
-The earlier runs' tables are in their records (runs/20, runs/23, runs/24
-and runs/27).
+The earlier runs' tables are in their records (runs/20, runs/23, runs/24,
+runs/27 and runs/29).
 
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 528 passed, 0 failed | `make unit` in `.ci/run` of `2e376e2` |
+| unit and specification tests | 541 passed, 0 failed | `make unit` in `.ci/run` of `bbacae8` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `2e376e2` in 21 min: 528 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `bbacae8` in 19 min: 541 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
-| over-committed paths in the final budget | 16 (31 entries), against 52 (109) on the rules before | runs/30 |
+| over-committed paths in the final budget | 18 (36 entries) with donors guarded by their own spread (runs/31), 16 (31) in runs/30, against 52 (109) on the rules before | runs/30, runs/31 |
+| A2 with donors guarded by their own spread, round 3 | 0 boundary hold misses (worst +14.1 ps), 0 ps half boundary setup TNS, no internal setup loss, 28 / 1 slew misses against 65 / 30, -2.2% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/31 |
 | A2 with early-arc views, round 3, the last that the stop rule builds | 0 boundary hold misses (worst +15.0 ps), 0 ps func and half boundary setup TNS, -8.2 ps internal setup (limit -2,003.1), no internal hold miss, 19 / 2 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/29 |
 | A2 with early-arc views, rounds 1 and 2 | every bar but the flight estimate; round 2 with 0 boundary hold misses (worst +12.3 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), no internal setup or hold loss, 32 / 2 slew misses against 65 / 30 and -2.5% standard-cell area; DR-01 PASS on both; sign-off placement, routing and equiv PASS on round 2's masters | runs/29 |
 | A2 with the top on the fitted layer RC, round 3, the last that the stop rule builds | 0 boundary hold misses, 0 func and 0 half boundary setup TNS (targets -110.0 and -1.7 ps), -1,297.2 ps internal setup (limit -2,003.2), no internal hold miss, 22 / 2 slew misses against 65 / 30, -2.6% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; DR-01 PASS on rounds 2 and 3 | runs/27 |
@@ -208,11 +209,15 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- On runs/30, the run of the current code, round 3 (the round judged)
-  misses the func boundary setup bar with -132.9 ps against -114.6 ps, on
-  16 hub registers and three memory-port outputs, the worst behind the
-  hub's `in_rsp_valid_i[2]` (known issue 38). Round 2 met it, and so did round 3 of runs/29 on the rules
-  before.
+- On runs/31, the run of the current code, round 3 (the round judged)
+  misses the func boundary setup bar with -382.3 ps against -114.6 ps, on
+  20 hub outputs to the memory port that have no donor (known issue 38),
+  and the internal hold bar with -26.4 ps on one SRAM pin of each slice
+  (known issue 4). Round 3 of runs/30 missed func setup by less (-132.9
+  ps), and round 3 of runs/29 met it.
+- The rounds end on the three-round cap, because the top's own hold repair
+  moves short nets' flights by some 160 ps between rounds (known issue 34).
+  The last round built is not the best in runs/30 or runs/31.
 - The flight bar is missed after three attempts (known issue 5). Its best
   figures are 17.0% / 18.7% from one top built with the fitted layer RC
   (runs/26) and 17.0% / 18.3% from round 3 of runs/27. In runs/29 it is
@@ -222,10 +227,10 @@ section 2, and runs/24, section 5).
 - The baselines of runs/29 miss hold on 10 / 58 endpoints (func / half,
   three seeds, -16.6 ps worst) on the top flow with early-arc views. The
   clock branches to the cores stay on M2 (known issue 37).
-- Over-committed paths: the final budget of runs/30 lists 16 paths (52 in
-  runs/29), each with its reason, where the requirements ask for a listed
-  few. One of them, the hub's `in_rsp_valid_i[2]`, is behind the worst
-  miss of its round 3 (known issues 7 and 38).
+- Over-committed paths: the final budget of runs/31 lists 18 paths (16 in
+  runs/30, 52 in runs/29), each with its reason, where the requirements ask
+  for a listed few. Thirteen are hub outputs to the memory port (known
+  issues 7 and 38).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -258,6 +263,12 @@ Every entry gives its reason.
    whose hold requirement comes from the budget. The flat chip of runs/20
    has no boundary hold miss there. Round 2 of runs/23 has 3 there, in mode
    half at fast (-2.2 ps worst on core 0).
+   Round 3 of runs/31 loses -26.4 ps of internal hold at fast on one
+   SRAM pin in all four slices (`data_lo/wd_in[23]`, -6.6 ps), where the
+   slice's own hold repair stopped with RSZ-0064. Its round 2 has 29
+   boundary hold misses from slice 0 into core 0 (`u_bus.line_o`) and
+   from the divider into core 1, -17.7 ps worst, which the top's final
+   report had at -0.5 ps after detailed routing.
 5. The flight bar is missed after three attempts (runs/16): best 13.3% at
    slow and 14.7% at fast against 90%. The top's repair_design puts 3,000 to
    3,500 buffers on partition nets whose pins are just over its 100 ps slew
@@ -365,6 +376,13 @@ Every entry gives its reason.
    arc and two slice write-strobe inputs. On the one traced
    (`in_rsp_valid_i[2]`, known issue 38) the donor's slack lies below the
    45.4 ps guard (known issue 31).
+   Round 3's budget of runs/31, where each donor keeps its own spread,
+   lists 18 paths (36 entries, rounds 1 and 2: 159 and 40 paths). Thirteen
+   are hub outputs to the memory port, which have no donor, and the others
+   are the hub's `in_rsp_valid_i[0]`, `[2]` and `[3]` from the slices (21.3
+   ps worst), a hub output to slice 2 and the phase input of core 2. An
+   offline rebudget of runs/30's harvests with the same rule listed 9, but
+   each chained round's blocks moved again.
 8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
    each core's own report against -30.3 ps in baseline seed 1, on a path
    from the data cache's tag SRAM to the store-data registers through a
@@ -529,6 +547,16 @@ Every entry gives its reason.
     on the hub's memory-port outputs, whose top net delays and hub clock
     insertion moved again (runs/20, section 9). The stop rule ended the run at
     round 3, the last that it allows, with a coverable deficit of 3.7 ps.
+    In runs/29 to 31 the rounds end on the cap as well, because the cut to
+    fit a room that shrank (`correction`, 106 to 126 ps into round 3) stays
+    above the spread. The largest of these are short nets between
+    neighbours, whose flight as built jumps between about 8 and 165 ps at
+    slow as the top's own hold repair puts an `HB1xp67` on them or not. The
+    top pads every endpoint below its 30 ps margin (311 cells in round 2 of
+    runs/30), where the budgets of rounds 1 to 3 plan no hold cell. Without
+    the margin the same top had 21 boundary hold misses (-15.0 ps worst),
+    so it stays. A budget that asked the blocks for the margin was not
+    tried (runs/31, section 4).
 35. Planted fault M005 of tests/mutants/table.tsv was moved onto the line of
     the budget's top-net spare that the setup reserve rewrote (room less the
     reserve in place of the room), because the harness fails a row whose
@@ -578,3 +606,15 @@ Every entry gives its reason.
     been failed and would have got no more, so the miss is not put down to the rule
     change. With one seed a round the hub's rerun spread and the rules
     were not separated (runs/30, sections 3 and 7).
+    In runs/31 each donor keeps its own range across the baseline seeds as
+    its guard (7.9 ps for that slice output), and the path meets. Round 3
+    of runs/31 misses the bar by more (-382.3 ps on 20 endpoints), all hub
+    outputs to the memory port launched by one hub register through a
+    buffer tree of fanout 18, 24 and 14 (-51.9 ps worst on
+    `mem_req_wdata_o[21]`). Those paths have no donor, and the hub's delay
+    on them moves by more than its shares between rounds
+    (`mem_req_addr_o[29]`: 575.5 ps in round 1, 638.6 ps in round 2, share
+    615.5 ps), so the cause is the hub's rerun spread on its memory port, as
+    in known issue 34. This is the second attempt on the bar's miss in the
+    judged round. Its best figure on the current arrangement is 0 (round 3
+    of runs/29).

@@ -185,6 +185,8 @@ class Budgeter:
         # one, the timing given is taken as that demand.
         self.synthesized = timing if synthesized is None else synthesized
         self.reserve = float(config.setup_reserve)
+        # Round 0 keeps R alone; rebudget sets the part of the surplus
+        self.surplus_part = 0.0
         self.hold_fix = hold_fix
         self.round = round_number
         self.late = 1.0 + config.derate
@@ -387,9 +389,14 @@ class Budgeter:
         # between rounds only as the room does. A path whose demand does not
         # fit keeps none.
         reserve = 0.0
-        if path.budgeted() and self.reserve > 0.0:
+        if path.budgeted() and (self.reserve > 0.0 or self.surplus_part > 0.0):
             least = sum(self.base_demand(segment, corner, mode) for segment in path.budgeted())
-            reserve = min(self.reserve, max(0.0, setup_room - least))
+            surplus = max(0.0, setup_room - least)
+            # A data path with one budgeted segment has no other block to take
+            # its room, so it also keeps back part of its surplus. A reset tree
+            # built faster would take removal slack, so reset paths keep R alone.
+            part = self.surplus_part if len(path.budgeted()) == 1 and path.check == "setup" else 0.0
+            reserve = min(surplus, max(self.reserve, part * surplus))
         return {"launch": launch, "capture": capture, "edges": edges, "crpr": crpr,
                 "fixed_max": fixed_max, "fixed_min": fixed_min, "clock_room": clock_room,
                 "setup_room": setup_room, "setup_reserve": reserve, "split_room": setup_room - reserve,
@@ -821,6 +828,7 @@ def assemble(plan):
         "derate": Exact(plan.config.derate),
         "uncertainty": {"setup": plan.config.setup_uncertainty, "hold": plan.config.hold_uncertainty},
         "setup_reserve": plan.reserve,
+        "surplus_reserve": plan.surplus_part,
         "slow_fast_ratio": Exact(getattr(plan, "ratio", 0.0)),
         "paths": paths,
         "ports": ports,

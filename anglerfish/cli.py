@@ -215,6 +215,11 @@ def cmd_rebudget(args, config):
     from anglerfish.rebudget import GUARD_FLOOR, Rebudgeter, load_renames
     work = pathlib.Path(args.work)
     take_reserve(args, config)
+    if args.surplus_reserve is not None:
+        if not math.isfinite(args.surplus_reserve) or not 0.0 <= args.surplus_reserve < 1.0:
+            raise UsageError(f"--surplus-reserve takes a fraction of at least 0 and below 1, "
+                             f"not {args.surplus_reserve:g}")
+        config.surplus_reserve = args.surplus_reserve
     previous = load_json(round_folder(work, args.round) / "budget.json", "anglerfish-budget-1")
     if int(previous.get("round", -1)) != args.round:
         raise ModelError(f"round{args.round}/budget.json holds round {previous.get('round')}")
@@ -306,6 +311,9 @@ def parser():
                      help="harvest of one baseline seed, given for two or more; each donor keeps its own spread")
     sub.add_argument("--reserve", type=float, metavar="PS",
                      help="setup room each path keeps back; default, the configuration's setup_reserve")
+    sub.add_argument("--surplus-reserve", type=float, metavar="F",
+                     help="part of each path's surplus over its demand kept back as well; "
+                          "default, the configuration's surplus_reserve")
     sub.add_argument("--results", help="harvested round to rebudget on; default, results/ in the work folder")
 
     sub = command("harvest", cmd_harvest, "write results/MASTER/CORNER.MODE.json")

@@ -62,6 +62,8 @@ class Config:
     clock_entry: ClockEntry = None
     # Setup room that each path keeps back as slack against the rebuilt figures (ps)
     setup_reserve: float = 0.0
+    # Part of a path's surplus over its demand that rebudget keeps back as well
+    surplus_reserve: float = 0.0
 
     @property
     def platform(self):
@@ -152,6 +154,12 @@ def load(path):
                 or not math.isfinite(value) or value < 0.0:
             raise ConfigError(f"{path}: setup_reserve must be a number of ps, at least zero")
         config.setup_reserve = float(value)
+    if "surplus_reserve" in data:
+        value = data["surplus_reserve"]
+        if isinstance(value, bool) or not isinstance(value, (int, float)) \
+                or not math.isfinite(value) or not 0.0 <= value < 1.0:
+            raise ConfigError(f"{path}: surplus_reserve must be a fraction, at least 0 and below 1")
+        config.surplus_reserve = float(value)
     for name, entry in sorted(need("corners").items()):
         config.corners[name] = Corner(name, entry["liberty"])
     for name, entry in sorted(need("modes").items()):

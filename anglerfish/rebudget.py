@@ -195,6 +195,9 @@ class Rebudgeter(Budgeter):
             raise BudgetError(f"round {round_number} is past the limit of {MAX_ROUND} rounds")
         # The reserve is kept on the synthesized demand, as round 0 kept it
         super().__init__(config, floorplan, flight, timing, hold_fix, round_number, synthesized=natural)
+        # A block builds a path up to the share it is given, and a slow path
+        # moves with every rebuild, so a path keeps back part of its surplus
+        self.surplus_part = float(config.surplus_reserve)
         self.previous = previous
         self.guard = guard
         self.spread = spread

@@ -22,6 +22,12 @@ MASTERS = ["core", "l2slice", "hub"]
 MODES = ["func", "half"]
 CORNERS = ["slow", "fast"]
 LAST_ROUND = 3
+# Part of its surplus over its demand that a data path with one budgeted
+# segment keeps back from the first rebudget on (specification, section 3.7).
+# The hub built its memory-port outputs up to their whole share of some 620 ps,
+# and their routed delay moved by up to 125 ps between rounds (runs/31). The
+# arrangement's configuration is frozen, so the flow passes it to rebudget.
+SURPLUS_RESERVE = 0.5
 PYTHON = sys.executable
 # Fitted estimator files, which the configuration names
 ESTIMATOR = ROOT / "flow/estimator"
@@ -216,7 +222,8 @@ class Run:
         results = self.results(name)
         self.stage(f"rebudget.{name}", ["anglerfish", "rebudget", "--config", self.config, "--work", self.tool,
                                         "--round", str(number), "--floorplan", asbuilt, "--flight", flight,
-                                        "--spread", f"{spread:.1f}", "--results", results]
+                                        "--spread", f"{spread:.1f}", "--results", results,
+                                        "--surplus-reserve", f"{SURPLUS_RESERVE:g}"]
                    + sum([["--baseline-results", self.results(seed)] for seed in seeds], []),
                    [results, self.tool / name, asbuilt, flight, ROOT / "anglerfish", ESTIMATOR,
                     self.config] + [self.results(seed) for seed in seeds],
@@ -316,7 +323,8 @@ def reduced(run):
     run.parallel(calls)
 
     run.stage("rebudget.round0", ["anglerfish", "rebudget", "--config", run.config, "--work", run.tool,
-                                  "--round", "0", "--results", results],
+                                  "--round", "0", "--results", results,
+                                  "--surplus-reserve", f"{SURPLUS_RESERVE:g}"],
               [results, run.tool / "round0", ROOT / "anglerfish", run.config],
               [run.tool / "round1" / "budget.json"])
 

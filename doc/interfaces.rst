@@ -58,6 +58,8 @@ candidate period given on its command line overrides it.
    derate      = 0.05
    uncertainty = { setup = 20.0, hold = 10.0 }
    setup_reserve = 40.0                      # optional, ps each path keeps back, 0 by default
+   surplus_reserve = 0.5                     # optional, part of the surplus that a data path with
+                                             # one budgeted segment keeps back from round 1 on, 0 by default
 
    [corners.slow]
    liberty = "SS"                            # ASAP7 Liberty corner tag
@@ -241,7 +243,9 @@ A path's ``setup`` record at a corner and mode holds its whole ``room``, the
 segments, its ``slack``: the room less the reserve less the sum of the
 shares, so that the shares of a path that fits sum to at most the room less
 the reserve, never to the room. ``setup_reserve`` at the top gives the R in
-ps that the round was budgeted with.
+ps that the round was budgeted with, and ``surplus_reserve`` the part F of
+the surplus that its data paths with one budgeted segment keep back (0 in
+round 0).
 Each entry of ``hold_fixes`` gives the path, mode and segment that takes a
 hold shortfall, the shortfall at the fast corner (``extra``) and its setup cost at the slow
 corner (``slow_cost``): the drop in the least setup spare of a block segment,

@@ -367,6 +367,26 @@ share and moves time by these rules. Each path keeps its reserve (section
 moves between rounds only as the room does, and every rule below works on
 the room less the reserve.
 
+A data path with one budgeted segment, such as a block output to a chip
+pin, has no other block to give its room to, so its segment's share is its
+whole room less R. A block builds such a path up to the share it is given,
+and a slow path moves with every rebuild. From the first rebudget on, such a
+path (setup check, not recovery or removal) keeps back a reserve of
+min(S, max(R, F S)), where S = max(0, room - D) is its surplus over its
+synthesized demand and F is ``surplus_reserve`` of the configuration (0 when
+absent) or ``--surplus-reserve``, a fraction of at least 0 and below 1. A
+reset path keeps R alone, since a reset tree built faster takes removal
+slack. Paths with two or more budgeted segments keep R alone: cut on them,
+the reserve would take shares below what the blocks built, and on runs/31's
+round 0 it listed 1,111 over-committed paths against 159. Round 0 keeps R
+alone, because the A2 configuration is frozen with round 0 of runs/29, so
+``make full`` passes F = 0.5 to rebudget only. For example, the hub's
+``mem_req_wdata_o[21]`` in round 1 of runs/31, with a room of 657.1 ps and
+a demand of 241.0 ps (slow, func), had a share of 617.1 ps. The hub built it
+to between 571.3 and 696.7 ps in rounds 0 to 3, and to 283.5 ps on the fixed
+split's share in baseline seed 1. With F = 0.5 the path keeps back 208.1 ps
+and the share is 449.1 ps.
+
 A segment's achieved delay is the harvested one less the setup cost of the
 hold delay that round K planned inside the block for that port (the sum of
 the ``slow_cost`` of its block hold fixes, at most their ``extra`` times the

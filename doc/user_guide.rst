@@ -185,6 +185,10 @@ key                 required  reduced value                             use
 ``uncertainty``     yes       ``{setup = 20.0, hold = 10.0}``           clock uncertainty (ps)
 ``setup_reserve``   no        ``40.0``                                  setup room (ps) that each path keeps
                                                                         back as slack, 0 when absent
+``surplus_reserve`` no        ``0.5``                                   part of its surplus that a data path
+                                                                        with one budgeted segment keeps back
+                                                                        from the first rebudget on, 0 when
+                                                                        absent (section 3.7)
 ``vt``              no        ``["LVT", "RVT", "SLVT"]``                kit Vt flavours, all three by
                                                                         default
 ``macros``          no        six ``fakeram7_*`` names                  SRAM Liberty and LEF names
@@ -199,6 +203,9 @@ key                 required  reduced value                             use
 The keys ``layer_rc``, ``pin_loads``, ``clock_entry`` and ``setup_reserve``
 are given in both committed configurations. ``setup_reserve`` is 40.0 ps in
 both, the per-endpoint rerun spread of the A2 baselines (40.7 ps, runs/20).
+``surplus_reserve`` is in neither: the A2 configuration is frozen with its
+round 0, so ``make full`` and the reduced run pass ``--surplus-reserve 0.5``
+to rebudget.
 Without ``layer_rc`` the platform's layer RC is used alone, and without
 ``pin_loads`` a partition input is loaded as the input of the top buffer
 cell. Without ``clock_entry`` export keeps the clock
@@ -414,6 +421,10 @@ option                    required  default  value
 ``--spread``              no        1.0      ps of rerun spread below which moves stop
 ``--reserve PS``          no        config   setup room that each path keeps back, in place
                                              of ``setup_reserve``
+``--surplus-reserve F``   no        config   part of its surplus over its demand that a data
+                                             path with one budgeted segment keeps back, at
+                                             least R, in place of ``surplus_reserve``; at
+                                             least 0 and below 1
 ``--results``             no        work     harvested round, ``results/`` of the work
                                              folder by default
 ========================  ========  =======  ==============================================
@@ -705,6 +716,9 @@ key                  value
 ``uncertainty``      ``setup`` and ``hold`` uncertainty (ps)
 ``setup_reserve``    setup room that each path keeps back at most (ps), from the
                      configuration or ``--reserve``
+``surplus_reserve``  part of its surplus that a data path with one budgeted segment
+                     keeps back, from the configuration or ``--surplus-reserve``;
+                     0 in round 0
 ``slow_fast_ratio``  slow-to-fast delay ratio of the hold cell in the kit, used to
                      cost hold delay at the slow corner
 ``paths``            every crossing path, by name (the pins joined with ``" > "``)
@@ -757,7 +771,9 @@ field                      value (ps)
                            specification*, section 3.4)
 ``setup.reserve``          part of the room that the path keeps back as slack, the
                            least of ``setup_reserve`` and the room less the
-                           segments' synthesized demand, and 0 where that is negative
+                           segments' synthesized demand, and 0 where that is negative;
+                           from round 1 on a data path with one budgeted segment
+                           keeps at least ``surplus_reserve`` times that surplus
 ``setup.shares``           setup share of each budgeted segment, which sum to at most
                            the room less the reserve
 ``setup.slack``            room less the reserve and the sum of the shares

@@ -828,7 +828,7 @@ def assemble(plan):
         "derate": Exact(plan.config.derate),
         "uncertainty": {"setup": plan.config.setup_uncertainty, "hold": plan.config.hold_uncertainty},
         "setup_reserve": plan.reserve,
-        "surplus_reserve": plan.surplus_part,
+        "surplus_reserve": Exact(plan.surplus_part),
         "slow_fast_ratio": Exact(getattr(plan, "ratio", 0.0)),
         "paths": paths,
         "ports": ports,

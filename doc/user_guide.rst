@@ -702,8 +702,9 @@ in *anglerfish-tb specification*, section 3.5.
 ---------------
 
 ``budget.json`` (format ``anglerfish-budget-1``) holds the whole split of one
-round. Every number is rounded to 0.1, apart from ``derate`` and
-``slow_fast_ratio``, which are written to four places, and keys are sorted.
+round. Every number is rounded to 0.1, apart from ``derate``,
+``surplus_reserve`` and ``slow_fast_ratio``, which are written to four
+places, and keys are sorted.
 Its top-level keys are given in the following table.
 
 ===================  ==================================================================
@@ -773,7 +774,8 @@ field                      value (ps)
                            least of ``setup_reserve`` and the room less the
                            segments' synthesized demand, and 0 where that is negative;
                            from round 1 on a data path with one budgeted segment
-                           keeps at least ``surplus_reserve`` times that surplus
+                           keeps at least ``surplus_reserve`` times that surplus,
+                           and a reset path keeps the first figure alone
 ``setup.shares``           setup share of each budgeted segment, which sum to at most
                            the room less the reserve
 ``setup.slack``            room less the reserve and the sum of the shares

@@ -100,28 +100,28 @@ The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
 runs are 05 to 10.
 
-The current code's figures come from `make full` on commit `0b3cf8d`
-(runs/31). There each donor keeps its own rerun spread across the three
-baseline seeds as its guard, in place of the chip's per-endpoint spread of
-45.4 ps (specification 3.7). The run kept the floorplan, the three judged
-baselines and round 0 of runs/29 and built rounds 1 to 3 again. Round 3,
-the last that the stop rule allows and the round judged, has no boundary
-hold miss (worst +14.1 ps), no half-mode setup loss, no internal setup
-loss, 28 / 1 slew misses and -2.2% standard-cell area. It misses the func
-setup bar with -382.3 ps on 20 hub outputs to the memory port (known issue
-38), internal hold with -26.4 ps on one SRAM pin of each slice (known issue
-4) and the flight estimate (17.9% / 18.7%). Its masters pass sign-off
-placement, routing and equiv, and its DR-01 check, which `make full` now
-runs on the last round, passes. No round of runs/31 meets every bar but the
-flight estimate: round 1 misses half setup (-4.6 ps against -2.1 ps) and
-round 2 has 29 boundary hold misses.
+The current code's figures come from `make full` on commit `e78b7b2`
+(runs/32). There a data path with one budgeted segment, such as a hub
+output to the chip's memory port, keeps back half of its surplus over its
+demand from the first rebudget on, at least the 40 ps reserve
+(specification 3.7). The run kept the floorplan, the three judged
+baselines and round 0 of runs/29 and built rounds 1 to 3 again. Every
+round meets every bar but the flight estimate (15.2% / 16.6% in round 3).
+Round 3, the last that the stop rule allows and the round judged, has no
+boundary hold miss (worst +13.5 ps), no func or half boundary setup loss
+(worst +22.1 ps), -147.1 ps of internal setup against a limit of
+-2,003.1 ps, no internal hold loss, 52 / 1 slew misses and -2.3%
+standard-cell area. Its masters pass sign-off placement, routing and
+equiv, and its DR-01 check passes. Its budget lists 47 over-committed paths (known issue 7), and the
+rounds end on the cap (known issue 34).
 
-The run before, `make full` on commit `32e6a8b` (runs/30), met every bar
-but the flight estimate on round 2 and missed func setup on round 3
-(-132.9 ps), behind the hub's `in_rsp_valid_i[2]`, which runs/31 meets.
-runs/29 (commit `a71e2e1`, the code of `7693980`) met every bar but the
-flight estimate on rounds 1 to 3. The baselines of these runs miss hold on
-10 and 58 endpoints in func and half at fast (known issue 37).
+runs/31 (commit `0b3cf8d`) missed func setup on round 3 with -382.3 ps
+on 20 hub outputs to the memory port, which the hub had built up to
+shares of some 617 ps. runs/30 (commit `32e6a8b`) met every bar but the
+flight estimate on round 2 and missed func setup on round 3 (-132.9 ps).
+runs/29 (commit `a71e2e1`) met every bar but the flight estimate on
+rounds 1 to 3. The baselines of these runs miss hold on 10 and 58
+endpoints in func and half at fast (known issue 37).
 
 Earlier full runs:
 
@@ -133,16 +133,35 @@ Earlier full runs:
 | runs/27 | `eae1db8` | top on the fitted layer RC (runs/26); rounds 1 to 3 met every bar but the flight estimate, with baselines that miss hold (known issue 37) |
 | runs/29 | `a71e2e1` | top hold on early-arc views (runs/28); rounds 1 to 3 met every bar but the flight estimate |
 | runs/30 | `32e6a8b` | failed paths only where the room as built is exceeded; round 2 met every bar but the flight estimate, round 3 missed func setup |
+| runs/31 | `0b3cf8d` | each donor guarded by its own spread across the baseline seeds; round 3 missed func setup and internal hold |
 
 ### Bars
 
 The bars of the requirements are given in the following table for the
-rounds of runs/31, judged flat at 850 ps in a fresh OpenSTA process (5%
+rounds of runs/32, judged flat at 850 ps in a fresh OpenSTA process (5%
 derate, both corners and modes) against the mean of the three baseline
 seeds of runs/29, which it shares. They have means of -286.5 ps (func) and
 -5.3 ps (half) boundary setup TNS, -405.8 ps of internal setup TNS and
 18,855.0 um2 of standard cells. Round 0 is that of runs/29. Each round is
 seed 1 only.
+
+| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
+|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 (worst +10.4 ps) | 0 (worst +6.5 ps) | 0 (worst +13.5 ps), met |
+| boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | 0 | 0 | 0 (worst +22.1 ps), met |
+| boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | 0 | 0 | 0 (worst +73.4 ps), met |
+| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 244 (451) | 102 (209) | 47 (82), listed in round 3's budget with reasons (known issue 7) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 16.2% / 17.8% | 17.6% / 18.8% | 15.2% / 16.6%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -2,003.1 ps | 0 | -152.6 | -25.0 | -147.1, met |
+| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 26 / 1 | 35 / 2 | 52 / 1, met |
+| total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.9% / -2.7% | -1.7% / -2.5% | -1.6% / -2.3%, met |
+| budget pass at full size | minutes | 0.5 min | rebudget 0.2 min | rebudget 0.2 min | rebudget 0.2 min |
+| rebudget converges | moves shrink, the last round built is the best | correction 730.3 ps into round 1 | 137.0 ps into round 2 | 100.1 ps into round 3, ended by the three-round cap | missed: the correction stays above the spread (known issue 34) |
+| DR-01 invariant check | PASS | not run | not run | not run | PASS, run by `make full` |
+
+The same bars for runs/31, with the 40 ps reserve alone on every path,
+are given below.
 
 | bar | target | round 0 | round 1 | round 2 | round 3, verdict |
 |---|---|---|---|---|---|
@@ -159,35 +178,18 @@ seed 1 only.
 | rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 113.9 ps into round 2 | 126.0 ps into round 3, ended by the three-round cap | missed: the correction does not shrink (known issue 34) |
 | DR-01 invariant check | PASS | not run | not run | not run | PASS, run by `make full` |
 
-The same bars for runs/30, with every donor guarded by the chip's spread,
-are given below.
-
-| bar | target | round 0 | round 1 | round 2 | round 3, verdict |
-|---|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 | 0 (worst +18.3 ps) | 0 (worst +19.0 ps), met |
-| boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | 0 | 0 | -132.9 on 19 endpoints, missed (known issue 38) |
-| boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | -91.8 (the `sb_irq[2]` top net) | 0 | 0, met |
-| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 161 (285) | 24 (55) | 16 (31), listed in round 3's budget with reasons (known issue 7) |
-| flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 15.2% / 16.0% | 15.2% / 16.4% | 16.0% / 17.7%, missed (known issue 5) |
-| internal setup TNS, slow | no worse than -2,003.1 ps | 0 | 0 | 0 | -4.4, met |
-| internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
-| slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 28 / 1 | 48 / 1 | 32 / 1, met |
-| total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.8% / -2.7% | -1.3% / -1.9% | -1.9% / -2.9%, met |
-| budget pass at full size | minutes | 0.4 min | rebudget 0.2 min | rebudget 0.1 min | |
-| rebudget converges | moves shrink, the last round built is the best | correction 447.4 ps into round 1 | 155.5 ps into round 2 | 115.1 ps into round 3, ended by the three-round cap | moves shrink, but round 2 is better than round 3 (missed) |
-| DR-01 invariant check | PASS | not run | not run | not run | PASS |
-
 The earlier runs' tables are in their records (runs/20, runs/23, runs/24,
-runs/27 and runs/29).
+runs/27, runs/29 and runs/30).
 
 ### Met
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 541 passed, 0 failed | `make unit` in `.ci/run` of `bbacae8` |
+| unit and specification tests | 559 passed, 0 failed | `make unit` in `.ci/run` of `55d778f` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `bbacae8` in 19 min: 541 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `55d778f` in 19 min: 559 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
 | over-committed paths in the final budget | 18 (36 entries) with donors guarded by their own spread (runs/31), 16 (31) in runs/30, against 52 (109) on the rules before | runs/30, runs/31 |
 | A2 with donors guarded by their own spread, round 3 | 0 boundary hold misses (worst +14.1 ps), 0 ps half boundary setup TNS, no internal setup loss, 28 / 1 slew misses against 65 / 30, -2.2% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/31 |
@@ -209,28 +211,25 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- On runs/31, the run of the current code, round 3 (the round judged)
-  misses the func boundary setup bar with -382.3 ps against -114.6 ps, on
-  20 hub outputs to the memory port that have no donor (known issue 38),
-  and the internal hold bar with -26.4 ps on one SRAM pin of each slice
-  (known issue 4). Round 3 of runs/30 missed func setup by less (-132.9
-  ps), and round 3 of runs/29 met it.
 - The rounds end on the three-round cap, because the top's own hold repair
   moves short nets' flights by some 160 ps between rounds (known issue 34).
-  The last round built is not the best in runs/30 or runs/31.
+  The correction into round 3 of runs/32 is 100.1 ps against a spread of
+  45.4 ps. Round 3 of runs/32 meets the same bars as round 2, but its
+  internal setup (-147.1 against -25.0 ps), slew and flight figures are
+  worse, so the last round built is not the best.
 - The flight bar is missed after three attempts (known issue 5). Its best
-  figures are 17.0% / 18.7% from one top built with the fitted layer RC
-  (runs/26) and 17.0% / 18.3% from round 3 of runs/27. In runs/29 it is
-  17.0% / 17.8% in round 1. Two baseline seeds' extracted flights agree
-  within 10% on 51 to 59% of the sinks, so the bar lies below the rerun
-  spread of the flow.
+  figures are 17.9% / 18.7% (round 3 of runs/31) and 17.6% / 19.7% (round
+  1 of runs/31), and round 3 of runs/32 has 15.2% / 16.6%. Two baseline
+  seeds' extracted flights agree within 10% on 51 to 59% of the sinks, so
+  the bar lies below the rerun spread of the flow.
 - The baselines of runs/29 miss hold on 10 / 58 endpoints (func / half,
   three seeds, -16.6 ps worst) on the top flow with early-arc views. The
   clock branches to the cores stay on M2 (known issue 37).
-- Over-committed paths: the final budget of runs/31 lists 18 paths (16 in
-  runs/30, 52 in runs/29), each with its reason, where the requirements ask
-  for a listed few. Thirteen are hub outputs to the memory port (known
-  issues 7 and 38).
+- Over-committed paths: the final budget of runs/32 lists 47 paths (18
+  in runs/31, 16 in runs/30), each with its reason, where the requirements
+  ask for a listed few. Half are hub paths at the chip's memory and I/O
+  ports, whose smaller shares the hub misses by a few ps while the paths
+  keep the rest of their surplus as slack (known issue 7).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -383,6 +382,17 @@ Every entry gives its reason.
    ps worst), a hub output to slice 2 and the phase input of core 2. An
    offline rebudget of runs/30's harvests with the same rule listed 9, but
    each chained round's blocks moved again.
+   Round 3's budget of runs/32 lists 47 paths (82 entries, rounds 1 and 2:
+   244 and 102 paths), up to 34.6 ps under their least delay (median
+   5.1 ps). Since commit `e78b7b2` a one-segment data path keeps back half
+   of its surplus, so its share lies well below its room, and the hub
+   misses it by a few ps on 24 paths at the chip's memory and I/O ports.
+   Those paths keep the rest of the surplus as slack (the judged chip
+   meets func setup by +22.1 ps or more). The others are 11 core requests
+   through a slice into the hub's `fwd_valid_i`, 4 slice valids into the
+   hub's `in_rsp_valid_i`, 3 core 3 addresses, the phase inputs of cores 2
+   and 3, a slice through arc and two hub outputs. The judged round-3 chip
+   meets every one of them.
 8. The cores' internal setup in round 0 of runs/20 was -877.5 ps at slow in
    each core's own report against -30.3 ps in baseline seed 1, on a path
    from the data cache's tag SRAM to the store-data registers through a
@@ -556,7 +566,9 @@ Every entry gives its reason.
     runs/30), where the budgets of rounds 1 to 3 plan no hold cell. Without
     the margin the same top had 21 boundary hold misses (-15.0 ps worst),
     so it stays. A budget that asked the blocks for the margin was not
-    tried (runs/31, section 4).
+    tried (runs/31, section 4). In runs/32 the correction is 730.3, 137.0
+    and 100.1 ps into rounds 1 to 3, and round 2 has better internal
+    setup, slew and flight figures than round 3.
 35. Planted fault M005 of tests/mutants/table.tsv was moved onto the line of
     the budget's top-net spare that the setup reserve rewrote (room less the
     reserve in place of the room), because the harness fails a row whose
@@ -594,7 +606,7 @@ Every entry gives its reason.
     branches stay on M2, because moving them changes the frozen floorplan. The fitted file
     itself was fitted on a reduced top repaired on the platform RC and was
     not fitted again.
-38. Round 3 of runs/30, the round judged, misses the func boundary setup
+38. Round 3 of runs/30, the round judged, missed the func boundary setup
     bar (-132.9 ps on 19 endpoints against -114.6 ps). Sixteen of the
     endpoints are the hub's `fwd_rsp_data_q` registers (-15.9 ps worst),
     and three are memory-port outputs. Only the worst was traced, to slice
@@ -618,3 +630,13 @@ Every entry gives its reason.
     in known issue 34. This is the second attempt on the bar's miss in the
     judged round. Its best figure on the current arrangement is 0 (round 3
     of runs/29).
+    The hub met its share on these outputs at global route in every round
+    and lost up to 76 ps after detailed route and extraction. A path with
+    one budgeted segment had its whole room less 40 ps as its share (617 ps
+    on `mem_req_wdata_o[21]` against a demand of 241 ps), and the hub built
+    up to it. In the third attempt (runs/32) such a path keeps back half of
+    its surplus from the first rebudget on. The hub then built the 70
+    outputs to 433 to 470 ps (median, rounds 1 to 3) against shares of
+    about 450 ps, and every round of runs/32 meets the bar with 0 ps. The
+    rule lists more over-committed paths (known issue 7) and was not
+    applied to round 0, whose configuration is frozen.

@@ -105,15 +105,17 @@ The current code's figures come from `make full` on commit `e78b7b2`
 output to the chip's memory port, keeps back half of its surplus over its
 demand from the first rebudget on, at least the 40 ps reserve
 (specification 3.7). The run kept the floorplan, the three judged
-baselines and round 0 of runs/29 and built rounds 1 to 3 again. Every
-round meets every bar but the flight estimate (15.2% / 16.6% in round 3).
+baselines and round 0 of runs/29 and built rounds 1 to 3 again. The
+chip of every round meets the hold, setup, internal, electrical and area
+bars and misses the flight estimate (15.2% / 16.6% in round 3).
 Round 3, the last that the stop rule allows and the round judged, has no
 boundary hold miss (worst +13.5 ps), no func or half boundary setup loss
 (worst +22.1 ps), -147.1 ps of internal setup against a limit of
 -2,003.1 ps, no internal hold loss, 52 / 1 slew misses and -2.3%
 standard-cell area. Its masters pass sign-off placement, routing and
-equiv, and its DR-01 check passes. Its budget lists 47 over-committed paths (known issue 7), and the
-rounds end on the cap (known issue 34).
+equiv, and its DR-01 check passes. Its budget lists 47 over-committed
+paths (known issue 7), and the rounds end on the cap with round 2 better
+than round 3 (known issue 34), so those two bars are missed.
 
 runs/31 (commit `0b3cf8d`) missed func setup on round 3 with -382.3 ps
 on 20 hub outputs to the memory port, which the hub had built up to
@@ -189,7 +191,7 @@ runs/27, runs/29 and runs/30).
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
 | reduced loop in CI, from an empty build | `.ci/run` of commit `55d778f` in 19 min: 559 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
-| A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
+| A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
 | over-committed paths in the final budget | 18 (36 entries) with donors guarded by their own spread (runs/31), 16 (31) in runs/30, against 52 (109) on the rules before | runs/30, runs/31 |
 | A2 with donors guarded by their own spread, round 3 | 0 boundary hold misses (worst +14.1 ps), 0 ps half boundary setup TNS, no internal setup loss, 28 / 1 slew misses against 65 / 30, -2.2% standard-cell area; sign-off placement, routing and equiv PASS on its three masters | runs/31 |

@@ -60,8 +60,9 @@ of standard cells), seed 1 only.
 | over-committed paths in its budget (entries) | 244 (451) | 102 (209) | 47 (82) |
 | rebudget into the round: correction | 730.3 ps | 137.0 ps | 100.1 ps, ended by the three-round cap |
 
-Every round meets every bar but the flight estimate (`bars.json` of each
-round). On the 70 memory-port outputs the hub came within a few ps of its
+The chip of every round meets every bar of `bars.json` but the flight
+estimate. The over-commitment and convergence bars, which the budgets
+carry, are missed. On the 70 memory-port outputs the hub came within a few ps of its
 smaller share, and its built delay moved far less between rounds:
 
 | round | share, median | built, median | built, largest | worst slack at the hub | outputs over share |

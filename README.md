@@ -632,7 +632,7 @@ Every entry gives its reason.
     in known issue 34. This is the second attempt on the bar's miss in the
     judged round. Its best figure on the current arrangement is 0 (round 3
     of runs/29).
-    The hub met its share on these outputs at global route in every round
+    The hub was within 1 ps of its shares at global route in every round
     and lost up to 76 ps after detailed route and extraction. A path with
     one budgeted segment had its whole room less 40 ps as its share (617 ps
     on `mem_req_wdata_o[21]` against a demand of 241 ps), and the hub built

@@ -6,9 +6,9 @@ paths keeping back half of their surplus.
 
 ## 1. Cause and fix
 
-The hub met its whole budget at global route in every round of runs/31
-(slack +0.04 to +0.96 ps) and then lost up to 76 ps on these outputs after
-detailed route and extraction. Its own final report of round 3 read:
+The hub was within 1 ps of its whole budget at global route in every
+round of runs/31 (slack -0.9 to +1.0 ps) and then lost up to 76 ps on
+these outputs after detailed route and extraction. Its own final report of round 3 read:
 
     [INFO FLW-0009] Clock clk slack 0.508                  (5_1_grt)
     corner_report: slow   setup wns     -72.05 tns     -2010.12   (6_report)
@@ -62,8 +62,9 @@ of standard cells), seed 1 only.
 
 The chip of every round meets every bar of `bars.json` but the flight
 estimate. The over-commitment and convergence bars, which the budgets
-carry, are missed. On the 70 memory-port outputs the hub came within a few ps of its
-smaller share, and its built delay moved far less between rounds:
+carry, are missed. On the 70 memory-port outputs the hub came within a few
+ps of its smaller share, and its built delay moved far less between
+rounds:
 
 | round | share, median | built, median | built, largest | worst slack at the hub | outputs over share |
 |---|---|---|---|---|---|
@@ -96,8 +97,9 @@ given in section 5.
 
 ## 4. Wall time
 
-The run started at 15:29 and ended at 19:50 with the DR-01 check, about 4 h 21 min. The
-baseline harvests took 2.9 min side by side, because the package changed.
+The run started at 15:29 and ended at 19:50 with the DR-01 check, about
+4 h 21 min. The baseline harvests were run again, 2.9 min side by side,
+because the package had changed.
 
 | part | round 1 | round 2 | round 3 |
 |---|---|---|---|
@@ -110,7 +112,7 @@ baseline harvests took 2.9 min side by side, because the package changed.
 `make full` harvested round 3 and ran the DR-01 check on it, which took
 18.4 min. It passes. Every path is timed, no path whose segments met
 their shares has negative judge slack, and the 102 func paths at slow with
-a segment over its share still meet (+22.1 ps worst):
+a segment over its share still meet, the least slack being +22.1 ps:
 
     frame         paths  timed    met    worst  breach  budget  judge  known
     func.fast      3577   3577   3577    229.5       0       0      0      0

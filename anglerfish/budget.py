@@ -708,20 +708,37 @@ def path_reasons(plan):
                 short = [(segment, shares[segment], plan.demand(segment, corner, mode, "max")) for segment in budgeted
                          if shares[segment] + TOLERANCE < plan.demand(segment, corner, mode, "max")]
                 through = [item for item in short if item[0][0] == "through"]
-                if through:
-                    segment, share, demand = through[0]
-                    found.append(reasons.unmet("through_over_share", {
-                        "segment": segment_key(segment), "share": share, "least": demand}, **where))
-                elif short:
-                    segment, share, demand = short[0]
-                    found.append(reasons.unmet("segment_over_share", {
-                        "segment": segment_key(segment), "share": share, "least": demand}, **where))
+                if not short:
+                    continue
+                segment, share, demand = (through or short)[0]
+                figures = {"segment": segment_key(segment), "share": share, "least": demand}
+                margin = least_margin(plan, path, mode, corner)
+                if margin >= -TOLERANCE:
+                    # The path's least delays fit its time available, so it is
+                    # not over-committed: a reserve or a donor's guard holds
+                    # the time that the segment is asked to recover.
+                    figures["margin"] = margin
+                    found.append(reasons.unmet("share_below_least", figures, **where))
+                else:
+                    found.append(reasons.unmet("through_over_share" if through else "segment_over_share",
+                                               figures, **where))
     return found
+
+
+def least_margin(plan, path, mode, corner):
+    """A path's time available less the least delays of its budgeted segments."""
+    frame = plan.frame_of[(path.ident, mode, corner)]
+    return frame["setup_room"] - sum(plan.demand(segment, corner, mode, "max") for segment in path.budgeted())
 
 
 def port_reasons(plan, budgets):
     """Feasibility of what the written SDC demands of each master, at the slow corner."""
     found = []
+    through_paths = {}
+    for mode in plan.modes:
+        for path in plan.active[mode]:
+            for segment in path.budgeted():
+                through_paths.setdefault((mode, segment), []).append(path)
     for (master, key), modes in sorted(budgets.items()):
         for mode, entry in sorted(modes.items()):
             if "setup" not in entry:
@@ -729,10 +746,16 @@ def port_reasons(plan, budgets):
             binding = entry["setup"]
             demand = plan.demand(binding["segment"], "slow", mode, "max")
             if binding["share"] + TOLERANCE < demand:
-                reason = "through_over_share" if key.startswith("through:") else "segment_over_share"
-                found.append(reasons.unmet(reason, {"share": binding["share"], "least": demand,
-                                                    "instance": binding["instance"]},
-                                           master=master, port=key, mode=mode, path=binding["path"]))
+                figures = {"share": binding["share"], "least": demand, "instance": binding["instance"]}
+                paths = through_paths.get((mode, binding["segment"]), [])
+                margins = [least_margin(plan, path, mode, "slow") for path in paths]
+                if margins and min(margins) >= -TOLERANCE:
+                    figures["margin"] = min(margins)
+                    reason = "share_below_least"
+                else:
+                    reason = "through_over_share" if key.startswith("through:") else "segment_over_share"
+                found.append(reasons.unmet(reason, figures, master=master, port=key, mode=mode,
+                                           path=binding["path"]))
     return found
 
 

@@ -197,6 +197,7 @@ def cmd_budget(args, config):
     staging = Staging()
     stage_round(staging, round_folder(work, args.round), plan, budget)
     staging.commit()
+    print(f"round{args.round}: {listed_paths(budget)}")
 
 
 def load_seed(folder, masters, modes):
@@ -251,7 +252,17 @@ def cmd_rebudget(args, config):
     stage_round(staging, round_folder(work, plan.round), plan, budget)
     staging.commit()
     state = "converged" if budget["moves"]["converged"] else "moving"
-    print(f"round{plan.round}: largest move {budget['moves']['largest']:.1f} ps, {state}")
+    print(f"round{plan.round}: largest move {budget['moves']['largest']:.1f} ps, {state}, {listed_paths(budget)}")
+
+
+def listed_paths(budget):
+    """The count of over-committed paths and of paths listed with a share below its least delay."""
+    from anglerfish import reasons
+    over = {entry["path"] for entry in budget["unmet"]
+            if entry.get("path") and entry["reason"] in reasons.OVER_COMMITTED}
+    below = {entry["path"] for entry in budget["unmet"]
+             if entry.get("path") and entry["reason"] == "share_below_least"} - over
+    return f"{len(over)} over-committed paths, {len(below)} more with a share below its least delay"
 
 
 def cmd_baseline(args, config):

@@ -279,6 +279,8 @@ reason                 meaning
 flight_over_period     the top-level flight alone exceeds the time available
 segment_over_share     a segment's least achievable delay exceeds its share
 through_over_share     a through arc's least delay exceeds its share
+share_below_least      a share lies below its segment's least delay on a
+                       path whose least delays fit (not over-committed)
 hold_unabsorbed        a hold shortfall that no segment can take without
                        breaking setup
 latency_mismatch       the clock-latency difference between the two ends

@@ -294,7 +294,14 @@ times the ratio, and those shares are fixed for every later path. A port
 bit's written share is the least over its paths and placements at the slow
 corner, and every path is checked again on the written shares. A path whose
 least delays do not fit is over-committed. It still gets shares, and
-``budget.json`` lists it with a reason.
+``budget.json`` lists it with a reason. A segment whose share lies below its
+least delay on a path whose least delays fit the time available is not
+over-committed. A reserve (section 3.7) or a donor's guard holds the time
+that it is asked to recover, and it is listed as ``share_below_least`` with
+the path's margin, its time available less the sum of its least delays. A
+port bit's written share is judged the same way on every path through its
+binding segment. Over-commitment is counted on the other four setup
+reasons.
 
 3.5 Hold and its conflict with setup
 ------------------------------------
@@ -655,8 +662,10 @@ file                                        rules
 Every unmet budget carries exactly one reason from the fixed list of
 *anglerfish-tb interfaces and formats*, section 6. Each entry also names where
 it applies (path, or master and port, with mode, corner and check). For a
-path's setup check the first four reasons are tried in the order of the
-table, and the first that applies is kept. The figures that each reason carries are given in the
+path's setup check the first five reasons are tried in the order of the
+table, and the first that applies is kept. The last three of those five
+name the path's first segment below its share, a through arc first;
+``share_below_least`` applies where the path's least delays fit. The figures that each reason carries are given in the
 following table.
 
 ======================  =========================================================
@@ -667,6 +676,9 @@ latency_mismatch        edge separation, launch latency, capture latency, and
 flight_over_period      fixed delay (flight and top cells), room before flights
 through_over_share      segment or instance, share, least delay
 segment_over_share      segment or instance, share, least delay
+share_below_least       segment or instance, share, least delay, margin (time
+                        available less the least delays, the least over the
+                        binding segment's paths for a port bit)
 hold_unabsorbed         shortfall, its slow-corner cost, best spare
 no_history              share given, instance
 ======================  =========================================================

@@ -369,8 +369,8 @@ option         required  value
 Under ``--round`` a sink's required time is its estimate plus the least
 slow-corner spare of its paths. A path's spare is its setup slack in
 ``roundK/budget.json`` less its shortfall from the ``unmet`` list there:
-for ``segment_over_share`` and ``through_over_share`` the least delay
-beyond the share, for ``flight_over_period`` the flight beyond the room.
+for ``segment_over_share``, ``through_over_share`` and
+``share_below_least`` the least delay beyond the share, for ``flight_over_period`` the flight beyond the room.
 A net whose sinks need more than 0.05 ps below their estimate is
 rebuffered by van Ginneken's programme, and the new placement is kept only
 if it improves the net's worst slack. A round must be budgeted again after
@@ -379,8 +379,11 @@ a new estimate.
 3.4 budget
 ----------
 
-Budget splits the floorplan's budget and writes ``roundK/``. The options are
-given in the following table.
+Budget splits the floorplan's budget and writes ``roundK/``. It prints one
+line, for example ``round0: 0 over-committed paths, 0 more with a share below
+its least delay``: the paths listed in ``unmet`` for one of the four reasons
+of over-commitment, and the others listed as ``share_below_least``
+(section 4.5). The options are given in the following table.
 
 =================  ========  =======  ================================================
 option             required  default  value
@@ -401,7 +404,9 @@ a path whose blocks meet their shares keeps that much slack at the chip.
 
 Rebudget reads round K, the block results and the inputs of budget, and
 writes round K+1. It prints one line, for example
-``round1: largest move 18.0 ps, converged`` (or ``moving``). The options are
+``round1: largest move 18.0 ps, converged, 0 over-committed paths, 0 more
+with a share below its least delay`` (or ``moving``), the counts as for
+budget. The options are
 given in the following table.
 
 ========================  ========  =======  ==============================================
@@ -852,8 +857,10 @@ field           value
 -----------
 
 Every entry of ``unmet`` carries exactly one reason, and a budget listed
-twice keeps its first. For a path's setup check the first four reasons
-below are tried in order, and the first that applies is kept. The reasons
+twice keeps its first. For a path's setup check the first five reasons
+below are tried in order, and the first that applies is kept. The first
+four mark the path as over-committed: its least delays do not fit the time
+available. ``share_below_least`` does not. The reasons
 and their figures are given in the following table.
 
 .. list-table::
@@ -885,6 +892,13 @@ and their figures are given in the following table.
    * - ``segment_over_share``
      - as ``through_over_share``
      - A port's least achievable delay exceeds its setup share.
+   * - ``share_below_least``
+     - as ``through_over_share``, and ``margin``
+     - A share lies below its segment's least delay, but the path's least
+       delays fit the time available, so the path is not over-committed.
+       ``margin`` is the time available less the sum of the least delays
+       (for a port bit, the least over the paths through the binding
+       segment). A reserve or a donor's guard holds that time.
    * - ``hold_unabsorbed``
      - ``shortfall``, ``slow_cost``, ``best_spare``
      - No segment can take a hold shortfall without breaking setup.
@@ -922,6 +936,9 @@ What a block owner does about each reason is given in the following table.
    * - ``segment_over_share``
      - The logic between the port and its register is made as fast as it
        allows, and a rebudget grants time as for a through arc.
+   * - ``share_below_least``
+     - The block closes its share as for ``segment_over_share``. A miss by
+       less than ``margin`` leaves the path within its time available.
    * - ``hold_unabsorbed``
      - The written ``-min`` is closed where setup allows, and never at the
        cost of the setup share. A miss that the judge then finds is reported
@@ -1045,7 +1062,8 @@ folder S, on copies of the run's ``floorplan.json``, ``demand/``,
 ``flight.json`` and ``results/``. Their round-0 SDCs are byte-identical to
 those that the round-0 blocks were built with
 (``build/cluster_r/p1200/round0/sdc``), and their round 1 is byte-identical
-to the run's ``tool/round1``. The commands are given below.
+to the run's ``tool/round1``. The commands, with the line that rebudget
+printed at that commit, are given below.
 
 .. code-block:: text
 

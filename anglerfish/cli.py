@@ -258,10 +258,11 @@ def cmd_rebudget(args, config):
 def listed_paths(budget):
     """The count of over-committed paths and of paths listed with a share below its least delay."""
     from anglerfish import reasons
-    over = {entry["path"] for entry in budget["unmet"]
-            if entry.get("path") and entry["reason"] in reasons.OVER_COMMITTED}
-    below = {entry["path"] for entry in budget["unmet"]
-             if entry.get("path") and entry["reason"] == "share_below_least"} - over
+    # A port bit's entry names only its binding path, which may fit while
+    # another path through the bit does not, so the paths' own entries count.
+    entries = [entry for entry in budget["unmet"] if entry.get("path") and "port" not in entry]
+    over = {entry["path"] for entry in entries if entry["reason"] in reasons.OVER_COMMITTED}
+    below = {entry["path"] for entry in entries if entry["reason"] == "share_below_least"} - over
     return f"{len(over)} over-committed paths, {len(below)} more with a share below its least delay"
 
 

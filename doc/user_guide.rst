@@ -381,9 +381,10 @@ a new estimate.
 
 Budget splits the floorplan's budget and writes ``roundK/``. It prints one
 line, for example ``round0: 0 over-committed paths, 0 more with a share below
-its least delay``: the paths listed in ``unmet`` for one of the four reasons
-of over-commitment, and the others listed as ``share_below_least``
-(section 4.5). The options are given in the following table.
+its least delay``. These are the paths whose own ``unmet`` entries carry one
+of the four reasons of over-commitment, and the other paths listed as
+``share_below_least`` (section 4.5). Port-bit entries are not counted,
+because each names only its binding path. The options are given in the following table.
 
 =================  ========  =======  ================================================
 option             required  default  value

@@ -654,6 +654,8 @@ file                                        rules
 ``tests/test_spec_reserve.py``              sections 3.4 and 3.7: the setup reserve per mode and
                                             corner, kept on the synthesized demand
 ``tests/test_spec_results_folder.py``       section 3.7: each round rebudgeted on its own harvest
+``tests/test_spec_surplus.py``              section 3.7: the part of the surplus that a one-segment data
+                                            path keeps back, from the first rebudget on
 ``tests/test_spec_share_below_least.py``    sections 3.4 and 5: over-committed paths against shares
                                             below their least delay on paths that fit
 ==========================================  ==========================================================

@@ -113,9 +113,17 @@ boundary hold miss (worst +13.5 ps), no func or half boundary setup loss
 (worst +22.1 ps), -147.1 ps of internal setup against a limit of
 -2,003.1 ps, no internal hold loss, 52 / 1 slew misses and -2.3%
 standard-cell area. Its masters pass sign-off placement, routing and
-equiv, and its DR-01 check passes. Its budget lists 47 over-committed
-paths (known issue 7), and the rounds end on the cap with round 2 better
-than round 3 (known issue 34), so those two bars are missed.
+equiv, and its DR-01 check passes. The rounds end on the cap with round 2
+better than round 3 (known issue 34), so the convergence bar is missed.
+
+runs/33 (`make full` on commit `5a0b221`) rebuilt nothing and derived every
+budget of runs/32 again, with over-commitment counted as the plan defines
+it: a path whose least delays do not fit its time available (specification
+3.4). The final budget has no over-committed path. It lists 47 paths as
+`share_below_least`, whose shares lie below what a block built while the
+path still fits, with at least 30.8 ps to spare (known issue 7). runs/33
+also traced the moving rooms to the top's slew repair on its global route
+(known issue 34).
 
 runs/31 (commit `0b3cf8d`) missed func setup on round 3 with -382.3 ps
 on 20 hub outputs to the memory port, which the hub had built up to
@@ -152,7 +160,7 @@ seed 1 only.
 | boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 | 0 (worst +10.4 ps) | 0 (worst +6.5 ps) | 0 (worst +13.5 ps), met |
 | boundary setup TNS, func, slow | at least 60% below -286.5 ps | -1,574.5 (hub outputs to the memory port) | 0 | 0 | 0 (worst +22.1 ps), met |
 | boundary setup TNS, half, slow | at least 60% below -5.3 ps | -3,581.1 (slice responses into cores 3, 0 and 1) | 0 | 0 | 0 (worst +73.4 ps), met |
-| over-committed crossing paths in budget.json (listed entries) | 0 apart from listed ones | 0 | 244 (451) | 102 (209) | 47 (82), listed in round 3's budget with reasons (known issue 7) |
+| over-committed crossing paths in budget.json (paths listed as `share_below_least`), runs/33 | 0 apart from listed ones | 0 (0) | 44 (200) | 0 (102) | 0 (47, each with at least 30.8 ps to spare), met |
 | flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 16.2% / 17.8% | 17.6% / 18.8% | 15.2% / 16.6%, missed (known issue 5) |
 | internal setup TNS, slow | no worse than -2,003.1 ps | 0 | -152.6 | -25.0 | -147.1, met |
 | internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
@@ -187,10 +195,11 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 559 passed, 0 failed | `make unit` in `.ci/run` of `55d778f` |
+| unit and specification tests | 568 passed, 0 failed | `make unit` in `.ci/run` of `5a0b221` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `55d778f` in 19 min: 559 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `5a0b221` in 20 min: 568 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| over-committed paths in the final budget | 0, with 47 paths listed as `share_below_least` (at least 30.8 ps to spare), on the judged chips of runs/32 | runs/33 |
 | A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
 | over-committed paths in the final budget | 18 (36 entries) with donors guarded by their own spread (runs/31), 16 (31) in runs/30, against 52 (109) on the rules before | runs/30, runs/31 |
@@ -213,12 +222,14 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- The rounds end on the three-round cap, because the top's own hold repair
-  moves short nets' flights by some 160 ps between rounds (known issue 34).
-  The correction into round 3 of runs/32 is 100.1 ps against a spread of
-  45.4 ps. Round 3 of runs/32 meets the same bars as round 2, but its
-  internal setup (-147.1 against -25.0 ps), slew and flight figures are
-  worse, so the last round built is not the best.
+- The convergence bar is missed after four attempts (known issue 34). The
+  rounds end on the three-round cap, because the top's slew repair on its
+  global route buffers a different set of nets in every round, and 118 to
+  192 sinks a round move by more than 45 ps beyond their rerun range
+  (runs/33). The correction into round 3 of runs/32 is 100.1 ps against a
+  spread of 45.4 ps. Round 3 of runs/32 meets the same bars as round 2,
+  but its internal setup (-147.1 against -25.0 ps), slew and flight
+  figures are worse, so the last round built is not the best.
 - The flight bar is missed after three attempts (known issue 5). Its best
   figures are 17.9% / 18.7% (round 3 of runs/31) and 17.6% / 19.7% (round
   1 of runs/31), and round 3 of runs/32 has 15.2% / 16.6%. Two baseline
@@ -227,11 +238,9 @@ section 2, and runs/24, section 5).
 - The baselines of runs/29 miss hold on 10 / 58 endpoints (func / half,
   three seeds, -16.6 ps worst) on the top flow with early-arc views. The
   clock branches to the cores stay on M2 (known issue 37).
-- Over-committed paths: the final budget of runs/32 lists 47 paths (18
-  in runs/31, 16 in runs/30), each with its reason, where the requirements
-  ask for a listed few. Half are hub paths at the chip's memory and I/O
-  ports, whose smaller shares the hub misses by a few ps while the paths
-  keep the rest of their surplus as slack (known issue 7).
+- The final budget lists 47 paths as `share_below_least` (runs/33). None
+  is over-committed, but each asks a block for a few ps less than it built
+  (known issue 7).
 - DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
   and the DR-04 and DR-05 checks fail (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
@@ -324,7 +333,23 @@ Every entry gives its reason.
    of the plan that the budget names. Since commit `3af9f03` such a cell is
    skipped and the path timed through its other pins, and rounds 1 and 2
    of runs/29 pass.
-7. Round 3's budget of runs/20, the final one, lists 50 segments over their
+7. Since commit `51374ec` a path counts as over-committed only when its
+   least delays do not fit its time available, as the plan defines it. A
+   share below its least delay on a path that fits is listed as
+   `share_below_least`, with the path's margin. The final budget of
+   runs/33 (the judged chips of runs/32) has no over-committed path and
+   lists 47 such paths (82 entries), with margins of 30.8 ps and more.
+   Twenty-four are hub outputs to the chip's memory and I/O ports, whose
+   shares the surplus reserve of runs/32 takes below what the hub built.
+   The others are 11 core requests through a slice into the hub's
+   `fwd_valid_i`, 4 slice valids into the hub's `in_rsp_valid_i`, 3 core 3
+   addresses, the phase inputs of cores 2 and 3, a slice through arc and
+   two hub outputs. The judged chip meets every one of them. The least
+   delay is the delay that the block built in the last round, so a block
+   that used the slack it was given reads as short of its new share. The
+   figures of the earlier runs below count every segment below its least
+   delay, as the tool did before `51374ec`.
+   Round 3's budget of runs/20, the final one, lists 50 segments over their
    share and 8 paths whose flight exceeds the period (round 1: 109 in its
    second budget and 203 in its first, round 2: 46). The entries count
    each path at each mode and corner, and each master's port once more, so
@@ -571,6 +596,22 @@ Every entry gives its reason.
     tried (runs/31, section 4). In runs/32 the correction is 730.3, 137.0
     and 100.1 ps into rounds 1 to 3, and round 2 has better internal
     setup, slew and flight figures than round 3.
+    runs/33 traced the moving flights again, on the judged chips of
+    runs/32. Of the sinks that rose by more than 45 ps beyond their range
+    across the baseline seeds (192, 172 and 118 into rounds 1, 2 and 3),
+    97, 157 and 99 gained buffers from the top's `repair_design` on
+    global-route parasitics, and 93, 15 and 17 gained hold cells. That
+    repair fixes 323 to 364 slew violations a round, on a different set of
+    nets each time. The top is repeatable (round 3's views gave a
+    byte-identical top netlist), so the moves follow the blocks' new views
+    through the global route. The bar is missed after four attempts:
+    whole-miss moves with a stop on the remaining deficit (runs/20, cut of
+    214.7 ps into round 3), failed paths only where the room as built is
+    exceeded (runs/30, 115.1 ps), donors guarded by their own spread
+    (runs/31, 126.0 ps) and the surplus reserve (runs/32, 100.1 ps, the
+    best). A stronger output driver in the blocks, or a slew margin in the
+    top's repair that the estimate plans, would change the baselines'
+    flows too and needs a rebuild of every stage (about seven hours).
 35. Planted fault M005 of tests/mutants/table.tsv was moved onto the line of
     the budget's top-net spare that the setup reserve rewrote (room less the
     reserve in place of the room), because the harness fails a row whose

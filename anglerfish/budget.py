@@ -482,16 +482,28 @@ class Budgeter:
         return spare
 
     def absorb_hold(self):
-        """Give each fast-corner hold shortfall to a top net or a block segment with setup to spare."""
-        corner = "fast"
+        """Give each hold shortfall to a top net or a block segment with setup to spare.
+
+        A shortfall is taken at both corners and sized in fast-corner delay at
+        the corner that binds. Cell and wire terms grow by the slow-to-fast
+        ratio while external delays and the uncertainty do not, so a path
+        padded to zero at fast can still miss at slow.
+        """
         self.ratio = ratio = self.slow_fast_ratio()
 
-        def least(segment, mode):
-            return self.demand(segment, corner, mode, "min")
+        def short_at_corner(path, mode, corner):
+            frame = self.frame_of[(path.ident, mode, corner)]
+            return frame["hold_need"] - sum(self.demand(segment, corner, mode, "min") for segment in path.budgeted())
+
+        def binding(path, mode):
+            fast = short_at_corner(path, mode, "fast")
+            if "slow" not in self.corners:
+                return fast, "fast"
+            slow = short_at_corner(path, mode, "slow") / ratio
+            return (slow, "slow") if slow > fast else (fast, "fast")
 
         def shortfall(path, mode):
-            frame = self.frame_of[(path.ident, mode, corner)]
-            return frame["hold_need"] - sum(least(segment, mode) for segment in path.budgeted())
+            return binding(path, mode)[0]
 
         # placements short of hold, per port bit
         short_at = {}
@@ -519,8 +531,10 @@ class Budgeter:
             everywhere = all(len(short_at.get(key, ())) == len(self.floorplan.placements(key[0])) for key in keys)
             order = ("block", "net") if everywhere else ("net", "block")
             done = False
+            corner = binding(path, mode)[1]
+            slow_need = short_at_corner(path, mode, "slow") if "slow" in self.corners else 0.0
             for way in order:
-                if way == "net" and self._hold_on_net(path, mode, amount, ratio):
+                if way == "net" and self._hold_on_net(path, mode, amount, ratio, slow_need):
                     done = True
                     break
                 if way == "block" and self._hold_on_block(path, mode, amount, ratio):
@@ -584,7 +598,7 @@ class Budgeter:
                                 "extra": amount, "slow_cost": cost})
         return True
 
-    def _hold_on_net(self, path, mode, amount, ratio):
+    def _hold_on_net(self, path, mode, amount, ratio, slow_need=0.0):
         if self.hold_fix is None:
             return False
         hops = [name for kind, name in path.segments if kind == "net"]
@@ -606,7 +620,11 @@ class Budgeter:
                 after = returned
             slow_growth = (after["sinks"][sink]["slow"]["max"] - before["sinks"][sink]["slow"]["max"])
             fast_gain = (after["sinks"][sink]["fast"]["min"] - before["sinks"][sink]["fast"]["min"])
+            slow_gain = (after["sinks"][sink]["slow"]["min"] - before["sinks"][sink]["slow"]["min"])
             if slow_growth > spare + TOLERANCE or fast_gain + TOLERANCE < amount:
+                continue
+            # The cell's own slow-to-fast ratio may fall short of the blocks'
+            if slow_gain + TOLERANCE < slow_need:
                 continue
             self.flight.nets[net] = after
             for other in self.paths:

@@ -260,10 +260,13 @@ the open items of the README.
      - high
      - Hold is split at both corners and the pad sized at the corner that
        binds.
-     - open; the split at both corners is kept off the main line, because
-       it asked the blocks for fast hold delay that setup does not pay for.
-       The three A2 baselines and round 0 have no slow-corner boundary hold
-       miss (runs/14, runs/17)
+     - tests/test_spec_hold_corners.py. Each shortfall is taken at both
+       corners and the pad sized at the corner that binds, and a pad still
+       goes only where setup pays for it. Hold shares are written at the
+       fast corner alone, because a block SDC carries one ``-min`` value. No
+       budget of A2 has a slow-corner shortfall, so its budgets and SDCs are
+       byte-identical (runs/34), and the judged chips of runs/32 have no
+       slow-corner boundary hold miss
    * - DR-22
      - Halved moves and a three-round cap left fixable paths failing. A
        50 ps miss with a 60 ps donor and a 10 ps guard band is still 5 ps

@@ -313,8 +313,15 @@ At the fast corner the sum of a path's hold shares must reach
    need = (Eh + 1.05 Clate - P + Uh - Xmin) / 0.95 - Learly - Fmin
 
 with Eh the hold separation and the other terms as in section 3.4. The
-shortfall is the need less the sum of the segments' least ``min`` delays.
-Setup is split once, shortfalls over 0.05 ps are then placed, largest first,
+same need is taken at the slow corner with that corner's latencies and
+delays. External delays and the uncertainty stay fixed terms, so a path
+padded to zero at the fast corner can still miss at the slow one. The
+shortfall at each corner is its need less the sum of the segments' least
+``min`` delays there, and a pad is sized in fast-corner delay at the corner
+that binds: the larger of the fast shortfall and the slow shortfall divided
+by the ratio. For example, a read path 5 ps short at fast and 17 ps short at
+slow, at a ratio of 1.8, is padded by 9.4 ps, where 5 ps would leave it 8 ps
+short at slow. Setup is split once, shortfalls over 0.05 ps are then placed, largest first,
 and setup is split again with the padded demand. Where
 every placement of the path's port bits falls short, a block segment is tried
 before a top net. Otherwise the shortfall belongs to this placement, and the
@@ -322,7 +329,8 @@ path's own top nets are tried first.
 
 * A top net takes the shortfall as hold cells in front of its sink, added
   until the fast-corner delay grows by the shortfall, provided the slow-corner
-  growth fits the least setup slack of the paths through that sink.
+  growth fits the least setup slack of the paths through that sink and the
+  slow-corner ``min`` delay grows by at least the slow shortfall.
 * A block segment takes it if its spare stays at or above zero once its
   demand has grown by the padding. The spare is the least slow-corner setup
   share less demand over every path, placement and mode of the port bit,
@@ -658,6 +666,8 @@ file                                        rules
                                             path keeps back, from the first rebudget on
 ``tests/test_spec_share_below_least.py``    sections 3.4 and 5: over-committed paths against shares
                                             below their least delay on paths that fit
+``tests/test_spec_hold_corners.py``         section 3.5: hold shortfalls at both corners, the pad sized at
+                                            the corner that binds, and top-net fixes held to the slow one
 ==========================================  ==========================================================
 
 5. Reasons

@@ -903,8 +903,10 @@ and their figures are given in the following table.
    * - ``hold_unabsorbed``
      - ``shortfall``, ``slow_cost``, ``best_spare``
      - No segment can take a hold shortfall without breaking setup.
-       ``shortfall`` is the fast-corner hold need less the sum of the
-       segments' least delays,
+       ``shortfall`` is the pad it needs in fast-corner delay, at the
+       corner that binds (the entry's ``corner``): the hold need less the
+       sum of the segments' least delays, divided by ``slow_fast_ratio``
+       at the slow corner,
        ``slow_cost`` the shortfall times ``slow_fast_ratio``, and
        ``best_spare`` the largest setup spare left among the path's block
        segments.

@@ -83,7 +83,11 @@ def round_one(case, config, work, hub, core=None):
 
 
 def harvest(slow_max, fast_max, fast_min, table=HUB):
-    return {"slow": (slow_max, table["slow"][1]), "fast": (fast_max, fast_min)}
+    # A pad built at fast shows at slow too, at the case's slow-to-fast ratio,
+    # since hold is now checked at both corners.
+    ratio = table["slow"][0] / table["fast"][0]
+    slow_min = table["slow"][1] + max(0.0, fast_min - table["fast"][1]) * ratio
+    return {"slow": (slow_max, slow_min), "fast": (fast_max, fast_min)}
 
 
 def shares(budget, corner="slow"):

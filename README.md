@@ -212,6 +212,7 @@ runs/27, runs/29 and runs/30).
 | budget pass at full size | export 0.5 min, demand 0.4 to 0.7 min a master, estimate 0.2 min, budget 0.4 min, rebudget 0.1 to 0.2 min | runs/29 |
 | floorplan clock latency | -28.5 to +30.0 ps of the judged seed-1 chip at the partition pins (were 30.9 to 114.5 ps high), from a layer RC and pin loads fitted on the reduced top | runs/16 |
 | hold split on the endpoints behind each input bit | the review's case leaves the core 447.7 ps, against 415.3 ps with the whole port (DR-19) | `tests/test_spec_endpoints.py` |
+| hold padding sized at the corner that binds (DR-21) | the review's read path, 5 ps short at fast and 17 ps at slow, is padded by 9.4 ps; A2's budgets and SDCs unchanged, since none has a slow-corner shortfall | `tests/test_spec_hold_corners.py`, runs/34 |
 | review checks DR-04 and DR-05, made in full | both fail on the reduced chip, each with its cause (known issue 22) | runs/21 |
 | user guide | doc/user_guide.rst | |
 | resets, top clock plan, memory port, channels, period rule | as in runs/11 to 14, the period rule again in runs/20 (9.1%) | runs/11 to 14, runs/20 |
@@ -241,8 +242,8 @@ section 2, and runs/24, section 5).
 - The final budget lists 47 paths as `share_below_least` (runs/33). None
   is over-committed, but each asks a block for a few ps less than it built
   (known issue 7).
-- DR-21 (hold split at both corners) and the spread rule of DR-28 are open,
-  and the DR-04 and DR-05 checks fail (known issue 22).
+- The spread rule of DR-28 is open, and the DR-04 and DR-05 checks fail
+  (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
   issue 11).
 - Arrangement B and the netlist drop are not started.
@@ -509,8 +510,7 @@ Every entry gives its reason.
     register. Two core reset inputs carry 61.5 and 66.7 ps of hold buffers
     that the chip needs at neither corner. The budget planned those pads
     (112.7 and 123.1 ps), and the cause of its overestimate was not traced.
-    DR-21 (hold split at both corners) and the spread rule of DR-28 are open
-    (doc/design_review.rst).
+    The spread rule of DR-28 is open (doc/design_review.rst).
 23. The top floorplan is a built file checked by its hash. Rebuilt from an
     empty build for runs/20, it gave the manifest's DEF byte for byte. A
     rebuild on a machine with other tool versions has not been tried; if it

@@ -668,6 +668,8 @@ file                                        rules
                                             below their least delay on paths that fit
 ``tests/test_spec_hold_corners.py``         section 3.5: hold shortfalls at both corners, the pad sized at
                                             the corner that binds, and top-net fixes held to the slow one
+``tests/test_spec_top_bars.py``             section 9.2: setup and hold TNS of the top's own paths
+                                            against the baseline runs, apart from the internal paths
 ==========================================  ==========================================================
 
 5. Reasons
@@ -1233,10 +1235,12 @@ boundary setup    boundary TNS at the slow corner in each mode at least 60%
 over-commitment   no crossing path over-committed in the final
                   ``budget.json`` apart from those listed with a reason
 flight time       at each corner, at least 90% of measured sinks within 10%
-other violations  internal setup and hold TNS at each corner and mode no more
-                  negative than the least baseline run less the spread, and
-                  slew, capacitance and fanout violation counts no more than
-                  the largest baseline run plus the spread
+other violations  setup and hold TNS at each corner and mode, taken apart on
+                  paths inside one partition and on the top's own paths
+                  (chip ports and top registers, no partition on the path),
+                  each no more negative than the least baseline run less the
+                  spread, and slew, capacitance and fanout violation counts
+                  no more than the largest baseline run plus the spread
 area              total and standard-cell area each at most 1.03 times the
                   baseline mean
 run time          one budget pass at full size within minutes, from the

@@ -306,11 +306,13 @@ def compare(args):
     # other violations against baseline spread
     for mode in sorted(candidate["timing"]):
         for corner in sorted(candidate["timing"][mode]):
-            for check in ("setup", "hold"):
-                ours = candidate["timing"][mode][corner][check]["internal"]["tns"]
-                theirs = [base["timing"][mode][corner][check]["internal"]["tns"] for base in baselines]
-                limit = min(theirs) - spread(theirs)
-                bars.append((f"internal {check} TNS {mode} {corner} (ps)", ours, f">= {limit:.1f}", ours >= limit))
+            for kind in ("internal", "top"):
+                for check in ("setup", "hold"):
+                    ours = candidate["timing"][mode][corner][check][kind]["tns"]
+                    theirs = [base["timing"][mode][corner][check][kind]["tns"] for base in baselines]
+                    limit = min(theirs) - spread(theirs)
+                    bars.append((f"{kind} {check} TNS {mode} {corner} (ps)", ours, f">= {limit:.1f}",
+                                 ours >= limit))
             for kind in ("max_slew", "max_capacitance", "max_fanout"):
                 ours = candidate["electrical"][mode][corner][kind]
                 theirs = [base["electrical"][mode][corner][kind] for base in baselines]

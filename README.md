@@ -125,6 +125,22 @@ path still fits, with at least 30.8 ps to spare (known issue 7). runs/33
 also traced the moving rooms to the top's slew repair on its global route
 (known issue 34).
 
+runs/34 (`make full` on commit `e5d7c73`) started from an empty build in
+a clean clone, on a machine laid anew. Its floorplan, three baselines,
+round 0 and rounds 1 and 2 came out with the figures of runs/29 and
+runs/32 to the tenth of a picosecond, and baseline seed 1's and round 0's
+repeater map is byte-identical to that of runs/29. Every budget, derived
+with hold split at both corners (DR-21), is byte-identical to the one that
+the code before it gives on the same inputs. Round 3 and the DR-01 check
+were still to run when the record was written, so no release is tagged
+from it.
+
+Since commit `4d74554` the other-violations bar also judges the top's own
+paths (chip ports and top registers), which it had left out. Round 0
+misses it with -11.8 ps of hold on `uc_phase_o` in half at fast (known
+issue 39). Rounds 1 and 2 have no top-level miss. Round 3 of runs/32 was
+never judged on it, because its results were lost with the machine.
+
 runs/31 (commit `0b3cf8d`) missed func setup on round 3 with -382.3 ps
 on 20 hub outputs to the memory port, which the hub had built up to
 shares of some 617 ps. runs/30 (commit `32e6a8b`) met every bar but the
@@ -164,6 +180,7 @@ seed 1 only.
 | flight estimate within 10%, slow / fast | 90% at each corner | 16.2% / 18.7% | 16.2% / 17.8% | 17.6% / 18.8% | 15.2% / 16.6%, missed (known issue 5) |
 | internal setup TNS, slow | no worse than -2,003.1 ps | 0 | -152.6 | -25.0 | -147.1, met |
 | internal hold TNS, fast | no worse than 0 | 0 | 0 | 0 | 0, met |
+| top-level setup and hold TNS, both corners and modes (runs/34) | no worse than 0 | hold -11.8 (`uc_phase_o`, half, fast), missed | 0 | 0 | not judged (known issue 39) |
 | slew, capacitance, fanout | no more than 65 / 30 slew at slow / fast | 24 / 1 | 26 / 1 | 35 / 2 | 52 / 1, met |
 | total and standard-cell area | at most +3% | -1.3% / -2.0% | -1.9% / -2.7% | -1.7% / -2.5% | -1.6% / -2.3%, met |
 | budget pass at full size | minutes | 0.5 min | rebudget 0.2 min | rebudget 0.2 min | rebudget 0.2 min |
@@ -195,10 +212,10 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 568 passed, 0 failed | `make unit` in `.ci/run` of `5a0b221` |
+| unit and specification tests | 606 passed, 0 failed | `make unit` in `.ci/run` of `4d74554` |
 | master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `5a0b221` in 20 min: 568 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `4d74554` in 19 min: 606 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
 | over-committed paths in the final budget | 0, with 47 paths listed as `share_below_least` (at least 30.8 ps to spare), on the judged chips of runs/32 | runs/33 |
 | A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
@@ -246,6 +263,12 @@ section 2, and runs/24, section 5).
   (known issue 22).
 - Neither the hub (42%) nor the slice (63%) reaches 65% utilization (known
   issue 11).
+- The top-level rows of the other-violations bar (known issue 39) were
+  judged on rounds 0 to 2 of runs/34 only. Round 0 misses them by -11.8 ps
+  of hold on `uc_phase_o`. The round judged, round 3, has not been
+  judged on them.
+- runs/34, the run from an empty build that a release needs, stopped
+  before round 3 and its DR-01 check, so no release is tagged from it.
 - Arrangement B and the netlist drop are not started.
 
 ## Known issues
@@ -683,3 +706,19 @@ Every entry gives its reason.
     about 450 ps, and every round of runs/32 meets the bar with 0 ps. The
     rule lists more over-committed paths (known issue 7) and was not
     applied to round 0, whose configuration is frozen.
+39. Until commit `4d74554` the other-violations bar judged internal paths
+    and electrical counts only, and left out the top's own paths (chip
+    ports and top registers). Round 0 of runs/29 and runs/34 has one such
+    miss: `uc_phase_o` in half at fast, -11.8 ps, against none in any
+    baseline seed. Its data leaves the divider at the clock root (46.6 ps)
+    and reaches the pin through five buffers that the top's repair put on
+    the phase net (243.9 ps), while its output delay counts from
+    `u_core0/clk`, which the core branch reaches at 245.7 ps over a wire
+    of 94.4 ps with 314 ps of slew. The top's own final report gives -6.5 ps,
+    and its hold repair after global route found no violation within its
+    30 ps margin. The long clock wire is the core branch on M2 of known
+    issue 37. That it accounts for the gap between the repair's view and
+    the final figure is likely but was not checked. Rounds 1 and 2 of runs/34 have no
+    top-level miss. Round 3 of runs/32 was not judged on this bar, since
+    its results are gone, and round 3 of runs/34 had not been built when it
+    was recorded.

@@ -129,11 +129,11 @@ runs/34 (`make full` on commit `e5d7c73`) started from an empty build in
 a clean clone, on a machine laid anew. Its floorplan, three baselines,
 round 0 and rounds 1 and 2 came out with the figures of runs/29 and
 runs/32 to the tenth of a picosecond, and baseline seed 1's and round 0's
-repeater map is byte-identical to that of runs/29. Every budget, derived
-with hold split at both corners (DR-21), is byte-identical to the one that
-the code before it gives on the same inputs. Round 3 and the DR-01 check
-were still to run when the record was written, so no release is tagged
-from it.
+repeater map is byte-identical to that of runs/29. Every budget up to the
+final one of round 3, derived with hold split at both corners (DR-21), is
+byte-identical to the one that the code before it gives on the same
+inputs. Round 3's build and the DR-01 check were still to run when the
+record was written, so no release is tagged from it.
 
 Since commit `4d74554` the other-violations bar also judges the top's own
 paths (chip ports and top registers), which it had left out. Round 0

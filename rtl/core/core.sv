@@ -32,9 +32,8 @@ module core
   // Reset registers
   // --------------------------------------------------------------------------
 
-  // Each reset pin drives only its register here. The registers clear at
-  // once with the pin, and release only at an uncore edge, so the core never
-  // leaves either reset after its slice.
+  // Each reset pin drives only its register here. The registers clear with
+  // the pin and release only at an uncore edge.
   logic rst_q;
   logic uc_rst_q;
 
@@ -77,6 +76,7 @@ module core
   localparam logic [11:0] CSR_STATUS   = 12'h7C0;
   localparam logic [11:0] CSR_IRQ      = 12'h7C1;
 
+  localparam logic [3:0] CAUSE_JALIGN  = 4'd0;
   localparam logic [3:0] CAUSE_FETCH   = 4'd1;
   localparam logic [3:0] CAUSE_ILLEGAL = 4'd2;
   localparam logic [3:0] CAUSE_BREAK   = 4'd3;
@@ -472,9 +472,11 @@ module core
 
   logic [31:0] ex_addr;
   assign ex_addr       = fwd_a + ex_imm;
-  assign branch_target = ex_jalr ? {ex_addr[31:1], 1'b0} : ex_pc + ex_imm;
-  assign redirect_ex   = ex_valid && !ex_exc && !ex_hold && !trap &&
-                         (ex_jal || ex_jalr || (ex_branch && taken));
+  logic ex_jump, jump_misaligned;
+  assign branch_target   = ex_jalr ? {ex_addr[31:1], 1'b0} : ex_pc + ex_imm;
+  assign ex_jump         = ex_jal || ex_jalr || (ex_branch && taken);
+  assign jump_misaligned = ex_jump && branch_target[1];
+  assign redirect_ex     = ex_valid && !ex_exc && !ex_hold && !trap && ex_jump && !branch_target[1];
 
   // Multiply and divide
   logic        md_done;
@@ -559,8 +561,8 @@ module core
       mem_funct3      <= ex_funct3;
       mem_csr_addr    <= ex_csr_addr;
       mem_csr_operand <= fwd_a;
-      mem_exc         <= ex_exc;
-      mem_cause       <= ex_cause;
+      mem_exc         <= ex_exc || jump_misaligned;
+      mem_cause       <= ex_exc ? ex_cause : CAUSE_JALIGN;
     end
   end
 

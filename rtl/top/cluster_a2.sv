@@ -119,49 +119,51 @@ module cluster_a2 (
   logic sync_core_uc_q0_n;
   logic sync_uc_core_q0_n;
 
-  // The cell has only a QN output, so the first stage carries the inverted
-  // value. RESETN drives its QN high, and SETN drives the second stage's QN,
-  // the synchronized reset, low.
-  DFFASRHQNx1_ASAP7_75t_R u_sync_core_q0 (.CLK(clk_core), .D(1'b1), .RESETN(rst_core_ni), .SETN(1'b1),
+  // A pin alone is sampled through both stages, so a reset of one domain
+  // asserts at a clock edge and every partition register that decides on a
+  // transfer sees it at the same edge. Only with both pins low, when the
+  // uncore clock can stop, is every stage cleared at once by div_rst_n. The
+  // cell has only a QN output, so the first stage carries the inverted value.
+  DFFASRHQNx1_ASAP7_75t_R u_sync_core_q0 (.CLK(clk_core), .D(rst_core_ni), .RESETN(div_rst_n), .SETN(1'b1),
                                           .QN(sync_core_q0_n));
   DFFASRHQNx1_ASAP7_75t_R u_sync_core_q1 (.CLK(clk_core), .D(sync_core_q0_n), .RESETN(1'b1),
-                                          .SETN(rst_core_ni), .QN(core_rst_n));
+                                          .SETN(div_rst_n), .QN(core_rst_n));
 
-  DFFASRHQNx1_ASAP7_75t_R u_sync_uncore_q0 (.CLK(clk_uncore), .D(1'b1), .RESETN(rst_uncore_ni), .SETN(1'b1),
+  DFFASRHQNx1_ASAP7_75t_R u_sync_uncore_q0 (.CLK(clk_uncore), .D(rst_uncore_ni), .RESETN(div_rst_n), .SETN(1'b1),
                                             .QN(sync_uncore_q0_n));
   DFFASRHQNx1_ASAP7_75t_R u_sync_uncore_q1 (.CLK(clk_uncore), .D(sync_uncore_q0_n), .RESETN(1'b1),
-                                            .SETN(rst_uncore_ni), .QN(uncore_rst_n));
+                                            .SETN(div_rst_n), .QN(uncore_rst_n));
 
-  DFFASRHQNx1_ASAP7_75t_R u_sync_core_uc_q0 (.CLK(clk_uncore), .D(1'b1), .RESETN(rst_core_ni), .SETN(1'b1),
+  DFFASRHQNx1_ASAP7_75t_R u_sync_core_uc_q0 (.CLK(clk_uncore), .D(rst_core_ni), .RESETN(div_rst_n), .SETN(1'b1),
                                              .QN(sync_core_uc_q0_n));
   DFFASRHQNx1_ASAP7_75t_R u_sync_core_uc_q1 (.CLK(clk_uncore), .D(sync_core_uc_q0_n), .RESETN(1'b1),
-                                             .SETN(rst_core_ni), .QN(core_rst_uc_n));
+                                             .SETN(div_rst_n), .QN(core_rst_uc_n));
 
-  DFFASRHQNx1_ASAP7_75t_R u_sync_uc_core_q0 (.CLK(clk_core), .D(1'b1), .RESETN(rst_uncore_ni), .SETN(1'b1),
+  DFFASRHQNx1_ASAP7_75t_R u_sync_uc_core_q0 (.CLK(clk_core), .D(rst_uncore_ni), .RESETN(div_rst_n), .SETN(1'b1),
                                              .QN(sync_uc_core_q0_n));
   DFFASRHQNx1_ASAP7_75t_R u_sync_uc_core_q1 (.CLK(clk_core), .D(sync_uc_core_q0_n), .RESETN(1'b1),
-                                             .SETN(rst_uncore_ni), .QN(uncore_rst_core_n));
+                                             .SETN(div_rst_n), .QN(uncore_rst_core_n));
 `else
   logic [1:0] sync_core_q;
   logic [1:0] sync_uncore_q;
   logic [1:0] sync_core_uc_q;
   logic [1:0] sync_uc_core_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_ni)
-    if (!rst_core_ni) sync_core_q <= 2'b00;
-    else              sync_core_q <= {sync_core_q[0], 1'b1};
+  always_ff @(posedge clk_core or negedge div_rst_n)
+    if (!div_rst_n) sync_core_q <= 2'b00;
+    else            sync_core_q <= {sync_core_q[0], rst_core_ni};
 
-  always_ff @(posedge clk_uncore or negedge rst_uncore_ni)
-    if (!rst_uncore_ni) sync_uncore_q <= 2'b00;
-    else                sync_uncore_q <= {sync_uncore_q[0], 1'b1};
+  always_ff @(posedge clk_uncore or negedge div_rst_n)
+    if (!div_rst_n) sync_uncore_q <= 2'b00;
+    else            sync_uncore_q <= {sync_uncore_q[0], rst_uncore_ni};
 
-  always_ff @(posedge clk_uncore or negedge rst_core_ni)
-    if (!rst_core_ni) sync_core_uc_q <= 2'b00;
-    else              sync_core_uc_q <= {sync_core_uc_q[0], 1'b1};
+  always_ff @(posedge clk_uncore or negedge div_rst_n)
+    if (!div_rst_n) sync_core_uc_q <= 2'b00;
+    else            sync_core_uc_q <= {sync_core_uc_q[0], rst_core_ni};
 
-  always_ff @(posedge clk_core or negedge rst_uncore_ni)
-    if (!rst_uncore_ni) sync_uc_core_q <= 2'b00;
-    else                sync_uc_core_q <= {sync_uc_core_q[0], 1'b1};
+  always_ff @(posedge clk_core or negedge div_rst_n)
+    if (!div_rst_n) sync_uc_core_q <= 2'b00;
+    else            sync_uc_core_q <= {sync_uc_core_q[0], rst_uncore_ni};
 
   assign core_rst_n        = sync_core_q[1];
   assign uncore_rst_n      = sync_uncore_q[1];

@@ -268,7 +268,7 @@ module chip_tb;
   logic [31:0] pend_addr [CORES], pend_wdata [CORES];
   logic [3:0]  pend_wstrb [CORES];
   longint      pend_time [CORES];
-  int          core_takes [CORES], core_rsps [CORES];
+  int          core_takes [CORES], core_rsps [CORES], core_dropped [CORES];
 
   // Reset bookkeeping for the outcome checks
   longint      core_release_time, uncore_release_time, last_release_time;
@@ -320,11 +320,17 @@ module chip_tb;
         cross_counted[c] = 1'b0;
       end
 
+      // A reset of one domain reaches the core and its slice through their
+      // own synchronizers, which can assert up to an uncore cycle apart. A
+      // response that the slice sends after the core's view fell is dropped
+      // by the core's logic.
       if (answer) begin
         core_rsps[c]++;
-        if (core_in_reset)
+        if (!slice_rst_seen || !slice_core_seen)
           fail($sformatf("core %0d response delivered in reset", c));
-        if (!outstanding[c] && !take)
+        else if (!core_rst_seen || !core_uc_seen)
+          core_dropped[c]++;
+        else if (!outstanding[c] && !take)
           fail($sformatf("core %0d response without a request", c));
         else if (!dut.core_rsp_err[c])
           check_response(c);
@@ -708,7 +714,7 @@ module chip_tb;
     uncore_release_time = 0;
     last_release_time = 0;
     for (int c = 0; c < CORES; c++) begin
-      {core_takes[c], core_rsps[c], slice_takes[c], slice_rsps[c]} = '0;
+      {core_takes[c], core_rsps[c], core_dropped[c], slice_takes[c], slice_rsps[c]} = '0;
       owed_forward[c] = 1'b0;
       cross_counted[c] = 1'b0;
       outstanding[c] = 1'b0;

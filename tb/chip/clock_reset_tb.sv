@@ -42,7 +42,8 @@ module clock_reset_tb;
   always @(posedge clk_core)
     #1 $display("%0d edge uncore=%b forwarded=%b", $time, dut.clk_uncore, uc_clk_o);
 
-  // Full reset, then each domain alone, in both modes
+  // Full reset, then each domain alone, in both modes. A pin of one domain
+  // alone is sampled, so no pin changes at a clock edge.
   initial begin
     #1;
     for (int half = 0; half < 2; half++) begin
@@ -51,7 +52,7 @@ module clock_reset_tb;
       rst_uncore_ni = 1'b0;
       #41 rst_uncore_ni = 1'b1;
       #30 rst_core_ni   = 1'b1;
-      #63 rst_core_ni   = 1'b0;
+      #62 rst_core_ni   = 1'b0;
       #37 rst_core_ni   = 1'b1;
       #52 rst_uncore_ni = 1'b0;
       #33 rst_uncore_ni = 1'b1;

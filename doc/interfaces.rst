@@ -343,16 +343,18 @@ Slices and the hub run on ``clk_uncore``.
 
 The top drives ``uc_phase`` to every core and to chip pin ``uc_phase_o``. It is
 1 at each ``clk_core`` rising edge that is also a ``clk_uncore`` rising edge
-(every edge in ``func``, every second edge in ``half``). A core transfer with
-the uncore happens only at a core edge where ``uc_phase`` is 1, so a request is
-taken once and a response held for one uncore cycle is seen once.
+(every edge in ``func``, every second edge in ``half``), and it stays 1 while
+the uncore clock is stopped. A core transfer with the uncore happens only at a
+core edge where ``uc_phase`` is 1, so a request is taken once and a response
+held for one uncore cycle is seen once.
 
 Each domain has its own reset pin (``rst_core_ni``, ``rst_uncore_ni``),
-asserted asynchronously and released through a two-flop synchronizer on its
-own clock. Each reset is also synchronized into the other domain
-(``core_rst_ni`` at every slice, ``uc_rst_ni`` at every core). The divider is
-cleared only while both reset pins are asserted, so that one domain's reset
-never stops or shifts the other domain's clock.
+synchronized to its own clock and also into the other domain (``core_rst_ni``
+at every slice, ``uc_rst_ni`` at every core) through two-flop synchronizers. A
+reset of one domain alone asserts and releases at clock edges. While both pins
+are low, every synchronizer is cleared at once. The divider is cleared only
+while both reset pins are asserted, so that one domain's reset never stops or
+shifts the other domain's clock.
 
 * Core reset alone. The core restarts at its reset vector. Its slice discards
   any response owed to the core, local or forwarded, and holds ``req_ready``
@@ -399,7 +401,7 @@ valid           1      request present, held until taken
 ready           1      receiver takes the request at this edge
 we              1      write (1) or read (0)
 line            1      whole-line read (1) or single-word access (0)
-addr            32     byte address
+addr            32     address of the line, byte, halfword or word accessed
 wdata           32     write data
 wstrb           4      byte enables of a write
 rsp_valid       1      response, one uncore cycle
@@ -408,8 +410,12 @@ rsp_data        128    line, or the read word in its lane
 ==============  =====  ==================================================
 
 The memory channel of a slice and the chip memory port carry line reads and
-word writes only. The chip I/O port carries word accesses with a 32-bit
-``rsp_data``.
+word writes only. A line read carries the line's address. A single-word
+access carries the address of the byte, halfword or word accessed, with
+``wstrb`` giving the lanes of a write, except on the memory channels and the
+chip memory port, where a write carries its word's address. The chip I/O port
+has a 32-bit ``rsp_data``, and the I/O device answers a read with the whole
+word, each byte in its own lane.
 
 9.4 Master ports
 ----------------

@@ -739,6 +739,32 @@ N is the number of slices and C the number of cores that the hub serves. MUL
 selects the multiply and divide unit. The hub synthesizes to 1,594 cells at
 N = C = 1 and to 14,417 cells at N = 6, C = 2.
 
+A core takes exceptions in machine mode, with the CSR numbers and cause values
+of the RISC-V privileged architecture, and takes no interrupt. It has only the
+CSRs of the following table, and an access to any other CSR number is an
+illegal instruction.
+
+==========  =======  ======================================================
+CSR         number   content
+==========  =======  ======================================================
+mstatus     0x300    MIE (bit 3) and MPIE (bit 7), MPP reads 3, other bits 0
+mtvec       0x305    every trap goes to bits 31:2, whatever the mode bits
+mscratch    0x340    read and write
+mepc        0x341    address of the trapping instruction, bits 1:0 read 0
+mcause      0x342    bits 3:0: 0, 1, 2, 3, 4, 5, 6, 7 or 11
+mcycle      0xB00    core cycles, low 32 bits only (no mcycleh)
+(custom)    0x7C0    bits 7:0 drive ``sb_status_o``, 0 after a core reset
+(custom)    0x7C1    bit 0 reads ``sb_irq_i``, writes ignored
+mhartid     0xF14    ``hart_id_i``, writes ignored
+==========  =======  ======================================================
+
+``sb_irq`` takes no trap and is polled in 0x7C1. The instructions wfi, fence
+and fence.i retire as no-ops. Instructions are fetched from cacheable memory
+only, and a fetch from any other address is an instruction access fault that
+makes no request. Misaligned loads and stores trap with causes 4 and 6. A jal,
+a jalr or a taken branch whose target is not four-byte aligned traps with
+cause 0 on the jump itself, which then does not write rd.
+
 The SRAMs of each master are given in the following table, with the area of
 each macro from the kit's Liberty.
 
@@ -765,11 +791,13 @@ slices and the hub on the uncore clock, which is ``clk_core`` in mode ``func``
 (case analysis sets ``half_sel`` to 0) and ``clk_div2`` in mode ``half``
 (``half_sel`` = 1). The top SDC defines the uncore clock on each mux input
 (``clk_uncore`` and ``clk_uncore_half``), so that case analysis blocks the
-unused one.
+unused one. ``half_sel`` is a strap. It may change only while both reset pins
+are asserted, because the clock mux has no glitch guard.
 
 The top drives ``uc_phase`` to every core and to chip pin ``uc_phase_o``. It
 is 1 at every ``clk_core`` rising edge that is also an uncore rising edge,
-which is every edge in ``func`` and every second edge in ``half``. A core takes
+which is every edge in ``func`` and every second edge in ``half``. While the
+uncore clock is stopped, ``uc_phase`` stays 1. A core takes
 a ready or a response only at an edge where ``uc_phase`` is 1, so a request is
 taken once and a response held for one uncore cycle is seen once. Every
 port on the divided clock thus gets that clock (slices and hub) or its phase
@@ -785,19 +813,25 @@ its rising edge.
 6.3 Resets
 ----------
 
-Each domain has its own reset pin (``rst_core_ni``, ``rst_uncore_ni``),
-asserted asynchronously and released through a two-flop synchronizer on its
-own clock, and each reset is also synchronized into the other domain. The
-divider is cleared only while both reset pins are asserted, so a reset of one
-domain never stops or shifts the other domain's clock.
+Each domain has its own reset pin (``rst_core_ni``, ``rst_uncore_ni``). The
+top synchronizes each pin to its own clock and into the other domain, through
+four two-flop synchronizers in all. A pin asserted alone is sampled by both
+stages, so a reset of one domain asserts, as it releases, just after a rising
+edge of each synchronizer's clock. While both pins are low (a chip reset),
+every synchronizer stage is cleared at once, because the uncore clock can
+stop then. The divider is cleared only while both reset pins are asserted, so
+a reset of one domain never stops or shifts the other domain's clock. A pin
+asserted alone must stay low over at least one rising edge of the uncore
+clock.
 
 Every master registers each reset pin once more, at the pin, and its logic
 takes the reset from that register only. A synchronizer output therefore has
 one load in each partition, and the resets inside the masters stay
 synchronous. The register is cleared asynchronously by its pin and set
-through its D input, which is tied high, so assertion reaches the master at
-once, without a clock edge, and only the release is delayed. The release
-latency after the synchronizer output rises is given in the following table.
+through its D input, which is tied high, so assertion reaches the master's
+gates without another clock edge, and only the release is delayed. The
+release latency after the synchronizer output rises is given in the following
+table.
 
 ========  =========================  =========================  =========================
 master    registered pins            release in ``func``        release in ``half``
@@ -809,22 +843,31 @@ l2slice   ``rst_ni``,                one uncore cycle           one uncore cycle
 hub       ``rst_ni``                 one uncore cycle           one uncore cycle
 ========  =========================  =========================  =========================
 
-A core sets its reset registers only at edges where ``uc_phase`` is 1. Both
-synchronizers of a pin assert at the same moment, so every partition's
-registers are cleared together when the pin falls. Each master gates every
-``valid`` and ``ready`` that it drives to a partner or a chip port, and each
-interrupt to a core, with its registers, so these are 0 from that moment and
-no transfer happens at the next uncore edge. The logic itself is reset at the
-next edge of its own clock. On release the synchronizer on ``clk_core`` is
-never later than the one on the uncore clock, so a core leaves either reset
-no later than its slice and the hub. A core gates ``req_valid`` with both of
-its registers.
+A core sets its reset registers only at edges where ``uc_phase`` is 1. Each
+master gates every ``valid`` and ``ready`` that it drives to a partner or a
+chip port, and each interrupt to a core, with its registers. In a reset of
+one domain alone these gates therefore fall just after a synchronizer edge,
+every register on both sides of a channel sees the same value at the next
+edge, and no transfer happens at that edge. The logic itself is reset at the
+next edge of its own clock. The two synchronizers of a pin sample it
+independently, so they can assert up to one uncore cycle apart, in either
+order. A response that a slice sends to a core whose own registers are
+already low is dropped by the core's logic. A core gates ``req_valid`` with
+both of its registers. In mode ``func`` the two synchronizers of a pin can
+release a cycle apart, in either order.
 
-In mode ``half`` the uncore clock stops while both pins are low. The
-registers of the slices and the hub are cleared all the same, so the chip
-port requests (``mem_req_valid_o``, ``io_req_valid_o``) are 0 through the
-reset, also at power-up before any clock edge, and the logic is reset at the
-uncore edges that follow the release, while the synchronizers still hold it.
+In a chip reset the registers of every partition are cleared together when
+the second pin falls. Both domains are then in reset, so no running partner
+sees a channel change between edges. In mode ``half`` the uncore clock stops
+while both pins are low. The registers of the slices and the hub are cleared
+all the same, so the chip port requests (``mem_req_valid_o``,
+``io_req_valid_o``) are 0 through the reset, also at power-up before any
+clock edge, and the logic is reset at the uncore edges that follow the
+release, while the synchronizers still hold it.
+
+The path from a synchronizer through a reset register's clear pin to the
+gates is not timed, because OpenSTA propagates no path through a clear or
+preset arc by default. Its delay must stay below one core cycle.
 
 A reset of one domain alone does what *anglerfish-tb interfaces and
 formats*, section 9.1, states, which is summarized here.
@@ -838,7 +881,10 @@ formats*, section 9.1, states, which is summarized here.
   an access fault, and issues no request while its ``uc_rst_ni`` register is
   low. A request that the core starts at the edge where the reset reaches
   its logic ends the same way. A write is acknowledged only after the chip
-  memory port has taken it, so no acknowledged write is lost.
+  memory port has taken it, so no acknowledged write is lost. A store that
+  ends in such a fault may already have reached the memory or I/O port, and
+  the core's L1 keeps its old copy of the word, so software repeats the
+  store.
 * A port whose logic is in reset accepts no transfer, as its ``ready`` and
   ``valid`` are 0. The two sides of a channel leave reset on different
   clocks, so a request made in the first cycle after a reset waits, with
@@ -846,8 +892,8 @@ formats*, section 9.1, states, which is summarized here.
 
 The chip memory and I/O ports hold one request at a time. An outside device
 keeps ``ready`` at 0 from the edge at which it takes a request until the
-cycle of its reply, and the hub takes a reply only while it waits on a
-request that the device has taken. An uncore reset cancels the hub's request
+cycle of its reply, in which it may already be 1, and the hub takes a reply
+only while it waits on a request that the device has taken. An uncore reset cancels the hub's request
 without resetting the device. The device's reply to the cancelled request
 then comes before it can take another request, finds the hub in reset or
 not waiting, and is dropped, so the outside devices need not be reset with
@@ -878,10 +924,14 @@ offset             register                read                                w
 other              none                    error                               error
 =================  ======================  ==================================  =============================
 
-Hub register writes ignore ``wstrb`` and write the whole word. A register
-read returns the word in all four lanes of ``rsp_data``. The hub expects the
-chip memory and I/O ports to answer every request, writes included, and
-waits for that answer.
+Hub register writes ignore ``wstrb`` and write the whole word. A core repeats
+the data of a byte or halfword store in every lane, so such a store writes the
+value repeated across the word. A register read returns the word in all four
+lanes of ``rsp_data``. An uncore reset empties the mailbox and clears every
+interrupt bit. The register file is not cleared. ``sb_irq`` of core c changes
+before the answer to the write that sets or clears it reaches the core. The
+hub expects the chip memory and I/O ports to answer every request, writes
+included, and waits for that answer.
 
 6.5 Channels and deadlock
 -------------------------
@@ -892,8 +942,8 @@ pulse in the uncore clock that is always accepted. Each slice has a forward,
 an incoming and a memory channel to the hub beside the channel from its home
 core. The forward channel is combinational, so the slice has through arcs
 from ``req_*_i`` to ``fwd_*_o``, from ``fwd_ready_i`` to ``req_ready_o`` and from
-``fwd_rsp_*_i`` to ``rsp_*_o``. The hub registers every forwarded request, so
-no hub output depends combinationally on another slice.
+``fwd_rsp_*_i`` to ``rsp_*_o``. Every hub output is driven from a register, so
+none depends combinationally on a hub input.
 
 Deadlock is avoided by one rule. Neither the hub nor a slice waits on a
 forwarded request before serving an incoming request or a memory request,

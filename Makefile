@@ -32,6 +32,7 @@ rtl:
 	$(MAKE) -C tb/l2slice run
 	$(MAKE) -C tb/hub run
 	$(PYTHON) tb/chip/elab_top.py
+	$(PYTHON) tb/chip/reset_domains.py
 	$(PYTHON) tb/chip/run_chip.py --arrangement a2 --jobs $(JOBS)
 	$(PYTHON) tb/chip/run_chip.py --arrangement r --jobs $(JOBS)
 

@@ -1,0 +1,418 @@
+# ----------------------------------------------------------------------------
+# test_reset_domains.py : partition registers against one-pin resets
+# ----------------------------------------------------------------------------
+
+import json
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CHECK = ROOT / "tb" / "chip" / "reset_domains.py"
+OLD_TOP = ROOT / "tests" / "cases" / "reset_domains" / "cluster_r_1acef16.sv"
+
+needs_yosys = pytest.mark.skipif(shutil.which("yosys") is None, reason="yosys not on PATH")
+
+
+def run(*options, env=None):
+    start = time.time()
+    result = subprocess.run([sys.executable, str(CHECK), *map(str, options)],
+                            capture_output=True, text=True, timeout=600, env=env)
+    result.seconds = time.time() - start
+    return result
+
+
+def violations(result):
+    """(register, domain, pin, through) of every violation line."""
+    pattern = re.compile(r"^FAIL \S+\s+(\S+(?: (?:read|write) port \d+)?)\s+domain (\S+)\s+"
+                         r"pin (\S+)\s+through (\S+)$", re.M)
+    return pattern.findall(result.stdout)
+
+
+def sources(rtl, top):
+    files = [rtl / "cluster_pkg.sv"]
+    for folder in ("models", "core", "l2slice", "hub"):
+        files += sorted((rtl / folder).glob("*.sv"))
+    return files + [rtl / "top" / f"{top}.sv"]
+
+
+def rtl_copy(tmp_path):
+    rtl = tmp_path / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl, ignore=shutil.ignore_patterns("*.py"))
+    return rtl
+
+
+def unsynchronized(text):
+    """The top with each synchronizer cleared by its own pin, as before the fix."""
+    pattern = re.compile(
+        r"always_ff @\(posedge (clk_\w+) or negedge div_rst_n\)\n"
+        r"(\s+)if \(!div_rst_n\) (\w+) <= 2'b00;\n"
+        r"\s+else\s+\3 <= \{\3\[0\], (rst_core_ni|rst_uncore_ni)\};")
+    text, count = pattern.subn(
+        lambda match: f"always_ff @(posedge {match[1]} or negedge {match[4]})\n"
+                      f"{match[2]}if (!{match[4]}) {match[3]} <= 2'b00;\n"
+                      f"{match[2]}else {match[3]} <= {{{match[3]}[0], 1'b1}};", text)
+    assert count == 4
+    return text
+
+
+def assert_old_violations(found, top):
+    registers = {name for name, _, _, _ in found}
+    cores = [f"u_core{index}" for index in range(4 if top == "cluster_a2" else 1)]
+    for core in cores:
+        assert f"{core}.u_bus.state_q" in registers
+        assert f"{core}.u_bus.err_o" in registers
+    assert "u_slice0.home_pending_q" in registers
+    assert "u_slice0.mb_ctl.mem write port 0" in registers
+    assert any(name.startswith("u_hub.fwd_") for name in registers)
+
+    # A reset register cleared by the other pin holds itself through D, which is no hazard
+    for core in cores:
+        assert f"{core}.uc_rst_q" not in registers
+    for name, domain, pin, through in found:
+        if name.startswith("u_core"):
+            assert (domain, pin) == ("core", "rst_uncore_ni")
+        else:
+            assert (domain, pin) == ("uncore", "rst_core_ni")
+    assert ("u_core0.u_bus.state_q", "core", "rst_uncore_ni", "u_core0.uc_rst_q") in found
+
+
+# ----------------------------------------------------------------------------
+# Current tree
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def current_r(tmp_path_factory):
+    work = tmp_path_factory.mktemp("current_r")
+    return run("--top", "cluster_r", "--work", work), work / "cluster_r.json"
+
+
+@needs_yosys
+def test_current_cluster_r_passes(current_r):
+    result, _ = current_r
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS cluster_r: 0 violations" in result.stdout
+    assert "(1 core, 1 l2slice, 1 hub)" in result.stdout
+    assert "1 passed, 0 failed" in result.stdout
+
+
+@needs_yosys
+def test_current_cluster_r_netlist_passes_from_json(current_r):
+    _, netlist = current_r
+    result = run("--top", "cluster_r", "--json", netlist)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+# cluster_a2 runs, deselected with -k "not a2"
+
+@needs_yosys
+def test_a2_current_passes(tmp_path):
+    result = run("--top", "cluster_a2", "--work", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS cluster_a2: 0 violations" in result.stdout
+    assert "(4 core, 4 l2slice, 1 hub)" in result.stdout
+    assert result.seconds < 60
+
+
+@needs_yosys
+def test_a2_unsynchronized_top_fails(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    top = rtl / "top" / "cluster_a2.sv"
+    top.write_text(unsynchronized(top.read_text()))
+    result = run("--top", "cluster_a2", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert_old_violations(violations(result), "cluster_a2")
+    assert result.seconds < 60
+
+
+# ----------------------------------------------------------------------------
+# Tops from before the fix
+# ----------------------------------------------------------------------------
+
+@needs_yosys
+def test_top_of_1acef16_fails(tmp_path):
+    files = sources(ROOT / "rtl", "cluster_r")[:-1] + [OLD_TOP]
+    result = run("--top", "cluster_r", "--files", *files, "--work", tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    found = violations(result)
+    assert_old_violations(found, "cluster_r")
+    assert ("u_slice0.discard_q", "uncore", "rst_core_ni", "u_slice0.core_rst_q") in found
+    assert re.search(rf"^FAIL cluster_r: {len(found)} violations", result.stdout, re.M)
+
+
+@needs_yosys
+def test_current_top_rewritten_to_unsynchronized_fails(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    top = rtl / "top" / "cluster_r.sv"
+    top.write_text(unsynchronized(top.read_text()))
+    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert_old_violations(violations(result), "cluster_r")
+
+
+# ----------------------------------------------------------------------------
+# Planted nets inside the slice
+# ----------------------------------------------------------------------------
+
+PLANTS = {
+    # The port straight into D
+    "data": """\
+  logic probe_seen_q;
+
+  always_ff @(posedge clk)
+    probe_seen_q <= probe_ni;
+""",
+    # The port clears probe_q, which another register samples
+    "clear": """\
+  logic probe_q, probe_seen_q;
+
+  always_ff @(posedge clk or negedge probe_ni)
+    if (!probe_ni) probe_q <= 1'b0;
+    else           probe_q <= 1'b1;
+
+  always_ff @(posedge clk)
+    probe_seen_q <= probe_q;
+""",
+    # The port addresses an array read
+    "read": """\
+  logic probe_mem [2];
+  logic probe_seen_q;
+
+  always_ff @(posedge clk)
+    probe_mem[in_addr_i[0]] <= in_wdata_i[0];
+
+  always_ff @(posedge clk)
+    probe_seen_q <= probe_mem[probe_ni];
+""",
+    # The port addresses an array write
+    "write": """\
+  logic probe_mem [2];
+  logic probe_seen_q;
+
+  always_ff @(posedge clk)
+    probe_mem[probe_ni] <= in_wdata_i[0];
+
+  always_ff @(posedge clk)
+    probe_seen_q <= probe_mem[in_addr_i[0]];
+""",
+}
+
+
+def plant(rtl, probe, use):
+    """A slice register fed by a new port probe_ni, wired in the top to `probe`."""
+    slice_file = rtl / "l2slice" / "l2slice.sv"
+    text = slice_file.read_text()
+    port = "  input  logic         core_rst_ni,\n"
+    anchor = "    else              core_rst_q <= 1'b1;\n"
+    assert port in text and anchor in text
+    text = text.replace(port, port + "  input  logic         probe_ni,\n"
+                                     "  output logic         probe_o,\n", 1)
+    body = PLANTS[use]
+
+    # The register needs a load, or opt_clean removes it
+    body += "\n  assign probe_o = probe_seen_q;\n"
+    slice_file.write_text(text.replace(anchor, anchor + "\n" + body, 1))
+
+    top_file = rtl / "top" / "cluster_r.sv"
+    text = top_file.read_text()
+    output = "  output logic         uc_phase_o,\n"
+    connection = "    .core_rst_ni     (core_rst_uc_n),\n"
+    assert output in text and connection in text
+    text = text.replace(output, output + "  output logic         probe_o,\n", 1)
+    text = text.replace(connection, connection + f"    .probe_ni        ({probe}),\n"
+                                                 "    .probe_o         (probe_o),\n", 1)
+    top_file.write_text(text)
+
+
+@needs_yosys
+@pytest.mark.parametrize("probe, use, register, through", [
+    ("rst_core_ni",                        "data",  "probe_seen_q",           "rst_core_ni"),
+    ("rst_core_ni & half_sel",             "data",  "probe_seen_q",           "rst_core_ni"),
+    ("rst_uncore_ni ? rst_core_ni : 1'b1", "data",  "probe_seen_q",           "rst_core_ni"),
+    ("rst_core_ni",                        "clear", "probe_seen_q",           "u_slice0.probe_q"),
+    ("rst_core_ni & rst_uncore_ni",        "clear", "probe_seen_q",           "u_slice0.probe_q"),
+    ("rst_core_ni",                        "read",  "probe_seen_q",           "rst_core_ni"),
+    ("rst_core_ni",                        "write", "probe_mem write port 0", "rst_core_ni"),
+])
+def test_slice_register_on_the_core_pin_fails(tmp_path, probe, use, register, through):
+    rtl = rtl_copy(tmp_path)
+    plant(rtl, probe, use)
+    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == [(f"u_slice0.{register}", "uncore", "rst_core_ni", through)]
+
+
+@needs_yosys
+@pytest.mark.parametrize("probe, use", [
+    ("rst_core_ni | rst_uncore_ni",          "clear"),
+    ("rst_core_ni | rst_uncore_ni",          "data"),
+    ("~(~rst_core_ni & ~rst_uncore_ni)",     "clear"),
+    ("rst_uncore_ni ? 1'b1 : rst_core_ni",   "data"),
+    ("core_rst_uc_n",                        "data"),
+    ("core_rst_uc_n",                        "clear"),
+    ("core_rst_uc_n",                        "read"),
+    ("core_rst_uc_n",                        "write"),
+    ("rst_uncore_ni",                        "clear"),
+])
+def test_slice_register_off_the_core_pin_passes(tmp_path, probe, use):
+    rtl = rtl_copy(tmp_path)
+    plant(rtl, probe, use)
+    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS cluster_r: 0 violations" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Checks that cannot run
+# ----------------------------------------------------------------------------
+
+def assert_cannot_run(result, message):
+    assert result.returncode >= 2, result.stdout + result.stderr
+    assert message in result.stderr
+    assert "PASS" not in result.stdout
+
+
+def test_missing_source_file(tmp_path):
+    files = sources(ROOT / "rtl", "cluster_r")
+    files[-1] = tmp_path / "cluster_r.sv"
+    assert_cannot_run(run("--top", "cluster_r", "--files", *files, "--work", tmp_path),
+                      f"{tmp_path / 'cluster_r.sv'} not found")
+
+
+def test_missing_source_folder(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    shutil.rmtree(rtl / "hub")
+    assert_cannot_run(run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work"),
+                      f"no sources in {rtl / 'hub'}")
+
+
+def test_missing_yosys(tmp_path):
+    env = dict(os.environ, PATH=str(tmp_path))
+    assert_cannot_run(run("--top", "cluster_r", "--work", tmp_path, env=env),
+                      "yosys not found on PATH")
+
+
+@needs_yosys
+def test_yosys_error(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    top = rtl / "top" / "cluster_r.sv"
+    top.write_text(top.read_text().replace("endmodule", "endmodul"))
+    assert_cannot_run(run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work"),
+                      "yosys failed on cluster_r")
+
+
+def test_json_takes_one_top(tmp_path):
+    result = run("--json", tmp_path / "cluster_r.json")
+    assert result.returncode == 2
+    assert "take exactly one --top" in result.stderr
+
+
+# Netlists edited from the current cluster_r
+
+def edited(current_r, tmp_path, edit):
+    _, netlist = current_r
+    data = json.loads(netlist.read_text())
+    edit(data["modules"]["cluster_r"])
+    path = tmp_path / "cluster_r.json"
+    path.write_text(json.dumps(data))
+    return run("--top", "cluster_r", "--json", path)
+
+
+def first(module, kind):
+    return next(cell for cell in module["cells"].values() if cell["type"] == kind)
+
+
+@needs_yosys
+@pytest.mark.parametrize("kind", ["$frobnicate", "$_AND_", "core", "$anyseq"])
+def test_unknown_cell_type(current_r, tmp_path, kind):
+    def edit(module):
+        first(module, "$and")["type"] = kind
+    assert_cannot_run(edited(current_r, tmp_path, edit), f"of unknown type {kind}")
+
+
+@needs_yosys
+def test_cell_without_connections(current_r, tmp_path):
+    def edit(module):
+        del first(module, "$aldff")["connections"]
+    assert_cannot_run(edited(current_r, tmp_path, edit), "has no connections")
+
+
+@needs_yosys
+@pytest.mark.parametrize("port", ["D", "Q"])
+def test_register_with_a_port_missing(current_r, tmp_path, port):
+    def edit(module):
+        del first(module, "$dff")["connections"][port]
+    assert_cannot_run(edited(current_r, tmp_path, edit), f"port {port} of $dff missing")
+
+
+@needs_yosys
+def test_parameter_not_a_number(current_r, tmp_path):
+    def edit(module):
+        first(module, "$mux")["parameters"]["WIDTH"] = "1x"
+    assert_cannot_run(edited(current_r, tmp_path, edit), "parameter WIDTH")
+
+
+@needs_yosys
+def test_malformed_cell(current_r, tmp_path):
+    def edit(module):
+        first(module, "$pmux")["connections"]["S"] = 7
+    result = edited(current_r, tmp_path, edit)
+    assert result.returncode >= 2
+    assert "PASS" not in result.stdout
+
+
+@needs_yosys
+def test_empty_design(current_r, tmp_path):
+    def edit(module):
+        module["cells"] = {}
+    assert_cannot_run(edited(current_r, tmp_path, edit), "cluster_r: empty design")
+
+
+@needs_yosys
+def test_no_registers(current_r, tmp_path):
+    def edit(module):
+        module["cells"] = {name: cell for name, cell in module["cells"].items()
+                           if cell["type"] not in ("$dff", "$aldff", "$mem_v2")}
+    assert_cannot_run(edited(current_r, tmp_path, edit), "no registers")
+
+
+@needs_yosys
+def test_no_partition_instances(current_r, tmp_path):
+    def edit(module):
+        module["cells"] = {name: cell for name, cell in module["cells"].items()
+                           if cell["type"] != "$scopeinfo"}
+    assert_cannot_run(edited(current_r, tmp_path, edit), "no partition instances")
+
+
+@needs_yosys
+@pytest.mark.parametrize("pin", ["rst_core_ni", "rst_uncore_ni"])
+def test_no_reset_pin(current_r, tmp_path, pin):
+    def edit(module):
+        del module["ports"][pin]
+    assert_cannot_run(edited(current_r, tmp_path, edit), f"reset pin {pin} not found")
+
+
+def test_unreadable_json(tmp_path):
+    path = tmp_path / "cluster_r.json"
+    path.write_text("{")
+    assert_cannot_run(run("--top", "cluster_r", "--json", path), str(path))
+
+
+def test_missing_top_module(tmp_path):
+    path = tmp_path / "cluster_r.json"
+    path.write_text(json.dumps({"modules": {"cluster_a2": {}}}))
+    assert_cannot_run(run("--top", "cluster_r", "--json", path), "module cluster_r not found")
+
+
+@needs_yosys
+def test_partition_without_registers(current_r, tmp_path):
+    def edit(module):
+        module["cells"] = {name: cell for name, cell in module["cells"].items()
+                           if "u_hub" not in name or cell["type"] == "$scopeinfo"}
+    assert_cannot_run(edited(current_r, tmp_path, edit), "no registers found in u_hub")

@@ -119,14 +119,17 @@ module hub
   // Reset register
   // --------------------------------------------------------------------------
 
-  // The reset pin drives only this register. It clears at once, because the
-  // uncore clock stops during a chip reset in mode half, and every port
-  // valid and ready is gated with it.
-  logic rst_q;
+  // The reset pin has one register here, and the logic and every port valid
+  // and ready take the AND of pin and register. Assertion follows the pin,
+  // which changes at a clock edge or, in a chip reset, at once, and the
+  // release waits one edge.
+  logic run_q;
+  logic run;
 
-  always_ff @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_q <= 1'b0;
-    else         rst_q <= 1'b1;
+  always_ff @(posedge clk)
+    run_q <= rst_ni;
+
+  assign run = rst_ni & run_q;
 
   // --------------------------------------------------------------------------
   // Forward request registers
@@ -149,13 +152,13 @@ module hub
   logic [127:0]    answer_data [N];
 
   for (genvar i = 0; i < N; i++) begin : g_fwd
-    assign fwd_ready_o[i]                 = rst_q & ~fwd_busy_q[i];
-    assign fwd_rsp_valid_o[i]             = rst_q & fwd_rsp_valid_q[i];
+    assign fwd_ready_o[i]                 = run & ~fwd_busy_q[i];
+    assign fwd_rsp_valid_o[i]             = run & fwd_rsp_valid_q[i];
     assign fwd_rsp_err_o[i]               = fwd_rsp_err_q[i];
     assign fwd_rsp_data_o[i*128 +: 128]   = fwd_rsp_data_q[i];
 
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
+      if (!run) begin
         fwd_busy_q[i]      <= 1'b0;
         fwd_wait_q[i]      <= 1'b0;
         fwd_rsp_valid_q[i] <= 1'b0;
@@ -219,7 +222,7 @@ module hub
     assign port_req[p]     = fwd_q[port_src_q[p]];
 
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
+      if (!run) begin
         port_q[p]     <= FREE;
         port_src_q[p] <= '0;
       end else begin
@@ -243,7 +246,7 @@ module hub
   end
 
   for (genvar j = 0; j < N; j++) begin : g_in
-    assign in_valid_o[j]             = rst_q & (port_q[j] == ISSUE);
+    assign in_valid_o[j]             = run & (port_q[j] == ISSUE);
     assign in_we_o[j]                = port_req[j].we;
     assign in_line_o[j]              = port_req[j].line;
     assign in_addr_o[j*32 +: 32]     = port_req[j].addr;
@@ -255,7 +258,7 @@ module hub
     assign port_rsp_data[j]          = in_rsp_data_i[j*128 +: 128];
   end
 
-  assign io_req_valid_o   = rst_q & (port_q[N] == ISSUE);
+  assign io_req_valid_o   = run & (port_q[N] == ISSUE);
   assign io_req_we_o      = port_req[N].we;
   assign io_req_addr_o    = port_req[N].addr;
   assign io_req_wdata_o   = port_req[N].wdata;
@@ -345,7 +348,7 @@ module hub
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!run) begin
       reg_q       <= REG_FREE;
       reg_src_q   <= '0;
       irq_q       <= '0;
@@ -403,7 +406,7 @@ module hub
     end
   end
 
-  assign sb_irq_o = {C{rst_q}} & irq_q;
+  assign sb_irq_o = {C{run}} & irq_q;
 
   logic [31:0] reg_rsp_word;
 
@@ -456,15 +459,15 @@ module hub
   req_t          chip_req;
 
   assign chip_req        = mem_q[chip_src_q];
-  assign mem_req_valid_o = rst_q & (chip_q == ISSUE);
+  assign mem_req_valid_o = run & (chip_q == ISSUE);
   assign mem_req_we_o    = chip_req.we;
   assign mem_req_addr_o  = chip_req.addr;
   assign mem_req_wdata_o = chip_req.wdata;
   assign mem_req_wstrb_o = chip_req.wstrb;
 
   for (genvar i = 0; i < N; i++) begin : g_mem
-    assign mem_ready_o[i]               = rst_q & ~mem_busy_q[i];
-    assign mem_rsp_valid_o[i]           = rst_q & mem_rsp_valid_q[i];
+    assign mem_ready_o[i]               = run & ~mem_busy_q[i];
+    assign mem_rsp_valid_o[i]           = run & mem_rsp_valid_q[i];
     assign mem_rsp_err_o[i]             = 1'b0;
     assign mem_rsp_data_o[i*128 +: 128] = mem_rsp_data_q;
 
@@ -476,7 +479,7 @@ module hub
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!run) begin
       mem_wait_q      <= '0;
       mem_busy_q      <= '0;
       mem_rsp_valid_q <= '0;

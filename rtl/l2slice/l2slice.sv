@@ -77,18 +77,20 @@ module l2slice
   // Reset registers
   // --------------------------------------------------------------------------
 
-  // Each reset pin drives only its register here. The registers clear at
-  // once, because the uncore clock stops during a chip reset in mode half.
-  logic rst_q;
-  logic core_rst_q;
+  // Each reset pin has one register here, and the logic and the port gates
+  // take the AND of pin and register. Assertion follows the pin, which
+  // changes at a clock edge or, in a chip reset, at once, and the release
+  // waits one edge.
+  logic run_q, core_run_q;
+  logic run, core_run;
 
-  always_ff @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_q <= 1'b0;
-    else         rst_q <= 1'b1;
+  always_ff @(posedge clk) begin
+    run_q      <= rst_ni;
+    core_run_q <= core_rst_ni;
+  end
 
-  always_ff @(posedge clk or negedge core_rst_ni)
-    if (!core_rst_ni) core_rst_q <= 1'b0;
-    else              core_rst_q <= 1'b1;
+  assign run      = rst_ni & run_q;
+  assign core_run = core_rst_ni & core_run_q;
 
   // --------------------------------------------------------------------------
   // Home port and forward bypass
@@ -100,7 +102,7 @@ module l2slice
   logic start, home_room, local_rsp;
 
   assign home_local = is_cacheable(req_addr_i) && owner(req_addr_i, N) == slice_id_i;
-  assign home_open  = rst_q & core_rst_q & ~discard_q;
+  assign home_open  = run & core_run & ~discard_q;
 
   assign fwd_valid_o = home_open & req_valid_i & ~home_local;
   assign fwd_we_o    = req_we_i;
@@ -117,7 +119,7 @@ module l2slice
   // forward response keeps a plain mux path to the core.
   assign local_rsp   = state_q == RESP && src_q == HOME;
   assign home_done   = fwd_rsp_valid_i | local_rsp;
-  assign rsp_valid_o = rst_q & core_rst_q & ~discard_q & (fwd_rsp_valid_i | local_rsp);
+  assign rsp_valid_o = run & core_run & ~discard_q & (fwd_rsp_valid_i | local_rsp);
 
   logic         err_q;
   logic [127:0] line_q;
@@ -127,7 +129,7 @@ module l2slice
 
   // A core reset with a response owed marks that response to be dropped.
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!run) begin
       home_pending_q <= 1'b0;
       discard_q      <= 1'b0;
     end else begin
@@ -138,7 +140,7 @@ module l2slice
 
       if (home_done)
         discard_q <= 1'b0;
-      else if (!core_rst_q && home_pending_q)
+      else if (!core_run && home_pending_q)
         discard_q <= 1'b1;
     end
   end
@@ -159,7 +161,7 @@ module l2slice
 
   assign start       = state_q == IDLE && (home_slot_q || in_slot_q);
   assign pick        = (home_slot_q && in_slot_q) ? ~src_q : in_slot_q;
-  assign in_ready_o  = rst_q & ~in_slot_q & ~start & turn_q;
+  assign in_ready_o  = run & ~in_slot_q & ~start & turn_q;
   assign in_accept   = in_valid_i & in_ready_o;
   assign home_accept = home_take & home_local;
 
@@ -187,7 +189,7 @@ module l2slice
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!run) begin
       home_slot_q <= 1'b0;
       in_slot_q   <= 1'b0;
       turn_q      <= 1'b0;
@@ -296,7 +298,7 @@ module l2slice
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!run) begin
       state_q    <= IDLE;
       src_q <= HOME;
       valid_q[0] <= '0;
@@ -371,14 +373,14 @@ module l2slice
   // Memory and incoming responses
   // --------------------------------------------------------------------------
 
-  assign mem_valid_o = rst_q & (state_q == MEM_REQ);
+  assign mem_valid_o = run & (state_q == MEM_REQ);
   assign mem_we_o    = cur_we;
   assign mem_line_o  = ~cur_we;
   assign mem_addr_o  = cur_we ? {8'd0, cur_word, 2'd0} : {8'd0, cur_word[21:2], 4'd0};
   assign mem_wdata_o = cur_wdata;
   assign mem_wstrb_o = cur_we ? cur_wstrb : 4'd0;
 
-  assign in_rsp_valid_o = rst_q & (state_q == RESP) & (src_q == INCOMING);
+  assign in_rsp_valid_o = run & (state_q == RESP) & (src_q == INCOMING);
   assign in_rsp_err_o   = err_q;
   assign in_rsp_data_o  = line_q;
 

@@ -178,11 +178,11 @@ module chip_tb;
   // with its synchronizer output and rises one loading edge after it, and a
   // core loads only at uncore edges. The views below are these registers,
   // checked against the synchronizers at every edge and mid-cycle.
-  wire core_rst_seen   = dut.u_core0.rst_q;
-  wire core_uc_seen    = dut.u_core0.uc_rst_q;
-  wire slice_rst_seen  = dut.u_slice0.rst_q;
-  wire slice_core_seen = dut.u_slice0.core_rst_q;
-  wire hub_rst_seen    = dut.u_hub.rst_q;
+  wire core_rst_seen   = dut.u_core0.run;
+  wire core_uc_seen    = dut.u_core0.uc_run;
+  wire slice_rst_seen  = dut.u_slice0.run;
+  wire slice_core_seen = dut.u_slice0.core_run;
+  wire hub_rst_seen    = dut.u_hub.run;
 
   // Each side of a port is in reset while its own view is low. A core port
   // also counts the other domain's reset as seen by either side.
@@ -194,10 +194,10 @@ module chip_tb;
   wire views_agree = 1'b1;
 `else
   wire views_agree =
-    {dut.u_core1.rst_q, dut.u_core2.rst_q, dut.u_core3.rst_q} == {3{core_rst_seen}} &&
-    {dut.u_core1.uc_rst_q, dut.u_core2.uc_rst_q, dut.u_core3.uc_rst_q} == {3{core_uc_seen}} &&
-    {dut.u_slice1.rst_q, dut.u_slice2.rst_q, dut.u_slice3.rst_q} == {3{slice_rst_seen}} &&
-    {dut.u_slice1.core_rst_q, dut.u_slice2.core_rst_q, dut.u_slice3.core_rst_q} ==
+    {dut.u_core1.run, dut.u_core2.run, dut.u_core3.run} == {3{core_rst_seen}} &&
+    {dut.u_core1.uc_run, dut.u_core2.uc_run, dut.u_core3.uc_run} == {3{core_uc_seen}} &&
+    {dut.u_slice1.run, dut.u_slice2.run, dut.u_slice3.run} == {3{slice_rst_seen}} &&
+    {dut.u_slice1.core_run, dut.u_slice2.core_run, dut.u_slice3.core_run} ==
       {3{slice_core_seen}};
 `endif
 

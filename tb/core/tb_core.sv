@@ -108,9 +108,9 @@ module tb_core;
     else if (uc_phase) uc_seen <= 1'b1;
 
   always @(posedge clk) begin
-    if (views_set && (u_dut.rst_q !== rst_seen || u_dut.uc_rst_q !== uc_seen)) begin
+    if (views_set && (u_dut.run !== rst_seen || u_dut.uc_run !== uc_seen)) begin
       $display("ERROR: reset registers %b%b, expected %b%b",
-               u_dut.rst_q, u_dut.uc_rst_q, rst_seen, uc_seen);
+               u_dut.run, u_dut.uc_run, rst_seen, uc_seen);
       errors++;
     end
     if (uc_phase) views_set <= 1'b1;
@@ -119,9 +119,9 @@ module tb_core;
   // Assertion reaches the registers without a clock edge. The pins change
   // at falling edges, so the levels are compared at rising ones.
   always @(posedge clk)
-    if ((!rst_n && u_dut.rst_q !== 1'b0) || (!uc_rst_n && u_dut.uc_rst_q !== 1'b0)) begin
+    if ((!rst_n && u_dut.run !== 1'b0) || (!uc_rst_n && u_dut.uc_run !== 1'b0)) begin
       $display("ERROR: reset registers %b%b not cleared with their pins",
-               u_dut.rst_q, u_dut.uc_rst_q);
+               u_dut.run, u_dut.uc_run);
       errors++;
     end
 

@@ -74,7 +74,7 @@ module tb_hub;
     else         rst_seen <= 1'b1;
 
   always @(sample_ev)
-    check(dut.rst_q === rst_seen,
+    check(dut.run === rst_seen,
           "reset register not cleared with the pin or not released one cycle after it");
 
   // --------------------------------------------------------------------------

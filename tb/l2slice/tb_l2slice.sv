@@ -82,7 +82,7 @@ module tb_l2slice;
     else              core_rst_seen <= 1'b1;
 
   always @(sample_ev)
-    check(dut.rst_q === rst_seen && dut.core_rst_q === core_rst_seen,
+    check(dut.run === rst_seen && dut.core_run === core_rst_seen,
           "reset registers not cleared with the pins or not released one cycle after them");
 
   // --------------------------------------------------------------------------

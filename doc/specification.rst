@@ -824,14 +824,11 @@ a reset of one domain never stops or shifts the other domain's clock. A pin
 asserted alone must stay low over at least one rising edge of the uncore
 clock.
 
-Every master registers each reset pin once more, at the pin, and its logic
-takes the reset from that register only. A synchronizer output therefore has
-one load in each partition, and the resets inside the masters stay
-synchronous. The register is cleared asynchronously by its pin and set
-through its D input, which is tied high, so assertion reaches the master's
-gates without another clock edge, and only the release is delayed. The
-release latency after the synchronizer output rises is given in the following
-table.
+Every master registers each reset pin once more, and its logic and port
+gates take the AND of the pin and that register (``run = rst_ni & run_q``).
+No master register has an asynchronous clear or set. Assertion therefore
+follows the pin, and only the release waits for the register. The release
+latency after the synchronizer output rises is given in the following table.
 
 ========  =========================  =========================  =========================
 master    registered pins            release in ``func``        release in ``half``
@@ -843,31 +840,30 @@ l2slice   ``rst_ni``,                one uncore cycle           one uncore cycle
 hub       ``rst_ni``                 one uncore cycle           one uncore cycle
 ========  =========================  =========================  =========================
 
-A core sets its reset registers only at edges where ``uc_phase`` is 1. Each
-master gates every ``valid`` and ``ready`` that it drives to a partner or a
-chip port, and each interrupt to a core, with its registers. In a reset of
-one domain alone these gates therefore fall just after a synchronizer edge,
-every register on both sides of a channel sees the same value at the next
-edge, and no transfer happens at that edge. The logic itself is reset at the
-next edge of its own clock. The two synchronizers of a pin sample it
-independently, so they can assert up to one uncore cycle apart, in either
-order. A response that a slice sends to a core whose own registers are
-already low is dropped by the core's logic. A core gates ``req_valid`` with
-both of its registers. In mode ``func`` the two synchronizers of a pin can
-release a cycle apart, in either order.
+A core loads 1 into its reset registers only at edges where ``uc_phase`` is
+1. Each master gates every ``valid`` and ``ready`` that it drives to a partner
+or a chip port, and each interrupt to a core, with its ``run`` signals, and a
+core gates ``req_valid`` with both of them. In a reset of one domain alone
+these gates therefore fall just after a synchronizer edge, every register on
+both sides of a channel sees the same value at the next edge, and no transfer
+happens at that edge. The logic itself is reset at that edge too. Every step
+from a synchronizer to a register is an ordinary timed path, and none passes
+through a clear or preset arc, which OpenSTA does not time by default.
 
-In a chip reset the registers of every partition are cleared together when
-the second pin falls. Both domains are then in reset, so no running partner
-sees a channel change between edges. In mode ``half`` the uncore clock stops
-while both pins are low. The registers of the slices and the hub are cleared
-all the same, so the chip port requests (``mem_req_valid_o``,
-``io_req_valid_o``) are 0 through the reset, also at power-up before any
-clock edge, and the logic is reset at the uncore edges that follow the
-release, while the synchronizers still hold it.
+The two synchronizers of a pin sample it independently, so they can assert
+up to one uncore cycle apart, in either order. A response that a slice sends
+to a core whose own ``run`` signals are already low is dropped by the core's
+logic. In mode ``func`` the two synchronizers of a pin can also release a
+cycle apart, in either order.
 
-The path from a synchronizer through a reset register's clear pin to the
-gates is not timed, because OpenSTA propagates no path through a clear or
-preset arc by default. Its delay must stay below one core cycle.
+In a chip reset every synchronizer output, and with it every ``run`` signal,
+falls when the second pin falls. Both domains are then in reset, so no
+running partner sees a channel change between edges. In mode ``half`` the
+uncore clock stops while both pins are low. The ``run`` signals of the slices
+and the hub fall all the same, so the chip port requests
+(``mem_req_valid_o``, ``io_req_valid_o``) are 0 through the reset, also at
+power-up before any clock edge, and the logic is reset at the uncore edges
+that follow the release, while the synchronizers still hold it.
 
 A reset of one domain alone does what *anglerfish-tb interfaces and
 formats*, section 9.1, states, which is summarized here.
@@ -878,7 +874,7 @@ formats*, section 9.1, states, which is summarized here.
 * An uncore reset alone loses every request that the slices and the hub have
   accepted and not answered, and the slice caches come up empty. A core with
   a request pending or taken ends it as if an error response had come, takes
-  an access fault, and issues no request while its ``uc_rst_ni`` register is
+  an access fault, and issues no request while its ``uc_run`` signal is
   low. A request that the core starts at the edge where the reset reaches
   its logic ends the same way. A write is acknowledged only after the chip
   memory port has taken it, so no acknowledged write is lost. A store that

@@ -30,8 +30,9 @@ def run(*options, env=None):
 
 def violations(result):
     """(register, domain, pin, through) of every violation line."""
-    pattern = re.compile(r"^FAIL \S+\s+(\S+(?: (?:read|write) port \d+)?)\s+domain (\S+)\s+"
-                         r"pin (\S+)\s+through (\S+)$", re.M)
+    name = r"(\S+(?: (?:read|write) port \d+)?)"
+    pattern = re.compile(rf"^FAIL \S+\s+{name}\s+domain (\S+)\s+pin (\S+)\s+through {name}$",
+                         re.M)
     return pattern.findall(result.stdout)
 
 
@@ -68,19 +69,93 @@ def assert_old_violations(found, top):
     for core in cores:
         assert f"{core}.u_bus.state_q" in registers
         assert f"{core}.u_bus.err_o" in registers
+        assert f"{core}.uc_run_q" in registers
     assert "u_slice0.home_pending_q" in registers
+    assert "u_slice0.core_run_q" in registers
     assert "u_slice0.mb_ctl.mem write port 0" in registers
     assert any(name.startswith("u_hub.fwd_") for name in registers)
-
-    # A reset register cleared by the other pin holds itself through D, which is no hazard
-    for core in cores:
-        assert f"{core}.uc_rst_q" not in registers
     for name, domain, pin, through in found:
         if name.startswith("u_core"):
             assert (domain, pin) == ("core", "rst_uncore_ni")
         else:
             assert (domain, pin) == ("uncore", "rst_core_ni")
-    assert ("u_core0.u_bus.state_q", "core", "rst_uncore_ni", "u_core0.uc_rst_q") in found
+    assert ("u_core0.u_bus.state_q", "core", "rst_uncore_ni", "sync_uc_core_q") in found
+
+
+# Reset registers of the masters at bd9a4f7, each cleared by its reset input.
+# The logic keeps the current names run, uc_run and core_run.
+BD9A4F7 = {
+    "core/core.sv": """\
+  logic rst_q, uc_rst_q;
+  logic run, uc_run;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni)         rst_q <= 1'b0;
+    else if (uc_phase_i) rst_q <= 1'b1;
+
+  always_ff @(posedge clk or negedge uc_rst_ni)
+    if (!uc_rst_ni)      uc_rst_q <= 1'b0;
+    else if (uc_phase_i) uc_rst_q <= 1'b1;
+
+  assign run    = rst_q;
+  assign uc_run = uc_rst_q;
+""",
+    "l2slice/l2slice.sv": """\
+  logic rst_q, core_rst_q;
+  logic run, core_run;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_q <= 1'b0;
+    else         rst_q <= 1'b1;
+
+  always_ff @(posedge clk or negedge core_rst_ni)
+    if (!core_rst_ni) core_rst_q <= 1'b0;
+    else              core_rst_q <= 1'b1;
+
+  assign run      = rst_q;
+  assign core_run = core_rst_q;
+""",
+    "hub/hub.sv": """\
+  logic rst_q;
+  logic run;
+
+  always_ff @(posedge clk or negedge rst_ni)
+    if (!rst_ni) rst_q <= 1'b0;
+    else         rst_q <= 1'b1;
+
+  assign run = rst_q;
+""",
+}
+
+
+def old_masters(rtl):
+    pattern = re.compile(r"^  logic run_q\b.*?\n(?:  assign \w+ += \w+ & \w+;\n)+", re.S | re.M)
+    for name, block in BD9A4F7.items():
+        path = rtl / name
+        text, count = pattern.subn(lambda match: block, path.read_text())
+        assert count == 1, name
+        path.write_text(text)
+
+
+def assert_bd9a4f7_violations(found, top):
+    registers = {name for name, _, _, _ in found}
+    for index in range(4 if top == "cluster_a2" else 1):
+        core, slice_ = f"u_core{index}", f"u_slice{index}"
+        assert (f"{slice_}.home_pending_q", "uncore", "rst_core_ni", f"{core}.rst_q") in found
+        assert (f"{slice_}.discard_q", "uncore", "rst_core_ni", f"{slice_}.core_rst_q") in found
+        assert (f"{core}.u_bus.state_q", "core", "rst_uncore_ni", f"{core}.uc_rst_q") in found
+
+        # Each register cleared by the other domain holds itself through D only
+        assert f"{core}.uc_rst_q" not in registers
+        assert f"{slice_}.core_rst_q" not in registers
+    assert ("u_hub.fwd_q write port 0", "uncore", "rst_core_ni", "u_slice0.core_rst_q") in found
+
+    # Every path starts at a register cleared by the reset pin's own
+    # synchronizer. Those of the held pin stay at 1.
+    own = {"rst_core_ni": r"u_core\d\.rst_q|u_slice\d\.core_rst_q",
+           "rst_uncore_ni": r"u_core\d\.uc_rst_q|u_slice\d\.rst_q|u_hub\.rst_q"}
+    for _, _, pin, through in found:
+        assert re.fullmatch(own[pin], through), through
 
 
 # ----------------------------------------------------------------------------
@@ -121,6 +196,16 @@ def test_a2_current_passes(tmp_path):
 
 
 @needs_yosys
+def test_a2_masters_of_bd9a4f7_fail(tmp_path):
+    rtl = rtl_copy(tmp_path)
+    old_masters(rtl)
+    result = run("--top", "cluster_a2", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert_bd9a4f7_violations(violations(result), "cluster_a2")
+    assert result.seconds < 60
+
+
+@needs_yosys
 def test_a2_unsynchronized_top_fails(tmp_path):
     rtl = rtl_copy(tmp_path)
     top = rtl / "top" / "cluster_a2.sv"
@@ -129,6 +214,28 @@ def test_a2_unsynchronized_top_fails(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     assert_old_violations(violations(result), "cluster_a2")
     assert result.seconds < 60
+
+
+# ----------------------------------------------------------------------------
+# Masters of bd9a4f7
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def bd9a4f7_r(tmp_path_factory):
+    work = tmp_path_factory.mktemp("bd9a4f7_r")
+    rtl = rtl_copy(work)
+    old_masters(rtl)
+    return run("--top", "cluster_r", "--rtl", rtl, "--work", work), work / "cluster_r.json"
+
+
+@needs_yosys
+def test_masters_of_bd9a4f7_fail(bd9a4f7_r):
+    result, _ = bd9a4f7_r
+    assert result.returncode == 1, result.stdout + result.stderr
+    found = violations(result)
+    assert_bd9a4f7_violations(found, "cluster_r")
+    assert ("u_core0.wb_data", "core", "rst_uncore_ni", "u_hub.rst_q") in found
+    assert re.search(rf"^FAIL cluster_r: {len(found)} violations", result.stdout, re.M)
 
 
 # ----------------------------------------------------------------------------
@@ -142,7 +249,7 @@ def test_top_of_1acef16_fails(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     found = violations(result)
     assert_old_violations(found, "cluster_r")
-    assert ("u_slice0.discard_q", "uncore", "rst_core_ni", "u_slice0.core_rst_q") in found
+    assert ("u_slice0.discard_q", "uncore", "rst_core_ni", "sync_core_uc_q") in found
     assert re.search(rf"^FAIL cluster_r: {len(found)} violations", result.stdout, re.M)
 
 
@@ -157,7 +264,7 @@ def test_current_top_rewritten_to_unsynchronized_fails(tmp_path):
 
 
 # ----------------------------------------------------------------------------
-# Planted nets inside the slice
+# Planted nets inside the slice and the core
 # ----------------------------------------------------------------------------
 
 PLANTS = {
@@ -175,6 +282,17 @@ PLANTS = {
   always_ff @(posedge clk or negedge probe_ni)
     if (!probe_ni) probe_q <= 1'b0;
     else           probe_q <= 1'b1;
+
+  always_ff @(posedge clk)
+    probe_seen_q <= probe_q;
+""",
+    # The port presets probe_q, active high
+    "set": """\
+  logic probe_q, probe_seen_q;
+
+  always_ff @(posedge clk or posedge probe_ni)
+    if (probe_ni) probe_q <= 1'b1;
+    else          probe_q <= 1'b0;
 
   always_ff @(posedge clk)
     probe_seen_q <= probe_q;
@@ -203,13 +321,24 @@ PLANTS = {
 """,
 }
 
+# Port list, body and instance text that each probe follows
+ANCHORS = {
+    "l2slice": ("l2slice/l2slice.sv",
+                "  input  logic         core_rst_ni,\n",
+                "  assign core_run = core_rst_ni & core_run_q;\n",
+                "    .core_rst_ni     (core_rst_uc_n),\n"),
+    "core":    ("core/core.sv",
+                "  input  logic         uc_rst_ni,\n",
+                "  assign uc_run = uc_rst_ni & uc_run_q;\n",
+                "    .uc_rst_ni   (uncore_rst_core_n),\n"),
+}
 
-def plant(rtl, probe, use):
-    """A slice register fed by a new port probe_ni, wired in the top to `probe`."""
-    slice_file = rtl / "l2slice" / "l2slice.sv"
-    text = slice_file.read_text()
-    port = "  input  logic         core_rst_ni,\n"
-    anchor = "    else              core_rst_q <= 1'b1;\n"
+
+def plant(rtl, probe, use, master="l2slice"):
+    """A register of `master` fed by a new port probe_ni, wired in the top to `probe`."""
+    name, port, anchor, connection = ANCHORS[master]
+    master_file = rtl / name
+    text = master_file.read_text()
     assert port in text and anchor in text
     text = text.replace(port, port + "  input  logic         probe_ni,\n"
                                      "  output logic         probe_o,\n", 1)
@@ -217,17 +346,22 @@ def plant(rtl, probe, use):
 
     # The register needs a load, or opt_clean removes it
     body += "\n  assign probe_o = probe_seen_q;\n"
-    slice_file.write_text(text.replace(anchor, anchor + "\n" + body, 1))
+    master_file.write_text(text.replace(anchor, anchor + "\n" + body, 1))
 
     top_file = rtl / "top" / "cluster_r.sv"
     text = top_file.read_text()
     output = "  output logic         uc_phase_o,\n"
-    connection = "    .core_rst_ni     (core_rst_uc_n),\n"
     assert output in text and connection in text
     text = text.replace(output, output + "  output logic         probe_o,\n", 1)
     text = text.replace(connection, connection + f"    .probe_ni        ({probe}),\n"
                                                  "    .probe_o         (probe_o),\n", 1)
     top_file.write_text(text)
+
+
+def planted(tmp_path, probe, use, master="l2slice"):
+    rtl = rtl_copy(tmp_path)
+    plant(rtl, probe, use, master)
+    return run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
 
 
 @needs_yosys
@@ -239,11 +373,12 @@ def plant(rtl, probe, use):
     ("rst_core_ni & rst_uncore_ni",        "clear", "probe_seen_q",           "u_slice0.probe_q"),
     ("rst_core_ni",                        "read",  "probe_seen_q",           "rst_core_ni"),
     ("rst_core_ni",                        "write", "probe_mem write port 0", "rst_core_ni"),
+    ("core_rst_uc_n",                      "clear", "probe_seen_q",           "u_slice0.probe_q"),
+    ("uncore_rst_n & core_rst_uc_n",       "clear", "probe_seen_q",           "u_slice0.probe_q"),
+    ("~core_rst_uc_n",                     "set",   "probe_seen_q",           "u_slice0.probe_q"),
 ])
 def test_slice_register_on_the_core_pin_fails(tmp_path, probe, use, register, through):
-    rtl = rtl_copy(tmp_path)
-    plant(rtl, probe, use)
-    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    result = planted(tmp_path, probe, use)
     assert result.returncode == 1, result.stdout + result.stderr
     assert violations(result) == [(f"u_slice0.{register}", "uncore", "rst_core_ni", through)]
 
@@ -255,17 +390,147 @@ def test_slice_register_on_the_core_pin_fails(tmp_path, probe, use, register, th
     ("~(~rst_core_ni & ~rst_uncore_ni)",     "clear"),
     ("rst_uncore_ni ? 1'b1 : rst_core_ni",   "data"),
     ("core_rst_uc_n",                        "data"),
-    ("core_rst_uc_n",                        "clear"),
     ("core_rst_uc_n",                        "read"),
     ("core_rst_uc_n",                        "write"),
     ("rst_uncore_ni",                        "clear"),
+    ("uncore_rst_n",                         "clear"),
+    ("uncore_rst_n | core_rst_uc_n",         "clear"),
+    ("div_rst_n",                            "clear"),
+    ("~div_rst_n",                           "set"),
 ])
 def test_slice_register_off_the_core_pin_passes(tmp_path, probe, use):
-    rtl = rtl_copy(tmp_path)
-    plant(rtl, probe, use)
-    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    result = planted(tmp_path, probe, use)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "PASS cluster_r: 0 violations" in result.stdout
+
+
+# In the core, rst_ni is core_rst_n and uc_rst_ni is uncore_rst_core_n
+
+@needs_yosys
+@pytest.mark.parametrize("probe, use, through", [
+    ("rst_uncore_ni",                    "data",  "rst_uncore_ni"),
+    ("uncore_rst_core_n",                "clear", "u_core0.probe_q"),
+    ("core_rst_n & uncore_rst_core_n",   "clear", "u_core0.probe_q"),
+])
+def test_core_register_on_the_uncore_pin_fails(tmp_path, probe, use, through):
+    result = planted(tmp_path, probe, use, "core")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == [("u_core0.probe_seen_q", "core", "rst_uncore_ni", through)]
+
+
+@needs_yosys
+@pytest.mark.parametrize("probe, use", [
+    ("uncore_rst_core_n",                "data"),
+    ("core_rst_n",                       "clear"),
+    ("core_rst_n | uncore_rst_core_n",   "clear"),
+    ("div_rst_n",                        "clear"),
+])
+def test_core_register_off_the_uncore_pin_passes(tmp_path, probe, use):
+    result = planted(tmp_path, probe, use, "core")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS cluster_r: 0 violations" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Netlists with other register and memory types
+# ----------------------------------------------------------------------------
+
+def edited(built, tmp_path, edit):
+    _, netlist = built
+    data = json.loads(netlist.read_text())
+    edit(data["modules"]["cluster_r"])
+    path = tmp_path / "cluster_r.json"
+    path.write_text(json.dumps(data))
+    return run("--top", "cluster_r", "--json", path)
+
+
+def first(module, kind):
+    return next(cell for cell in module["cells"].values() if cell["type"] == kind)
+
+
+def retyped(cell, kind, enabled=True):
+    """The $aldff `cell` rewritten as a register of type `kind` that resets alike."""
+    ports, parameters = cell["connections"], cell["parameters"]
+    load, value = ports.pop("ALOAD"), ports.pop("AD")
+    polarity = parameters.pop("ALOAD_POLARITY")
+    idle = str(1 - int(polarity, 2))
+    reset = "".join(reversed(value))
+    if kind in ("$adff", "$adffe"):
+        ports["ARST"] = load
+        parameters.update(ARST_POLARITY=polarity, ARST_VALUE=reset)
+    elif kind in ("$dffsr", "$dffsre"):
+        ports["SET"] = [load[0] if bit == "1" else idle for bit in value]
+        ports["CLR"] = [load[0] if bit == "0" else idle for bit in value]
+        parameters.update(SET_POLARITY=polarity, CLR_POLARITY=polarity)
+    elif kind.startswith("$sdff"):
+        ports["SRST"] = load
+        parameters.update(SRST_POLARITY=polarity, SRST_VALUE=reset)
+
+    # Enable active low
+    if kind.endswith("e"):
+        ports["EN"] = ["0" if enabled else "1"]
+        parameters["EN_POLARITY"] = "0"
+    cell["type"] = kind
+
+
+# The same violations with every $aldff rewritten as another register with an
+# asynchronous reset, or with the top registers rewritten as registers without
+# one. Their clear is inactive in a reset of one pin.
+@needs_yosys
+@pytest.mark.parametrize("kind, cells", [
+    ("$adff",   "every"),
+    ("$adffe",  "every"),
+    ("$dffsr",  "every"),
+    ("$dffsre", "every"),
+    ("$dff",    "top"),
+    ("$dffe",   "top"),
+    ("$sdff",   "top"),
+    ("$sdffe",  "top"),
+    ("$sdffce", "top"),
+])
+def test_bd9a4f7_reset_registers_of_other_types(bd9a4f7_r, tmp_path, kind, cells):
+    def edit(module):
+        for name, cell in module["cells"].items():
+            if cell["type"] == "$aldff" and (cells == "every" or not name.startswith("$flatten")):
+                retyped(cell, kind)
+    result = edited(bd9a4f7_r, tmp_path, edit)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == violations(bd9a4f7_r[0])
+
+
+# A synchronizer that is never loaded keeps an unknown value, so the slice
+# and hub reset registers are no longer held in a core reset
+@needs_yosys
+@pytest.mark.parametrize("kind", ["$dffe", "$sdffce", "$dffsre"])
+def test_bd9a4f7_synchronizers_never_enabled(bd9a4f7_r, tmp_path, kind):
+    def edit(module):
+        for name, cell in module["cells"].items():
+            if cell["type"] == "$aldff" and not name.startswith("$flatten"):
+                retyped(cell, kind, enabled=False)
+    result = edited(bd9a4f7_r, tmp_path, edit)
+    assert result.returncode == 1, result.stdout + result.stderr
+    through = {through for _, _, pin, through in violations(result) if pin == "rst_core_ni"}
+    assert {"u_slice0.rst_q", "u_hub.rst_q"} <= through
+
+
+@needs_yosys
+@pytest.mark.parametrize("reset, found", [
+    ("0",             []),
+    ("core_rst_uc_n", [("u_slice0.mb_ctl.rd_out", "uncore", "rst_core_ni",
+                        "u_slice0.mb_ctl.mem read port 0")]),
+])
+def test_clocked_read_port_with_a_reset(current_r, tmp_path, reset, found):
+    """The read port of the slice's mb_ctl array made clocked, with its reset on `reset`."""
+    def edit(module):
+        memory = next(cell for cell in module["cells"].values()
+                      if cell["parameters"].get("MEMID") == "\\u_slice0.mb_ctl.mem")
+        bit = module["netnames"][reset]["bits"][0] if reset in module["netnames"] else reset
+        memory["parameters"]["RD_CLK_ENABLE"] = "1"
+        memory["connections"]["RD_CLK"] = memory["connections"]["WR_CLK"]
+        memory["connections"]["RD_ARST"] = [bit]
+    result = edited(current_r, tmp_path, edit)
+    assert result.returncode == (1 if found else 0), result.stdout + result.stderr
+    assert violations(result) == found
 
 
 # ----------------------------------------------------------------------------
@@ -315,19 +580,6 @@ def test_json_takes_one_top(tmp_path):
 
 # Netlists edited from the current cluster_r
 
-def edited(current_r, tmp_path, edit):
-    _, netlist = current_r
-    data = json.loads(netlist.read_text())
-    edit(data["modules"]["cluster_r"])
-    path = tmp_path / "cluster_r.json"
-    path.write_text(json.dumps(data))
-    return run("--top", "cluster_r", "--json", path)
-
-
-def first(module, kind):
-    return next(cell for cell in module["cells"].values() if cell["type"] == kind)
-
-
 @needs_yosys
 @pytest.mark.parametrize("kind", ["$frobnicate", "$_AND_", "core", "$anyseq"])
 def test_unknown_cell_type(current_r, tmp_path, kind):
@@ -341,6 +593,14 @@ def test_cell_without_connections(current_r, tmp_path):
     def edit(module):
         del first(module, "$aldff")["connections"]
     assert_cannot_run(edited(current_r, tmp_path, edit), "has no connections")
+
+
+@needs_yosys
+def test_register_without_a_polarity(current_r, tmp_path):
+    def edit(module):
+        del first(module, "$aldff")["parameters"]["ALOAD_POLARITY"]
+    assert_cannot_run(edited(current_r, tmp_path, edit),
+                      "parameter ALOAD_POLARITY of $aldff missing")
 
 
 @needs_yosys

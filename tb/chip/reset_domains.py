@@ -187,7 +187,9 @@ LATCHES = {"$dlatch", "$adlatch", "$dlatchsr"}
 IGNORED = {"$scopeinfo", "$print", "$check", "$assert", "$assume", "$cover", "$live",
            "$fair", "$meminit", "$meminit_v2"}
 
-# Data ports and asynchronous controls, as (port, per bit), of each register type
+# Clocked inputs, and asynchronous controls as (port, per bit), of each
+# register type. AD is left out because it matters only while ALOAD is open,
+# and then the register is already an origin through ALOAD.
 REGISTERS = {
     "$ff":     (("D",), ()),
     "$dff":    (("D",), ()),
@@ -197,8 +199,8 @@ REGISTERS = {
     "$sdffce": (("D", "EN", "SRST"), ()),
     "$adff":   (("D",), (("ARST", False),)),
     "$adffe":  (("D", "EN"), (("ARST", False),)),
-    "$aldff":  (("D",), (("ALOAD", False), ("AD", True))),
-    "$aldffe": (("D", "EN"), (("ALOAD", False), ("AD", True))),
+    "$aldff":  (("D",), (("ALOAD", False),)),
+    "$aldffe": (("D", "EN"), (("ALOAD", False),)),
     "$dffsr":  (("D",), (("SET", True), ("CLR", True))),
     "$dffsre": (("D", "EN"), (("SET", True), ("CLR", True))),
     "$sr":     ((), (("SET", True), ("CLR", True))),
@@ -524,14 +526,22 @@ def model(cell, get):
 # ============================================================================
 
 class Register:
-    def __init__(self, name, scope, q, dlogic, controls, aload_idle=None):
+    def __init__(self, name, scope, q, dlogic, controls, load=None):
         self.name = name
         self.scope = scope
         self.q = q
         self.dlogic = dlogic
-        # (control bit, Q bits it moves, port)
+        # (control bit, inactive level, Q bits it moves)
         self.controls = controls
-        self.aload_idle = aload_idle
+        self.load = load
+
+    def settled(self, get):
+        """Q bits that hold a constant in steady state, with their values."""
+        if self.load is None:
+            return []
+        held = {bit for control, idle, q in self.controls if get(control) != idle for bit in q}
+        return [(bit, level) for bit, level in zip(self.q, self.load(get))
+                if isinstance(bit, int) and bit not in held and level is not None]
 
 
 def plain(name):
@@ -556,6 +566,41 @@ def register_name(cell_name, cell, q, public):
     return ".".join(filter(None, [scope_of(cell), cell_name]))
 
 
+def levels(value, width):
+    """Bits of a parameter, LSB first, with None for x and z."""
+    if isinstance(value, int):
+        return bits_of(value, width)
+    text = str(value).rjust(width, "0")[::-1]
+    return [{"0": 0, "1": 1}.get(char) for char in text[:width]]
+
+
+def loads(cell, get):
+    """Value each Q bit takes at every clock edge, None where it is not constant."""
+    kind = cell["type"]
+    width = param(cell, "WIDTH")
+    if kind == "$sr":
+        return [None] * width
+
+    def active(port):
+        level = get(connection(cell, port, 1)[0])
+        return None if level is None else int(level == param(cell, f"{port}_POLARITY"))
+
+    data = [get(bit) for bit in connection(cell, "D", width)]
+    enabled = active("EN") if "EN" in REGISTERS[kind][0] else 1
+    if "SRST" in REGISTERS[kind][0]:
+        reset = active("SRST")
+        if kind == "$sdffce":
+            reset = and3([reset, enabled])
+        else:
+            enabled = or3([enabled, reset])
+        value = levels(cell["parameters"].get("SRST_VALUE", 0), width)
+        data = [v if reset == 1 else d if reset == 0 else (d if d == v else None)
+                for d, v in zip(data, value)]
+
+    # A register that is not loaded at every edge keeps an unknown value
+    return data if enabled == 1 else [None] * width
+
+
 def register(cell_name, cell, public):
     data_ports, control_ports = REGISTERS[cell["type"]]
     width = param(cell, "WIDTH")
@@ -565,14 +610,12 @@ def register(cell_name, cell, public):
         dlogic += connection(cell, port)
     controls = []
     for port, per_bit in control_ports:
+        idle = 1 - param(cell, f"{port}_POLARITY")
         bits = connection(cell, port, width if per_bit else 1)
         for index, bit in enumerate(bits):
-            controls.append((bit, [q[index]] if per_bit else q, port))
-    idle = None
-    if cell["type"].startswith("$aldff"):
-        idle = 1 - param(cell, "ALOAD_POLARITY", 1)
+            controls.append((bit, idle, [q[index]] if per_bit else q))
     return Register(register_name(cell_name, cell, q, public), scope_of(cell), q, dlogic,
-                    controls, idle)
+                    controls, lambda get: loads(cell, get))
 
 
 def memory_ports(cells):
@@ -715,7 +758,8 @@ class Design:
                     continue
                 dlogic = port["addr"] + port["en"] + port["srst"] + content + \
                          (clocked_writes if port["transparent"] else [])
-                controls = [(bit, port["data"], "RD_ARST") for bit in port["arst"]]
+                # RD_ARST is active high
+                controls = [(bit, 0, port["data"]) for bit in port["arst"]]
                 self.registers.append(Register(f"{memid} read port {port['index']}",
                                                array["scope"], port["data"], dlogic, controls))
 
@@ -777,11 +821,19 @@ class Design:
                 return value.get(bit)
             return {"0": 0, "1": 1}.get(bit)
 
-        for index in self.order:
-            for bit, level, _ in model(self.combinational[index], get):
-                if isinstance(bit, int) and level is not None:
-                    value[bit] = level
-        return get
+        # A register with inactive controls and a constant load settles at
+        # that value, which keeps the synchronizers of the held pin at 1.
+        # Bits only ever become known, so the loop ends.
+        while True:
+            for index in self.order:
+                for bit, level, _ in model(self.combinational[index], get):
+                    if isinstance(bit, int) and level is not None:
+                        value[bit] = level
+            settled = [(bit, level) for register in self.registers
+                       for bit, level in register.settled(get) if bit not in value]
+            if not settled:
+                return get
+            value.update(settled)
 
     def asynchronous(self, pin):
         """Bits that follow `pin` between clock edges while the other pin is high."""
@@ -825,21 +877,18 @@ class Design:
                 for source in sources:
                     link(source, bit)
 
-        # Asynchronous controls make register outputs new origins
+        # OpenSTA does not time paths through clear, preset or load arcs by
+        # default, so a register is an origin whenever one of its controls can
+        # leave its inactive level, even if the control moves only at edges
         origin = {self.pins[pin]: pin}
         for register in self.registers:
-            aload = [control for control, _, port in register.controls if port == "ALOAD"]
-            for control, q, port in register.controls:
-                if not moving(control):
-                    continue
-                if port == "AD" and get(aload[0]) == register.aload_idle:
-                    continue
-                for bit in q:
-                    if moving(bit):
-                        forward[control].append(bit)
-                        origin.setdefault(bit, register.name)
+            for control, idle, q in register.controls:
+                if get(control) != idle:
+                    for bit in q:
+                        if moving(bit):
+                            origin.setdefault(bit, register.name)
 
-        reached = {self.pins[pin]}
+        reached = set(origin)
         queue = collections.deque(reached)
         while queue:
             bit = queue.popleft()
@@ -885,7 +934,7 @@ class Design:
                     continue
 
                 # A register's own output moves between edges only while its
-                # own clear holds it, so its hold path back into D is no hazard
+                # own control holds it, so the hold path back into D is no hazard
                 through = self.nearest(register.dlogic, set(register.q), reached, origin,
                                        backward)
                 if through:

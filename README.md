@@ -100,9 +100,23 @@ The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
 runs are 05 to 10.
 
-The current code's figures come from `make full` on commit `e78b7b2`
-(runs/32). There a data path with one budgeted segment, such as a hub
-output to the chip's memory port, keeps back half of its surplus over its
+Since commit `90a9d27` a reset of one domain alone asserts at a clock edge
+of each synchronizer, every master takes its resets as the AND of the
+synchronized pin and one register with no asynchronous clear, and the core
+traps a jal, jalr or taken branch to a target with bit 1 set (cause 0). The
+change touches all three masters and the top, so A2's manifest was written
+again (commit `5f50e5e`, with the floorplan DEF of commit `565a17c`) and
+the chip is built again from an empty build in runs/35 (`make full` on
+commit `5f50e5e`). That run had not judged a round of the new chip when
+this was written, so no bar is yet given for it.
+
+Every figure below up to runs/34 is of the RTL before commit `bd9a4f7`, on
+masters that have since changed. They show what the tool does on that
+chip, and none of them is a figure of the chip as it now stands.
+
+The figures of the code before the reset fix come from `make full` on
+commit `e78b7b2` (runs/32). There a data path with one budgeted segment,
+such as a hub output to the chip's memory port, keeps back half of its surplus over its
 demand from the first rebudget on, at least the 40 ps reserve
 (specification 3.7). The run kept the floorplan, the three judged
 baselines and round 0 of runs/29 and built rounds 1 to 3 again. The
@@ -164,7 +178,7 @@ Earlier full runs:
 ### Bars
 
 The bars of the requirements are given in the following table for the
-rounds of runs/32, judged flat at 850 ps in a fresh OpenSTA process (5%
+rounds of runs/32, on the RTL before the reset fix, judged flat at 850 ps in a fresh OpenSTA process (5%
 derate, both corners and modes) against the mean of the three baseline
 seeds of runs/29, which it shares. They have means of -286.5 ps (func) and
 -5.3 ps (half) boundary setup TNS, -405.8 ps of internal setup TNS and
@@ -212,10 +226,11 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 606 passed, 0 failed | `make unit` in `.ci/run` of `4d74554` |
-| master and chip testbenches | core 14 + 14, slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed | `make rtl` |
+| unit and specification tests | 680 passed, 0 failed | `make unit` in `.ci/run` of `8abfa98` |
+| master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `90a9d27` | `make rtl` |
+| no partition register samples a net that a reset of the other domain alone moves between clock edges | 0 violations on both tops of `90a9d27`, against 27 (cluster_r) and 108 (cluster_a2) on the RTL before the reset fix and on `bd9a4f7` | `tb/chip/reset_domains.py` in `make rtl`, runs/35 |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `4d74554` in 19 min: 606 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed | `.ci/run` in a fresh clone |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `8abfa98` in 45.3 min beside a full-size run (19 min for `4d74554` on an idle machine): 680 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed on 1,142 crossing paths | `.ci/run` in a fresh clone, runs/35 |
 | over-committed paths in the final budget | 0, with 47 paths listed as `share_below_least` (at least 30.8 ps to spare), on the judged chips of runs/32 | runs/33 |
 | A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
@@ -240,6 +255,10 @@ section 2, and runs/24, section 5).
 
 ### Open
 
+- The chip of the reset fix (`90a9d27`) is not yet judged in full. runs/35
+  had not judged a round when this was written, and no sign-off has been
+  run on the new masters. Until it has, no figure below is one of the chip
+  as it now stands.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to
@@ -722,3 +741,13 @@ Every entry gives its reason.
     top-level miss. Round 3 of runs/32 was not judged on this bar, since
     its results are gone, and round 3 of runs/34 had not been built when it
     was recorded.
+40. `tb/chip/reset_domains.py` reads the behavioural branch of the tops.
+    The cell-level synchronizers of the synthesis branch, which are the
+    ones laid out, are compared with it only by the simulation trace of
+    `tb/chip/elab_top.py`, whose pins never change at a clock edge. No
+    bench delays the partition nets, so the races that the reset fix
+    removes are shown by the structural check and not by simulation.
+41. A reset pin asserted alone must stay low over at least one rising
+    edge of the uncore clock (specification 6.3). A shorter pulse can reach
+    the core's synchronizer and miss the slice's, and nothing at the chip
+    pins checks its length.

@@ -107,8 +107,18 @@ traps a jal, jalr or taken branch to a target with bit 1 set (cause 0). The
 change touches all three masters and the top, so A2's manifest was written
 again (commit `5f50e5e`, with the floorplan DEF of commit `565a17c`) and
 the chip is built again from an empty build in runs/35 (`make full` on
-commit `5f50e5e`). That run had not judged a round of the new chip when
-this was written, so no bar is yet given for it.
+commit `5f50e5e`). That run judged baseline seeds 1 and 2 and round 0,
+and then stopped, because baseline seed 3's hub failed global route with
+congestion after its timing repair. The bars of the plan need all three
+seeds, so none is given for the new chip. Round 0 has no func boundary
+setup loss (worst +24.1 ps), -136.1 ps in half on six `sb_irq` paths into
+the cores' CSRs, 3 boundary hold misses in each mode (-10.7 ps worst, from
+the uncore reset synchronizer into the hub), -34.4 ps of internal setup
+and -2.0% standard-cell area against seed 1, and its three masters pass
+sign-off placement, routing and equiv. The baselines are far worse than
+before, with -26,960.3 and -6,868.9 ps of func boundary setup TNS, most of
+it on reset paths that now cross four partitions in one cycle (known issue
+42).
 
 Every figure below up to runs/34 is of the RTL before commit `bd9a4f7`, on
 masters that have since changed. They show what the tool does on that
@@ -255,10 +265,12 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- The chip of the reset fix (`90a9d27`) is not yet judged in full. runs/35
-  had not judged a round when this was written, and no sign-off has been
-  run on the new masters. Until it has, no figure below is one of the chip
-  as it now stands.
+- The chip of the reset fix (`90a9d27`) is not judged in full. runs/35
+  stopped after baseline seeds 1 and 2 and round 0, when seed 3's hub
+  failed to route (known issue 42), so no bar of the plan, no later round
+  and no DR-01 check exists for it, and sign-off covers round 0's masters
+  only. Apart from round 0's figures in the status above, no figure below
+  is one of the chip as it now stands.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to
@@ -751,3 +763,17 @@ Every entry gives its reason.
     edge of the uncore clock (specification 6.3). A shorter pulse can reach
     the core's synchronizer and miss the slice's, and nothing at the chip
     pins checks its length.
+42. Every master gates its port valids and readies with `run = rst_ni &
+    run_q`, so a reset input reaches a partner combinationally. The core's
+    `req_valid_o` then carries a path from the two synchronizers on
+    `clk_core` through the core and the slice's forward arc to the hub's
+    forward slot, four partitions in one cycle. The fixed split of the
+    baselines gives the hub a small share of it: 299 of baseline seed 1's
+    332 func boundary setup misses end there (runs/35), its hub's block
+    report shows -121,708 ps of setup TNS, and in seed 3 the hub's repair
+    of 1,622 such endpoints overflowed its routing (GRT-0116), which
+    stopped `make full`. Round 0 budgets the path and meets it. Gating
+    the outputs toward a running partner with the registered view alone,
+    which would shorten the path to what it was before the reset fix,
+    changes when a request can still be taken after a reset reaches the
+    core, and was neither written nor simulated.

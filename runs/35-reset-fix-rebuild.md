@@ -86,11 +86,66 @@ its `run` gate, are the reduced chip's most critical crossing paths.
 `make full` was started at 12:58 in a clean clone of `5f50e5e` with an
 empty build, the package installed from the clone into a virtual
 environment of its own. The floorplan DEF is that of the first step (the
-masters' pins did not change).
+masters' pins did not change). The `.ci/run` of `8abfa98` ran beside it
+for its first 45 minutes.
+
+The run stopped at 15:17 with `make: *** [Makefile:57: full] Error 1`:
+baseline seed 3's hub failed global route after its timing repair.
+
+    [INFO RSZ-0094] Found 1622 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1168 instances: 262 up, 0 up match, 0 down, 906 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Baseline seeds 1 and 2, round 0 and their judges had finished. The judged
+figures are given in the following table (flat, 850 ps, 5% derate).
+
+| figure | seed 1 | seed 2 | round 0 |
+|---|---|---|---|
+| boundary setup TNS, func / half, slow (ps) | -26,960.3 / -25,112.3 | -6,868.9 / -6,678.5 | 0 / -136.1 |
+| boundary hold violations, func / half, fast | 25 / 36 | 107 / 119 | 3 / 3 (worst -10.7 ps) |
+| internal setup TNS, slow (ps) | -26,510.3 | -25,024.0 | -34.4 |
+| internal hold TNS, fast (ps) | -1,075.3 | -947.4 | 0 |
+| standard-cell area (um2) | 18,781.9 | 18,832.7 | 18,413.1 |
+| slew violations, slow / fast | 23 / 6 | 75 / 6 | 42 / 1 |
+| flight within 10%, slow / fast | 15.9% / 17.7% | 15.7% / 17.2% | 15.5% / 17.1% |
+
+The baselines are far worse than those of runs/34 (-496.4 and -363.1 ps
+func boundary setup TNS for seeds 1 and 2). Of seed 1's 332 func boundary
+setup misses, 299 end at the hub's forward slot (`fwd_q`, `fwd_target_q`,
+`fwd_wait_q`, `fwd_busy_q`), on paths from the two synchronizers on
+`clk_core` (`u_sync_core_q1`, `u_sync_uc_core_q1`) through the core's
+`req_valid_o` gate and the slice's forward arc, four partitions in one
+cycle. The `run` gate made
+that path combinational, where the core used to gate `req_valid` with a
+register. The fixed split gives the hub a small share of it, and the hub's
+block report of seed 1 shows -121,708 ps of setup TNS before assembly. In
+seed 3 the repair of those endpoints overflowed the hub's routing.
+
+Round 0 shares the time as the budget plans it. Its chip has no func
+boundary setup loss (worst +24.1 ps), -136.1 ps in half on six paths from
+the hub's `irq_q` and `run_q` through `sb_irq` into the core's CSR write
+data (`sb_status_o[0]`, `mcycle[0]`, `mcause[0]`, -37.3 ps worst), three
+boundary hold misses in each mode from `u_sync_uncore_q1` into the hub
+(`reg_err_q`, -10.7 ps, and two of about -1 ps), and -34.4 ps of internal
+setup on the muldiv's `part_high_q[41]` in each core. The repeater map of
+baseline seed 1 (left) and round 0 (right) is
+35-baseline1-round0-a2-placement.png.
+
+`judge.py compare` of round 0 against seeds 1 and 2 alone (not the bars
+of the plan, which take three seeds) meets the setup, internal, slew and
+area rows and misses boundary hold (6 against 0) and the flight estimate.
+
+Sign-off placement, routing and equiv pass on round 0's three masters,
+each run with `signoff run --only placement,routing,equiv` and its own
+`--out` (three runs, each `3 passed`).
 
 ## 4. Not checked
-- At the time of writing no round of `5f50e5e` had been judged, and no
-  sign-off had been run on its masters.
+- Baseline seed 3, the three-seed means and spread, the bars of round 0,
+  rounds 1 to 3 and the DR-01 check were not reached, because baseline
+  seed 3's hub failed to route.
+- Sign-off was run on round 0's masters only, and on placement, routing
+  and equiv only.
 - No bench delays the partition nets. The races are shown by the
   structural check (`tb/chip/reset_domains.py`) and the timing above, not
   by simulation.

@@ -115,7 +115,9 @@ setup loss (worst +24.1 ps), -136.1 ps in half on six `sb_irq` paths into
 the cores' CSRs, 3 boundary hold misses in each mode (-10.7 ps worst, from
 the uncore reset synchronizer into the hub), -34.4 ps of internal setup
 and -2.0% standard-cell area against seed 1, and its three masters pass
-sign-off placement, routing and equiv. The baselines are far worse than
+sign-off placement, routing and equiv. The DR-01 check, run by hand on
+round 0, fails on two of these `sb_irq` paths, which met their shares
+(not traced). The baselines are far worse than
 before, with -26,960.3 and -6,868.9 ps of func boundary setup TNS, most of
 it on reset paths that now cross four partitions in one cycle (known issue
 42).

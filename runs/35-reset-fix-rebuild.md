@@ -136,6 +136,21 @@ baseline seed 1 (left) and round 0 (right) is
 of the plan, which take three seeds) meets the setup, internal, slew and
 area rows and misses boundary hold (6 against 0) and the flight estimate.
 
+The DR-01 check, which `make full` runs on the last round only, was run
+by hand on round 0 (`anglerfish harvest` of its three masters, then
+`flow/judge/invariants.py run` with the arguments that `run.py` gives). It
+fails in half at slow on two paths that met their shares in the harvest:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.slow      3663   3663   3509     24.1       0       0      0      0
+    half.slow      3667   3667   3454    -37.3       2       0      0      0
+      breach    -37.3  u_hub/sb_irq_o[0] > u_core0/sb_irq_i
+      breach    -18.2  u_hub/sb_irq_o[2] > u_core2/sb_irq_i
+
+Round 0 is budgeted on the floorplan's clock latencies, which lie up to
+about 30 ps from the built ones (known issue 2), of the size of these
+misses, but the cause was not traced.
+
 Sign-off placement, routing and equiv pass on round 0's three masters,
 each run with `signoff run --only placement,routing,equiv` and its own
 `--out` (three runs, each `3 passed`).

@@ -32,11 +32,11 @@ module core
   // Reset registers
   // --------------------------------------------------------------------------
 
-  // Each reset pin has one register here, and the logic takes the AND of pin
-  // and register. Assertion follows the pin, which changes at a clock edge
-  // or, in a chip reset, at once, and the release waits for an uncore edge.
+  // Each reset pin has one register here, and the logic and every port gate
+  // take that register alone, so every decision on a transfer is taken from
+  // register outputs. Assertion follows the pin one edge later, and the
+  // release waits for an uncore edge.
   logic run_q, uc_run_q;
-  logic run, uc_run;
 
   always_ff @(posedge clk) begin
     if (!rst_ni)         run_q <= 1'b0;
@@ -44,9 +44,6 @@ module core
     if (!uc_rst_ni)      uc_run_q <= 1'b0;
     else if (uc_phase_i) uc_run_q <= 1'b1;
   end
-
-  assign run    = rst_ni & run_q;
-  assign uc_run = uc_rst_ni & uc_run_q;
 
   // --------------------------------------------------------------------------
   // Encodings
@@ -152,8 +149,8 @@ module core
 
   core_bus u_bus (
     .clk         (clk),
-    .rst_ni      (run),
-    .uc_rst_ni   (uc_run),
+    .rst_ni      (run_q),
+    .uc_rst_ni   (uc_run_q),
     .uc_phase_i  (uc_phase_i),
     .ic_want_i   (ic_want),
     .ic_addr_i   (ic_want_addr),
@@ -182,7 +179,7 @@ module core
 
   core_icache u_icache (
     .clk         (clk),
-    .rst_ni      (run),
+    .rst_ni      (run_q),
     .pc_i        (pc_f),
     .next_pc_i   (next_pc),
     .redirect_i  (trap || redirect_ex),
@@ -209,12 +206,12 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!run) pc_f <= 32'h0000_0000;
+    if (!run_q) pc_f <= 32'h0000_0000;
     else         pc_f <= next_pc;
   end
 
   always_ff @(posedge clk) begin
-    if (!run || trap || redirect_ex) begin
+    if (!run_q || trap || redirect_ex) begin
       id_valid <= 1'b0;
     end else if (!id_hold) begin
       id_valid <= if_valid;
@@ -488,7 +485,7 @@ module core
   if (MUL != 0) begin : g_muldiv
     core_muldiv u_muldiv (
       .clk      (clk),
-      .rst_ni   (run),
+      .rst_ni   (run_q),
       .kill_i   (trap),
       .start_i  (ex_valid && ex_md && !ex_exc),
       .ack_i    (!mem_stall),
@@ -513,7 +510,7 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!run || trap) begin
+    if (!run_q || trap) begin
       ex_valid <= 1'b0;
     end else if (!ex_hold) begin
       ex_valid    <= id_valid && !load_use && !redirect_ex;
@@ -548,7 +545,7 @@ module core
   end
 
   always_ff @(posedge clk) begin
-    if (!run || trap) begin
+    if (!run_q || trap) begin
       mem_valid <= 1'b0;
     end else if (!mem_stall) begin
       mem_valid       <= ex_valid && !ex_hold;
@@ -588,7 +585,7 @@ module core
 
   core_dcache u_dcache (
     .clk          (clk),
-    .rst_ni       (run),
+    .rst_ni       (run_q),
     .ex_addr_i    (ex_addr),
     .op_valid_i   (dc_op),
     .store_i      (mem_store),
@@ -659,7 +656,7 @@ module core
   assign trap_target = mem_mret && !exception ? mepc : {mtvec[31:2], 2'b00};
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       mtvec    <= '0;
       mepc     <= '0;
       mscratch <= '0;
@@ -700,7 +697,7 @@ module core
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       wb_valid <= 1'b0;
     end else begin
       wb_valid <= mem_valid && !mem_stall && !trap && mem_rd_we && mem_rd != 5'd0;

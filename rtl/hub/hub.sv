@@ -119,17 +119,16 @@ module hub
   // Reset register
   // --------------------------------------------------------------------------
 
-  // The reset pin has one register here, and the logic and every port valid
-  // and ready take the AND of pin and register. Assertion follows the pin,
-  // which changes at a clock edge or, in a chip reset, at once, and the
-  // release waits one edge.
+  // The reset pin has one register here, and the logic and every port gate
+  // toward a partner take that register alone, so the hub and its partners
+  // decide every transfer from register outputs. Assertion follows the pin
+  // one edge later, and the release waits one edge. The chip port requests
+  // take the pin too, so that they are 0 through a chip reset, in which the
+  // pin falls at once and the uncore clock can stop, and at power-up.
   logic run_q;
-  logic run;
 
   always_ff @(posedge clk)
     run_q <= rst_ni;
-
-  assign run = rst_ni & run_q;
 
   // --------------------------------------------------------------------------
   // Forward request registers
@@ -152,13 +151,13 @@ module hub
   logic [127:0]    answer_data [N];
 
   for (genvar i = 0; i < N; i++) begin : g_fwd
-    assign fwd_ready_o[i]                 = run & ~fwd_busy_q[i];
-    assign fwd_rsp_valid_o[i]             = run & fwd_rsp_valid_q[i];
+    assign fwd_ready_o[i]                 = run_q & ~fwd_busy_q[i];
+    assign fwd_rsp_valid_o[i]             = run_q & fwd_rsp_valid_q[i];
     assign fwd_rsp_err_o[i]               = fwd_rsp_err_q[i];
     assign fwd_rsp_data_o[i*128 +: 128]   = fwd_rsp_data_q[i];
 
     always_ff @(posedge clk) begin
-      if (!run) begin
+      if (!run_q) begin
         fwd_busy_q[i]      <= 1'b0;
         fwd_wait_q[i]      <= 1'b0;
         fwd_rsp_valid_q[i] <= 1'b0;
@@ -222,7 +221,7 @@ module hub
     assign port_req[p]     = fwd_q[port_src_q[p]];
 
     always_ff @(posedge clk) begin
-      if (!run) begin
+      if (!run_q) begin
         port_q[p]     <= FREE;
         port_src_q[p] <= '0;
       end else begin
@@ -246,7 +245,7 @@ module hub
   end
 
   for (genvar j = 0; j < N; j++) begin : g_in
-    assign in_valid_o[j]             = run & (port_q[j] == ISSUE);
+    assign in_valid_o[j]             = run_q & (port_q[j] == ISSUE);
     assign in_we_o[j]                = port_req[j].we;
     assign in_line_o[j]              = port_req[j].line;
     assign in_addr_o[j*32 +: 32]     = port_req[j].addr;
@@ -258,12 +257,12 @@ module hub
     assign port_rsp_data[j]          = in_rsp_data_i[j*128 +: 128];
   end
 
-  assign io_req_valid_o   = run & (port_q[N] == ISSUE);
+  assign io_req_valid_o   = rst_ni & run_q & (port_q[N] == ISSUE);
   assign io_req_we_o      = port_req[N].we;
   assign io_req_addr_o    = port_req[N].addr;
   assign io_req_wdata_o   = port_req[N].wdata;
   assign io_req_wstrb_o   = port_req[N].wstrb;
-  assign port_ready[N]    = io_req_ready_i;
+  assign port_ready[N]    = rst_ni & io_req_ready_i;
   assign port_rsp_valid[N] = io_rsp_valid_i;
   assign port_rsp_err[N]   = 1'b0;
   assign port_rsp_data[N]  = {4{io_rsp_data_i}};
@@ -348,7 +347,7 @@ module hub
   );
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       reg_q       <= REG_FREE;
       reg_src_q   <= '0;
       irq_q       <= '0;
@@ -406,7 +405,7 @@ module hub
     end
   end
 
-  assign sb_irq_o = {C{run}} & irq_q;
+  assign sb_irq_o = {C{run_q}} & irq_q;
 
   logic [31:0] reg_rsp_word;
 
@@ -459,15 +458,15 @@ module hub
   req_t          chip_req;
 
   assign chip_req        = mem_q[chip_src_q];
-  assign mem_req_valid_o = run & (chip_q == ISSUE);
+  assign mem_req_valid_o = rst_ni & run_q & (chip_q == ISSUE);
   assign mem_req_we_o    = chip_req.we;
   assign mem_req_addr_o  = chip_req.addr;
   assign mem_req_wdata_o = chip_req.wdata;
   assign mem_req_wstrb_o = chip_req.wstrb;
 
   for (genvar i = 0; i < N; i++) begin : g_mem
-    assign mem_ready_o[i]               = run & ~mem_busy_q[i];
-    assign mem_rsp_valid_o[i]           = run & mem_rsp_valid_q[i];
+    assign mem_ready_o[i]               = run_q & ~mem_busy_q[i];
+    assign mem_rsp_valid_o[i]           = run_q & mem_rsp_valid_q[i];
     assign mem_rsp_err_o[i]             = 1'b0;
     assign mem_rsp_data_o[i*128 +: 128] = mem_rsp_data_q;
 
@@ -479,7 +478,7 @@ module hub
   end
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       mem_wait_q      <= '0;
       mem_busy_q      <= '0;
       mem_rsp_valid_q <= '0;
@@ -498,7 +497,7 @@ module hub
             mem_wait_q[rr_pick(mem_wait_q, chip_src_q)] <= 1'b0;
           end
         ISSUE:
-          if (mem_req_ready_i)
+          if (mem_req_valid_o && mem_req_ready_i)
             chip_q <= WAIT;
         WAIT:
           if (mem_rsp_valid_i) begin

@@ -77,20 +77,23 @@ module l2slice
   // Reset registers
   // --------------------------------------------------------------------------
 
-  // Each reset pin has one register here, and the logic and the port gates
-  // take the AND of pin and register. Assertion follows the pin, which
-  // changes at a clock edge or, in a chip reset, at once, and the release
-  // waits one edge.
+  // Each reset pin has one register here, and the logic and every port gate
+  // take that register, so the slice and its partners decide every transfer
+  // from register outputs. Assertion follows the pin one edge later, and the
+  // release waits one edge. The two pins fall at once only in a chip reset,
+  // in which the uncore clock can stop, so the gates toward the core also
+  // close at once then, and the core never sees a response or a ready held
+  // by a stopped clock. In a reset of one domain alone one of the two pins
+  // stays high, and chip_run does not move.
   logic run_q, core_run_q;
-  logic run, core_run;
+  logic chip_run;
 
   always_ff @(posedge clk) begin
     run_q      <= rst_ni;
     core_run_q <= core_rst_ni;
   end
 
-  assign run      = rst_ni & run_q;
-  assign core_run = core_rst_ni & core_run_q;
+  assign chip_run = rst_ni | core_rst_ni;
 
   // --------------------------------------------------------------------------
   // Home port and forward bypass
@@ -102,7 +105,7 @@ module l2slice
   logic start, home_room, local_rsp;
 
   assign home_local = is_cacheable(req_addr_i) && owner(req_addr_i, N) == slice_id_i;
-  assign home_open  = run & core_run & ~discard_q;
+  assign home_open  = chip_run & run_q & core_run_q & ~discard_q;
 
   assign fwd_valid_o = home_open & req_valid_i & ~home_local;
   assign fwd_we_o    = req_we_i;
@@ -119,7 +122,7 @@ module l2slice
   // forward response keeps a plain mux path to the core.
   assign local_rsp   = state_q == RESP && src_q == HOME;
   assign home_done   = fwd_rsp_valid_i | local_rsp;
-  assign rsp_valid_o = run & core_run & ~discard_q & (fwd_rsp_valid_i | local_rsp);
+  assign rsp_valid_o = chip_run & run_q & core_run_q & ~discard_q & (fwd_rsp_valid_i | local_rsp);
 
   logic         err_q;
   logic [127:0] line_q;
@@ -129,7 +132,7 @@ module l2slice
 
   // A core reset with a response owed marks that response to be dropped.
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       home_pending_q <= 1'b0;
       discard_q      <= 1'b0;
     end else begin
@@ -140,7 +143,7 @@ module l2slice
 
       if (home_done)
         discard_q <= 1'b0;
-      else if (!core_run && home_pending_q)
+      else if (!core_run_q && home_pending_q)
         discard_q <= 1'b1;
     end
   end
@@ -161,7 +164,7 @@ module l2slice
 
   assign start       = state_q == IDLE && (home_slot_q || in_slot_q);
   assign pick        = (home_slot_q && in_slot_q) ? ~src_q : in_slot_q;
-  assign in_ready_o  = run & ~in_slot_q & ~start & turn_q;
+  assign in_ready_o  = run_q & ~in_slot_q & ~start & turn_q;
   assign in_accept   = in_valid_i & in_ready_o;
   assign home_accept = home_take & home_local;
 
@@ -189,7 +192,7 @@ module l2slice
   );
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       home_slot_q <= 1'b0;
       in_slot_q   <= 1'b0;
       turn_q      <= 1'b0;
@@ -298,7 +301,7 @@ module l2slice
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run_q) begin
       state_q    <= IDLE;
       src_q <= HOME;
       valid_q[0] <= '0;
@@ -373,14 +376,14 @@ module l2slice
   // Memory and incoming responses
   // --------------------------------------------------------------------------
 
-  assign mem_valid_o = run & (state_q == MEM_REQ);
+  assign mem_valid_o = run_q & (state_q == MEM_REQ);
   assign mem_we_o    = cur_we;
   assign mem_line_o  = ~cur_we;
   assign mem_addr_o  = cur_we ? {8'd0, cur_word, 2'd0} : {8'd0, cur_word[21:2], 4'd0};
   assign mem_wdata_o = cur_wdata;
   assign mem_wstrb_o = cur_we ? cur_wstrb : 4'd0;
 
-  assign in_rsp_valid_o = run & (state_q == RESP) & (src_q == INCOMING);
+  assign in_rsp_valid_o = run_q & (state_q == RESP) & (src_q == INCOMING);
   assign in_rsp_err_o   = err_q;
   assign in_rsp_data_o  = line_q;
 

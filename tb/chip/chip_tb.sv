@@ -174,15 +174,16 @@ module chip_tb;
   // Reset views
   // ==========================================================================
 
-  // Every master registers its reset pins once more. A register clears
-  // with its synchronizer output and rises one loading edge after it, and a
-  // core loads only at uncore edges. The views below are these registers,
-  // checked against the synchronizers at every edge and mid-cycle.
-  wire core_rst_seen   = dut.u_core0.run;
-  wire core_uc_seen    = dut.u_core0.uc_run;
-  wire slice_rst_seen  = dut.u_slice0.run;
-  wire slice_core_seen = dut.u_slice0.core_run;
-  wire hub_rst_seen    = dut.u_hub.run;
+  // Every master registers its reset pins once more. A register clears at
+  // the first edge that sees its synchronizer output low and rises at the
+  // next loading edge that sees it high, and a core loads 1 only at uncore
+  // edges. The views below are these registers, checked against the
+  // synchronizers at every edge and mid-cycle.
+  wire core_rst_seen   = dut.u_core0.run_q;
+  wire core_uc_seen    = dut.u_core0.uc_run_q;
+  wire slice_rst_seen  = dut.u_slice0.run_q;
+  wire slice_core_seen = dut.u_slice0.core_run_q;
+  wire hub_rst_seen    = dut.u_hub.run_q;
 
   // Each side of a port is in reset while its own view is low. A core port
   // also counts the other domain's reset as seen by either side.
@@ -194,10 +195,10 @@ module chip_tb;
   wire views_agree = 1'b1;
 `else
   wire views_agree =
-    {dut.u_core1.run, dut.u_core2.run, dut.u_core3.run} == {3{core_rst_seen}} &&
-    {dut.u_core1.uc_run, dut.u_core2.uc_run, dut.u_core3.uc_run} == {3{core_uc_seen}} &&
-    {dut.u_slice1.run, dut.u_slice2.run, dut.u_slice3.run} == {3{slice_rst_seen}} &&
-    {dut.u_slice1.core_run, dut.u_slice2.core_run, dut.u_slice3.core_run} ==
+    {dut.u_core1.run_q, dut.u_core2.run_q, dut.u_core3.run_q} == {3{core_rst_seen}} &&
+    {dut.u_core1.uc_run_q, dut.u_core2.uc_run_q, dut.u_core3.uc_run_q} == {3{core_uc_seen}} &&
+    {dut.u_slice1.run_q, dut.u_slice2.run_q, dut.u_slice3.run_q} == {3{slice_rst_seen}} &&
+    {dut.u_slice1.core_run_q, dut.u_slice2.core_run_q, dut.u_slice3.core_run_q} ==
       {3{slice_core_seen}};
 `endif
 
@@ -211,34 +212,35 @@ module chip_tb;
   assign bus_valid_q[3] = dut.u_core3.u_bus.valid_q;
 `endif
 
-  // Expected register contents: the synchronizer outputs at the master's
-  // previous loading edge, cleared by a synchronizer that is low now
+  // Expected register contents, from the synchronizer outputs seen at the
+  // master's previous edge
   logic [1:0] core_expect, uncore_expect;
   logic       core_expect_set = 1'b0, uncore_expect_set = 1'b0;
   int         latency_checks = 0;
 
   always @(posedge clk_core) if (armed) begin
+    logic [1:0] sync;
+    sync = {dut.core_rst_n, dut.uncore_rst_core_n};
     if (core_expect_set) begin
       latency_checks++;
-      if ({core_rst_seen, core_uc_seen} !== (core_expect & {dut.core_rst_n, dut.uncore_rst_core_n}))
+      if ({core_rst_seen, core_uc_seen} !== core_expect)
         fail($sformatf("core reset registers %b%b, expected %b",
-                       core_rst_seen, core_uc_seen,
-                       core_expect & {dut.core_rst_n, dut.uncore_rst_core_n}));
+                       core_rst_seen, core_uc_seen, core_expect));
     end
     if (dut.uc_phase) begin
-      core_expect     = {dut.core_rst_n, dut.uncore_rst_core_n};
+      core_expect     = sync;
       core_expect_set = 1'b1;
+    end else begin
+      core_expect     = core_expect & sync;
     end
   end
 
   always @(posedge dut.clk_uncore) if (armed) begin
     if (uncore_expect_set) begin
-      logic [1:0] expected;
-      expected = uncore_expect & {dut.uncore_rst_n, dut.core_rst_uc_n};
       latency_checks++;
-      if ({slice_rst_seen, slice_core_seen} !== expected || hub_rst_seen !== expected[1])
+      if ({slice_rst_seen, slice_core_seen} !== uncore_expect || hub_rst_seen !== uncore_expect[1])
         fail($sformatf("slice and hub reset registers %b%b%b, expected %b",
-                       slice_rst_seen, slice_core_seen, hub_rst_seen, expected));
+                       slice_rst_seen, slice_core_seen, hub_rst_seen, uncore_expect));
     end
     uncore_expect     = {dut.uncore_rst_n, dut.core_rst_uc_n};
     uncore_expect_set = 1'b1;
@@ -246,18 +248,6 @@ module chip_tb;
 
   always @(negedge clk_core) if (armed && !views_agree)
     fail("reset registers differ between instances of a master");
-
-  // Assertion reaches every register at once, with or without a clock. The
-  // pins never change at a rising core edge, so the levels are compared there.
-  // Two-state random start values can leave a synchronizer low with no
-  // falling edge, so power-up is left to the four-state power-up bench.
-  always @(posedge clk_core) if (armed) begin
-    if ((!dut.core_rst_n && core_rst_seen !== 1'b0) || (!dut.uncore_rst_core_n && core_uc_seen !== 1'b0))
-      fail("core reset register not cleared with its synchronizer");
-    if ((!dut.uncore_rst_n && (slice_rst_seen !== 1'b0 || hub_rst_seen !== 1'b0)) ||
-        (!dut.core_rst_uc_n && slice_core_seen !== 1'b0))
-      fail("slice or hub reset register not cleared with its synchronizer");
-  end
 
   // ==========================================================================
   // Core ports, seen at core edges

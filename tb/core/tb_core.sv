@@ -93,37 +93,43 @@ module tb_core;
   // Reset views and ages, counted in core cycles
   // --------------------------------------------------------------------------
 
-  // The core's reset registers clear with their pins and rise at the next
-  // uncore edge. The slice model keeps the same view, as a slice sees a
-  // reset from the same moment on.
+  // The core's reset registers clear at the first rising edge that sees
+  // their pins low and rise at the next uncore edge. The slice model keeps
+  // the same view, as a slice sees a reset from the same edge on.
   logic rst_seen = 1'b0, uc_seen = 1'b0;
   logic views_set = 1'b0;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge clk)
     if (!rst_n)        rst_seen <= 1'b0;
     else if (uc_phase) rst_seen <= 1'b1;
 
-  always @(posedge clk or negedge uc_rst_n)
+  always @(posedge clk)
     if (!uc_rst_n)     uc_seen <= 1'b0;
     else if (uc_phase) uc_seen <= 1'b1;
 
   always @(posedge clk) begin
-    if (views_set && (u_dut.run !== rst_seen || u_dut.uc_run !== uc_seen)) begin
+    if (views_set && (u_dut.run_q !== rst_seen || u_dut.uc_run_q !== uc_seen)) begin
       $display("ERROR: reset registers %b%b, expected %b%b",
-               u_dut.run, u_dut.uc_run, rst_seen, uc_seen);
+               u_dut.run_q, u_dut.uc_run_q, rst_seen, uc_seen);
       errors++;
     end
     if (uc_phase) views_set <= 1'b1;
   end
 
-  // Assertion reaches the registers without a clock edge. The pins change
-  // at falling edges, so the levels are compared at rising ones.
-  always @(posedge clk)
-    if ((!rst_n && u_dut.run !== 1'b0) || (!uc_rst_n && u_dut.uc_run !== 1'b0)) begin
-      $display("ERROR: reset registers %b%b not cleared with their pins",
-               u_dut.run, u_dut.uc_run);
+  // A pin seen low at one rising edge has cleared its register by the next.
+  // The pins change at falling edges, so the levels are compared at rising
+  // ones.
+  logic rst_low_q = 1'b0, uc_low_q = 1'b0;
+
+  always @(posedge clk) begin
+    if ((rst_low_q && u_dut.run_q !== 1'b0) || (uc_low_q && u_dut.uc_run_q !== 1'b0)) begin
+      $display("ERROR: reset registers %b%b not cleared one edge after their pins",
+               u_dut.run_q, u_dut.uc_run_q);
       errors++;
     end
+    rst_low_q <= !rst_n;
+    uc_low_q  <= !uc_rst_n;
+  end
 
   int uc_age, rst_age;
 

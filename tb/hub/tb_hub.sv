@@ -64,18 +64,17 @@ module tb_hub;
     #7 -> sample_ev;
   end
 
-  // The hub registers its reset pin. The register clears with the pin and
-  // rises one cycle after it. The bench keeps the same view and checks the
+  // The hub registers its reset pin. The register follows the pin one edge
+  // later, both ways. The bench keeps the same view and checks the
   // register against it.
   logic rst_seen = 1'b0;
 
-  always @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_seen <= 1'b0;
-    else         rst_seen <= 1'b1;
+  always @(posedge clk)
+    rst_seen <= rst_ni;
 
   always @(sample_ev)
-    check(dut.run === rst_seen,
-          "reset register not cleared with the pin or not released one cycle after it");
+    check(dut.run_q === rst_seen,
+          "reset register does not follow the pin one edge later");
 
   // --------------------------------------------------------------------------
   // Reference contents

@@ -68,22 +68,20 @@ module tb_l2slice;
     #7 -> sample_ev;
   end
 
-  // The slice registers both reset pins. A register clears with its pin and
-  // rises one cycle after it. The bench keeps the same view and checks the
+  // The slice registers both reset pins. A register follows its pin one edge
+  // later, both ways. The bench keeps the same view and checks the
   // registers against it.
   logic rst_seen = 1'b0, core_rst_seen = 1'b0;
 
-  always @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_seen <= 1'b0;
-    else         rst_seen <= 1'b1;
+  always @(posedge clk)
+    rst_seen <= rst_ni;
 
-  always @(posedge clk or negedge core_rst_ni)
-    if (!core_rst_ni) core_rst_seen <= 1'b0;
-    else              core_rst_seen <= 1'b1;
+  always @(posedge clk)
+    core_rst_seen <= core_rst_ni;
 
   always @(sample_ev)
-    check(dut.run === rst_seen && dut.core_run === core_rst_seen,
-          "reset registers not cleared with the pins or not released one cycle after them");
+    check(dut.run_q === rst_seen && dut.core_run_q === core_rst_seen,
+          "reset registers do not follow the pins one edge later");
 
   // --------------------------------------------------------------------------
   // Memory contents

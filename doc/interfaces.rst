@@ -363,7 +363,8 @@ shifts the other domain's clock.
 * Uncore reset alone. Slices and the hub lose every request that they have
   accepted and not answered, and their caches come up empty. Every core with a
   request outstanding ends it as an access fault by itself, since no response
-  will come, and issues no request while ``uc_rst_ni`` is low. A write is acknowledged only after the
+  will come, and issues no request from the core edge after ``uc_rst_ni``
+  falls until its release. A write is acknowledged only after the
   memory port has taken it, so that no acknowledged write is lost.
 * A port whose logic is in reset accepts no transfer (its ``ready`` is 0 and
   its ``valid`` is 0).

@@ -824,11 +824,16 @@ a reset of one domain never stops or shifts the other domain's clock. A pin
 asserted alone must stay low over at least one rising edge of the uncore
 clock.
 
-Every master registers each reset pin once more, and its logic and port
-gates take the AND of the pin and that register (``run = rst_ni & run_q``).
-No master register has an asynchronous clear or set. Assertion therefore
-follows the pin, and only the release waits for the register. The release
-latency after the synchronizer output rises is given in the following table.
+Every master registers each reset pin once more (``run_q``, with
+``uc_run_q`` at a core and ``core_run_q`` at a slice). The register loads the
+synchronizer output at every edge of the master's clock, except that a core
+loads 1 only at edges where ``uc_phase`` is 1. The logic, and every ``valid``,
+``ready`` and interrupt that a master drives to a partner, take these
+registers alone, and a core gates ``req_valid`` with both of its registers. No
+master register has an asynchronous clear or set. A master is in reset while
+one of its registers is 0, from the first edge that sees the synchronizer
+output low. The release latency after the synchronizer output rises is given
+in the following table.
 
 ========  =========================  =========================  =========================
 master    registered pins            release in ``func``        release in ``half``
@@ -840,30 +845,41 @@ l2slice   ``rst_ni``,                one uncore cycle           one uncore cycle
 hub       ``rst_ni``                 one uncore cycle           one uncore cycle
 ========  =========================  =========================  =========================
 
-A core loads 1 into its reset registers only at edges where ``uc_phase`` is
-1. Each master gates every ``valid`` and ``ready`` that it drives to a partner
-or a chip port, and each interrupt to a core, with its ``run`` signals, and a
-core gates ``req_valid`` with both of them. In a reset of one domain alone
-these gates therefore fall just after a synchronizer edge, every register on
-both sides of a channel sees the same value at the next edge, and no transfer
-happens at that edge. The logic itself is reset at that edge too. Every step
-from a synchronizer to a register is an ordinary timed path, and none passes
-through a clear or preset arc, which OpenSTA does not time by default.
+Both sides of a channel therefore decide every transfer from register
+outputs. A transfer can still happen at the edge where a master's register
+falls. The master's logic takes it at that edge and is reset at the next,
+when its port gates are already 0. Every step from a synchronizer to a
+register is an ordinary timed path, and none passes through a clear or preset
+arc, which OpenSTA does not time by default. A synchronizer reaches another
+master through combinational logic only at the slice's chip reset gate
+described below, which cannot move in a reset of one domain alone.
 
-The two synchronizers of a pin sample it independently, so they can assert
-up to one uncore cycle apart, in either order. A response that a slice sends
-to a core whose own ``run`` signals are already low is dropped by the core's
+Two kinds of gate take the pins as well, because a chip reset clears every
+synchronizer at once, between clock edges, and in mode ``half`` stops the
+uncore clock while both pins are low, before a slice or the hub can load its
+registers.
+
+* The hub's chip port requests (``mem_req_valid_o``, ``io_req_valid_o``)
+  take its ``rst_ni``, so they are 0 through a chip reset, also at power-up
+  before any clock edge. The hub counts a request as taken only at an edge
+  where the gated ``valid`` was 1.
+* A slice's home port gates (``req_ready``, ``rsp_valid`` and the forward
+  ``valid``) take ``rst_ni | core_rst_ni``. Both pins of a slice fall at once
+  only in a chip reset, so a core never sees a ``ready`` or a response held
+  by the stopped uncore clock. In a reset of one domain alone one of the two
+  pins stays high.
+
+The two synchronizers of a pin sample it independently, so the registers of
+a core and of its slice can fall in either order. A response that a slice
+sends to a core whose own registers are already 0 is dropped by the core's
 logic. In mode ``func`` the two synchronizers of a pin can also release a
 cycle apart, in either order.
 
-In a chip reset every synchronizer output, and with it every ``run`` signal,
-falls when the second pin falls. Both domains are then in reset, so no
-running partner sees a channel change between edges. In mode ``half`` the
-uncore clock stops while both pins are low. The ``run`` signals of the slices
-and the hub fall all the same, so the chip port requests
-(``mem_req_valid_o``, ``io_req_valid_o``) are 0 through the reset, also at
-power-up before any clock edge, and the logic is reset at the uncore edges
-that follow the release, while the synchronizers still hold it.
+In a chip reset every synchronizer output falls when the second pin falls.
+Both domains are then in reset. A core loads 0 into its registers at its next
+edge. In mode ``half`` the slices and the hub load 0 at the first uncore
+edge after the release, while the synchronizers still hold their outputs low,
+and their logic is reset at the next uncore edge.
 
 A reset of one domain alone does what *anglerfish-tb interfaces and
 formats*, section 9.1, states, which is summarized here.
@@ -874,9 +890,9 @@ formats*, section 9.1, states, which is summarized here.
 * An uncore reset alone loses every request that the slices and the hub have
   accepted and not answered, and the slice caches come up empty. A core with
   a request pending or taken ends it as if an error response had come, takes
-  an access fault, and issues no request while its ``uc_run`` signal is
-  low. A request that the core starts at the edge where the reset reaches
-  its logic ends the same way. A write is acknowledged only after the chip
+  an access fault, and issues no request while its ``uc_run_q`` register
+  is 0. A request that the core starts at the edge where that register
+  falls ends the same way. A write is acknowledged only after the chip
   memory port has taken it, so no acknowledged write is lost. A store that
   ends in such a fault may already have reached the memory or I/O port, and
   the core's L1 keeps its old copy of the word, so software repeats the

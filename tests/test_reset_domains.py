@@ -15,7 +15,9 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "tb" / "chip" / "reset_domains.py"
-OLD_TOP = ROOT / "tests" / "cases" / "reset_domains" / "cluster_r_1acef16.sv"
+CASES = ROOT / "tests" / "cases" / "reset_domains"
+OLD_TOP = CASES / "cluster_r_1acef16.sv"
+SMALL = CASES / "cluster_r_ports.sv"
 
 needs_yosys = pytest.mark.skipif(shutil.which("yosys") is None, reason="yosys not on PATH")
 
@@ -33,6 +35,12 @@ def violations(result):
     name = r"(\S+(?: (?:read|write) port \d+)?)"
     pattern = re.compile(rf"^FAIL \S+\s+{name}\s+domain (\S+)\s+pin (\S+)\s+through {name}$",
                          re.M)
+    return pattern.findall(result.stdout)
+
+
+def ports(result):
+    """(output, partners, pin, through) of every partner port violation."""
+    pattern = re.compile(r"^FAIL \S+\s+(\S+)\s+drives (\S+)\s+pin (\S+)\s+through (\S+)$", re.M)
     return pattern.findall(result.stdout)
 
 
@@ -64,96 +72,84 @@ def unsynchronized(text):
 
 
 def assert_old_violations(found, top):
-    registers = {name for name, _, _, _ in found}
-    cores = [f"u_core{index}" for index in range(4 if top == "cluster_a2" else 1)]
-    for core in cores:
-        assert f"{core}.u_bus.state_q" in registers
-        assert f"{core}.u_bus.err_o" in registers
-        assert f"{core}.uc_run_q" in registers
-    assert "u_slice0.home_pending_q" in registers
-    assert "u_slice0.core_run_q" in registers
-    assert "u_slice0.mb_ctl.mem write port 0" in registers
-    assert any(name.startswith("u_hub.fwd_") for name in registers)
-    for name, domain, pin, through in found:
-        if name.startswith("u_core"):
-            assert (domain, pin) == ("core", "rst_uncore_ni")
-        else:
-            assert (domain, pin) == ("uncore", "rst_core_ni")
-    assert ("u_core0.u_bus.state_q", "core", "rst_uncore_ni", "sync_uc_core_q") in found
+    """Only the reset registers of the present masters sample the other domain's pin."""
+    count = 4 if top == "cluster_a2" else 1
+    expected = [(f"u_core{index}.uc_run_q", "core", "rst_uncore_ni", "sync_uc_core_q")
+                for index in range(count)]
+    expected += [(f"u_slice{index}.core_run_q", "uncore", "rst_core_ni", "sync_core_uc_q")
+                 for index in range(count)]
+    assert found == expected
 
 
-# Reset registers of the masters at bd9a4f7, each cleared by its reset input.
-# The logic keeps the current names run, uc_run and core_run.
+# Reset registers of the masters at bd9a4f7, each cleared by its reset input,
+# in place of the present ones loaded from it. They keep the present names.
 BD9A4F7 = {
-    "core/core.sv": """\
-  logic rst_q, uc_rst_q;
-  logic run, uc_run;
-
+    "core/core.sv": ("""\
+  always_ff @(posedge clk) begin
+    if (!rst_ni)         run_q <= 1'b0;
+    else if (uc_phase_i) run_q <= 1'b1;
+    if (!uc_rst_ni)      uc_run_q <= 1'b0;
+    else if (uc_phase_i) uc_run_q <= 1'b1;
+  end
+""", """\
   always_ff @(posedge clk or negedge rst_ni)
-    if (!rst_ni)         rst_q <= 1'b0;
-    else if (uc_phase_i) rst_q <= 1'b1;
+    if (!rst_ni)         run_q <= 1'b0;
+    else if (uc_phase_i) run_q <= 1'b1;
 
   always_ff @(posedge clk or negedge uc_rst_ni)
-    if (!uc_rst_ni)      uc_rst_q <= 1'b0;
-    else if (uc_phase_i) uc_rst_q <= 1'b1;
-
-  assign run    = rst_q;
-  assign uc_run = uc_rst_q;
-""",
-    "l2slice/l2slice.sv": """\
-  logic rst_q, core_rst_q;
-  logic run, core_run;
-
+    if (!uc_rst_ni)      uc_run_q <= 1'b0;
+    else if (uc_phase_i) uc_run_q <= 1'b1;
+"""),
+    "l2slice/l2slice.sv": ("""\
+  always_ff @(posedge clk) begin
+    run_q      <= rst_ni;
+    core_run_q <= core_rst_ni;
+  end
+""", """\
   always_ff @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_q <= 1'b0;
-    else         rst_q <= 1'b1;
+    if (!rst_ni) run_q <= 1'b0;
+    else         run_q <= 1'b1;
 
   always_ff @(posedge clk or negedge core_rst_ni)
-    if (!core_rst_ni) core_rst_q <= 1'b0;
-    else              core_rst_q <= 1'b1;
-
-  assign run      = rst_q;
-  assign core_run = core_rst_q;
-""",
-    "hub/hub.sv": """\
-  logic rst_q;
-  logic run;
-
+    if (!core_rst_ni) core_run_q <= 1'b0;
+    else              core_run_q <= 1'b1;
+"""),
+    "hub/hub.sv": ("""\
+  always_ff @(posedge clk)
+    run_q <= rst_ni;
+""", """\
   always_ff @(posedge clk or negedge rst_ni)
-    if (!rst_ni) rst_q <= 1'b0;
-    else         rst_q <= 1'b1;
-
-  assign run = rst_q;
-""",
+    if (!rst_ni) run_q <= 1'b0;
+    else         run_q <= 1'b1;
+"""),
 }
 
 
 def old_masters(rtl):
-    pattern = re.compile(r"^  logic run_q\b.*?\n(?:  assign \w+ += \w+ & \w+;\n)+", re.S | re.M)
-    for name, block in BD9A4F7.items():
+    for name, (present, old) in BD9A4F7.items():
         path = rtl / name
-        text, count = pattern.subn(lambda match: block, path.read_text())
-        assert count == 1, name
-        path.write_text(text)
+        text = path.read_text()
+        assert text.count(present) == 1, name
+        path.write_text(text.replace(present, old))
 
 
 def assert_bd9a4f7_violations(found, top):
     registers = {name for name, _, _, _ in found}
     for index in range(4 if top == "cluster_a2" else 1):
         core, slice_ = f"u_core{index}", f"u_slice{index}"
-        assert (f"{slice_}.home_pending_q", "uncore", "rst_core_ni", f"{core}.rst_q") in found
-        assert (f"{slice_}.discard_q", "uncore", "rst_core_ni", f"{slice_}.core_rst_q") in found
-        assert (f"{core}.u_bus.state_q", "core", "rst_uncore_ni", f"{core}.uc_rst_q") in found
+        assert (f"{slice_}.home_pending_q", "uncore", "rst_core_ni", f"{core}.run_q") in found
+        assert (f"{slice_}.discard_q", "uncore", "rst_core_ni", f"{slice_}.core_run_q") in found
+        assert (f"{core}.u_bus.state_q", "core", "rst_uncore_ni", f"{core}.uc_run_q") in found
 
         # Each register cleared by the other domain holds itself through D only
-        assert f"{core}.uc_rst_q" not in registers
-        assert f"{slice_}.core_rst_q" not in registers
-    assert ("u_hub.fwd_q write port 0", "uncore", "rst_core_ni", "u_slice0.core_rst_q") in found
+        assert f"{core}.uc_run_q" not in registers
+        assert f"{slice_}.core_run_q" not in registers
+    assert ("u_hub.fwd_q write port 0", "uncore", "rst_core_ni", "u_slice0.core_run_q") in found
 
     # Every path starts at a register cleared by the reset pin's own
     # synchronizer. Those of the held pin stay at 1.
-    own = {"rst_core_ni": r"u_core\d\.rst_q|u_slice\d\.core_rst_q",
-           "rst_uncore_ni": r"u_core\d\.uc_rst_q|u_slice\d\.rst_q|u_hub\.rst_q"}
+    own = {"rst_core_ni": r"u_core\d\.run_q|u_slice\d\.core_run_q",
+           "rst_uncore_ni": r"u_core\d\.uc_run_q|u_slice\d\.run_q|u_hub\.run_q"}
     for _, _, pin, through in found:
         assert re.fullmatch(own[pin], through), through
 
@@ -173,7 +169,8 @@ def test_current_cluster_r_passes(current_r):
     result, _ = current_r
     assert result.returncode == 0, result.stdout + result.stderr
     assert "PASS cluster_r: 0 violations" in result.stdout
-    assert "(1 core, 1 l2slice, 1 hub)" in result.stdout
+    assert re.search(r"registers and 0 in \d+ partition outputs \(1 core, 1 l2slice, 1 hub\)",
+                     result.stdout)
     assert "1 passed, 0 failed" in result.stdout
 
 
@@ -234,7 +231,7 @@ def test_masters_of_bd9a4f7_fail(bd9a4f7_r):
     assert result.returncode == 1, result.stdout + result.stderr
     found = violations(result)
     assert_bd9a4f7_violations(found, "cluster_r")
-    assert ("u_core0.wb_data", "core", "rst_uncore_ni", "u_hub.rst_q") in found
+    assert ("u_core0.wb_data", "core", "rst_uncore_ni", "u_hub.run_q") in found
     assert re.search(rf"^FAIL cluster_r: {len(found)} violations", result.stdout, re.M)
 
 
@@ -249,7 +246,6 @@ def test_top_of_1acef16_fails(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     found = violations(result)
     assert_old_violations(found, "cluster_r")
-    assert ("u_slice0.discard_q", "uncore", "rst_core_ni", "sync_core_uc_q") in found
     assert re.search(rf"^FAIL cluster_r: {len(found)} violations", result.stdout, re.M)
 
 
@@ -325,11 +321,11 @@ PLANTS = {
 ANCHORS = {
     "l2slice": ("l2slice/l2slice.sv",
                 "  input  logic         core_rst_ni,\n",
-                "  assign core_run = core_rst_ni & core_run_q;\n",
+                "  assign chip_run = rst_ni | core_rst_ni;\n",
                 "    .core_rst_ni     (core_rst_uc_n),\n"),
     "core":    ("core/core.sv",
                 "  input  logic         uc_rst_ni,\n",
-                "  assign uc_run = uc_rst_ni & uc_run_q;\n",
+                "    else if (uc_phase_i) uc_run_q <= 1'b1;\n  end\n",
                 "    .uc_rst_ni   (uncore_rst_core_n),\n"),
 }
 
@@ -510,7 +506,7 @@ def test_bd9a4f7_synchronizers_never_enabled(bd9a4f7_r, tmp_path, kind):
     result = edited(bd9a4f7_r, tmp_path, edit)
     assert result.returncode == 1, result.stdout + result.stderr
     through = {through for _, _, pin, through in violations(result) if pin == "rst_core_ni"}
-    assert {"u_slice0.rst_q", "u_hub.rst_q"} <= through
+    assert {"u_slice0.run_q", "u_hub.run_q"} <= through
 
 
 @needs_yosys
@@ -531,6 +527,148 @@ def test_clocked_read_port_with_a_reset(current_r, tmp_path, reset, found):
     result = edited(current_r, tmp_path, edit)
     assert result.returncode == (1 if found else 0), result.stdout + result.stderr
     assert violations(result) == found
+
+
+# ----------------------------------------------------------------------------
+# Partner ports
+# ----------------------------------------------------------------------------
+
+def masters_of_5f50e5e(top):
+    files = sources(ROOT / "rtl", top)
+    for index, path in enumerate(files):
+        if path.name in ("core.sv", "l2slice.sv", "hub.sv"):
+            files[index] = CASES / f"{path.stem}_5f50e5e.sv"
+    return files
+
+
+@pytest.fixture(scope="module")
+def masters_5f50e5e_r(tmp_path_factory):
+    work = tmp_path_factory.mktemp("masters_5f50e5e_r")
+    return run("--top", "cluster_r", "--files", *masters_of_5f50e5e("cluster_r"), "--work", work)
+
+
+# Every master gated its partner ports with the AND of reset pin and register
+@needs_yosys
+def test_masters_of_5f50e5e_fail(masters_5f50e5e_r):
+    result = masters_5f50e5e_r
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == []
+    found = ports(result)
+    assert ("u_core0.req_valid_o", "u_slice0", "rst_core_ni", "sync_core_q") in found
+    assert ("u_core0.req_valid_o", "u_slice0", "rst_uncore_ni", "sync_uc_core_q") in found
+    assert ("u_slice0.fwd_valid_o", "u_hub", "rst_core_ni", "sync_core_uc_q") in found
+    assert ("u_hub.fwd_ready_o", "u_slice0", "rst_uncore_ni", "sync_uncore_q") in found
+    assert ("u_hub.sb_irq_o", "u_core0", "rst_uncore_ni", "sync_uncore_q") in found
+    assert not any(name.startswith("u_hub.mem_req_") or name.startswith("u_hub.io_req_")
+                   for name, _, _, _ in found)
+    assert re.search(rf"^FAIL cluster_r: 0 violations in \d+ partition registers and "
+                     rf"{len(found)} in ", result.stdout, re.M)
+    assert "0 passed, 1 failed" in result.stdout
+
+
+@needs_yosys
+def test_a2_masters_of_5f50e5e_fail(tmp_path):
+    files = masters_of_5f50e5e("cluster_a2")
+    result = run("--top", "cluster_a2", "--files", *files, "--work", tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    found = {(name, partners, pin) for name, partners, pin, _ in ports(result)}
+    for index in range(4):
+        for pin in ("rst_core_ni", "rst_uncore_ni"):
+            assert (f"u_core{index}.req_valid_o", f"u_slice{index}", pin) in found
+    assert result.seconds < 60
+
+
+# The slice gates toward its core with chip_run, which a reset of one pin
+# cannot move, and the hub gates its chip port requests with its pin
+@needs_yosys
+@pytest.mark.parametrize("name, present, edit, found", [
+    ("l2slice/l2slice.sv",
+     "assign chip_run = rst_ni | core_rst_ni;",
+     "assign chip_run = rst_ni & core_rst_ni;",
+     [("u_slice0.fwd_valid_o", "u_hub", "rst_core_ni", "sync_core_uc_q"),
+      ("u_slice0.fwd_valid_o", "u_hub", "rst_uncore_ni", "sync_uncore_q"),
+      ("u_slice0.req_ready_o", "u_core0", "rst_core_ni", "sync_core_uc_q"),
+      ("u_slice0.req_ready_o", "u_core0", "rst_uncore_ni", "sync_uncore_q"),
+      ("u_slice0.rsp_valid_o", "u_core0", "rst_core_ni", "sync_core_uc_q"),
+      ("u_slice0.rsp_valid_o", "u_core0", "rst_uncore_ni", "sync_uncore_q")]),
+    ("hub/hub.sv",
+     "assign in_valid_o[j]             = run_q &",
+     "assign in_valid_o[j]             = rst_ni & run_q &",
+     [("u_hub.in_valid_o", "u_slice0", "rst_uncore_ni", "sync_uncore_q")]),
+])
+def test_present_gates_with_a_pin_toward_a_partner_fail(tmp_path, name, present, edit, found):
+    rtl = rtl_copy(tmp_path)
+    path = rtl / name
+    text = path.read_text()
+    assert text.count(present) == 1
+    path.write_text(text.replace(present, edit))
+    result = run("--top", "cluster_r", "--rtl", rtl, "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == []
+    assert ports(result) == found
+
+
+def small(tmp_path, present, edit):
+    text = SMALL.read_text()
+    if present:
+        assert text.count(present) == 1
+        text = text.replace(present, edit)
+    path = tmp_path / SMALL.name
+    path.write_text(text)
+    return run("--top", "cluster_r", "--files", path, "--work", tmp_path)
+
+
+REQ_VALID = "assign req_valid_o = run_q & uc_run_q & want_q;"
+CHIP_RUN = "assign chip_run    = rst_ni | core_rst_ni;"
+
+
+@needs_yosys
+@pytest.mark.parametrize("present, edit, found", [
+    # Core output from its reset input, on through the slice into the hub
+    (REQ_VALID, "assign req_valid_o = rst_ni & uc_run_q & want_q;",
+     [("u_core0.req_valid_o", "u_slice0", "rst_core_ni", "sync_core_q"),
+      ("u_slice0.fwd_valid_o", "u_hub", "rst_core_ni", "sync_core_q")]),
+    (REQ_VALID, "assign req_valid_o = run_q & uc_rst_ni & want_q;",
+     [("u_core0.req_valid_o", "u_slice0", "rst_uncore_ni", "sync_uc_core_q"),
+      ("u_slice0.fwd_valid_o", "u_hub", "rst_uncore_ni", "sync_uc_core_q")]),
+    (REQ_VALID, "assign req_valid_o = rst_ni & uc_rst_ni & want_q;",
+     [("u_core0.req_valid_o", "u_slice0", "rst_core_ni", "sync_core_q"),
+      ("u_core0.req_valid_o", "u_slice0", "rst_uncore_ni", "sync_uc_core_q"),
+      ("u_slice0.fwd_valid_o", "u_hub", "rst_core_ni", "sync_core_q"),
+      ("u_slice0.fwd_valid_o", "u_hub", "rst_uncore_ni", "sync_uc_core_q")]),
+    (CHIP_RUN, "assign chip_run    = rst_ni & core_rst_ni;",
+     [("u_slice0.rsp_valid_o", "u_core0", "rst_core_ni", "sync_core_uc_q"),
+      ("u_slice0.rsp_valid_o", "u_core0", "rst_uncore_ni", "sync_uncore_q")]),
+    ("assign fwd_ready_o     = run_q & ~busy_q;", "assign fwd_ready_o     = rst_ni & ~busy_q;",
+     [("u_hub.fwd_ready_o", "u_slice0", "rst_uncore_ni", "sync_uncore_q"),
+      ("u_slice0.req_ready_o", "u_core0", "rst_uncore_ni", "sync_uncore_q")]),
+])
+def test_small_port_gate_fails(tmp_path, present, edit, found):
+    result = small(tmp_path, present, edit)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert violations(result) == []
+    assert ports(result) == found
+    assert "0 passed, 1 failed" in result.stdout
+
+
+@needs_yosys
+@pytest.mark.parametrize("present, edit", [
+    # As written, every partner port taken from reset registers
+    (None, None),
+    # Into a chip port only
+    ("assign status_o    = run_q & want_q;", "assign status_o    = rst_ni & want_q;"),
+    ("assign status_o    = run_q & want_q;", "assign status_o    = rst_ni & uc_rst_ni & want_q;"),
+    # OR of both pins, one of which stays high
+    (REQ_VALID, "assign req_valid_o = (rst_ni | uc_rst_ni) & want_q;"),
+    (CHIP_RUN, "assign chip_run    = ~(~rst_ni & ~core_rst_ni);"),
+    # A register loaded from both pins
+    ("    run_q    <= rst_ni;", "    run_q    <= rst_ni & uc_rst_ni;"),
+])
+def test_small_port_gate_passes(tmp_path, present, edit):
+    result = small(tmp_path, present, edit)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"^PASS cluster_r: 0 violations in \d+ partition registers and 0 in 7 "
+                     r"partition outputs", result.stdout, re.M)
 
 
 # ----------------------------------------------------------------------------
@@ -668,6 +806,15 @@ def test_missing_top_module(tmp_path):
     path = tmp_path / "cluster_r.json"
     path.write_text(json.dumps({"modules": {"cluster_a2": {}}}))
     assert_cannot_run(run("--top", "cluster_r", "--json", path), "module cluster_r not found")
+
+
+@needs_yosys
+def test_netlist_without_port_directions(current_r, tmp_path):
+    def edit(module):
+        for net in module["netnames"].values():
+            net["attributes"].pop("port_direction", None)
+    assert_cannot_run(edited(current_r, tmp_path, edit),
+                      "no output ports found on u_core0, u_hub, u_slice0")
 
 
 @needs_yosys

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# reset_domains.py : checks partition registers against one-pin resets
+# reset_domains.py : checks partition registers and ports against one-pin resets
 # ----------------------------------------------------------------------------
-"""Check that no partition register samples a net moved by a reset of the other domain alone.
+"""Check partition registers and partner ports against nets moved by a reset of one pin alone.
 
 Usage: reset_domains.py [--top cluster_a2|cluster_r] [--rtl DIR | --files FILE ... | --json FILE]
                         [--work DIR]
@@ -64,6 +64,8 @@ def netlist(top, files, work):
     # behavioural branch of the top has the synchronizer registers. With
     # --keep-hierarchy, flatten leaves a $scopeinfo cell that names the
     # master of every instance.
+    # The port directions of the masters are kept as a wire attribute,
+    # because flatten drops them.
     # Only memory_collect is run on the arrays. It gathers the ports of each
     # array into one $mem_v2 cell as written, whereas memory_dff and
     # memory_share would fold registers and enables into the ports first.
@@ -72,6 +74,8 @@ def netlist(top, files, work):
         " ".join(str(path) for path in files),
         f"hierarchy -check -top {top}",
         "proc",
+        "setattr -set port_direction \"input\" i:*",
+        "setattr -set port_direction \"output\" o:*",
         "flatten -scopename",
         "opt_clean",
         "memory_collect",
@@ -717,7 +721,27 @@ class Design:
         if not self.partitions:
             raise CheckError(f"{top}: no partition instances (core, l2slice or hub)")
 
+        # Ports of the partition instances
+        self.outputs = {}
+        self.inputs = collections.defaultdict(set)
+        for net in module.get("netnames", {}).values():
+            attributes = net.get("attributes", {})
+            names = attributes.get("hdlname", "").split()
+            path = ".".join(names[:-1])
+            if path not in self.partitions:
+                continue
+            bits = [bit for bit in net["bits"] if isinstance(bit, int)]
+            if attributes.get("port_direction") == "output":
+                self.outputs[f"{path}.{names[-1]}"] = (path, bits)
+            elif attributes.get("port_direction") == "input":
+                for bit in bits:
+                    self.inputs[bit].add(path)
+        missing = set(self.partitions) - {path for path, _ in self.outputs.values()}
+        if missing:
+            raise CheckError(f"{top}: no output ports found on {', '.join(sorted(missing))}")
+
         self.combinational = []
+        self.glue = set()
         self.latches = []
         self.registers = []
         memories = []
@@ -727,6 +751,8 @@ class Design:
                 raise CheckError(f"{top}: cell {name} has no connections")
             if kind in COMBINATIONAL:
                 self.combinational.append(cell)
+                if self.owner(scope_of(cell)) is None:
+                    self.glue.update(bit for bit in connection(cell, "Y") if isinstance(bit, int))
             elif kind in LATCHES:
                 self.latches.append(cell)
             elif kind in REGISTERS:
@@ -763,9 +789,9 @@ class Design:
                 self.registers.append(Register(f"{memid} read port {port['index']}",
                                                array["scope"], port["data"], dlogic, controls))
 
-    def partition(self, register):
+    def owner(self, *names):
         for path in self.partitions:
-            for name in (register.scope, register.name):
+            for name in names:
                 if name == path or name.startswith(path + "."):
                     return path
         return None
@@ -896,7 +922,43 @@ class Design:
                 if target not in reached:
                     reached.add(target)
                     queue.append(target)
-        return reached, origin, backward
+        return get, reached, origin, forward, backward
+
+    @staticmethod
+    def moved(get, origin, forward, loads):
+        """Bits that follow the reset at edges or between them, up to the partition registers."""
+        origin = dict(origin)
+        moved = set(origin)
+        queue = collections.deque(moved)
+        while queue:
+            bit = queue.popleft()
+            targets = list(forward[bit])
+
+            # Top registers such as the synchronizers pass the reset on
+            for register in loads[bit]:
+                for q in register.q:
+                    if isinstance(q, int) and get(q) is None:
+                        origin.setdefault(q, register.name)
+                        targets.append(q)
+            for target in targets:
+                if target not in moved:
+                    moved.add(target)
+                    queue.append(target)
+        return moved, origin
+
+    def partners(self, bit, own, forward):
+        """Partition instances other than `own` that `bit` drives through top-level logic."""
+        found = set()
+        seen = {bit}
+        queue = collections.deque(seen)
+        while queue:
+            bit = queue.popleft()
+            found |= self.inputs[bit] - {own}
+            for target in forward[bit]:
+                if target in self.glue and target not in seen:
+                    seen.add(target)
+                    queue.append(target)
+        return found
 
     @staticmethod
     def nearest(bits, own, reached, origin, backward):
@@ -915,15 +977,22 @@ class Design:
         return None
 
     def check(self):
-        owners = {register: self.partition(register) for register in self.registers}
+        owners = {register: self.owner(register.scope, register.name)
+                  for register in self.registers}
         empty = set(self.partitions) - set(owners.values())
         if empty:
             raise CheckError(f"{self.top}: no registers found in {', '.join(sorted(empty))}")
+        loads = collections.defaultdict(list)
+        for register in self.registers:
+            if owners[register] is None:
+                for bit in register.dlogic:
+                    loads[bit].append(register)
 
         findings = []
+        ports = []
         checked = 0
         for pin in PINS:
-            reached, origin, backward = self.asynchronous(pin)
+            get, reached, origin, forward, backward = self.asynchronous(pin)
             for register in self.registers:
                 path = owners[register]
                 if path is None or DOMAINS[self.partitions[path]][1] == pin:
@@ -939,26 +1008,41 @@ class Design:
                                        backward)
                 if through:
                     findings.append((register.name, DOMAINS[master][0], pin, through))
-        return sorted(findings), checked
+
+            # An output toward a partner must not follow the reset even at
+            # clock edges, because the path runs on through the partner and
+            # is timed as one path across the partitions
+            moved, sources = self.moved(get, origin, forward, loads)
+            for name, (path, bits) in self.outputs.items():
+                partners = set()
+                for bit in bits:
+                    if bit in moved:
+                        partners |= self.partners(bit, path, forward)
+                if partners:
+                    through = self.nearest(bits, set(), moved, sources, backward)
+                    ports.append((name, ",".join(sorted(partners)), pin, through))
+        return sorted(findings), sorted(ports), checked
 
 
 # ============================================================================
 # Report
 # ============================================================================
 
-def report(design, findings, checked, seconds):
-    if findings:
-        widths = [max(len(finding[column]) for finding in findings) for column in range(3)]
-        for name, domain, pin, through in findings:
-            print(f"FAIL {design.top}  {name:<{widths[0]}}  domain {domain:<{widths[1]}}  "
+def report(design, findings, ports, checked, seconds):
+    rows = [(name, f"domain {domain}", pin, through) for name, domain, pin, through in findings]
+    rows += [(name, f"drives {partners}", pin, through) for name, partners, pin, through in ports]
+    if rows:
+        widths = [max(len(row[column]) for row in rows) for column in range(3)]
+        for name, target, pin, through in rows:
+            print(f"FAIL {design.top}  {name:<{widths[0]}}  {target:<{widths[1]}}  "
                   f"pin {pin:<{widths[2]}}  through {through}")
     counts = collections.Counter(design.partitions.values())
     instances = ", ".join(f"{counts[master]} {master}" for master in DOMAINS)
     top_registers = len(design.registers) - checked
     plural = "" if len(findings) == 1 else "s"
-    print(f"{'FAIL' if findings else 'PASS'} {design.top}: {len(findings)} violation{plural} in "
-          f"{checked} partition registers ({instances}), {top_registers} top registers "
-          f"not checked, {seconds:.1f} s")
+    print(f"{'FAIL' if rows else 'PASS'} {design.top}: {len(findings)} violation{plural} in "
+          f"{checked} partition registers and {len(ports)} in {len(design.outputs)} partition "
+          f"outputs ({instances}), {top_registers} top registers not checked, {seconds:.1f} s")
 
 
 def main():
@@ -989,7 +1073,7 @@ def main():
                 args.work.mkdir(parents=True, exist_ok=True)
                 json_file = netlist(top, files, args.work)
             design = Design(top, load(json_file, top))
-            findings, checked = design.check()
+            findings, ports, checked = design.check()
         except CheckError as error:
             print(f"reset_domains.py: {error}", file=sys.stderr)
             return 2
@@ -998,8 +1082,8 @@ def main():
             print(f"reset_domains.py: {top}: unparsed netlist {json_file} "
                   f"({type(error).__name__}: {error})", file=sys.stderr)
             return 3
-        report(design, findings, checked, time.time() - start)
-        failed += bool(findings)
+        report(design, findings, ports, checked, time.time() - start)
+        failed += bool(findings or ports)
     print(f"{len(tops) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -1,0 +1,95 @@
+# Run 36: masters gated by their reset registers alone
+
+runs/35 built the chip of the reset fix, in which every master took
+`run = rst_ni & run_q` for its logic and its port gates. A synchronizer
+output then reached every register of a master and, through a core's
+`req_valid_o` and the slice's forward arc, the hub's forward slot, four
+partitions in one cycle. The baselines lost -26,960.3 and -6,868.9 ps of
+func boundary setup TNS on those paths, and baseline seed 3's hub failed
+global route after repairing 1,622 endpoints, which stopped the run.
+
+## 1. Fix
+
+Since `76b6fba` each master's logic and every valid, ready and interrupt
+toward a partner take the reset registers alone (`run_q`, `uc_run_q`,
+`core_run_q`). A register loads its synchronizer output at every edge, and
+a core loads 1 only at uncore edges. Both sides of a channel decide each
+transfer from register outputs, and a master's logic is reset exactly
+while its port gates are closed. Two gates still take the pins.
+
+| gate | takes | reason |
+|---|---|---|
+| hub `mem_req_valid_o`, `io_req_valid_o` | `rst_ni & run_q` | 0 through a chip reset and at power-up, before any clock edge |
+| slice `req_ready`, `rsp_valid`, forward `valid` | `(rst_ni \| core_rst_ni) & run_q & core_run_q` | in a chip reset in mode `half` the stopped uncore clock held a response, which a core took a second time |
+
+The version without the slice gate failed three chip bench runs
+(`chip_reset.half` 1, 8 and 10 of cluster_a2) with `core 0 responses seen
+7 times by the core, 6 sent`. Both pins of a slice fall at once only in a
+chip reset, so the gate does not move in a reset of one domain alone.
+
+`tb/chip/reset_domains.py` now also fails any partition output toward
+another partition that a one-pin reset moves, at clock edges or between
+them. On the masters of `5f50e5e` it reports 17 outputs on cluster_r and
+50 on cluster_a2, every core's `req_valid_o` among them, and on `76b6fba`
+none. Its 90 tests pass, and 9 of them fail when the new rule is skipped.
+
+`.ci/run` of `9284d32` passed in a fresh clone in 42.9 min beside this
+run: 696 unit tests, every bench (chip 120 + 120), 8 of 8 planted faults,
+and the reduced loop, whose invariant check timed 1,127 / 1,128 paths and
+found none unmet (worst +186.3 ps in func at slow, against +75.7 ps on the
+reset inputs of runs/35).
+
+## 2. make full on `880ca59`
+
+The block floorplan views and the top floorplan were made at 16:26 in a
+clean clone of `76b6fba` with an empty build. The floorplan DEF is that of
+`565a17c` again, and the manifest was written from it (`880ca59`).
+`make full` started at 16:36 in the same clone. Every hub flow routed.
+Baseline seed 3's hub, which failed in runs/35, repaired 1,224 endpoints
+after placement (-14.2 ps worst, -224.0 ps TNS left, against -114.3 ps and
+-113,221.3 ps in runs/35) and routed.
+
+The judged figures of the three baselines and round 0 are given in the
+following table (flat, 850 ps, 5% derate).
+
+| figure | seed 1 | seed 2 | seed 3 | round 0 |
+|---|---|---|---|---|
+| boundary setup TNS, func / half, slow (ps) | -279.7 / -32.6 | -1,444.4 / -311.0 | -167.3 / -53.0 | 0 / 0 (worst +2.5 / +1.4) |
+| boundary hold violations, func / half, fast | 3 / 3 | 2 / 2 | 4 / 5 | 0 / 0 (worst +17.4) |
+| internal setup TNS, slow (ps) | -671.0 | -680.4 | -782.1 | 0 |
+| internal hold TNS, fast (ps) | -277.2 | -174.4 | -128.3 | 0 |
+| top setup TNS, slow (ps) | 0 | 0 | -42.0 | -52.7 |
+| top hold TNS, half, fast (ps) | 0 | 0 | 0 | -12.0 (`uc_phase_o`) |
+| standard-cell area (um2) | 18,763.1 | 18,575.5 | 18,598.0 | 18,312.9 (-1.8%) |
+| slew violations, slow / fast | 31 / 5 | 34 / 4 | 157 / 16 | 49 / 6 |
+| flight within 10%, slow / fast | 14.6% / 16.3% | 14.2% / 15.7% | 14.3% / 15.9% | 13.9% / 15.2% |
+
+The top setup misses of seed 3 and round 0 are recovery checks from the
+reset pins through `u_div_rst_or` to the divider's `u_div_run_q1/SETN`
+(-34.4 ps in round 0) and `u_div_run_q0/RESETN`. A session built by hand
+from the judge's job file gave +78.0 ps on the same path, so the judge
+applies something that the hand session did not; this was not traced.
+`judge.py compare` sets that bar at -84.0 ps from the baselines, so round
+0 meets it.
+
+`judge.py compare` of round 0 against the three seeds meets every bar but
+two: top hold in half at fast (-12.0 ps on `uc_phase_o`, known issue 39,
+as in runs/29 and runs/34) and the flight estimate. The repeater map of
+baseline seed 1 (left) and round 0 (right) is
+36-baseline1-round0-a2-placement.png. Sign-off placement, routing and
+equiv pass on round 0's three masters (three runs, each `3 passed`).
+
+The DR-01 check, which `make full` runs on the last round only, was run
+by hand on round 0 (`flow/judge/invariants.py run` on the round-0 budget
+and the harvest that `make full` made for its rebudget), and passes:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3603   3603   3603    236.3       0       0      0      0
+    func.slow      3603   3603   3475      2.5       0       0      0      0
+    half.fast      3607   3607   3607    370.4       0       0      0      0
+    half.slow      3607   3607   3435      1.4       0       0      0      0
+    invariants: PASS
+
+The two `sb_irq` breaches of runs/35 (-37.3 and -18.2 ps) do not occur
+in this round 0. Their cause was not traced, so this run does not show
+whether the change of `sb_irq_o`'s gate removed it.

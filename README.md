@@ -100,27 +100,35 @@ The test chip is arrangement A2 (`configs/cluster_a2.toml`), frozen in
 arrangement A, whose manifest is kept in `flow/frozen/history/` and whose
 runs are 05 to 10.
 
-Since commit `90a9d27` a reset of one domain alone asserts at a clock edge
-of each synchronizer, every master takes its resets as the AND of the
-synchronized pin and one register with no asynchronous clear, and the core
-traps a jal, jalr or taken branch to a target with bit 1 set (cause 0). The
-change touches all three masters and the top, so A2's manifest was written
-again (commit `5f50e5e`, with the floorplan DEF of commit `565a17c`) and
-the chip is built again from an empty build in runs/35 (`make full` on
-commit `5f50e5e`). That run judged baseline seeds 1 and 2 and round 0,
-and then stopped, because baseline seed 3's hub failed global route with
-congestion after its timing repair. The bars of the plan need all three
-seeds, so none is given for the new chip. Round 0 has no func boundary
-setup loss (worst +24.1 ps), -136.1 ps in half on six `sb_irq` paths into
-the cores' CSRs, 3 boundary hold misses in each mode (-10.7 ps worst, from
-the uncore reset synchronizer into the hub), -34.4 ps of internal setup
-and -2.0% standard-cell area against seed 1, and its three masters pass
-sign-off placement, routing and equiv. The DR-01 check, run by hand on
-round 0, fails on two of these `sb_irq` paths, which met their shares
-(not traced). The baselines are far worse than
-before, with -26,960.3 and -6,868.9 ps of func boundary setup TNS, most of
-it on reset paths that now cross four partitions in one cycle (known issue
-42).
+Since commit `bd9a4f7` a reset of one domain alone asserts at a clock edge
+of each synchronizer, and the core traps a jal, jalr or taken branch to a
+target with bit 1 set (cause 0). Since commit `76b6fba` every master takes
+its resets through one register per pin, with no asynchronous clear, and
+its logic and partner ports take those registers alone (specification
+6.3). The change touches all three masters and the top, so A2's manifest
+was written again (commit `880ca59`, with the floorplan DEF of commit
+`565a17c`) and the chip is built again from an empty build in runs/36
+(`make full` on commit `880ca59`). Its three baselines have means of
+-630.5 ps (func) and -132.2 ps (half) boundary setup TNS. Round 0 has no
+boundary setup or hold loss in either mode (worst +1.4 ps setup, +17.4 ps
+hold), no internal setup or hold loss and -1.8% standard-cell area, and
+meets every bar but two: top hold in half at fast (-12.0 ps on
+`uc_phase_o`, known issue 39) and the flight estimate (13.9% / 15.2%). Its
+three masters pass sign-off placement, routing and equiv. Round 1 meets
+every bar but the flight estimate (14.5% / 16.2%), with no boundary setup
+or hold loss (worst +22.7 ps setup, +13.9 ps hold) and no top-level miss,
+and its DR-01 check, run by hand, passes. Round 2 misses boundary hold on
+one endpoint (-14.9 ps, the uncore reset synchronizer into slice 3's
+reset register, known issue 44) and the flight estimate, and meets the
+rest. The rebudget of round 2 reports convergence (largest move 115.8 ps),
+and round 3, the last, was still building when runs/36 was stopped, so
+the judged round of the plan and its DR-01 check as `make full` runs it
+are still to come.
+
+runs/35 (`make full` on commit `5f50e5e`) built the first version of the
+fix, in which each master gated its logic and ports with the AND of pin
+and register. It stopped after baseline seeds 1 and 2 and round 0, when
+baseline seed 3's hub failed global route (known issue 42).
 
 Every figure below up to runs/34 is of the RTL before commit `bd9a4f7`, on
 masters that have since changed. They show what the tool does on that
@@ -190,6 +198,29 @@ Earlier full runs:
 ### Bars
 
 The bars of the requirements are given in the following table for the
+chip as it now stands, runs/36 (`make full` on commit `880ca59`), judged
+flat at 850 ps in a fresh OpenSTA process (5% derate, both corners and
+modes) against the mean of its three baseline seeds. They have means of
+-630.5 ps (func) and -132.2 ps (half) boundary setup TNS, -711.2 ps of
+internal setup TNS and 18,645.5 um2 of standard cells. Each round is seed
+1 only.
+
+| bar | target | round 0 | round 1 | round 2 |
+|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 (worst +17.4 ps) | 0 (worst +13.9 ps) | 1 in each mode (-14.9 ps, `u_slice3/run_q`), missed (known issue 44) |
+| boundary setup TNS, func, slow | at least 60% below -630.5 ps | 0 (worst +2.5 ps) | 0 (worst +48.8 ps) | 0 (worst +53.0 ps) |
+| boundary setup TNS, half, slow | at least 60% below -132.2 ps | 0 (worst +1.4 ps) | 0 (worst +22.7 ps) | 0 (worst +54.1 ps) |
+| over-committed crossing paths in budget.json (paths listed as `share_below_least`) | 0 apart from listed ones | 0 (0) | 3 (186) | 0 (52) |
+| flight estimate within 10%, slow / fast | 90% at each corner | 13.9% / 15.2%, missed | 14.5% / 16.2%, missed (known issue 5) | 13.6% / 15.3%, missed |
+| internal setup TNS, slow | no worse than -893.2 ps | 0 | -21.0 | -133.7 |
+| internal hold TNS, fast | no worse than -426.1 ps | 0 | -2.3 | 0 |
+| top-level setup and hold TNS, both corners and modes | setup no worse than -84.0 ps, hold no worse than 0 | setup -52.7 (divider recovery), hold -12.0 (`uc_phase_o`, half, fast), missed (known issue 39) | 0, met | 0 |
+| slew, capacitance, fanout | no more than 283 / 28 slew at slow / fast | 49 / 6 | 18 / 1 | 38 / 1 |
+| total and standard-cell area | at most +3% | -1.2% / -1.8% | -1.7% / -2.5% | -2.0% / -3.0% |
+| DR-01 invariant check | PASS | PASS, run by hand | PASS, run by hand | not run |
+| sign-off placement, routing and equiv of the three masters | PASS | PASS | PASS | PASS |
+
+The bars of the code before the reset fix are given in the following table for the
 rounds of runs/32, on the RTL before the reset fix, judged flat at 850 ps in a fresh OpenSTA process (5%
 derate, both corners and modes) against the mean of the three baseline
 seeds of runs/29, which it shares. They have means of -286.5 ps (func) and
@@ -238,11 +269,11 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
-| unit and specification tests | 680 passed, 0 failed | `make unit` in `.ci/run` of `8abfa98` |
-| master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `90a9d27` | `make rtl` |
-| no partition register samples a net that a reset of the other domain alone moves between clock edges | 0 violations on both tops of `90a9d27`, against 27 (cluster_r) and 108 (cluster_a2) on the RTL before the reset fix and on `bd9a4f7` | `tb/chip/reset_domains.py` in `make rtl`, runs/35 |
+| unit and specification tests | 696 passed, 0 failed | `make unit` in `.ci/run` of `9284d32` |
+| master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `9284d32` | `make rtl` in `.ci/run` |
+| no partition register samples a net that a reset of the other domain alone moves between clock edges, and no partition output toward a partner follows a one-pin reset | 0 violations on both tops of `76b6fba`; 27 (cluster_r) and 108 (cluster_a2) register violations on the RTL before the reset fix, and 17 and 50 partner outputs on the masters of `5f50e5e` | `tb/chip/reset_domains.py` in `make rtl`, runs/35, runs/36 |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `8abfa98` in 45.3 min beside a full-size run (19 min for `4d74554` on an idle machine): 680 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed on 1,142 crossing paths | `.ci/run` in a fresh clone, runs/35 |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `9284d32` in 42.9 min beside a full-size run (19 min for `4d74554` on an idle machine): 696 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed on 1,127 / 1,128 crossing paths (worst +186.3 ps) | `.ci/run` in a fresh clone, runs/36 |
 | over-committed paths in the final budget | 0, with 47 paths listed as `share_below_least` (at least 30.8 ps to spare), on the judged chips of runs/32 | runs/33 |
 | A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |
@@ -267,12 +298,11 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- The chip of the reset fix (`90a9d27`) is not judged in full. runs/35
-  stopped after baseline seeds 1 and 2 and round 0, when seed 3's hub
-  failed to route (known issue 42), so no bar of the plan, no later round
-  and no DR-01 check exists for it, and sign-off covers round 0's masters
-  only. Apart from round 0's figures in the status above, no figure below
-  is one of the chip as it now stands.
+- The chip as it now stands (`76b6fba`) is not judged to the end.
+  runs/36 was stopped while it built round 3, the last, so that round, its DR-01 check as `make full` runs it and its
+  sign-off are still to come. The same build folder picks up there.
+  Apart from the runs/36 figures in the status and the first bars table,
+  no figure below is one of the chip as it now stands.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to
@@ -755,6 +785,13 @@ Every entry gives its reason.
     top-level miss. Round 3 of runs/32 was not judged on this bar, since
     its results are gone, and round 3 of runs/34 had not been built when it
     was recorded.
+    In runs/36 round 0 misses the same `uc_phase_o` hold by -12.0 ps, and
+    baseline seed 3 and round 0 also miss setup on recovery checks from
+    the reset pins through `u_div_rst_or` into the divider's
+    `u_div_run_q0` and `u_div_run_q1` (-34.4 ps worst, within the bar's
+    -84.0 ps). An OpenSTA session built by hand from the judge's job file
+    times the worst of them at +78.0 ps, and the difference was not
+    traced. Round 1 has no top-level miss.
 40. `tb/chip/reset_domains.py` reads the behavioural branch of the tops.
     The cell-level synchronizers of the synthesis branch, which are the
     ones laid out, are compared with it only by the simulation trace of
@@ -765,17 +802,34 @@ Every entry gives its reason.
     edge of the uncore clock (specification 6.3). A shorter pulse can reach
     the core's synchronizer and miss the slice's, and nothing at the chip
     pins checks its length.
-42. Every master gates its port valids and readies with `run = rst_ni &
-    run_q`, so a reset input reaches a partner combinationally. The core's
-    `req_valid_o` then carries a path from the two synchronizers on
-    `clk_core` through the core and the slice's forward arc to the hub's
-    forward slot, four partitions in one cycle. The fixed split of the
-    baselines gives the hub a small share of it: 299 of baseline seed 1's
-    332 func boundary setup misses end there (runs/35), its hub's block
-    report shows -121,708 ps of setup TNS, and in seed 3 the hub's repair
-    of 1,622 such endpoints overflowed its routing (GRT-0116), which
-    stopped `make full`. Round 0 budgets the path and meets it. Gating
-    the outputs toward a running partner with the registered view alone,
-    which would shorten the path to what it was before the reset fix,
-    changes when a request can still be taken after a reset reaches the
-    core, and was neither written nor simulated.
+42. Until commit `76b6fba` every master gated its port valids and readies
+    with `run = rst_ni & run_q`, so a reset input reached a partner
+    combinationally. The core's `req_valid_o` then carried a path from the
+    two synchronizers on `clk_core` through the core and the slice's
+    forward arc to the hub's forward slot, four partitions in one cycle,
+    and each master's reset input reached every register's D logic. In
+    runs/35, 299 of baseline seed 1's 332 func boundary setup misses ended
+    there, its hub's block report showed -121,708 ps of setup TNS, and in
+    seed 3 the hub's repair of 1,622 such endpoints overflowed its routing
+    (GRT-0116), which stopped `make full`. Since `76b6fba` the logic and
+    the partner ports take the registers alone, and `reset_domains.py`
+    fails any partition output toward a partner that a one-pin reset
+    moves. Two gates still take the pins: the hub's chip port requests,
+    and the slice's `rst_ni | core_rst_ni` on its home port, which reaches
+    the core and the hub from the synchronizers through the slice. That
+    gate cannot move in a reset of one domain alone, but the flow times it
+    like any other path.
+43. In a chip reset the slice's `rst_ni | core_rst_ni` gate falls between
+    clock edges, while a core's logic still runs until its next edge, at
+    which its own register falls. In mode `func` a core can therefore see
+    `rsp_valid` or `req_ready` fall just before that one edge. The core is
+    reset at the edge after it. `reset_domains.py` checks resets of one
+    pin alone, and no check covers a chip reset. The hub's `sb_irq` has no
+    such gate, so in a chip reset in mode `half` a core can take an
+    interrupt held by the stopped uncore clock at that same edge, and is
+    reset at the next. Neither case was simulated beyond the chip bench's
+    chip resets, which pass.
+44. Round 2 of runs/36 misses boundary hold on one endpoint in each mode:
+    `u_slice3/run_q` at fast, -14.9 ps. That register loads the uncore
+    reset synchronizer's output at the top. The path was not traced, and
+    rounds 0 and 1 have no such miss.

@@ -93,3 +93,61 @@ and the harvest that `make full` made for its rebudget), and passes:
 The two `sb_irq` breaches of runs/35 (-37.3 and -18.2 ps) do not occur
 in this round 0. Their cause was not traced, so this run does not show
 whether the change of `sb_irq_o`'s gate removed it.
+
+## 3. Round 1
+
+The rebudget of round 0 moved up to 721.8 ps and listed 3 over-committed
+paths and 186 more with a share below the least delay. Round 1's blocks
+took 11.4 (slice), 34.6 (hub) and 53.2 min (core), its top 14.8 min.
+`judge.py compare` against the three seeds meets every bar but the flight
+estimate (14.5% / 16.2%), as the following table gives.
+
+| figure | round 1 |
+|---|---|
+| boundary setup TNS, func / half, slow | 0 / 0 (worst +48.8 / +22.7 ps) |
+| boundary hold violations | 0 (worst +13.9 ps) |
+| internal setup TNS, slow / internal hold TNS, fast | -21.0 ps (1 endpoint) / -2.3 ps (4) |
+| top-level setup and hold | no miss |
+| slew violations, slow / fast | 18 / 1 |
+| total / standard-cell area against the seeds' mean | -1.7% / -2.5% |
+
+Its DR-01 check, run by hand as for round 0, passes:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3603   3603   3603    236.8       0       0      0      0
+    func.slow      3603   3603   3494     48.8       0       0      0      0
+    half.fast      3607   3607   3606    377.7       0       0      0      0
+    half.slow      3607   3607   3513     22.7       0       0      0      0
+    invariants: PASS
+
+Sign-off placement, routing and equiv pass on round 1's three masters.
+The rebudget of round 1 moved up to 192.6 ps, with no over-committed path
+and 52 with a share below the least delay, so the stop rule built round 2.
+
+## 4. Round 2
+
+Round 2's blocks took 12.0, 38.5 and 53.2 min. Its chip has no boundary
+setup loss (worst +53.0 / +54.1 ps), one boundary hold miss in each mode
+(`u_slice3/run_q$_DFF_P_/D`, -14.9 ps at fast), -133.7 ps of internal
+setup on 40 endpoints, no internal hold loss, 38 / 1 slew misses, -3.0%
+standard-cell area and 13.6% / 15.3% in the flight estimate. `judge.py
+compare` misses boundary hold and the flight estimate and meets the rest.
+The hold miss was not traced. Sign-off placement, routing and equiv pass
+on its three masters. The repeater map of rounds 1 (left) and 2 (right)
+is 36-round1-round2-a2-placement.png.
+
+The rebudget of round 2 reports `round3: largest move 115.8 ps,
+converged, 0 over-committed paths, 26 more with a share below its least
+delay`, and round 3's blocks were started at 21:28.
+
+## 5. Not checked
+
+- Round 3, its bars and the DR-01 check as `make full` runs it on the last
+  round were not reached before the run was stopped. The build folder in
+  which it stopped picks up at round 3's block flows.
+- DR-01 was run by hand on rounds 0 and 1 only, and not on round 2.
+- Sign-off was run on placement, routing and equiv only.
+- The divider recovery misses of seed 3 and round 0 (section 2) and the
+  hold miss of round 2 were not traced.
+- No bench delays the partition nets, and no check covers a chip reset
+  (known issue 43).

@@ -119,8 +119,8 @@ every bar but the flight estimate (14.5% / 16.2%), with no boundary setup
 or hold loss (worst +22.7 ps setup, +13.9 ps hold) and no top-level miss,
 and its DR-01 check, run by hand, passes. Round 2 misses boundary hold on
 one endpoint (-14.9 ps, the uncore reset synchronizer into slice 3's
-reset register, known issue 44) and the flight estimate, and meets the
-rest. The rebudget of round 2 reports convergence (largest move 115.8 ps),
+reset register, known issue 44) and the flight estimate, meets the rest,
+and passes its DR-01 check, run by hand. The rebudget of round 2 reports convergence (largest move 115.8 ps),
 and round 3, the last, was still building when runs/36 was stopped, so
 the judged round of the plan and its DR-01 check as `make full` runs it
 are still to come.
@@ -217,7 +217,7 @@ internal setup TNS and 18,645.5 um2 of standard cells. Each round is seed
 | top-level setup and hold TNS, both corners and modes | setup no worse than -84.0 ps, hold no worse than 0 | setup -52.7 (divider recovery), hold -12.0 (`uc_phase_o`, half, fast), missed (known issue 39) | 0, met | 0 |
 | slew, capacitance, fanout | no more than 283 / 28 slew at slow / fast | 49 / 6 | 18 / 1 | 38 / 1 |
 | total and standard-cell area | at most +3% | -1.2% / -1.8% | -1.7% / -2.5% | -2.0% / -3.0% |
-| DR-01 invariant check | PASS | PASS, run by hand | PASS, run by hand | not run |
+| DR-01 invariant check | PASS | PASS, run by hand | PASS, run by hand | PASS, run by hand |
 | sign-off placement, routing and equiv of the three masters | PASS | PASS | PASS | PASS |
 
 The bars of the code before the reset fix are given in the following table for the

@@ -134,7 +134,15 @@ standard-cell area and 13.6% / 15.3% in the flight estimate. `judge.py
 compare` misses boundary hold and the flight estimate and meets the rest.
 The hold miss was not traced. Sign-off placement, routing and equiv pass
 on its three masters. The repeater map of rounds 1 (left) and 2 (right)
-is 36-round1-round2-a2-placement.png.
+is 36-round1-round2-a2-placement.png. Its DR-01 check, run by hand as for
+rounds 0 and 1, passes:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3603   3603   3603    249.3       0       0      0      0
+    func.slow      3603   3603   3333     53.0       0       0      0      0
+    half.fast      3607   3607   3607    363.9       0       0      0      0
+    half.slow      3607   3607   3301     54.1       0       0      0      0
+    invariants: PASS
 
 The rebudget of round 2 reports `round3: largest move 115.8 ps,
 converged, 0 over-committed paths, 26 more with a share below its least
@@ -145,7 +153,6 @@ delay`, and round 3's blocks were started at 21:28.
 - Round 3, its bars and the DR-01 check as `make full` runs it on the last
   round were not reached before the run was stopped. The build folder in
   which it stopped picks up at round 3's block flows.
-- DR-01 was run by hand on rounds 0 and 1 only, and not on round 2.
 - Sign-off was run on placement, routing and equiv only.
 - The divider recovery misses of seed 3 and round 0 (section 2) and the
   hold miss of round 2 were not traced.

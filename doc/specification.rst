@@ -821,8 +821,7 @@ edge of each synchronizer's clock. While both pins are low (a chip reset),
 every synchronizer stage is cleared at once, because the uncore clock can
 stop then. The divider is cleared only while both reset pins are asserted, so
 a reset of one domain never stops or shifts the other domain's clock. A pin
-asserted alone must stay low over at least one rising edge of the uncore
-clock.
+asserted alone must stay low for at least two periods of the uncore clock.
 
 Every master registers each reset pin once more (``run_q``, with
 ``uc_run_q`` at a core and ``core_run_q`` at a slice). The register loads the
@@ -954,8 +953,9 @@ pulse in the uncore clock that is always accepted. Each slice has a forward,
 an incoming and a memory channel to the hub beside the channel from its home
 core. The forward channel is combinational, so the slice has through arcs
 from ``req_*_i`` to ``fwd_*_o``, from ``fwd_ready_i`` to ``req_ready_o`` and from
-``fwd_rsp_*_i`` to ``rsp_*_o``. Every hub output is driven from a register, so
-none depends combinationally on a hub input.
+``fwd_rsp_*_i`` to ``rsp_*_o``. Every hub output is driven from a register,
+except that the chip port requests also take ``rst_ni`` (section 6.3), so no
+output depends combinationally on any other hub input.
 
 Deadlock is avoided by one rule. Neither the hub nor a slice waits on a
 forwarded request before serving an incoming request or a memory request,

@@ -556,11 +556,11 @@ Every entry gives its reason.
 17. signoff's function checks do not run on the masters: the benches override
     parameters and print no BENCH PASS line. signoff does not time the
     hierarchy flat either, so the judge calls sta directly.
-18. Each reset pin of a master lands on one register's asynchronous clear, so
-    recovery and removal (DR-08) are checked on that register alone and the
-    rest of the reset is synchronous. Its negative recovery time gives the
-    port a demand below zero, which the split takes at a weight of 1 ps
-    (specification 3.4).
+18. No master register has an asynchronous clear or set (specification
+    6.3), so no master port carries the check `recovery`, and the test chip
+    does not exercise the recovery weight of specification 3.4; only unit
+    tests do. Recovery and removal are timed at the top, on the
+    synchronizers and the divider (DR-08).
 19. Both SPEF corners hold the same parasitics, because the platform has one
     OpenRCX rules file.
 20. The reduced configuration runs at 1200 ps, not at the full chip's
@@ -619,11 +619,13 @@ Every entry gives its reason.
     builder skipped nets driven by clock buffers (CTS-0105) and split fork
     cells into single-sink clones. The routed core pins differ by up to
     37 ps between east and west, against 2 ps in the placement estimate.
-28. In mode half a chip reset stops the uncore clock, so a slice's and the
-    hub's internal registers hold their state until the first uncore edge
-    after release. Their valids and readies are gated by the partition's
-    reset register, which clears at once, so no partner or device acts on
-    that state (specification 6.3).
+28. In mode `half` a chip reset stops the uncore clock, so the slices' and
+    the hub's registers, their reset registers among them, hold their state
+    until the first uncore edge after the release. Two gates keep that held
+    state from partners and devices: the slice's `rst_ni | core_rst_ni` on
+    its home port, and the hub's `rst_ni` on its chip port requests
+    (specification 6.3). The hub's `sb_irq` is held with the rest and has
+    no gate (known issue 43).
 29. `make full` of runs/20 ran from an empty build through the baselines
    and rounds 0 to 3. It was started on commit `847870f` and, after the end
    of a session, again on commit `698f119`, whose code differs only in the
@@ -798,10 +800,11 @@ Every entry gives its reason.
     `tb/chip/elab_top.py`, whose pins never change at a clock edge. No
     bench delays the partition nets, so the races that the reset fix
     removes are shown by the structural check and not by simulation.
-41. A reset pin asserted alone must stay low over at least one rising
-    edge of the uncore clock (specification 6.3). A shorter pulse can reach
-    the core's synchronizer and miss the slice's, and nothing at the chip
-    pins checks its length.
+41. A reset pin asserted alone must stay low for at least two periods of
+    the uncore clock (specification 6.3). A shorter pulse can be sampled
+    low by the core's synchronizer and high by the slice's, which then hands
+    the old program's response to the restarted core, and nothing at the
+    chip pins checks its length.
 42. Until commit `76b6fba` every master gated its port valids and readies
     with `run = rst_ni & run_q`, so a reset input reached a partner
     combinationally. The core's `req_valid_o` then carried a path from the

@@ -6,7 +6,7 @@ PYTHON        ?= python3
 JOBS          ?= 4
 REDUCED_CORES ?= 3
 
-.PHONY: ci ci-tests test unit rtl mutants budget-reduced reduced full
+.PHONY: ci ci-tests test unit rtl mutants budget-reduced reduced full eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -55,3 +55,9 @@ reduced:
 
 full:
 	$(PYTHON) flow/run.py full
+
+# Hold cells on the routed top of the round that make full judges, listed by
+# partition pin, and the flat judge of that top. Run after make full.
+eco:
+	$(PYTHON) flow/top/hold_eco.py cluster_a2 --variant p850/round3 \
+	  --list flow/top/eco/cluster_a2-p850-round3.txt --out p850/round3-eco

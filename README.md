@@ -78,6 +78,13 @@ its inputs, so a stage is redone only when an input changed, and a stopped
 run picks up at the first stage that is not done. `build/` may be a link to
 a folder that survives a fresh checkout.
 
+`make eco`, run after `make full`, puts hold cells before the partition
+pins listed in `flow/top/eco/cluster_a2-p850-round3.txt` on round 3's routed
+top (`flow/top/hold_eco.py`), routes the changed nets, writes the top's
+views again and judges the chip flat, as variant `p850/round3-eco`. The
+masters are not touched. It is outside `make full` and CI, and its list
+belongs to the layout that `make full` built on commit `880ca59`.
+
 The parts of `make full` took the following wall times on this machine
 (15 cores) in runs/29. The baselines and round 0 ran twelve block flows at
 a time, and a round three flows on four cores each.
@@ -120,10 +127,20 @@ or hold loss (worst +22.7 ps setup, +13.9 ps hold) and no top-level miss,
 and its DR-01 check, run by hand, passes. Round 2 misses boundary hold on
 one endpoint (-14.9 ps, the uncore reset synchronizer into slice 3's
 reset register, known issue 44) and the flight estimate, meets the rest,
-and passes its DR-01 check, run by hand. The rebudget of round 2 reports convergence (largest move 115.8 ps),
-and round 3, the last, was still building when runs/36 was stopped, so
-the judged round of the plan and its DR-01 check as `make full` runs it
-are still to come.
+and passes its DR-01 check, run by hand. The rebudget of round 2 reports
+convergence (largest move 115.8 ps). Round 3, the last round and the one
+that the plan judges, has no boundary setup loss (worst +39.0 / +33.0 ps),
+no internal setup or hold loss, no top-level miss, 30 / 3 slew misses and
+-2.5% standard-cell area, and its DR-01 check, run by `make full`, passes.
+It misses boundary hold on 3 endpoints in func and 18 in half (-11.0 ps
+worst), because core 0's clock branch at the top came out 25.5 ps later
+than in round 2 and the uncore reset reaches slice 3 and the hub too early
+(known issue 44), and it misses the flight estimate. Its three masters
+pass sign-off placement, routing and equiv. With 65 hold cells before 48
+partition pins of its routed top (`make eco` of commit `cefb18c`, run
+on the layout of `make full` on `880ca59`; runs/36, section 6), the same chip has no boundary hold miss
+(worst +11.4 / +7.6 ps) and meets every bar but the flight estimate
+(13.9% / 15.7%). Its setup, slew and area figures are round 3's.
 
 runs/35 (`make full` on commit `5f50e5e`) built the first version of the
 fix, in which each master gated its logic and ports with the AND of pin
@@ -205,20 +222,21 @@ modes) against the mean of its three baseline seeds. They have means of
 internal setup TNS and 18,645.5 um2 of standard cells. Each round is seed
 1 only.
 
-| bar | target | round 0 | round 1 | round 2 |
-|---|---|---|---|---|
-| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 (worst +17.4 ps) | 0 (worst +13.9 ps) | 1 in each mode (-14.9 ps, `u_slice3/run_q`), missed (known issue 44) |
-| boundary setup TNS, func, slow | at least 60% below -630.5 ps | 0 (worst +2.5 ps) | 0 (worst +48.8 ps) | 0 (worst +53.0 ps) |
-| boundary setup TNS, half, slow | at least 60% below -132.2 ps | 0 (worst +1.4 ps) | 0 (worst +22.7 ps) | 0 (worst +54.1 ps) |
-| over-committed crossing paths in budget.json (paths listed as `share_below_least`) | 0 apart from listed ones | 0 (0) | 3 (186) | 0 (52) |
-| flight estimate within 10%, slow / fast | 90% at each corner | 13.9% / 15.2%, missed | 14.5% / 16.2%, missed (known issue 5) | 13.6% / 15.3%, missed |
-| internal setup TNS, slow | no worse than -893.2 ps | 0 | -21.0 | -133.7 |
-| internal hold TNS, fast | no worse than -426.1 ps | 0 | -2.3 | 0 |
-| top-level setup and hold TNS, both corners and modes | setup no worse than -84.0 ps, hold no worse than 0 | setup -52.7 (divider recovery), hold -12.0 (`uc_phase_o`, half, fast), missed (known issue 39) | 0, met | 0 |
-| slew, capacitance, fanout | no more than 283 / 28 slew at slow / fast | 49 / 6 | 18 / 1 | 38 / 1 |
-| total and standard-cell area | at most +3% | -1.2% / -1.8% | -1.7% / -2.5% | -2.0% / -3.0% |
-| DR-01 invariant check | PASS | PASS, run by hand | PASS, run by hand | PASS, run by hand |
-| sign-off placement, routing and equiv of the three masters | PASS | PASS | PASS | PASS |
+| bar | target | round 0 | round 1 | round 2 | round 3 | round 3 with hold cells, verdict |
+|---|---|---|---|---|---|---|
+| boundary hold violations, both modes, both corners | 0 apart from listed ones | 0 (worst +17.4 ps) | 0 (worst +13.9 ps) | 1 in each mode (-14.9 ps, `u_slice3/run_q`) | 3 / 18 (func / half, -11.0 ps worst), known issue 44 | 0 (worst +11.4 / +7.6 ps), met |
+| boundary setup TNS, func, slow | at least 60% below -630.5 ps | 0 (worst +2.5 ps) | 0 (worst +48.8 ps) | 0 (worst +53.0 ps) | 0 (worst +39.0 ps) | 0 (worst +39.0 ps), met |
+| boundary setup TNS, half, slow | at least 60% below -132.2 ps | 0 (worst +1.4 ps) | 0 (worst +22.7 ps) | 0 (worst +54.1 ps) | 0 (worst +33.0 ps) | 0 (worst +33.0 ps), met |
+| over-committed crossing paths in budget.json (paths listed as `share_below_least`) | 0 apart from listed ones | 0 (0) | 3 (186) | 0 (52) | 0 (26) | 0 (26), met |
+| flight estimate within 10%, slow / fast | 90% at each corner | 13.9% / 15.2% | 14.5% / 16.2% | 13.6% / 15.3% | 14.2% / 16.1% | 13.9% / 15.7%, missed (known issue 5) |
+| internal setup TNS, slow | no worse than -893.2 ps | 0 | -21.0 | -133.7 | 0 | 0, met |
+| internal hold TNS, fast | no worse than -426.1 ps | 0 | -2.3 | 0 | 0 | 0, met |
+| top-level setup and hold TNS, both corners and modes | setup no worse than -84.0 ps, hold no worse than 0 | setup -52.7 (divider recovery), hold -12.0 (`uc_phase_o`, half, fast), missed (known issue 39) | 0 | 0 | 0 | 0, met |
+| slew, capacitance, fanout | no more than 283 / 28 slew at slow / fast | 49 / 6 | 18 / 1 | 38 / 1 | 30 / 3 | 30 / 3, met |
+| total and standard-cell area | at most +3% | -1.2% / -1.8% | -1.7% / -2.5% | -2.0% / -3.0% | -1.7% / -2.5% | -1.7% / -2.5%, met |
+| rebudget converges | moves shrink, the last round built is the best | | largest move 721.8 ps into round 1 | 192.6 ps into round 2 | 115.8 ps into round 3, reported converged | missed: round 1 met the hold bar that round 3 misses without the hold cells (known issue 34) |
+| DR-01 invariant check | PASS | PASS, run by hand | PASS, run by hand | PASS, run by hand | PASS, run by `make full` | PASS, run by hand |
+| sign-off placement, routing and equiv of the three masters | PASS | PASS | PASS | PASS | PASS | PASS (the hold cells change only the top) |
 
 The bars of the code before the reset fix are given in the following table for the
 rounds of runs/32, on the RTL before the reset fix, judged flat at 850 ps in a fresh OpenSTA process (5%
@@ -269,6 +287,7 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
+| A2 of the reset fix, round 3 (the round judged) with hold cells on its top | every bar but the flight estimate: 0 boundary hold misses (worst +11.4 / +7.6 ps), 0 ps func and half boundary setup TNS (targets -252.2 and -52.9 ps), no internal setup or hold loss, no top-level miss, 30 / 3 slew misses against 283 / 28, -2.5% standard-cell area; DR-01 PASS; sign-off placement, routing and equiv PASS on its three masters | runs/36, `make full` on `880ca59` and `make eco` of `cefb18c` |
 | unit and specification tests | 696 passed, 0 failed | `make unit` in `.ci/run` of `9284d32` |
 | master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `9284d32` | `make rtl` in `.ci/run` |
 | no partition register samples a net that a reset of the other domain alone moves between clock edges, and no partition output toward a partner follows a one-pin reset | 0 violations on both tops of `76b6fba`; 27 (cluster_r) and 108 (cluster_a2) register violations on the RTL before the reset fix, and 17 and 50 partner outputs on the masters of `5f50e5e` | `tb/chip/reset_domains.py` in `make rtl`, runs/35, runs/36 |
@@ -298,11 +317,16 @@ section 2, and runs/24, section 5).
 
 ### Open
 
-- The chip as it now stands (`76b6fba`) is not judged to the end.
-  runs/36 was stopped while it built round 3, the last, so that round, its DR-01 check as `make full` runs it and its
-  sign-off are still to come. The same build folder picks up there.
-  Apart from the runs/36 figures in the status and the first bars table,
-  no figure below is one of the chip as it now stands.
+- The chip as it now stands (`76b6fba`) meets the boundary hold bar in
+  the round that the plan judges only with 65 hold cells put on its
+  routed top after `make full` (`make eco`, runs/36, section 6). As
+  `make full` built it, round 3 misses boundary hold on 21 endpoints
+  (known issue 44), where round 1 met it. The top's hold repair does not
+  see the misses: it repairs before its last global route, reads the
+  reset paths about 20 ps better than the flat chip does, and leaves the
+  divided clock's paths in mode half to sign-off. Apart from the runs/36
+  figures in the status and the first bars table, no figure below is one
+  of the chip as it now stands.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to
@@ -700,6 +724,10 @@ Every entry gives its reason.
     best). A stronger output driver in the blocks, or a slew margin in the
     top's repair that the estimate plans, would change the baselines'
     flows too and needs a rebuild of every stage (about seven hours).
+    In runs/36 the moves shrink (721.8, 192.6 and 115.8 ps into rounds 1
+    to 3) and the rebudget reports convergence into round 3, but round 1
+    meets the boundary hold bar and round 3, as built, does not (known
+    issue 44).
 35. Planted fault M005 of tests/mutants/table.tsv was moved onto the line of
     the budget's top-net spare that the setup reserve rewrote (room less the
     reserve in place of the room), because the harness fails a row whose
@@ -832,7 +860,32 @@ Every entry gives its reason.
     interrupt held by the stopped uncore clock at that same edge, and is
     reset at the next. Neither case was simulated beyond the chip bench's
     chip resets, which pass.
-44. Round 2 of runs/36 misses boundary hold on one endpoint in each mode:
-    `u_slice3/run_q` at fast, -14.9 ps. That register loads the uncore
-    reset synchronizer's output at the top. The path was not traced, and
-    rounds 0 and 1 have no such miss.
+44. Rounds 2 and 3 of runs/36 miss boundary hold at fast. Round 2 misses
+    one endpoint in each mode, `u_slice3/run_q` (-14.9 ps), which loads
+    the uncore reset synchronizer's output. The top's hold repair left
+    that path at +30.0 ps, its margin, on global-route parasitics; the top
+    is then routed globally again from scratch, which left +9.1 ps, and
+    +6.4 ps once extracted. The flat chip gives +5.4 ps without derate
+    and -14.9 ps with the 5% derate, so the top's session, whose SDC
+    carries the same derate, reads the path about 20 ps better than the
+    flat chip; why was not traced. Round 3 misses 3 endpoints in func and
+    18 in half (-11.0 ps worst): the uncore reset into slice 3's SRAM
+    enables (through its `rst_ni | core_rst_ni` gate) and into the hub's
+    `run_q`, and, in half only, 15 bits of slice 0's response data into
+    core 0. Core 0's clock reached its partition pin 25.5 ps later than in
+    round 2, on which the round-3 budget planned its hold, while the
+    other partition clock pins moved by 6.4 ps at most; and the top's
+    hold repair leaves the divided clock's paths in mode half to
+    sign-off (`flow/top/session.tcl`). Round 3's reset misses were not
+    traced apart from round 2's. `make eco` clears all of them with hold
+    cells on the top (runs/36, section 6). A top hold repair after the
+    last global route, with the judge's derate read as the flat chip reads
+    it, would change the baselines' flows too and needs a rebuild of every
+    stage.
+45. `flow/top/hold_eco.py` has no test. Its stops on a bad list line, an
+    unknown pin and an empty list were each run once by hand and fired;
+    its stop on an insertion that leaves the pin on its old net was not
+    seen to fire. Its list names pins of one layout, the one that `make
+    full` built on `880ca59`, and was written from that layout's flat
+    judge. Rebuilt from scratch, the layout came out the same to the tenth
+    of a picosecond in runs/34, but a changed layout needs a new list.

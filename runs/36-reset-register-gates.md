@@ -132,7 +132,7 @@ setup loss (worst +53.0 / +54.1 ps), one boundary hold miss in each mode
 setup on 40 endpoints, no internal hold loss, 38 / 1 slew misses, -3.0%
 standard-cell area and 13.6% / 15.3% in the flight estimate. `judge.py
 compare` misses boundary hold and the flight estimate and meets the rest.
-The hold miss was not traced. Sign-off placement, routing and equiv pass
+Section 5 traces the hold miss. Sign-off placement, routing and equiv pass
 on its three masters. The repeater map of rounds 1 (left) and 2 (right)
 is 36-round1-round2-a2-placement.png. Its DR-01 check, run by hand as for
 rounds 0 and 1, passes:
@@ -148,13 +148,105 @@ The rebudget of round 2 reports `round3: largest move 115.8 ps,
 converged, 0 over-committed paths, 26 more with a share below its least
 delay`, and round 3's blocks were started at 21:28.
 
-## 5. Not checked
+## 5. Round 3
 
-- Round 3, its bars and the DR-01 check as `make full` runs it on the last
-  round were not reached before the run was stopped. The build folder in
-  which it stopped picks up at round 3's block flows.
-- Sign-off was run on placement, routing and equiv only.
-- The divider recovery misses of seed 3 and round 0 (section 2) and the
-  hold miss of round 2 were not traced.
+The session stop ended the run during round 3's block flows. Run again in
+the same build folder (`launch37.sh`), `make full` found every stage up to
+the rebudget of round 2 and round 3's slice up to date and built the rest:
+hub 27.6 min, core 40.7 min, top 13.8 min, judge 2.5 min, DR-01 check
+20.9 min. It ended with status 0.
+
+Round 3 has no boundary setup loss (worst +39.0 / +33.0 ps), no internal
+setup or hold loss (worst +4.6 and +3.1 ps), no top-level miss, 30 / 3
+slew misses, -1.7% total and -2.5% standard-cell area (18,179.2 um2) and
+14.2% / 16.1% in the flight estimate. It misses boundary hold on 3
+endpoints in func and 18 in half, all at fast:
+
+| endpoint | func | half | launched by |
+|---|---|---|---|
+| `u_slice3/mb_data/we_in`, `ce_in` | -11.0, -7.0 | -11.0, -7.0 | the uncore reset synchronizer, through slice 3's `rst_ni \| core_rst_ni` gate |
+| `u_hub/run_q` | -6.3 | -6.3 | the uncore reset synchronizer |
+| `u_core0/u_bus.line_o[*]`, 15 bits | +1.3 worst | -7.7 worst | slice 0's `rsp_data_o` |
+
+`judge.py compare` misses boundary hold (21) and the flight estimate and
+meets every other bar. The DR-01 check that `make full` ran on this round
+passes:
+
+    frame         paths  timed    met    worst  breach  budget  judge  known
+    func.fast      3603   3603   3603    235.2       0       0      0      0
+    func.slow      3603   3603   3408     39.0       0       0      0      0
+    half.fast      3607   3607   3607    338.3       0       0      0      0
+    half.slow      3607   3607   3440     33.0       0       0      0      0
+    invariants: PASS
+
+Sign-off placement, routing and equiv pass on round 3's three masters
+(three runs, each `3 passed`).
+
+Causes, traced on the flat chip with the judge's job files in OpenSTA:
+
+- Core 0's clock reaches its partition pin 25.5 ps later than in round 2
+  (262.2 against 236.7 ps, late, fast, half), while the other eight
+  partition clock pins moved by 6.4 ps at most. The stage from the top's
+  `u_clk_core_south` to core 0's first clock buffer went from 113.4 to
+  147.3 ps. The round-3 budget planned hold on round 2's latencies as
+  built, and the top's own hold repair leaves the divided clock's paths in
+  mode half to sign-off (`flow/top/session.tcl`), so nothing padded them.
+  In func the same paths meet by 1.3 ps and more.
+- The reset paths are those of round 2's miss on `u_slice3/run_q`
+  (known issue 44). On round 2 the top's hold repair left that path at
+  +30.0 ps, its own margin, on global-route parasitics. The top is then
+  routed globally again from scratch, which left +9.1 ps, and +6.4 ps once
+  extracted. The flat chip without derate gives +5.4 ps and with the 5%
+  derate -14.9 ps, so the top's session, whose SDC carries the same
+  derate, reads the path about 20 ps better than the flat chip does. Why
+  was not traced. Round 3's reset misses were not traced separately.
+
+## 6. Hold cells on round 3's routed top
+
+`flow/top/hold_eco.py` puts HB1xp67 cells in series on the top net just
+before named partition pins of a routed top, removes the wires of each
+net that changes, routes them with `global_route -start_incremental` /
+`-end_incremental` and `detailed_route`, and writes the top's views again
+with `final.tcl`. The masters are untouched. The new variant was judged
+with `judge.py run` like any round.
+
+| attempt | list | cells | boundary hold, func / half, fast | other figures |
+|---|---|---|---|---|
+| 1 | the 17 pins behind the 21 misses, 2 cells each | 34 | 0 / 0, worst +9.1 / +0.5 ps (`line_o[40]`, not in the list) | as round 3; standard cells 18,181.2 um2 |
+| 2 | the 48 pins behind every boundary hold endpoint below +10 ps at fast, 2 cells below 0 ps, 1 above | 65 | 0 / 0, worst +11.4 / +7.6 ps | as round 3; standard cells 18,183.0 um2 (-2.5%), flight 13.9% / 15.7% |
+
+Setup at slow fell by up to 84.8 ps on the endpoints behind the padded
+pins (slice 3's `run_q`, +558.8 to +474.0 ps in func), and the chip's
+worst setup figures did not move. In attempt 2, 21 hold endpoints of core
+0 lost up to 5.0 ps, as the nets beside the new cells were routed again,
+and none went below +7.6 ps. Detailed routing ended with 0 violations in
+both (4.4 and 4.5 min). Attempt 2's list is
+`flow/top/eco/cluster_a2-p850-round3.txt`, and `make eco` runs it. Its
+first try ended after detailed routing, at the save, because the script
+was edited while it ran, and it was run again.
+
+`make eco`'s script as committed (`cefb18c`), run into a fresh variant
+from the same round 3, wrote a byte-identical top netlist and the same
+judge report as attempt 2 (4.9, 0.2 and 2.8 min). Run a second time, it
+found all three steps up to date.
+
+The script stops on a line that is not `PIN COUNT`, on a pin that the top
+does not have, and on a list without a cell; each was run once on such a
+list and stopped with its message. A first version escaped the brackets of
+bus pins, found no pin, inserted nothing and went on with a warning; its
+run was stopped. The script now also stops when an insertion leaves the
+pin on its old net, a stop that was not seen to fire on a bad input.
+
+The repeater map of round 3 (left) and attempt 2 (right) is
+36-round3-eco-a2-placement.png.
+
+## 7. Not checked
+
+- Sign-off was run on placement, routing and equiv only, on the masters.
+  The hold cells change only the top, which signoff does not judge.
+- The divider recovery misses of seed 3 and round 0 (section 2), the
+  20 ps by which the top's session reads the reset paths better than the
+  flat chip, and the routing change of core 0's clock branch were not
+  traced to their causes.
 - No bench delays the partition nets, and no check covers a chip reset
   (known issue 43).

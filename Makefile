@@ -59,5 +59,5 @@ full:
 # Hold cells on the routed top of the round that make full judges, listed by
 # partition pin, and the flat judge of that top. Run after make full.
 eco:
-	$(PYTHON) flow/top/hold_eco.py cluster_a2 --variant p850/round3 \
-	  --list flow/top/eco/cluster_a2-p850-round3.txt --out p850/round3-eco
+	$(PYTHON) flow/eco/hold_eco.py cluster_a2 --variant p850/round3 \
+	  --list flow/eco/cluster_a2-p850-round3.txt --out p850/round3-eco

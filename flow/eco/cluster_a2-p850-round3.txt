@@ -1,4 +1,4 @@
-# Hold cells for round 3 of cluster_a2 at 850 ps, read by flow/top/hold_eco.py.
+# Hold cells for round 3 of cluster_a2 at 850 ps, read by flow/eco/hold_eco.py.
 # Each line: partition input pin, HB1xp67 cells in series before it.
 # The pins are those behind every boundary hold endpoint of the flat judge
 # below +10 ps at fast in either mode: two cells

@@ -7,8 +7,8 @@ top (hold_eco.tcl), route the changed nets, write the top's views again
 (final.tcl) and judge the chip flat (judge.py run). The masters' views are
 the source variant's. Each step is content-keyed like the flow's stages.
 
-    flow/top/hold_eco.py cluster_a2 --variant p850/round3 \\
-        --list flow/top/eco/cluster_a2-p850-round3.txt --out p850/round3-eco
+    flow/eco/hold_eco.py cluster_a2 --variant p850/round3 \\
+        --list flow/eco/cluster_a2-p850-round3.txt --out p850/round3-eco
 
 It is no stage of make full: make eco runs it on the last round that make
 full built.
@@ -18,8 +18,9 @@ import os
 import pathlib
 import sys
 
-FLOW_TOP = pathlib.Path(__file__).resolve().parent
-REPO = FLOW_TOP.parent.parent
+FLOW_ECO = pathlib.Path(__file__).resolve().parent
+REPO = FLOW_ECO.parent.parent
+FLOW_TOP = REPO / "flow/top"
 sys.path.insert(0, str(FLOW_TOP))
 sys.path.insert(0, str(REPO / "flow"))
 import run_top  # noqa: E402
@@ -64,9 +65,9 @@ def main():
     scripts = [FLOW_TOP / name for name in ("session.tcl", "common.mk", "buffering.tcl")] + [config]
     design = args.arrangement
     steps = [
-        ("hold_eco", run_top.make_command(config, work, views, FLOW_TOP / "hold_eco.tcl", "5_3_hold_eco"),
+        ("hold_eco", run_top.make_command(config, work, views, FLOW_ECO / "hold_eco.tcl", "5_3_hold_eco"),
          [source / "top/results/5_2_route.odb", source / "top/results/5_1_grt.guide", eco_list,
-          FLOW_TOP / "hold_eco.tcl"] + scripts + run_top.views_of(views, early=True),
+          FLOW_ECO / "hold_eco.tcl"] + scripts + run_top.views_of(views, early=True),
          [results / "5_2_route.odb"]),
         ("final", run_top.make_command(config, work, views, FLOW_TOP / "final.tcl", "6_final"),
          [results / "5_2_route.odb", FLOW_TOP / "final.tcl"] + scripts,

@@ -6,13 +6,13 @@
 # series on the top net just before partition input PIN. The wires of each
 # net that changes are removed, and detailed_route routes them again on the
 # top's existing routing.
-source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] .. top session.tcl]
 set_thread_count $::env(NUM_CORES)
 
 read_views
 # HOLD_ECO_SOURCE is the built variant's top results folder, which is only read
 read_db $::env(HOLD_ECO_SOURCE)/5_2_route.odb
-source [file join [file dirname [info script]] buffering.tcl]
+source [file join [file dirname [info script]] .. top buffering.tcl]
 source $::env(FASTROUTE_TCL)
 read_guides $::env(HOLD_ECO_SOURCE)/5_1_grt.guide
 global_route -start_incremental

@@ -79,8 +79,8 @@ run picks up at the first stage that is not done. `build/` may be a link to
 a folder that survives a fresh checkout.
 
 `make eco`, run after `make full`, puts hold cells before the partition
-pins listed in `flow/top/eco/cluster_a2-p850-round3.txt` on round 3's routed
-top (`flow/top/hold_eco.py`), routes the changed nets, writes the top's
+pins listed in `flow/eco/cluster_a2-p850-round3.txt` on round 3's routed
+top (`flow/eco/hold_eco.py`), routes the changed nets, writes the top's
 views again and judges the chip flat, as variant `p850/round3-eco`. The
 masters are not touched. It is outside `make full` and CI, and its list
 belongs to the layout that `make full` built on commit `880ca59`.
@@ -137,7 +137,7 @@ worst), because core 0's clock branch at the top came out 25.5 ps later
 than in round 2 and the uncore reset reaches slice 3 and the hub too early
 (known issue 44), and it misses the flight estimate. Its three masters
 pass sign-off placement, routing and equiv. With 65 hold cells before 48
-partition pins of its routed top (`make eco` of commit `cefb18c`, run
+partition pins of its routed top (`make eco` of commit `cda71e6`, run
 on the layout of `make full` on `880ca59`; runs/36, section 6), the same chip has no boundary hold miss
 (worst +11.4 / +7.6 ps) and meets every bar but the flight estimate
 (13.9% / 15.7%). Its setup, slew and area figures are round 3's.
@@ -287,7 +287,7 @@ runs/27, runs/29 and runs/30).
 
 | item | figure | run |
 |---|---|---|
-| A2 of the reset fix, round 3 (the round judged) with hold cells on its top | every bar but the flight estimate: 0 boundary hold misses (worst +11.4 / +7.6 ps), 0 ps func and half boundary setup TNS (targets -252.2 and -52.9 ps), no internal setup or hold loss, no top-level miss, 30 / 3 slew misses against 283 / 28, -2.5% standard-cell area; DR-01 PASS; sign-off placement, routing and equiv PASS on its three masters | runs/36, `make full` on `880ca59` and `make eco` of `cefb18c` |
+| A2 of the reset fix, round 3 (the round judged) with hold cells on its top | every bar but the flight estimate: 0 boundary hold misses (worst +11.4 / +7.6 ps), 0 ps func and half boundary setup TNS (targets -252.2 and -52.9 ps), no internal setup or hold loss, no top-level miss, 30 / 3 slew misses against 283 / 28, -2.5% standard-cell area; DR-01 PASS; sign-off placement, routing and equiv PASS on its three masters | runs/36, `make full` on `880ca59` and `make eco` of `cda71e6` |
 | unit and specification tests | 696 passed, 0 failed | `make unit` in `.ci/run` of `9284d32` |
 | master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `9284d32` | `make rtl` in `.ci/run` |
 | no partition register samples a net that a reset of the other domain alone moves between clock edges, and no partition output toward a partner follows a one-pin reset | 0 violations on both tops of `76b6fba`; 27 (cluster_r) and 108 (cluster_a2) register violations on the RTL before the reset fix, and 17 and 50 partner outputs on the masters of `5f50e5e` | `tb/chip/reset_domains.py` in `make rtl`, runs/35, runs/36 |
@@ -882,7 +882,7 @@ Every entry gives its reason.
     last global route, with the judge's derate read as the flat chip reads
     it, would change the baselines' flows too and needs a rebuild of every
     stage.
-45. `flow/top/hold_eco.py` has no test. Its stops on a bad list line, an
+45. `flow/eco/hold_eco.py` has no test. Its stops on a bad list line, an
     unknown pin and an empty list were each run once by hand and fired;
     its stop on an insertion that leaves the pin on its old net was not
     seen to fire. Its list names pins of one layout, the one that `make

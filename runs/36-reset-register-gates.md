@@ -203,7 +203,7 @@ Causes, traced on the flat chip with the judge's job files in OpenSTA:
 
 ## 6. Hold cells on round 3's routed top
 
-`flow/top/hold_eco.py` puts HB1xp67 cells in series on the top net just
+`flow/eco/hold_eco.py` puts HB1xp67 cells in series on the top net just
 before named partition pins of a routed top, removes the wires of each
 net that changes, routes them with `global_route -start_incremental` /
 `-end_incremental` and `detailed_route`, and writes the top's views again
@@ -221,14 +221,15 @@ worst setup figures did not move. In attempt 2, 21 hold endpoints of core
 0 lost up to 5.0 ps, as the nets beside the new cells were routed again,
 and none went below +7.6 ps. Detailed routing ended with 0 violations in
 both (4.4 and 4.5 min). Attempt 2's list is
-`flow/top/eco/cluster_a2-p850-round3.txt`, and `make eco` runs it. Its
+`flow/eco/cluster_a2-p850-round3.txt`, and `make eco` runs it. Its
 first try ended after detailed routing, at the save, because the script
 was edited while it ran, and it was run again.
 
 `make eco`'s script as committed (`cefb18c`), run into a fresh variant
 from the same round 3, wrote a byte-identical top netlist and the same
 judge report as attempt 2 (4.9, 0.2 and 2.8 min). Run a second time, it
-found all three steps up to date.
+found all three steps up to date. Moved to `flow/eco/` (`cda71e6`), out of
+the folders that the manifest freezes, it did the same again.
 
 The script stops on a line that is not `PIN COUNT`, on a pin that the top
 does not have, and on a list without a cell; each was run once on such a
@@ -236,6 +237,9 @@ list and stopped with its message. A first version escaped the brackets of
 bus pins, found no pin, inserted nothing and went on with a warning; its
 run was stopped. The script now also stops when an insertion leaves the
 pin on its old net, a stop that was not seen to fire on a bad input.
+
+The DR-01 check, run by hand on attempt 2's judge with round 3's budget
+and harvest, passes with the same table as round 3's (section 5).
 
 The repeater map of round 3 (left) and attempt 2 (right) is
 36-round3-eco-a2-placement.png.

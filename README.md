@@ -325,8 +325,9 @@ section 2, and runs/24, section 5).
   see the misses: it repairs before its last global route, reads the
   reset paths about 20 ps better than the flat chip does, and leaves the
   divided clock's paths in mode half to sign-off. Apart from the runs/36
-  figures in the status and the first bars table, no figure below is one
-  of the chip as it now stands.
+  figures in the status, the first bars table and the first row of the
+  met table, no figure above or below is one of the chip as it now
+  stands.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to

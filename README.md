@@ -324,10 +324,8 @@ section 2, and runs/24, section 5).
   (known issue 44), where round 1 met it. The top's hold repair does not
   see the misses: it repairs before its last global route, reads the
   reset paths about 20 ps better than the flat chip does, and leaves the
-  divided clock's paths in mode half to sign-off. Apart from the runs/36
-  figures in the status, the first bars table and the first row of the
-  met table, no figure above or below is one of the chip as it now
-  stands.
+  divided clock's paths in mode half to sign-off. Every layout figure
+  that names a run before runs/36 is of the RTL before commit `76b6fba`.
 - The convergence bar is missed after four attempts (known issue 34). The
   rounds end on the three-round cap, because the top's slew repair on its
   global route buffers a different set of nets in every round, and 118 to

@@ -288,11 +288,11 @@ runs/27, runs/29 and runs/30).
 | item | figure | run |
 |---|---|---|
 | A2 of the reset fix, round 3 (the round judged) with hold cells on its top | every bar but the flight estimate: 0 boundary hold misses (worst +11.4 / +7.6 ps), 0 ps func and half boundary setup TNS (targets -252.2 and -52.9 ps), no internal setup or hold loss, no top-level miss, 30 / 3 slew misses against 283 / 28, -2.5% standard-cell area; DR-01 PASS; sign-off placement, routing and equiv PASS on its three masters | runs/36, `make full` on `880ca59` and `make eco` of `cda71e6` |
-| unit and specification tests | 696 passed, 0 failed | `make unit` in `.ci/run` of `9284d32` |
-| master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `9284d32` | `make rtl` in `.ci/run` |
+| unit and specification tests | 696 passed, 0 failed | `make unit` in `.ci/run` of `fe265aa` |
+| master and chip testbenches | core 16 + 16 (with `core_jalign.S`, cause 0), slice 3 sizes, hub 3 sizes, chip 120 + 120 runs, power-up of both tops, all passed on `fe265aa` | `make rtl` in `.ci/run` |
 | no partition register samples a net that a reset of the other domain alone moves between clock edges, and no partition output toward a partner follows a one-pin reset | 0 violations on both tops of `76b6fba`; 27 (cluster_r) and 108 (cluster_a2) register violations on the RTL before the reset fix, and 17 and 50 partner outputs on the masters of `5f50e5e` | `tb/chip/reset_domains.py` in `make rtl`, runs/35, runs/36 |
 | planted faults | 8 of 8 caught, among them three in the hold placement of the budget and one in the top buffering settings | `make mutants` |
-| reduced loop in CI, from an empty build | `.ci/run` of commit `9284d32` in 42.9 min beside a full-size run (19 min for `4d74554` on an idle machine): 696 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check passed on 1,127 / 1,128 crossing paths (worst +186.3 ps) | `.ci/run` in a fresh clone, runs/36 |
+| reduced loop in CI, from an empty build | `.ci/run` of commit `fe265aa` in 20.3 min: 696 unit tests, every bench and 8 of 8 planted faults beside the reduced loop, whose invariant check met all 1,127 / 1,128 crossing paths of func / half (worst +186.3 ps) | `.ci/run` in a fresh clone, runs/36 |
 | over-committed paths in the final budget | 0, with 47 paths listed as `share_below_least` (at least 30.8 ps to spare), on the judged chips of runs/32 | runs/33 |
 | A2 with a surplus reserve on one-segment paths, round 3, the last that the stop rule builds | every bar of the judged chip but the flight estimate: 0 boundary hold misses (worst +13.5 ps), 0 ps func and half boundary setup TNS (targets -114.6 and -2.1 ps), -147.1 ps internal setup (limit -2,003.1), no internal hold miss, 52 / 1 slew misses against 65 / 30, -2.3% standard-cell area; sign-off placement, routing and equiv PASS on its three masters; rounds 1 and 2 meet the same bars | runs/32 |
 | A2 on the revised rebudget rules, round 2 | every bar but the flight estimate: 0 boundary hold misses (worst +18.3 ps), 0 ps func and half boundary setup TNS, no internal setup or hold loss, 48 / 1 slew misses against 65 / 30, -1.9% standard-cell area | runs/30 |

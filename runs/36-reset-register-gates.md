@@ -244,6 +244,13 @@ and harvest, passes with the same table as round 3's (section 5).
 The repeater map of round 3 (left) and attempt 2 (right) is
 36-round3-eco-a2-placement.png.
 
+`.ci/run` of `fe265aa`, which holds `make eco`, passed in a fresh clone
+in 20.3 min: 696 unit tests, every bench, 8 of 8 planted faults, and the
+reduced loop, whose invariant check met all 1,127 / 1,128 crossing paths
+of func / half (worst +186.3 ps). The first try, on `cefb18c`, failed 9
+manifest tests, because the script then lay in `flow/top`, a frozen
+folder; it was moved to `flow/eco`.
+
 ## 7. Not checked
 
 - Sign-off was run on placement, routing and equiv only, on the masters.

@@ -247,7 +247,7 @@ The repeater map of round 3 (left) and attempt 2 (right) is
 `.ci/run` of `fe265aa`, which holds `make eco`, passed in a fresh clone
 in 20.3 min: 696 unit tests, every bench, 8 of 8 planted faults, and the
 reduced loop, whose invariant check met all 1,127 / 1,128 crossing paths
-of func / half (worst +186.3 ps). The first try, on `cefb18c`, failed 9
+of func / half (worst +186.3 ps). The first try, on `cefb18c`, failed the
 manifest tests, because the script then lay in `flow/top`, a frozen
 folder; it was moved to `flow/eco`.
 
